@@ -1,0 +1,148 @@
+MILLPOND-SHR interface
+======================
+
+The block has a video input and output on ``pix_clk``, a register port on
+``cfg_clk`` and the scan ports. The two clocks are asynchronous to each other.
+Formulas for the video path are in ``doc/spec.rst``.
+
+Ports
+-----
+
+================  =====  ====  ===========  =========================================================
+port              dir    bits  clock        description
+================  =====  ====  ===========  =========================================================
+``pix_clk``       in     1                  pixel clock, 1.188 GHz
+``pix_rst_n``     in     1     async        pixel domain reset, active low, at least 4 cycles
+``cfg_clk``       in     1                  register port clock, 100 MHz
+``cfg_rst_n``     in     1     async        register domain reset, active low, at least 4 cycles
+``s_axis_tvalid`` in     1     ``pix_clk``  beat valid, no back-pressure
+``s_axis_tdata``  in     48    ``pix_clk``  [11:0] even luma, [23:12] odd luma, [35:24] Cb, [47:36] Cr
+``s_axis_tuser``  in     1     ``pix_clk``  first beat of a frame
+``s_axis_tlast``  in     1     ``pix_clk``  last beat of a line
+``m_axis_tvalid`` out    1     ``pix_clk``  beat valid
+``m_axis_tdata``  out    48    ``pix_clk``  same layout as the input
+``m_axis_tuser``  out    1     ``pix_clk``  first beat of a frame
+``m_axis_tlast``  out    1     ``pix_clk``  last beat of a line
+``csr_req``       in     1     ``cfg_clk``  request, held until ``csr_ack`` rises
+``csr_we``        in     1     ``cfg_clk``  1 for a write
+``csr_addr``      in     8     ``cfg_clk``  word address
+``csr_wdata``     in     32    ``cfg_clk``  write data
+``csr_ack``       out    1     ``cfg_clk``  acknowledge
+``csr_rdata``     out    32    ``cfg_clk``  read data, valid while ``csr_ack`` is high
+``scan_en``       in     1                  scan shift enable
+``scan_mode``     in     1                  scan test mode, holds the internal resets inactive
+``scan_in``       in     10                 chain inputs, 0 to 7 on ``pix_clk``, 8 and 9 on ``cfg_clk``
+``scan_out``      out    10                 chain outputs (tied low in the RTL)
+================  =====  ====  ===========  =========================================================
+
+Port timing, taken from the mean clock arrival at the registers:
+
+===================  ===========  ============
+ports                input delay  output delay
+===================  ===========  ============
+``s_axis_*``         380 ps
+``m_axis_*``                      340 ps
+``csr_*``            5 ns         5 ns
+===================  ===========  ============
+
+Video
+-----
+
+A beat is transferred in every clock with ``s_axis_tvalid`` high. There is no
+``tready``. The beat leaves on ``m_axis`` exactly 28 clocks later with the same
+``tuser`` and ``tlast``, and ``m_axis_tvalid`` is high in exactly those clocks.
+The raster rules and what happens when they are broken are in ``doc/spec.rst``
+(Raster rules). In short:
+
+============================================  ==========================================
+event                                         outcome
+============================================  ==========================================
+legal raster                                  processed pixels, 28 clocks later
+line not a multiple of 32 pixels, or longer   STATUS.RASTER_ERROR set, beats still leave,
+than 7680, or not the frame's first length    content unspecified until the next ``tuser``
+gap inside a line                             as above
+under 32 idle clocks between two lines        as above
+``tuser`` on a beat that does not start a     as above
+line
+beats after a pix reset, before ``tuser``     dropped, never leave
+============================================  ==========================================
+
+Register port
+-------------
+
+A transfer is a four-phase handshake on ``cfg_clk``. The master raises
+``csr_req`` with ``csr_we``, ``csr_addr`` and ``csr_wdata`` stable. The block
+performs the access and raises ``csr_ack`` one or two cycles later, with
+``csr_rdata`` valid for a read. The master then drops ``csr_req``, and the block
+drops ``csr_ack`` in the cycle after it sees ``csr_req`` low. A new request may be
+raised once ``csr_ack`` is low. A write takes effect in the cycle ``csr_ack``
+rises. While ``cfg_rst_n`` holds its domain in reset the block gives no
+``csr_ack`` and accepts nothing. A request that waits through a reset is
+accepted after it, and a write accepted in the first cycle after the reset
+stays.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are word addresses. "S" marks a shadowed register: the video path uses
+its shadow, loaded from the working copy at the first frame start after COMMIT.
+Reads always return the working copy. Unused bits read 0, and unused addresses
+read 0 and ignore writes.
+
+===========  ==============  ======  ===  ====================  ========================================================
+address      name            access  S    reset                 fields
+===========  ==============  ======  ===  ====================  ========================================================
+0x00         ID              RO           0x4D505348            block identifier
+0x01         CONTROL         RW      yes  0x0                   [0] ENABLE, [1] reserved, reads 0
+0x02         COMMIT          RW           0x0                   [0] write 1 to request; reads 1 while the commit
+                                                                is pending or its acknowledge has not returned
+0x03         STATUS          RW1C         0x0                   [0] WRITE_WHILE_PENDING, [1] RASTER_ERROR,
+                                                                sticky, cleared by writing 1
+0x04         DECAY_FULL      RW      yes  0x1010                [7:0] dh, [15:8] dv, full resolution
+0x05         DECAY_L1        RW      yes  0x1010                [7:0] dh, [15:8] dv, L1
+0x06         DECAY_L2        RW      yes  0x1010                [7:0] dh, [15:8] dv, L2
+0x07         DECAY_L3        RW      yes  0x1010                [7:0] dh, [15:8] dv, L3
+0x08         SIM_SHIFT       RW      yes  0x4                   [3:0] similarity shift
+0x10 - 0x13  SIM_TABLE       RW      yes  0xFFFFFFFF            four 8-bit entries a word, entry 4a+b in bits [8b+7:8b]
+0x40 - 0x60  LUMA_LIFT       RW      yes  0x400                 [11:0] knot 0 to 32
+0x68 - 0x88  LUMA_COMPRESS   RW      yes  0x400                 [11:0] knot 0 to 32
+0x90 - 0xB0  CHROMA_LIFT     RW      yes  0x400                 [11:0] knot 0 to 32
+0xB8 - 0xD8  CHROMA_COMPRESS RW      yes  0x400                 [11:0] knot 0 to 32
+===========  ==============  ======  ===  ====================  ========================================================
+
+Commit
+~~~~~~
+
+#. Software writes the working registers it wants to change.
+#. It writes 1 to COMMIT. COMMIT reads 1 from then on.
+#. At the first frame start that sees the request, every shadow register loads
+   in one clock. The first beat of that frame and every beat after it use the
+   new values.
+#. The acknowledge returns and COMMIT reads 0 again, about 3 ``cfg_clk`` cycles
+   after the load and 3 after the request falls.
+
+A commit waits for a frame start without bound. A commit pending across a pix
+reset is carried out at the first frame start after it. After a pix reset the
+CONTROL shadow reads as pass-through until the next commit, so software commits
+again after every pix reset.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+==================================================  ===========================================================
+case                                                outcome
+==================================================  ===========================================================
+write to a shadowed register while COMMIT reads 1   acknowledged with no effect, STATUS.WRITE_WHILE_PENDING set
+write of 1 to COMMIT while COMMIT reads 1           no effect
+write to CONTROL, STATUS or ID                      ID ignores writes, STATUS clears the bits written with 1
+raster error event in the cycle STATUS is cleared   the flag stays set: the event wins
+write-while-pending in the cycle STATUS is cleared  the flag stays set
+pix reset in the clock of a shadow load             the reset wins and the load does not happen; the request
+                                                    stays pending for the next frame start
+cfg reset while a commit is pending                 the request is cleared at once, the working registers
+                                                    from the reset's third cycle; a load that the pix side
+                                                    had already made stands
+raster error request high across a cfg reset        acknowledged without setting the flag
+two raster error events during one handshake        the second is sent after the first, the flag is set
+                                                    (it is one flag, so one is indistinguishable from two)
+==================================================  ===========================================================

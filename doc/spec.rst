@@ -1,0 +1,388 @@
+MILLPOND-SHR specification
+==========================
+
+MILLPOND-SHR recovers shadow and highlight detail on the 8K path of the camera
+processor. It sits between color correction and the output formatter, takes two
+pixels every ``pix_clk`` cycle at 1.188 GHz and returns every pixel exactly 28
+clocks later. For each pixel it estimates the local dark and bright envelope of
+the luma, places the pixel between them and applies lift and compression curves
+chosen by that position.
+
+This document is the reference for the RTL, the reference model
+(``model/millpond_model.sv``) and the testbench. Every formula below is exact
+integer arithmetic. Ports, registers and the commit protocol are in
+``doc/interface.rst``.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   s_axis --> input register --> upsampler --> position --> curves --> gain --> m_axis
+                   |                 ^
+                   v                 | two latest merged coarse rows
+               envelope unit --> pyramid --> coarse store (6 SRAMs)
+                   ^   |                \--> coarsest store (1 SRAM)
+                   |   v
+               line store (8 SRAMs)
+
+The envelope unit and the pyramid feed the pixel path only through completed
+coarse rows, so their depth does not add to the latency.
+
+Notation
+--------
+
+A frame starts at the beat with ``tuser`` set. Lines are numbered ``y`` from 0
+within the frame and pixels ``x`` from 0 within the line. ``W`` is the line
+length in pixels, a multiple of 32 and at most 7680. ``Y`` is a 12-bit luma
+sample and ``s = Y * 16`` its value in the 12.4 envelope format (0 to 65520).
+All decays are 8-bit unsigned values in units of 1/16 code.
+
+``max`` and ``min`` compare signed values, and every intermediate term below is
+wide enough never to wrap. ``a >> n`` on a signed value is an arithmetic shift
+(it rounds toward minus infinity).
+
+Full-resolution envelopes
+-------------------------
+
+For line ``y`` and pixel ``x``, with ``P`` the previous line's envelopes from the
+line store:
+
+.. code-block:: text
+
+   Vmax[x] = s[x]                                  if y = 0
+           = max(s[x], Pmax[x] - dv)               otherwise
+   Vmin[x] = s[x]                                  if y = 0
+           = min(s[x], Pmin[x] + dv)               otherwise
+
+   Emax[0] = Vmax[0]          Emax[x] = max(Vmax[x], Emax[x-1] - dh)
+   Emin[0] = Vmin[0]          Emin[x] = min(Vmin[x], Emin[x-1] + dh)
+
+``dh`` and ``dv`` are the full-resolution decays. ``Emax`` and ``Emin`` are 16
+bits (``Emin <= s <= Emax`` always holds), and the line store keeps them for the
+next line. A flat black line with ``dh = 255`` gives ``Emax = 0`` everywhere, not a
+wrapped value near 65535.
+
+Envelope loop
+~~~~~~~~~~~~~
+
+Two pixels arrive each clock, and two serial updates of ``E = max(V, E - dh)`` do
+not fit one period, so the loop is unrolled. Outside the loop we form, for the
+even pixel ``x = 2b`` and the odd pixel ``x = 2b + 1`` of beat ``b``::
+
+   W1 = max(Vmax[2b+1], Vmax[2b] - dh)
+   T  = W1 + 2dh                     (18 bits, sign and overflow kept)
+
+The loop register holds only ``E = Emax[2b-1]``. Each clock it selects
+``Emax[2b+1] = max(W1, E - 2dh)``, computed as ``(E - 2dh) > W1`` through a compare
+of ``E`` with ``T`` in parallel with the subtract. The even result
+``Emax[2b] = max(Vmax[2b], E - dh)`` leaves the loop and is not fed back. Because
+every ``V`` is at least zero, this equals the serial form bit for bit. A
+registered restart flag, set on the first beat of every line, forces the select
+to ``W1`` and the even result to ``Vmax[0]``, so nothing of the previous line or
+of the unreset loop register reaches the output. The minimum envelope is the
+mirror image.
+
+Line store
+~~~~~~~~~~
+
+Eight single-port SRAMs of 256 words by 128 bits hold the previous line's
+envelopes, four pixels to a word:
+
+=========  ===============================================
+bits       content
+=========  ===============================================
+[15:0]     ``Emax[4w]``
+[31:16]    ``Emin[4w]``
+[63:32]    ``Emax[4w+1]``, ``Emin[4w+1]`` as above
+[95:64]    pixel ``4w+2``
+[127:96]   pixel ``4w+3``
+=========  ===============================================
+
+Word ``w`` lives in bank ``w mod 8`` at address ``w div 8`` (at most 1920 words,
+240 a bank). It is read in the clock its first beat (beat ``2w``) leaves the input
+register and written back a fixed odd number of clocks later, under 32. Reads
+therefore fall on even beats of the line and writes on odd ones, and bank
+``w mod 8`` sees word ``w`` again only 16 clocks later, so no bank is asked twice in
+one clock. The 32 idle clocks between lines keep one line's last write ahead of
+the next line's first read. Line 0 of a frame never reads the store.
+
+Coarse pyramid
+--------------
+
+Level 1 (L1) takes the full-resolution envelopes at every eighth pixel of every
+eighth line: sample ``(i, j)`` is pixel ``x = 8i`` of line ``y = 8j``. There are
+``NC = W / 8`` samples a row. Each level runs the same recurrence with its own
+decays ``dh_n``, ``dv_n``::
+
+   Vmax = in_max                             in the first row of the frame
+        = max(in_max, Amax[i, j-1] - dv_n)   otherwise
+   Amax[0, j] = Vmax[0]
+   Amax[i, j] = max(Vmax[i], Amax[i-1, j] - dh_n)
+
+and the mirror image for ``Amin`` with ``+``. The inputs are:
+
+=======  ====================================  ===========================
+level    input at sample (i, j)                samples a row, rows
+=======  ====================================  ===========================
+L1       ``Emax``, ``Emin`` at (8i, 8j)        ``NC`` (960), 540
+L2       ``A1`` at L1 sample (4k, 4l)          ``NC / 4`` (240), 135
+L3       ``A2`` at L2 sample (4m, 4n)          ``ceil(NC / 16)`` (60), 34
+=======  ====================================  ===========================
+
+The figures in parentheses are for 7680 x 4320. L2 row ``l`` is formed on L1 row
+``4l`` and L3 row ``n`` on L2 row ``4n`` (line ``128n``). Each level recurs on its
+own unmerged values, so its decays act on their own.
+
+Merge
+~~~~~
+
+The merged coarse row ``j`` combines each L1 sample with the latest L2 and L3
+samples above it::
+
+   Cmax[i, j] = max(A1max[i, j], A2max[i >> 2, j >> 2], A3max[i >> 4, j >> 4])
+   Cmin[i, j] = min(A1min[i, j], A2min[i >> 2, j >> 2], A3min[i >> 4, j >> 4])
+   Cy[i, j]   = Y at pixel 8i of line 8j
+
+A merged sample is 44 bits (``Cmax``, ``Cmin``, ``Cy``).
+
+Coarse store
+~~~~~~~~~~~~
+
+The six coarse SRAMs form three pairs, each pair with even words in its first
+SRAM and odd words in its second. Pairs 0 and 1 hold the two latest merged rows,
+row ``j`` in pair ``j mod 2``, two samples to a word (sample ``2m`` in bits [43:0],
+sample ``2m+1`` in bits [87:44], word ``m``, 240 words a SRAM at most). Pair 2
+holds the unmerged L1 row, ``A1max`` and ``A1min`` of samples ``2m`` and ``2m+1`` in
+bits [63:0] of word ``m``, and is updated in place.
+
+Merged row ``j`` overwrites row ``j - 2`` during line ``8j``, while the upsampler
+still reads row ``j - 2`` on that line. The upsampler reads each word into
+registers at least 8 clocks before the pyramid writes the same word of the new
+row, so it never sees the new row early.
+
+Coarsest store
+~~~~~~~~~~~~~~
+
+One SRAM holds the unmerged L2 row at words 0 to 119 (samples ``2k`` and
+``2k+1``, 32 bits each, in bits [63:0]) and the unmerged L3 row at words 128 to
+157 in the same layout. Both are updated in place on the rows that form them.
+
+Store schedule
+~~~~~~~~~~~~~~
+
+An L1 sample arrives every four clocks on line ``8j``. Per word of two samples
+(8 clocks) pair 2 takes one read and one write, the pair of row ``j`` one write,
+and each of pairs 0 and 1 one upsampler read, which goes to the SRAM of that
+word's parity. Each access has a fixed beat phase, and the RTL's schedule gives
+every SRAM at most one access in a clock; ``sram_256x128`` asserts this. The
+coarsest SRAM is accessed at most twice per 32 clocks. Every access of a line
+ends within 31 clocks after its last beat, before the next line can start.
+
+Upsampler
+---------
+
+Output pixel ``(x, y)`` interpolates the merged rows ``c - 1`` and ``c`` with
+``c = (y - 1) >> 3``, the two latest rows completed before line ``y`` began. Row
+``c`` is completed during line ``8c``. The first rows of a frame are handled so
+that no SRAM word of an earlier frame is used:
+
+=============  ===================================================
+line           rows used
+=============  ===================================================
+0              none: the sums are zero, so ``p = Y`` (see below)
+1 to 8         row 0 in both places (row -1 does not exist)
+9 and later    rows ``c - 1`` (upper) and ``c`` (lower)
+=============  ===================================================
+
+The taps are ``COARSE_TAPS`` samples, the same columns in both rows. With
+``i0 = x >> 3`` and ``fx = x & 7``, and every column clamped to ``0 .. NC-1``:
+
+==============  ==========================  =======================================
+``COARSE_TAPS``  columns                     horizontal weights ``wx``
+==============  ==========================  =======================================
+2               ``i0``                      8
+4 (planned)     ``i0``, ``i0+1``            ``8 - fx``, ``fx``
+6               ``i0-1``, ``i0``, ``i0+1``  ``(8 - fx) >> 1``, 4, ``(fx + 1) >> 1``
+==============  ==========================  =======================================
+
+With ``t = (y - 1) & 7``, the vertical weights are ``8 - t`` for row ``c - 1`` and
+``t`` for row ``c``. For each tap, with ``C`` its merged sample::
+
+   ws = wx * wy                                (0 to 64, the spatial weights sum to 64)
+   d  = |Y - Cy|
+   k  = min(15, d >> sim_shift)
+   w  = ws * sim_table[k]                      (0 to 16320)
+
+   W    = sum of w                             (14 bits)
+   Smax = sum of w * Cmax                      (30 bits)
+   Smin = sum of w * Cmin                      (30 bits)
+
+Position
+--------
+
+With ``D = Smax - Smin`` (never negative) and ``N = 16 * Y * W - Smin``::
+
+   if D = 0:        p = Y             (flat area, zero weights, or line 0)
+   else if N <= 0:  p = 0
+   else if N >= D:  p = 4095
+   else:            p = min(4095, (n16 * r1) >> 19)
+
+``p`` is the pixel's place between the envelopes, 12 bits, 4096 meaning 1. The
+reciprocal of ``D`` comes from a table and one Newton step:
+
+.. code-block:: text
+
+   lz  = leading zeros of D in 30 bits (0 to 29)
+   Dn  = D << lz                              (bit 29 set)
+   r0  = floor(2^19 / (129 + 2 * Dn[28:23]))  (table of 64, 2056 to 4064)
+   e   = Dn[29:14] * r0                       (28 bits)
+   t16 = (2^28 - e) >> 12                     (16 bits)
+   r1  = (r0 * t16) >> 11                     (17 bits)
+   n16 = (N << lz) >> 14                      (16 bits, N < D here)
+
+``r1`` is ``2^45 / Dn`` to about 14 bits. Where ``D`` is zero the reciprocal is
+never used, so it never sees zero.
+
+Curves and gain
+---------------
+
+Four curves of 33 knots, each knot a 12-bit gain with 1024 as unity, give the
+gains: luma lift ``LY``, luma compression ``CY``, chroma lift ``LC`` and chroma
+compression ``CC``. A curve is read at position ``p`` by linear interpolation::
+
+   k = p >> 7,   f = p & 127
+   curve(p) = K[k] + (((K[k+1] - K[k]) * f) >> 7)
+
+Each pixel's luma uses its own ``p``. The chroma pair of a beat uses
+``pc = (p_even + p_odd) >> 1``. Then::
+
+   gY = (LY(p) * CY(p)) >> 10                     (14 bits)
+   Yout = min(4095, (Y * gY) >> 10)
+   gC = (LC(pc) * CC(pc)) >> 10
+   Cout = min(4095, max(0, 2048 + (((C - 2048) * gC) >> 10)))   for C = Cb, Cr
+
+With CONTROL.ENABLE clear, ``tdata`` leaves unchanged at the same latency.
+
+Latency
+-------
+
+A beat sampled on ``s_axis`` at clock edge ``n`` is driven on ``m_axis`` after edge
+``n + 28``, with its ``tuser`` and ``tlast``. The latency is the same for every
+beat, in every mode of CONTROL and across raster errors.
+
+==============================================  ======
+pixel path stage group                          clocks
+==============================================  ======
+input register, west to east transit            2
+upsampler                                       8
+position (product, reciprocal, Newton, product) 8
+curves (index, knot select, interpolation)      6
+gain on Y, Cb, Cr, clamp, output register       4
+total                                           28
+==============================================  ======
+
+Raster rules
+------------
+
+The block takes its geometry from ``tuser`` and ``tlast``. A legal raster obeys:
+
+- every line is a multiple of 32 pixels (16 beats) and at most 7680 pixels,
+- every line of a frame has the length of the frame's first line,
+- beats of a line arrive on consecutive clocks,
+- at least 32 idle clocks separate the last beat of a line from the first beat
+  of the next, across a frame boundary too,
+- ``tuser`` is set only on the first beat of a line.
+
+A beat that breaks a rule raises one raster error event for its line (at most
+one a line), which sets STATUS.RASTER_ERROR. The pixels still leave with the
+fixed latency, but their content is unspecified until the next ``tuser``. After
+a pix reset the block drops beats until the first ``tuser``.
+
+Registers and shadows
+---------------------
+
+Software writes working registers on ``cfg_clk`` and then sets COMMIT. The
+request crosses to ``pix_clk`` through a two-flop synchronizer, and at the first
+frame start that sees it every shadow register loads in the same clock (the
+clock in which the ``tuser`` beat leaves the input register). An acknowledge
+returns through a second synchronizer and clears the request. The whole frame,
+from its first beat to its last, uses one set of shadows. The 32-clock gap keeps
+the previous frame's last beats clear of the load, because the pixel path is 28
+clocks deep.
+
+Each unit holds its own working and shadow banks. The ``cfg_clk`` bus is
+broadcast to them, and the curve bits never cross the die.
+
+Resets
+------
+
+Both resets are asserted asynchronously at the pins and enter their domain
+through a two-flop reset synchronizer, which gives a synchronous reset inside.
+With ``scan_mode`` set the synchronized reset is held inactive. Datapath
+registers carry no reset.
+
+==============  ========================  ================================================
+reset           minimum length            what a reset of this domain alone does
+==============  ========================  ================================================
+``pix_rst_n``   4 ``pix_clk`` cycles      Clears the valid pipeline, so no beat in flight
+                                          leaves. Drops input beats until the first
+                                          ``tuser``. Clears CONTROL's shadow to pass-through
+                                          (software must commit again), the commit
+                                          acknowledge and the raster error request.
+                                          Working registers and a pending commit stay.
+``cfg_rst_n``   4 ``cfg_clk`` cycles      Clears the commit request at once, the working
+                                          registers from its third cycle on (the clear ends
+                                          with the reset), the sticky STATUS flags and the
+                                          crossings' receivers. No ``csr_ack`` is given while
+                                          it lasts. Shadows and video are untouched.
+==============  ========================  ================================================
+
+The minimum lengths cover the two-flop synchronizer in each domain and the
+working-register clear. Neither side waits on the other without bound, so a
+reset or a stopped clock in one domain never hangs the other.
+
+Crossings
+---------
+
+===========================================  =============================================
+crossing                                     scheme
+===========================================  =============================================
+``pix_rst_n``, ``cfg_rst_n``                 reset synchronizer in each domain
+commit request, cfg to pix                   two-flop synchronizer (``sync_2ff``)
+working registers to shadows                 qualified by the synchronized request
+commit acknowledge, pix to cfg               two-flop synchronizer
+raster error, pix to cfg                     request level held until a synchronized
+                                             acknowledge returns (four-phase)
+===========================================  =============================================
+
+A raster error event on ``pix_clk`` raises a request level that stays until the
+synchronized acknowledge returns, then drops, and the cfg side drops its
+acknowledge in turn. An event that arrives while a handshake is under way is
+remembered and sent after it, so two events 3 clocks apart still set the flag.
+Zero means "no event" on both sides, so a reset of either domain alone can
+never create an event. After a ``cfg_rst_n`` the cfg side acknowledges a request
+that is already high without setting the flag, because that event belonged to
+the time before the reset.
+
+Clock gating and scan
+---------------------
+
+Clock gates (``ICGx1_ASAP7_75t_R`` inside ``clock_gate``) sit on the working and
+shadow banks, the pyramid and the upsampler's coarse registers, with
+``scan_en`` as their test enable. Ten scan chains are stitched after placement,
+0 to 7 on ``pix_clk`` and 8 and 9 on ``cfg_clk``. Scan flops (``SDFHx1``) have only
+QN, so the chains invert.
+
+Floorplan
+---------
+
+The fifteen SRAMs take 15 x 16.72 x 84 = 21,067 um2. With about 8,000 um2 of
+standard cells, taps included, 54% utilization gives a core of about
+53,800 um2, or 367 x 147 um at 2.5 to 1. The SRAMs stand in one row along the
+north edge, tops flush with the core, in pairs whose west member is mirrored so
+that both pin edges face one 12 um channel. Seven pairs and the single coarsest
+SRAM use 15 x 16.72 + 8 x 12 = 347 um of the 367. West to east: the line store,
+the coarsest store and the coarse store. The logic fills the 60 um strip below
+in data-flow order, and video enters on the west edge and leaves on the east.
+``doc/flow.rst`` gives the derivation in full.
