@@ -1,0 +1,20 @@
+# Synthesis, layout, simulation and equivalence tools of the flow, included by the Makefile
+
+# Four threads on four pinned cores, shared fairly with other jobs on the machine
+FLOW_CPUS ?= 4-7
+PIN = taskset -c $(FLOW_CPUS)
+
+# Synthesis: Tcl script, words top, netlist, report folder, constraints, file list, Vt list
+SYNTH_VTS ?= LVT SLVT RVT
+SYNTH = $(PIN) gatesyn tools/synth.tcl
+SYNTH_VERSION = gatesyn --version
+
+# Layout: OpenROAD Tcl stages
+PNR = $(PIN) laypnr -threads 4 -no_splash -exit
+PNR_VERSION = laypnr --version
+
+# Simulation and equivalence
+SIM = poppy sim
+SIM_VERSION = poppy --version
+EQUIV = eqcheck --config
+EQUIV_VERSION = eqcheck --version
