@@ -1,0 +1,98 @@
+# MILLPOND-SHR build
+
+include tools/tools.mk
+
+TOP := millpond_shr
+FLOW := build/flow
+SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+export FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: all synth floorplan place report picture check-floorplan early clean-flow FORCE
+all: report
+
+# Content stamps
+# A stage reruns only when the text of one of its inputs, or its command, changes. Each stamp file is
+# rewritten only then, so its date moves with content alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# RTL file list
+# rtl/files.f where it exists, else every rtl/*.sv with packages first.
+FILE_LIST ?= $(if $(wildcard rtl/files.f),rtl/files.f,$(FLOW)/files.f)
+RTL_FILES = $(if $(wildcard rtl/files.f),$(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f),$(wildcard rtl/*.sv))
+
+$(FLOW)/files.f: FORCE
+	@mkdir -p $(@D)
+	@ls rtl/*_pkg.sv 2>/dev/null > $@.new || true
+	@ls rtl/*.sv | grep -v '_pkg\.sv$$' >> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# Synthesis
+$(FLOW)/stamps/synth: FORCE | $(FILE_LIST)
+	$(call stamp,$(FILE_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC),$(SYNTH) $(SYNTH_VTS))
+
+$(FLOW)/synth.v: $(FLOW)/stamps/synth
+	$(SYNTH) $(TOP) $@ $(FLOW)/reports $(SDC) $(FILE_LIST) "$(SYNTH_VTS)" > $(FLOW)/synth.log 2>&1 \
+		|| { tail -20 $(FLOW)/synth.log; exit 1; }
+
+synth: $(FLOW)/synth.v
+
+# Layout stages
+# Each stage reads the database of the one before and writes its own, with a DEF beside it.
+LAYOUT_ENV = BUILD=$(FLOW) NETLIST=$(FLOW)/synth.v SDC=$(SDC)
+
+define layout_stage
+$(FLOW)/stamps/$(1): FORCE | $(2)
+	$$(call stamp,$(2) flow/$(1).tcl flow/libraries.tcl $(SDC),$(PNR))
+
+$(FLOW)/$(3).odb: $(FLOW)/stamps/$(1)
+	$(LAYOUT_ENV) $(PNR) flow/$(1).tcl > $(FLOW)/$(1).log 2>&1 || { tail -20 $(FLOW)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,floorplan,$(FLOW)/synth.v,1_floorplan))
+$(eval $(call layout_stage,power,$(FLOW)/1_floorplan.odb,2_power))
+$(eval $(call layout_stage,scan_swap,$(FLOW)/2_power.odb,3_scan))
+$(eval $(call layout_stage,global_place,$(FLOW)/3_scan.odb,4_global))
+$(eval $(call layout_stage,scan_stitch,$(FLOW)/4_global.odb,5_stitch))
+$(eval $(call layout_stage,detail_place,$(FLOW)/5_stitch.odb,6_place))
+
+floorplan: $(FLOW)/3_scan.odb
+place: $(FLOW)/6_place.odb $(FLOW)/placed.png
+
+# Timing, cells by unit and congestion
+$(FLOW)/stamps/report: FORCE | $(FLOW)/6_place.odb
+	$(call stamp,$(FLOW)/6_place.odb flow/report.tcl flow/libraries.tcl $(SDC),$(PNR))
+
+$(FLOW)/reports/timing.txt: $(FLOW)/stamps/report
+	$(LAYOUT_ENV) $(PNR) flow/report.tcl > $(FLOW)/report.log 2>&1 || { tail -20 $(FLOW)/report.log; exit 1; }
+	@cat $(FLOW)/reports/timing.txt $(FLOW)/reports/units.txt
+
+report: $(FLOW)/reports/timing.txt check-floorplan
+
+# Picture of the placed layout
+$(FLOW)/stamps/picture: FORCE | $(FLOW)/6_place.odb
+	$(call stamp,$(FLOW)/6_place.def flow/picture.tcl,openroad)
+
+$(FLOW)/placed.png: $(FLOW)/stamps/picture
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW)/6_place.def IMAGE=$@ openroad -no_splash -exit flow/picture.tcl \
+		> $(FLOW)/picture.log 2>&1 || { tail -20 $(FLOW)/picture.log; exit 1; }
+	@test -s $@
+
+picture: $(FLOW)/placed.png
+
+# Floorplan and scan targets
+check-floorplan: $(FLOW)/6_place.odb
+	$(LAYOUT_ENV) $(PNR) flow/check_floorplan.tcl
+
+# Constraints and taps on the placed design
+early: $(FLOW)/6_place.odb
+	signoff run signoff/$(TOP).toml --early $(FLOW)/6_place.def --out $(FLOW)/signoff_early
+
+clean-flow:
+	rm -rf $(FLOW)
+
+FORCE:

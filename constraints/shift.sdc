@@ -1,0 +1,85 @@
+# MILLPOND-SHR scan shift mode (ps, fF)
+
+set shift_period 10000.0
+
+# Clocks
+# Both clocks shift at 100 MHz. Chains 0 to 7 run on pix_clk and 8 and 9 on cfg_clk, so no chain crosses.
+create_clock -name pix_clk -period $shift_period [get_ports pix_clk]
+create_clock -name cfg_clk -period $shift_period [get_ports cfg_clk]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Shift held on
+# scan_en selects SI on every scan flop and opens every clock gate, and scan_mode holds the internal resets off.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM has a typical view only, so it gets twice the derate of the cells.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+source /opt/signoff/sdc.tcl
+set pix_outside [at_mean_arrival pix_clk]
+set cfg_outside [at_mean_arrival cfg_clk]
+
+# Scan ports
+# The tester drives scan_in and samples scan_out with half a shift period each way.
+set pix_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set pix_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set cfg_scan_in [get_ports {scan_in[8] scan_in[9]}]
+set cfg_scan_out [get_ports {scan_out[8] scan_out[9]}]
+set_input_delay {*}$pix_outside -max 5000 $pix_scan_in
+set_input_delay {*}$pix_outside -min 0 $pix_scan_in
+set_output_delay {*}$pix_outside -max 5000 $pix_scan_out
+set_output_delay {*}$pix_outside -min 0 $pix_scan_out
+set_input_delay {*}$cfg_outside -max 5000 $cfg_scan_in
+set_input_delay {*}$cfg_outside -min 0 $cfg_scan_in
+set_output_delay {*}$cfg_outside -max 5000 $cfg_scan_out
+set_output_delay {*}$cfg_outside -min 0 $cfg_scan_out
+
+# Functional ports
+# Their budgets stay as in functional use, so no path is left unconstrained while shifting.
+set video_in [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tuser s_axis_tlast}]
+set_input_delay {*}$pix_outside -max 380 $video_in
+set_input_delay {*}$pix_outside -min 0 $video_in
+set video_out [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tuser m_axis_tlast}]
+set_output_delay {*}$pix_outside -max 340 $video_out
+set_output_delay {*}$pix_outside -min 0 $video_out
+set csr_in [get_ports {csr_req csr_we csr_addr[*] csr_wdata[*]}]
+set csr_out [get_ports {csr_ack csr_rdata[*]}]
+set_input_delay {*}$cfg_outside -max 5000 $csr_in
+set_input_delay {*}$cfg_outside -min 0 $csr_in
+set_output_delay {*}$cfg_outside -max 5000 $csr_out
+set_output_delay {*}$cfg_outside -min 0 $csr_out
+
+# Crossings between pix_clk and cfg_clk
+# As in functional use: bounded to one pix_clk period with no hold check, since the clocks stay asynchronous.
+set pix_period 841.7
+set first_stages [get_pins -hierarchical *first_stage*/D]
+set shadows [get_pins -hierarchical *shadow*/D]
+set workings [get_cells -hierarchical *working*]
+set_max_delay -ignore_clock_latency $pix_period -from [get_clocks cfg_clk] -to $first_stages
+set_false_path -hold -from [get_clocks cfg_clk] -to $first_stages
+set_max_delay -ignore_clock_latency $pix_period -from [get_clocks pix_clk] -to $first_stages
+set_false_path -hold -from [get_clocks pix_clk] -to $first_stages
+set_max_delay -ignore_clock_latency $pix_period -from $workings -to $shadows
+set_false_path -hold -from $workings -to $shadows
+
+# Resets
+# Asserted without regard to either clock, into their own synchronizers only.
+set_input_delay {*}$pix_outside 0 [get_ports pix_rst_n]
+set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
+set_max_delay -ignore_clock_latency $pix_period -from [get_ports pix_rst_n] -to $first_stages
+set_false_path -hold -from [get_ports pix_rst_n] -to $first_stages
+set_max_delay -ignore_clock_latency $shift_period -from [get_ports cfg_rst_n] -to $first_stages
+set_false_path -hold -from [get_ports cfg_rst_n] -to $first_stages

@@ -1,0 +1,310 @@
+# Placed design against the floorplan and scan targets
+set build $::env(BUILD)
+set database [expr {[info exists ::env(DB)] ? $::env(DB) : "$build/6_place.odb"}]
+read_db $database
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set failures {}
+
+proc fail {text} { lappend ::failures $text; puts "FAIL $text" }
+proc pass {text} { puts "pass $text" }
+proc um {value} { expr {double($value) / $::units} }
+
+# Outline
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set aspect [expr {$core_width / $core_height}]
+if {abs($core_width - 367.0) > 1.0 || abs($core_height - 147.0) > 1.0} {
+    fail [format "core is %.2f x %.2f um, planned 367 x 147" $core_width $core_height]
+} elseif {$aspect < 2.4 || $aspect > 2.6} {
+    fail [format "core aspect %.2f, planned 2.5" $aspect]
+} else {
+    pass [format "core %.2f x %.2f um, aspect %.2f" $core_width $core_height $aspect]
+}
+
+# Utilization
+# Standard cells with taps, fill and decap left out, plus macros, over the core.
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization < 46.0 || $utilization > 56.0} {
+    fail [format "utilization %.1f%% lies outside 46%% to 56%% after placement (54%% planned when routed)" $utilization]
+} else {
+    pass [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
+}
+
+# SRAM row
+set expected {}
+foreach bank {0 1 2 3 4 5 6 7} { lappend expected "line_store $bank" }
+lappend expected "coarsest_store 0"
+foreach bank {0 1 2 3 4 5} { lappend expected "coarse_store $bank" }
+set row {}
+foreach inst $macros {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} { fail "macro $name is no fakeram_256x128"; continue }
+    set bank 0
+    regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank
+    if {![regexp {(coarsest_store|coarse_store|line_store)} $name -> store]} { fail "SRAM $name is in no store"; continue }
+    lappend row [list [[$inst getBBox] xMin] "$store $bank" $inst]
+}
+set row [lsort -integer -index 0 $row]
+set order [lmap entry $row { lindex $entry 1 }]
+if {$order ne $expected} {
+    fail "SRAMs west to east are {[join $order {, }]}"
+} else {
+    pass "15 SRAMs in store order west to east"
+}
+set core_top [$core yMax]
+set tops_flush 1
+foreach entry $row {
+    set inst [lindex $entry 2]
+    if {[[$inst getBBox] yMax] != $core_top} {
+        set tops_flush 0
+        fail "[lindex $entry 1] top at [um [[$inst getBBox] yMax]] um, core top at [um $core_top] um"
+    }
+}
+if {$tops_flush} { pass "SRAM tops flush with the core" }
+
+# Orientation and channels
+# Pins lie on the LEF's west edge, so R0 faces west and MY faces east. Each pin edge must face a channel of
+# about 12 um, and every other edge must abut its neighbour.
+set channels 0
+set facing 1
+for {set index 0} {$index < [llength $row]} {incr index} {
+    set inst [lindex $row $index 2]
+    set label [lindex $row $index 1]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MY}} { fail "$label is placed $orient"; set facing 0; continue }
+    set box [$inst getBBox]
+    if {$orient eq "R0"} {
+        if {$index == 0} { fail "$label faces the core edge"; set facing 0; continue }
+        set gap [um [expr {[$box xMin] - [[[lindex $row [expr {$index - 1}] 2] getBBox] xMax]}]]
+    } else {
+        if {$index == [llength $row] - 1} { fail "$label faces the core edge"; set facing 0; continue }
+        set gap [um [expr {[[[lindex $row [expr {$index + 1}] 2] getBBox] xMin] - [$box xMax]}]]
+    }
+    if {$gap < 11.0 || $gap > 13.0} {
+        fail [format "%s (%s) faces a channel of %.2f um" $label $orient $gap]
+        set facing 0
+    }
+}
+for {set index 1} {$index < [llength $row]} {incr index} {
+    set west [lindex $row [expr {$index - 1}] 2]
+    set east [lindex $row $index 2]
+    set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+    if {$gap > 13.0} { fail [format "gap of %.2f um before %s" $gap [lindex $row $index 1]]; set facing 0 }
+    if {$gap > 1.0} { incr channels }
+}
+if {$facing && $channels == 8} {
+    pass "every SRAM pin edge faces a 12 um channel, pairs abut on their blank edges"
+} elseif {$facing} {
+    fail "$channels channels between SRAMs, 8 planned"
+}
+
+# Keep-outs
+# No standard cell within 2 um of an SRAM.
+set halo [expr {round(2.0 * $units) - 1}]
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [[$macro getBBox] getBox]
+        if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+            [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+            if {$intruders < 5} { fail "[$inst getName] lies inside the keep-out of [$macro getName]" }
+            incr intruders
+        }
+    }
+}
+if {$intruders == 0} { pass "SRAM keep-outs of 2 um clear" } else { fail "$intruders cells inside SRAM keep-outs" }
+
+# Pin sides
+set die [$block getDieArea]
+set strip_top [expr {[lindex [lsort -integer [lmap m $macros { [$m getBBox] yMin }]] 0]}]
+set misplaced 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set placed [$bterm getFirstPinLocation]
+    if {[lindex $placed 0] == 0} { fail "port $name is not placed"; incr misplaced; continue }
+    lassign [lrange $placed 1 2] x y
+    set edges [list west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+                   south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+    set edge [lindex [lsort -integer -stride 2 -index 1 $edges] 0]
+    if {[string match s_axis_* $name]} {
+        set side [expr {$edge eq "west" && $y < $strip_top ? "ok" : "west edge below the SRAMs"}]
+    } elseif {[string match m_axis_* $name]} {
+        set side [expr {$edge eq "east" && $y < $strip_top ? "ok" : "east edge below the SRAMs"}]
+    } else {
+        set side [expr {$edge eq "south" ? "ok" : "south edge"}]
+    }
+    if {$side ne "ok"} { fail "port $name at ([um $x], [um $y]) belongs on the $side"; incr misplaced }
+    if {$name eq "pix_clk" && abs($x - ([$die xMin] + [$die xMax]) / 2) > 5 * $units} {
+        fail "pix_clk at x = [um $x] um, not at the middle of the south edge"
+        incr misplaced
+    }
+}
+if {$misplaced == 0} { pass "ports on their planned edges, pix_clk at the south middle" }
+
+# Routing layers
+# Signals stop at M7 in every stage's settings and in the pins; M8 and M9 carry only the supply.
+set settings 0
+foreach script [glob [file join [file dirname [info script]] *.tcl]] {
+    set handle [open $script]
+    foreach line [split [read $handle] \n] {
+        if {![regexp {^\s*set_routing_layers\s.*-signal\s+(\S+)-(\S+)} $line -> lowest highest]} continue
+        incr settings
+        if {$highest ne "M7"} { fail "[file tail $script] routes signals up to $highest" }
+    }
+    close $handle
+}
+if {$settings == 0} { fail "no stage sets the signal routing layers" }
+set high_pins 0
+foreach bterm [$block getBTerms] {
+    set supply [expr {[[$bterm getNet] getSigType] in {POWER GROUND}}]
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {!$supply && $layer in {M8 M9}} { incr high_pins; fail "signal port [$bterm getName] on $layer" }
+            if {$supply && $layer ne "M9"} { incr high_pins; fail "supply pin of [$bterm getName] on $layer" }
+        }
+    }
+}
+if {$settings > 0 && $high_pins == 0} { pass "signals on M2 to M7 in $settings stage settings, supply pins on M9" }
+
+# Envelope density
+# Measured in bins of 40 rows square over the row area, so halos and blockages don't dilute it. Every bin that
+# holds an envelope cell stays below 65%, leaving the ECO's cells room beside the loop.
+set bin [expr {40 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+proc bin_of {x y} { list [expr {$x / $::bin}] [expr {$y / $::bin}] }
+set free {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    for {set x [$box xMin]} {$x < [$box xMax]} {set x [expr {($x / $bin + 1) * $bin}]} {
+        set end [expr {min([$box xMax], ($x / $bin + 1) * $bin)}]
+        set key [bin_of $x $y]
+        dict set free $key [expr {([dict exists $free $key] ? [dict get $free $key] : 0) + ($end - $x) * [$box dy]}]
+    }
+}
+set used {}
+set envelope_bins {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} continue
+    lassign [$inst getLocation] x y
+    set key [bin_of $x $y]
+    dict set used $key [expr {([dict exists $used $key] ? [dict get $used $key] : 0) + [$master getWidth] * [$master getHeight]}]
+    if {[string match u_envelope.* [$inst getName]]} { dict set envelope_bins $key 1 }
+}
+set densest 0.0
+foreach key [dict keys $envelope_bins] {
+    if {![dict exists $free $key]} continue
+    set density [expr {100.0 * [dict get $used $key] / [dict get $free $key]}]
+    if {$density > $densest} { set densest $density; set where $key }
+}
+if {![dict size $envelope_bins]} {
+    fail "no cell of u_envelope is placed"
+} elseif {$densest >= 65.0} {
+    fail [format "envelope bin at (%.0f, %.0f) um is %.1f%% dense, limit 65%%" \
+        [um [expr {[lindex $where 0] * $bin}]] [um [expr {[lindex $where 1] * $bin}]] $densest]
+} else {
+    pass [format "envelope at most %.1f%% dense over %d bins" $densest [dict size $envelope_bins]]
+}
+
+# Scan chains
+# Followed from each scan_in through SI and QN to its scan_out.
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] } }
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            foreach pin {CLK A} {
+                set input [[$iterm getInst] findITerm $pin]
+                if {$input ne "NULL" && [$input getNet] ne "NULL"} { set next [$input getNet]; break }
+            }
+        }
+        if {$next eq ""} { return "" }
+        set net $next
+    }
+    return ""
+}
+
+proc through_buffers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend found [list flop $inst]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            set output [$inst findITerm Y]
+            if {[$output getNet] ne "NULL"} { lappend found {*}[through_buffers [$output getNet]] }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port $bterm] }
+    }
+    return $found
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops } }
+set lengths {pix_clk {} cfg_clk {}}
+set chained 0
+for {set chain 0} {$chain < 10} {incr chain} {
+    set domain [expr {$chain < 8 ? "pix_clk" : "cfg_clk"}]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set last ""
+    set ended ""
+    while {$net ne "NULL" && $length <= $scan_flops} {
+        set next [through_buffers $net]
+        set flops [lsearch -all -inline -index 0 $next flop]
+        set ports [lsearch -all -inline -index 0 $next port]
+        if {[llength $flops] > 1} { fail "chain $chain forks after [llength $flops] flops"; break }
+        if {[llength $flops] == 0} {
+            if {[llength $ports]} { set ended [[lindex $ports 0 1] getName] }
+            break
+        }
+        set last [lindex $flops 0 1]
+        set port [clock_port [[$last findITerm CLK] getNet]]
+        if {$port ne $domain} { fail "chain $chain: [$last getName] is clocked from '$port', not $domain" }
+        incr length
+        set net [[$last findITerm QN] getNet]
+    }
+    if {$ended ne "scan_out\[$chain\]"} { fail "chain $chain ends at '$ended' after $length flops" }
+    if {$last ne "" && [string match *first_stage* [$last getName]]} {
+        fail "chain $chain ends on the synchronizer stage [$last getName]"
+    }
+    dict lappend lengths $domain $length
+    incr chained $length
+}
+if {$chained != $scan_flops} { fail "$chained of $scan_flops scan flops are on a chain" }
+dict for {domain counts} $lengths {
+    set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
+    if {$spread > 1} { fail "$domain chains are unbalanced: $counts" }
+}
+if {![llength [lsearch -all -glob $failures *chain*]]} {
+    pass "10 chains, [join [dict get $lengths pix_clk] /] on pix_clk and [join [dict get $lengths cfg_clk] /] on cfg_clk"
+}
+
+if {[llength $failures]} {
+    error "floorplan check: [llength $failures] failures"
+}
+puts "floorplan check: all targets met"

@@ -1,0 +1,23 @@
+# Placement repair and detailed placement
+set build $::env(BUILD)
+read_db $build/5_stitch.odb
+source [file join [file dirname [info script]] libraries.tcl]
+read_sdc $::env(SDC)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The envelope unit keeps its padding through legalization.
+set_placement_padding -instances [get_cells u_envelope.*] -left 1 -right 1
+
+# Port buffers
+# Every switching port gets its own buffer. Inputs under case analysis (scan_en, scan_mode) are left alone;
+# repair then builds scan_en's tree for its fanout.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build/6_place.odb
+write_def $build/6_place.def

@@ -1,0 +1,95 @@
+# Floorplan: outline, SRAM row, pins and tap cells
+set build $::env(BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+read_lef $platform/lef/fakeram_256x128.lef
+source [file join [file dirname [info script]] libraries.tcl]
+
+read_verilog $::env(NETLIST)
+link_design millpond_shr
+read_sdc $::env(SDC)
+
+# Outline
+# Sizes snap to the site (0.054 um) and to eight rows, which puts an SRAM flush with the top on its pin tracks.
+set site_width 0.054
+set row_height 0.27
+set core_width [expr {round(367.0 / $site_width) * $site_width}]
+set core_height [expr {round(147.0 / $row_height / 8) * 8 * $row_height}]
+set margin [expr {8 * $row_height}]
+set core_left $margin
+set core_bottom $margin
+set core_right [expr {$margin + $core_width}]
+set core_top [expr {$margin + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 [expr {$core_right + $margin}] [expr {$core_top + $margin}]] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# SRAM row
+# Found by master and name. Each pair faces one channel, the west SRAM mirrored so its pins (west edge in the
+# LEF) turn east. The coarsest SRAM keeps R0 and gets a channel of its own on its west side.
+set channel 12.0
+set sram_width 16.72
+set sram_height 84.0
+set sram_bottom [expr {$core_top - $sram_height}]
+set stores {line_store {} coarsest_store {} coarse_store {}}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set name [$inst getName]
+    if {![regexp {(coarsest_store|coarse_store|line_store)} $name -> store]} {
+        error "SRAM $name belongs to no known store"
+    }
+    set bank 0
+    regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank
+    dict lappend stores $store [list $bank $name]
+}
+set expected {line_store 8 coarsest_store 1 coarse_store 6}
+dict for {store count} $expected {
+    if {[llength [dict get $stores $store]] != $count} {
+        error "found [llength [dict get $stores $store]] SRAMs of $store, expected $count"
+    }
+}
+
+set x $core_left
+foreach store {line_store coarsest_store coarse_store} {
+    set banks [lsort -integer -index 0 [dict get $stores $store]]
+    if {[llength $banks] == 1} {
+        set x [expr {$x + $channel}]
+        place_macro -macro_name [lindex $banks 0 1] -location [list $x $sram_bottom] -orientation R0
+        set x [expr {$x + $sram_width}]
+        continue
+    }
+    foreach {west east} $banks {
+        place_macro -macro_name [lindex $west 1] -location [list $x $sram_bottom] -orientation MY
+        set x [expr {$x + $sram_width + $channel}]
+        place_macro -macro_name [lindex $east 1] -location [list $x $sram_bottom] -orientation R0
+        set x [expr {$x + $sram_width}]
+    }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# Pins
+# Video runs west to east through the logic strip under the SRAM row; the rest sits on the south edge.
+set strip_top [expr {$sram_bottom - 2.0}]
+set video_in {s_axis_tvalid s_axis_tdata[*] s_axis_tuser s_axis_tlast}
+set video_out {m_axis_tvalid m_axis_tdata[*] m_axis_tuser m_axis_tlast}
+set_io_pin_constraint -pin_names [get_ports $video_in] -region "left:$core_bottom-$strip_top"
+set_io_pin_constraint -pin_names [get_ports $video_out] -region "right:$core_bottom-$strip_top"
+set south [get_ports {csr_* pix_rst_n cfg_clk cfg_rst_n scan_*}]
+set_io_pin_constraint -pin_names $south -region bottom:*
+set die_middle [expr {($core_right + $margin) / 2.0}]
+place_pin -pin_name pix_clk -layer M5 -location [list $die_middle 0.0] -pin_size {0.048 0.6} -force_to_die_boundary
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.864
+
+# Tap cells
+# The halo keeps a 2 um keep-out round every SRAM.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 2.0 -halo_width_y 2.0
+
+write_db $build/1_floorplan.odb
+write_def $build/1_floorplan.def
