@@ -8,7 +8,7 @@ SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth floorplan place report picture check-floorplan early clean-flow FORCE
+.PHONY: all synth floorplan place report picture check-floorplan test-floorplan-check early clean-flow FORCE
 all: report
 
 # Content stamps
@@ -87,6 +87,10 @@ picture: $(FLOW)/placed.png
 # Floorplan and scan targets
 check-floorplan: $(FLOW)/6_place.odb
 	$(LAYOUT_ENV) $(PNR) flow/check_floorplan.tcl
+
+# The check must pass the placed design and fail a damaged copy
+test-floorplan-check: $(FLOW)/6_place.odb
+	BUILD=$(FLOW) PNR="$(PNR)" tests/floorplan_check.sh
 
 # Constraints and taps on the placed design
 early: $(FLOW)/6_place.odb

@@ -80,10 +80,26 @@ set video_in {s_axis_tvalid s_axis_tdata[*] s_axis_tuser s_axis_tlast}
 set video_out {m_axis_tvalid m_axis_tdata[*] m_axis_tuser m_axis_tlast}
 set_io_pin_constraint -pin_names [get_ports $video_in] -region "left:$core_bottom-$strip_top"
 set_io_pin_constraint -pin_names [get_ports $video_out] -region "right:$core_bottom-$strip_top"
-set south [get_ports {csr_* pix_rst_n cfg_clk cfg_rst_n scan_*}]
+set south [get_ports {csr_* pix_rst_n cfg_clk cfg_rst_n scan_en scan_mode}]
 set_io_pin_constraint -pin_names $south -region bottom:*
 set die_middle [expr {($core_right + $margin) / 2.0}]
 place_pin -pin_name pix_clk -layer M5 -location [list $die_middle 0.0] -pin_size {0.048 0.6} -force_to_die_boundary
+
+# Scan pins
+# Chains are stitched later in vertical stripes, eight across the strip for pix_clk and two for cfg_clk.
+# Each chain climbs the west half of its stripe and comes back down the east half, so its scan_in goes a
+# quarter of the way into the stripe and its scan_out three quarters.
+foreach {first count} {0 8 8 2} {
+    set stripe [expr {$core_width / $count}]
+    for {set index 0} {$index < $count} {incr index} {
+        set chain [expr {$first + $index}]
+        set left [expr {$core_left + $index * $stripe}]
+        place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list [expr {$left + 0.25 * $stripe}] 0.0] \
+            -pin_size {0.048 0.6} -force_to_die_boundary
+        place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$left + 0.75 * $stripe}] 0.0] \
+            -pin_size {0.048 0.6} -force_to_die_boundary
+    }
+}
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.864
 
 # Tap cells
