@@ -9,7 +9,7 @@ the luma, places the pixel between them and applies lift and compression curves
 chosen by that position.
 
 This document is the reference for the RTL, the reference model
-(``model/millpond_model.sv``) and the testbench. Every formula below is exact
+(``model/millpond_model_pkg.sv``) and the testbench. Every formula below is exact
 integer arithmetic. Ports, registers and the commit protocol are in
 ``doc/interface.rst``.
 
@@ -33,7 +33,7 @@ Notation
 --------
 
 A frame starts at the beat with ``tuser`` set. Lines are numbered ``y`` from 0
-within the frame and pixels ``x`` from 0 within the line. ``W`` is the line
+within the frame and pixels ``x`` from 0 within the line. ``NX`` is the line
 length in pixels, a multiple of 32 and at most 7680. ``Y`` is a 12-bit luma
 sample and ``s = Y * 16`` its value in the 12.4 envelope format (0 to 65520).
 All decays are 8-bit unsigned values in units of 1/16 code.
@@ -112,7 +112,7 @@ Coarse pyramid
 
 Level 1 (L1) takes the full-resolution envelopes at every eighth pixel of every
 eighth line: sample ``(i, j)`` is pixel ``x = 8i`` of line ``y = 8j``. There are
-``NC = W / 8`` samples a row. Each level runs the same recurrence with its own
+``NC = NX / 8`` samples a row. Each level runs the same recurrence with its own
 decays ``dh_n``, ``dv_n``::
 
    Vmax = in_max                             in the first row of the frame
