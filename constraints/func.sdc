@@ -67,7 +67,6 @@ set_output_delay {*}$cfg_outside -min 0 $cfg_scan_out
 # Crossings between pix_clk and cfg_clk
 set first_stages [get_pins -hierarchical *first_stage*/D]
 set shadows [get_pins -hierarchical *shadow*/D]
-set workings [get_cells -hierarchical *working*]
 
 # Every synchronizer input is bounded to one pix_clk period, so a new level reaches the first stage well before the
 # second stage samples it. The two clocks are asynchronous, so hold is not checked there.
@@ -76,10 +75,11 @@ set_false_path -hold -from [get_clocks cfg_clk] -to $first_stages
 set_max_delay -ignore_clock_latency $pix_period -from [get_clocks pix_clk] -to $first_stages
 set_false_path -hold -from [get_clocks pix_clk] -to $first_stages
 
-# Working registers are stable from COMMIT until the acknowledge returns, and the shadows load them only after
-# the request has passed its synchronizer. Bounding the data to one pix_clk period keeps it ahead of that request.
-set_max_delay -ignore_clock_latency $pix_period -from $workings -to $shadows
-set_false_path -hold -from $workings -to $shadows
+# Only the working registers on cfg_clk feed a shadow's D. They are stable from COMMIT until the acknowledge
+# returns, and the shadows load only after the request has passed its synchronizer, so one pix_clk period
+# keeps the data well ahead of the load.
+set_max_delay -ignore_clock_latency $pix_period -from [get_clocks cfg_clk] -to $shadows
+set_false_path -hold -from [get_clocks cfg_clk] -to $shadows
 
 # The resets are asserted without regard to either clock and enter only the first stage of their own synchronizer.
 # Their input delay only gives the bound a start; the bound replaces the clock's check.

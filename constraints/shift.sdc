@@ -67,13 +67,12 @@ set_output_delay {*}$cfg_outside -min 0 $csr_out
 set pix_period 841.7
 set first_stages [get_pins -hierarchical *first_stage*/D]
 set shadows [get_pins -hierarchical *shadow*/D]
-set workings [get_cells -hierarchical *working*]
 set_max_delay -ignore_clock_latency $pix_period -from [get_clocks cfg_clk] -to $first_stages
 set_false_path -hold -from [get_clocks cfg_clk] -to $first_stages
 set_max_delay -ignore_clock_latency $pix_period -from [get_clocks pix_clk] -to $first_stages
 set_false_path -hold -from [get_clocks pix_clk] -to $first_stages
-set_max_delay -ignore_clock_latency $pix_period -from $workings -to $shadows
-set_false_path -hold -from $workings -to $shadows
+set_max_delay -ignore_clock_latency $pix_period -from [get_clocks cfg_clk] -to $shadows
+set_false_path -hold -from [get_clocks cfg_clk] -to $shadows
 
 # Resets
 # Asserted without regard to either clock, into their own synchronizers only.

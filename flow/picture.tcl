@@ -8,10 +8,7 @@ read_def $::env(DEF)
 # The viewer draws only once its window exists, so the drawing runs inside it.
 set image [file normalize $::env(IMAGE)]
 gui::show [list apply {{image} {
-    gui::set_display_controls "Nets/Signal" visible false
-    gui::set_display_controls "Nets/Clock" visible false
-    gui::set_display_controls "Layers/M7" visible false
-    gui::set_display_controls "Layers/M8" visible false
-    gui::set_display_controls "Layers/M9" visible false
+    foreach nets {Signal Clock Power Ground} { gui::set_display_controls "Nets/$nets" visible false }
+    gui::set_display_controls "Instances/Physical/*" visible false
     save_image -resolution 0.25 $image
 }} $image] false

@@ -47,8 +47,13 @@ close $file
 report_design_area > $reports/area.txt
 
 # Congestion
-global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 report_tns -digits 1 > $reports/timing_global_route.txt
 report_wns -digits 1 >> $reports/timing_global_route.txt
 report_worst_slack -max -digits 1 >> $reports/timing_global_route.txt
+
+# Unconstrained endpoints and other setup faults stop the flow
+if {[file size $reports/check_setup.txt] > 0} {
+    error "check_setup found faults, see $reports/check_setup.txt"
+}
