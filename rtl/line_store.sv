@@ -1,0 +1,97 @@
+// Previous line's envelopes in eight SRAMs, word w in bank w mod 8 at address
+// w div 8. A word is read on its even beat and the two pixel pairs return on
+// that beat and the next, four clocks after the request. The write gathers both
+// pairs of a word and lands nine clocks after its read, on an odd clock, so a
+// bank never sees a read and a write together on a legal raster.
+module line_store (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic        read_enable,
+  input  logic [10:0] read_word,
+  input  logic [3:0]  select_beat_index,
+  output logic [63:0] previous_pair,
+  input  logic        write_valid,
+  input  logic [11:0] write_beat_index,
+  input  logic [63:0] write_pair
+);
+
+  // write word, even pair then odd pair
+  logic         write_even_pair;
+  logic         write_odd_pair;
+  logic         even_pair_clk;
+  logic         odd_pair_clk;
+  logic [63:0]  even_pair;
+  logic [63:0]  odd_pair;
+  logic [7:0]   write_address;
+  logic [7:0]   write_bank;
+
+  assign write_even_pair = write_valid & ~write_beat_index[0];
+  assign write_odd_pair = write_valid & write_beat_index[0];
+
+  clock_gate u_even_pair_gate (
+    .clk         (clk),
+    .enable      (write_even_pair),
+    .test_enable (scan_en),
+    .gated_clk   (even_pair_clk)
+  );
+
+  clock_gate u_odd_pair_gate (
+    .clk         (clk),
+    .enable      (write_odd_pair),
+    .test_enable (scan_en),
+    .gated_clk   (odd_pair_clk)
+  );
+
+  always_ff @(posedge even_pair_clk) begin
+    even_pair <= write_pair;
+  end
+
+  always_ff @(posedge odd_pair_clk) begin
+    odd_pair <= write_pair;
+    write_address <= write_beat_index[11:4];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_bank <= '0;
+    end else begin
+      for (int bank = 0; bank < 8; bank++) begin
+        write_bank[bank] <= write_odd_pair & (write_beat_index[3:1] == 3'(bank));
+      end
+    end
+  end
+
+  // banks
+  logic [7:0]  read_bank;
+  logic [63:0] bank_pair [16];
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    logic [127:0] read_data;
+
+    // A write wins over a read of the same bank, which only an illegal raster can ask for.
+    assign read_bank[bank] = read_enable & (read_word[2:0] == 3'(bank)) & ~write_bank[bank];
+
+    sram_256x128 u_sram (
+      .clk           (clk),
+      .read_enable   (read_bank[bank]),
+      .read_address  (read_word[10:3]),
+      .write_enable  (write_bank[bank]),
+      .write_address (write_address),
+      .write_data    ({odd_pair, even_pair}),
+      .read_data     (read_data)
+    );
+
+    assign bank_pair[2 * bank] = read_data[63:0];
+    assign bank_pair[2 * bank + 1] = read_data[127:64];
+  end
+
+  // return across the SRAM row
+  logic [63:0] selected_pair;
+
+  always_ff @(posedge clk) begin
+    selected_pair <= bank_pair[select_beat_index];
+    previous_pair <= selected_pair;
+  end
+
+endmodule
