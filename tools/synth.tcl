@@ -26,6 +26,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
+# Units keep their names on every cell, for the figures by unit; logic is still optimized across them
+set_keep_hierarchy -all -across
+
 set sources {}
 foreach line [split [read [open $file_list]] \n] {
     set line [string trim $line]
@@ -42,4 +45,4 @@ report_cell_usage > $reports/synth_cells.txt
 report_estimate -path_count 4 > $reports/synth_estimate.txt
 report_checks -path_count 20 > $reports/synth_paths.txt
 write_register_record $reports/synth_registers.tsv
-write_netlist -flat $netlist
+write_netlist -flat -paths $netlist
