@@ -65,15 +65,22 @@ set_output_delay {*}$cfg_outside -max [expr {0.4 * $cfg_period}] $cfg_scan_out
 set_output_delay {*}$cfg_outside -min 0 $cfg_scan_out
 
 # Crossings between pix_clk and cfg_clk
-set first_stages [get_pins -hierarchical *first_stage*/D]
+# Synchronizer inputs of one clock's domain
+proc first_stages {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -data_pins] {
+        if {[string match *first_stage*/D [get_full_name $pin]]} { lappend pins $pin }
+    }
+    return $pins
+}
 set shadows [get_pins -hierarchical *shadow*/D]
 
 # Every synchronizer input is bounded to one pix_clk period, so a new level reaches the first stage well before the
 # second stage samples it. The two clocks are asynchronous, so hold is not checked there.
-set_max_delay -ignore_clock_latency $pix_period -from [get_clocks cfg_clk] -to $first_stages
-set_false_path -hold -from [get_clocks cfg_clk] -to $first_stages
-set_max_delay -ignore_clock_latency $pix_period -from [get_clocks pix_clk] -to $first_stages
-set_false_path -hold -from [get_clocks pix_clk] -to $first_stages
+set_max_delay -ignore_clock_latency $pix_period -from [get_clocks cfg_clk] -to [first_stages pix_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [first_stages pix_clk]
+set_max_delay -ignore_clock_latency $pix_period -from [get_clocks pix_clk] -to [first_stages cfg_clk]
+set_false_path -hold -from [get_clocks pix_clk] -to [first_stages cfg_clk]
 
 # Only the working registers on cfg_clk feed a shadow's D. They are stable from COMMIT until the acknowledge
 # returns, and the shadows load only after the request has passed its synchronizer, so one pix_clk period
@@ -85,7 +92,7 @@ set_false_path -hold -from [get_clocks cfg_clk] -to $shadows
 # Their input delay only gives the bound a start; the bound replaces the clock's check.
 set_input_delay {*}$pix_outside 0 [get_ports pix_rst_n]
 set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
-set_max_delay -ignore_clock_latency $pix_period -from [get_ports pix_rst_n] -to $first_stages
-set_false_path -hold -from [get_ports pix_rst_n] -to $first_stages
-set_max_delay -ignore_clock_latency $cfg_period -from [get_ports cfg_rst_n] -to $first_stages
-set_false_path -hold -from [get_ports cfg_rst_n] -to $first_stages
+set_max_delay -ignore_clock_latency $pix_period -from [get_ports pix_rst_n] -to [first_stages pix_clk]
+set_false_path -hold -from [get_ports pix_rst_n] -to [first_stages pix_clk]
+set_max_delay -ignore_clock_latency $cfg_period -from [get_ports cfg_rst_n] -to [first_stages cfg_clk]
+set_false_path -hold -from [get_ports cfg_rst_n] -to [first_stages cfg_clk]

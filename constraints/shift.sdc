@@ -65,12 +65,19 @@ set_output_delay {*}$cfg_outside -min 0 $csr_out
 # Crossings between pix_clk and cfg_clk
 # As in functional use: bounded to one pix_clk period with no hold check, since the clocks stay asynchronous.
 set pix_period 841.7
-set first_stages [get_pins -hierarchical *first_stage*/D]
+# Synchronizer inputs of one clock's domain
+proc first_stages {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -data_pins] {
+        if {[string match *first_stage*/D [get_full_name $pin]]} { lappend pins $pin }
+    }
+    return $pins
+}
 set shadows [get_pins -hierarchical *shadow*/D]
-set_max_delay -ignore_clock_latency $pix_period -from [get_clocks cfg_clk] -to $first_stages
-set_false_path -hold -from [get_clocks cfg_clk] -to $first_stages
-set_max_delay -ignore_clock_latency $pix_period -from [get_clocks pix_clk] -to $first_stages
-set_false_path -hold -from [get_clocks pix_clk] -to $first_stages
+set_max_delay -ignore_clock_latency $pix_period -from [get_clocks cfg_clk] -to [first_stages pix_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [first_stages pix_clk]
+set_max_delay -ignore_clock_latency $pix_period -from [get_clocks pix_clk] -to [first_stages cfg_clk]
+set_false_path -hold -from [get_clocks pix_clk] -to [first_stages cfg_clk]
 set_max_delay -ignore_clock_latency $pix_period -from [get_clocks cfg_clk] -to $shadows
 set_false_path -hold -from [get_clocks cfg_clk] -to $shadows
 
@@ -78,7 +85,7 @@ set_false_path -hold -from [get_clocks cfg_clk] -to $shadows
 # Asserted without regard to either clock, into their own synchronizers only.
 set_input_delay {*}$pix_outside 0 [get_ports pix_rst_n]
 set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
-set_max_delay -ignore_clock_latency $pix_period -from [get_ports pix_rst_n] -to $first_stages
-set_false_path -hold -from [get_ports pix_rst_n] -to $first_stages
-set_max_delay -ignore_clock_latency $shift_period -from [get_ports cfg_rst_n] -to $first_stages
-set_false_path -hold -from [get_ports cfg_rst_n] -to $first_stages
+set_max_delay -ignore_clock_latency $pix_period -from [get_ports pix_rst_n] -to [first_stages pix_clk]
+set_false_path -hold -from [get_ports pix_rst_n] -to [first_stages pix_clk]
+set_max_delay -ignore_clock_latency $shift_period -from [get_ports cfg_rst_n] -to [first_stages cfg_clk]
+set_false_path -hold -from [get_ports cfg_rst_n] -to [first_stages cfg_clk]

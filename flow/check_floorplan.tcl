@@ -39,10 +39,15 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-if {$utilization < 46.0 || $utilization > 56.0} {
-    fail [format "utilization %.1f%% lies outside 46%% to 56%% after placement (54%% planned when routed)" $utilization]
+# The tree, hold buffers and timing repair still add about two points after placement, and the plan's 54% at
+# routing holds to within three points either way.
+set routed [expr {$utilization + 2.0}]
+if {$routed < 51.0 || $routed > 57.0} {
+    fail [format "utilization %.1f%% after placement, about %.1f%% once routed, against 54%% planned (51%% to 57%%)" \
+        $utilization $routed]
 } else {
-    pass [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
+    pass [format "utilization %.1f%% after placement, about %.1f%% once routed (cells %.0f um2, macros %.0f um2)" \
+        $utilization $routed $cell_area $macro_area]
 }
 
 # SRAM row
@@ -252,7 +257,7 @@ proc through_buffers {net} {
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
             lappend found [list flop $inst]
-        } elseif {[regexp {^(BUF|HB)} $master]} {
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
             set output [$inst findITerm Y]
             if {[$output getNet] ne "NULL"} { lappend found {*}[through_buffers [$output getNet]] }
         }
@@ -279,7 +284,9 @@ for {set chain 0} {$chain < 10} {incr chain} {
         set ports [lsearch -all -inline -index 0 $next port]
         if {[llength $flops] > 1} { fail "chain $chain forks after [llength $flops] flops"; break }
         if {[llength $flops] == 0} {
-            if {[llength $ports]} { set ended [[lindex $ports 0 1] getName] }
+            foreach port $ports {
+                if {$ended eq "" || [[lindex $port 1] getName] eq "scan_out\[$chain\]"} { set ended [[lindex $port 1] getName] }
+            }
             break
         }
         set last [lindex $flops 0 1]

@@ -15,6 +15,15 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 estimate_parasitics -placement
 repair_design
+
+# Setup repair
+# The paths that repair has to mend are kept, since they point at RTL stages with little slack.
+file mkdir $build/reports
+report_tns -digits 1 > $build/reports/before_repair.txt
+report_wns -digits 1 >> $build/reports/before_repair.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 \
+    >> $build/reports/before_repair.txt
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -13,7 +13,7 @@ report_tns -digits 1 > $reports/timing.txt
 report_wns -digits 1 >> $reports/timing.txt
 report_worst_slack -max -digits 1 >> $reports/timing.txt
 report_worst_slack -min -digits 1 >> $reports/timing.txt
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $reports/paths.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/hold_paths.txt
 check_setup -verbose > $reports/check_setup.txt
