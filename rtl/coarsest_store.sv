@@ -1,0 +1,30 @@
+// Coarsest store: unmerged L2 row at words 0 to 119, L3 row at words 128 to 157
+module coarsest_store (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  input  logic        write_enable,
+  input  logic [7:0]  write_address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  logic         read_request;
+  logic [127:0] word;
+
+  // A write and a read can only meet on an illegal raster, and then the read is dropped.
+  assign read_request = read_enable & ~write_enable;
+
+  sram_256x128 u_sram (
+    .clk           (clk),
+    .read_enable   (read_request),
+    .read_address  (read_address),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    ({64'd0, write_data}),
+    .read_data     (word)
+  );
+
+  assign read_data = word[63:0];
+
+endmodule
