@@ -94,7 +94,7 @@ test-floorplan-check: $(FLOW)/6_place.odb
 
 # Constraints and taps on the placed design
 early: $(FLOW)/6_place.odb
-	signoff run signoff/$(TOP).toml --early $(FLOW)/6_place.def --out $(FLOW)/signoff_early
+	signoff run signoff/$(TOP).toml --early $(FLOW)/6_place.def --out build/flow_signoff_early
 
 clean-flow:
 	rm -rf $(FLOW)

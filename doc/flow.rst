@@ -31,8 +31,13 @@ SRAM row                 346.80 x 84.00 um
 logic strip below it     366.98 x 62.88 um
 ======================== ==================
 
-The floorplan check (``flow/check_floorplan.tcl``) accepts 46% to 56% after placement. Clock tree and hold
-repair still have to add their cells, so a placed design near 50% lands near 54% when routed.
+Clock tree, hold buffers and timing repair still add about two points after placement, so the floorplan
+check (``flow/check_floorplan.tcl``) takes the placed utilization plus two points and accepts 51% to 57%.
+
+The first placement of the full RTL came to 56.0% (9,100 um2 of cells), about 58% once routed. Most of the
+difference from the plan is scan: each of the 12,179 flops grows by about a quarter when it becomes an
+``SDFHx1``. Either the outline grows to about 378 by 151 um, which holds 54% for 9,800 um2 of routed cells,
+or the plan accepts 58%. The outline stays open until RTL freeze.
 
 SRAM row and channels
 ---------------------
@@ -113,8 +118,9 @@ Placement
 Global placement aims at a density of 0.60, timing and routability driven. Every cell of the envelope unit
 gets one site of padding on each side, which holds the envelope unit's bins below 65% density and leaves
 room for the split-quadrant ECO beside the loop. After the chains are stitched, every port gets a buffer,
-repair fixes slew, capacitance and fanout (``scan_en`` gets its buffer tree here), and the cells are
-legalized.
+repair fixes slew, capacitance and fanout (``scan_en`` gets its buffer tree here), setup is repaired with
+ideal clocks, and the cells are legalized. The paths that setup repair had to mend are kept in
+``build/flow/reports/before_repair.txt``, because they mark the RTL stages with the least slack.
 
 Running it
 ----------
