@@ -67,6 +67,15 @@ line
 beats after a pix reset, before ``tuser``     dropped, never leave
 ============================================  ==========================================
 
+Resets
+------
+
+Each reset pin is sampled by a two-flop synchronizer in its own domain, so the
+domain enters reset on the second clock edge after the pin falls and leaves it
+on the second edge after the pin rises. "In reset" below means that interval.
+Outputs in the two cycles after the pin falls still show the state from before
+the reset. ``doc/spec.rst`` (Resets) says what each reset clears.
+
 Register port
 -------------
 

@@ -144,7 +144,9 @@ samples above it::
    Cmin[i, j] = min(A1min[i, j], A2min[i >> 2, j >> 2], A3min[i >> 4, j >> 4])
    Cy[i, j]   = Y at pixel 8i of line 8j
 
-A merged sample is 44 bits (``Cmax``, ``Cmin``, ``Cy``).
+A merged sample is 44 bits: ``Cmax`` in [15:0], ``Cmin`` in [31:16] and ``Cy`` in
+[43:32]. Unmerged samples of every level hold the maximum in [15:0] and the
+minimum in [31:16].
 
 Coarse store
 ~~~~~~~~~~~~
@@ -176,7 +178,7 @@ An L1 sample arrives every four clocks on line ``8j``. Per word of two samples
 and each of pairs 0 and 1 one upsampler read, which goes to the SRAM of that
 word's parity. Each access has a fixed beat phase, and the RTL's schedule gives
 every SRAM at most one access in a clock; ``sram_256x128`` asserts this. The
-coarsest SRAM is accessed at most twice per 32 clocks. Every access of a line
+coarsest SRAM is accessed at most four times per 32 clocks. Every access of a line
 ends within 31 clocks after its last beat, before the next line can start.
 
 Upsampler

@@ -35,9 +35,9 @@ module sram_256x128 (
     end
   end
 
-  // one request a clock
+  // One request a clock. Unknown requests before the first reset edge are not judged.
   always_ff @(posedge clk) begin
-    assert (!(read_enable && write_enable))
+    assert (!(read_enable === 1'b1 && write_enable === 1'b1))
       else $error("sram_256x128: read and write requested in one clock");
   end
 
