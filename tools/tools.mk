@@ -9,8 +9,10 @@ SYNTH_VTS ?= LVT SLVT RVT
 SYNTH = $(PIN) gatesyn tools/synth.tcl
 SYNTH_VERSION = gatesyn --version
 
-# Layout: OpenROAD Tcl stages
+# Layout: OpenROAD Tcl stages. A flow stage runs as STAGE=flow/NAME.tcl $(PNR_STAGE), which adds the
+# checks that end it; $(PNR) runs a script as it is.
 PNR = $(PIN) laypnr -threads 4 -no_splash -exit
+PNR_STAGE = $(PIN) laypnr --no-guess -threads 4 -no_splash -exit tools/stage.tcl
 PNR_VERSION = laypnr --version
 
 # Simulation and equivalence
