@@ -47,10 +47,10 @@ LAYOUT_ENV = BUILD=$(FLOW) NETLIST=$(FLOW)/synth.v SDC=$(SDC)
 
 define layout_stage
 $(FLOW)/stamps/$(1): FORCE | $(2)
-	$$(call stamp,$(2) flow/$(1).tcl flow/libraries.tcl $(SDC),$(PNR))
+	$$(call stamp,$(2) flow/$(1).tcl flow/libraries.tcl $(SDC) tools/stage.tcl,$(PNR_STAGE))
 
 $(FLOW)/$(3).odb: $(FLOW)/stamps/$(1)
-	$(LAYOUT_ENV) $(PNR) flow/$(1).tcl > $(FLOW)/$(1).log 2>&1 || { tail -20 $(FLOW)/$(1).log; exit 1; }
+	STAGE=flow/$(1).tcl $(LAYOUT_ENV) $(PNR_STAGE) > $(FLOW)/$(1).log 2>&1 || { tail -20 $(FLOW)/$(1).log; exit 1; }
 endef
 
 $(eval $(call layout_stage,floorplan,$(FLOW)/synth.v,1_floorplan))
@@ -65,10 +65,10 @@ place: $(FLOW)/6_place.odb $(FLOW)/placed.png
 
 # Timing, cells by unit and congestion
 $(FLOW)/stamps/report: FORCE | $(FLOW)/6_place.odb
-	$(call stamp,$(FLOW)/6_place.odb flow/report.tcl flow/libraries.tcl $(SDC),$(PNR))
+	$(call stamp,$(FLOW)/6_place.odb flow/report.tcl flow/libraries.tcl $(SDC) tools/stage.tcl,$(PNR_STAGE))
 
 $(FLOW)/reports/timing.txt: $(FLOW)/stamps/report
-	$(LAYOUT_ENV) $(PNR) flow/report.tcl > $(FLOW)/report.log 2>&1 || { tail -20 $(FLOW)/report.log; exit 1; }
+	STAGE=flow/report.tcl $(LAYOUT_ENV) $(PNR_STAGE) > $(FLOW)/report.log 2>&1 || { tail -20 $(FLOW)/report.log; exit 1; }
 	@cat $(FLOW)/reports/timing.txt $(FLOW)/reports/units.txt
 
 report: $(FLOW)/reports/timing.txt check-floorplan
