@@ -20,3 +20,11 @@ SIM = poppy sim
 SIM_VERSION = poppy --version
 EQUIV = eqcheck --config
 EQUIV_VERSION = eqcheck --version
+
+# Versions, as tools/README.rst lists them
+.PHONY: tool-versions
+tool-versions:
+	@$(SYNTH_VERSION)
+	@$(PNR_VERSION)
+	@$(SIM_VERSION)
+	@$(EQUIV_VERSION)
