@@ -2,6 +2,10 @@
 
 include tools/tools.mk
 
+# Own checks, hand-off views and sign-off
+include tests/checks.mk
+include flow/handoff.mk
+
 TOP := millpond_shr
 FLOW := build/flow
 SDC := constraints/func.sdc

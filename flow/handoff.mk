@@ -1,0 +1,1 @@
+# Hand-off views, own sign-off checks and the sign-off run
