@@ -21,6 +21,17 @@ SIM_VERSION = poppy --version
 EQUIV = eqcheck --config
 EQUIV_VERSION = eqcheck --version
 
+# Checks: two threads on two pinned cores, apart from the flow's
+CHECK_CPUS ?= 10-11
+CHECK_PIN = taskset -c $(CHECK_CPUS)
+CHECK_PNR = $(CHECK_PIN) laypnr -threads 2 -no_splash -exit
+
+# Testbench run of a check: $(call check_sim,TOP,SOURCES,LIBRARIES,PLUSARGS). Library files only give the
+# modules that the sources use. Specify blocks of the cell models are left out, since the netlists carry
+# no delays.
+check_sim = $(CHECK_PIN) $(SIM) --threads 2 --build-threads 2 --timescale 1ns/1ps -nospecify \
+	$(addprefix -v ,$(3)) $(2) --top $(1) $(4)
+
 # Versions, as tools/README.rst lists them
 .PHONY: tool-versions
 tool-versions:
