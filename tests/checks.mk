@@ -1,0 +1,86 @@
+# Scan shift and reset checks, included by the Makefile after tools/tools.mk
+
+FLOW ?= build/flow
+CHECKS = build/checks
+
+.PHONY: scan-sim test-scan-sim xcheck test-xcheck
+
+# Verdict of a testbench run
+# Only a zero status with the testbench's PASS line and no FAIL line passes, so a crash, a compile error or
+# a run cut short fails as well.
+define sim_verdict
+status=$$?; grep -h '^\(pass\|PASS\|FAIL\|\[.*ERROR\)' $(2) | head -40; \
+if [ $$status -eq 0 ] && grep -q '^PASS' $(2) && ! grep -q '^FAIL' $(2); then \
+	echo "PASS $(1): $(2)"; \
+else \
+	echo "FAIL $(1): status $$status, see $(2)"; exit 1; \
+fi
+endef
+
+# Scanned netlist
+# The latest stage database from the stitch on, with the stitch listing as the reference for the chains.
+# A missing database is no prerequisite, so that the check itself reports it.
+SCAN_DB ?= $(or $(lastword $(sort $(wildcard $(FLOW)/[5-9]_*.odb))),$(FLOW)/6_place.odb)
+SCAN_CHAINS ?= $(FLOW)/scan_chains.txt
+CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+	asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+	asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v) tb/models/fakeram_256x128.v
+SCAN_LENGTHS = $$(awk '{count[$$1]++} END {for (chain in count) printf "+length%d=%d ", chain, count[chain]}' \
+	$(SCAN_CHAINS))
+
+define scan_netlist
+	@mkdir -p $(CHECKS)
+	@test -s $(SCAN_DB) || { echo "FAIL $(1): no scanned database $(SCAN_DB)"; exit 1; }
+	@test -s $(SCAN_CHAINS) || { echo "FAIL $(1): no chain listing $(SCAN_CHAINS)"; exit 1; }
+	@DB=$(SCAN_DB) CHAINS=$(SCAN_CHAINS) EDIT=$(2) NETLIST=$@.new $(CHECK_PNR) tests/scan_netlist.tcl \
+		> $(basename $@)_netlist.log 2>&1 && test -s $@.new \
+		|| { tail -20 $(basename $@)_netlist.log; echo "FAIL $(1): no netlist from $(SCAN_DB)"; exit 1; }
+	@mv -f $@.new $@
+endef
+
+$(CHECKS)/scan.v: $(wildcard $(SCAN_DB)) tests/scan_netlist.tcl
+	$(call scan_netlist,scan-sim,)
+
+# The same database with chain 3 cut
+$(CHECKS)/scan_cut.v: $(wildcard $(SCAN_DB) $(SCAN_CHAINS)) tests/scan_netlist.tcl tests/cases/scan_cut.tcl
+	$(call scan_netlist,test-scan-sim,tests/cases/scan_cut.tcl)
+
+# Shift through every chain
+scan-sim: $(CHECKS)/scan.v
+	@test -s $(SCAN_DB) || { echo "FAIL scan-sim: no scanned database $(SCAN_DB)"; exit 1; }
+	@test -s $(SCAN_CHAINS) || { echo "FAIL scan-sim: no chain listing $(SCAN_CHAINS)"; exit 1; }
+	@$(call check_sim,scan_shift_tb,$< tests/scan_shift_tb.sv,$(CELL_MODELS),$(SCAN_LENGTHS)) \
+		> $(CHECKS)/scan_sim.log 2>&1; $(call sim_verdict,scan-sim,$(CHECKS)/scan_sim.log)
+
+# The shift must fail the cut chain alone
+test-scan-sim: $(CHECKS)/scan_cut.v
+	@test -s $(SCAN_DB) || { echo "FAIL test-scan-sim: no scanned database $(SCAN_DB)"; exit 1; }
+	@$(call check_sim,scan_shift_tb,$< tests/scan_shift_tb.sv,$(CELL_MODELS),$(SCAN_LENGTHS)) \
+		> $(CHECKS)/scan_cut_sim.log 2>&1; status=$$?; log=$(CHECKS)/scan_cut_sim.log; \
+	grep -h '^\(pass\|PASS\|FAIL\)' $$log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL chain 3:' $$log && grep -q '^FAIL scan shift: 1 of 10' $$log \
+		&& [ $$(grep -c '^pass chain' $$log) -eq 9 ]; then \
+		echo "PASS test-scan-sim: the cut chain fails and the other nine pass"; \
+	else \
+		echo "FAIL test-scan-sim: status $$status, the cut chain was not caught alone, see $$log"; exit 1; \
+	fi
+
+# Control outputs after reset
+XCHECK_SOURCES = $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f) tb/models/fakeram_256x128.v \
+	tb/models/ICGx1_ASAP7_75t_R.v tests/xcheck_tb.sv
+
+xcheck:
+	@mkdir -p $(CHECKS)
+	@$(call check_sim,xcheck_tb,$(XCHECK_SOURCES),,) > $(CHECKS)/xcheck.log 2>&1; \
+	$(call sim_verdict,xcheck,$(CHECKS)/xcheck.log)
+
+# Without the pix reset the video controls must be seen unknown
+test-xcheck:
+	@mkdir -p $(CHECKS)
+	@$(call check_sim,xcheck_tb,$(XCHECK_SOURCES),,+no_pix_reset) > $(CHECKS)/xcheck_no_reset.log 2>&1; \
+	status=$$?; log=$(CHECKS)/xcheck_no_reset.log; grep -h '^\(PASS\|FAIL\)' $$log; \
+	if [ $$status -ne 0 ] && grep -q 'ERROR unknown video control' $$log && grep -q '^FAIL xcheck' $$log; then \
+		echo "PASS test-xcheck: unknown video controls caught without the pix reset"; \
+	else \
+		echo "FAIL test-xcheck: status $$status, the missing reset was not caught, see $$log"; exit 1; \
+	fi
