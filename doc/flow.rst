@@ -1,7 +1,7 @@
 Layout flow
 ===========
 
-MILLPOND-SHR is laid out flat: one die of about 367 by 147 um, the fifteen SRAMs in a single row along the
+MILLPOND-SHR is laid out flat: one die of about 385 by 156 um, the fifteen SRAMs in a single row along the
 north edge and all logic in the strip below them. This note derives the outline, the SRAM channels and the
 power grid, and says how the scripts under ``flow/`` build them. The tools behind each step are listed in
 ``tools/README.rst``.
@@ -9,35 +9,37 @@ power grid, and says how the scripts under ``flow/`` build them. The tools behin
 Outline
 -------
 
-The macros take 15 x 16.72 x 84 = 21,067 um2. We plan for 8,000 um2 of standard cells once routed (taps
-included, fill and decap not). Utilization counts both over the core area, so at the specification's 54%
+Utilization counts standard cells (taps included, fill and decap not) and macros over the core area, and
+the specification asks for 54%. The macros take 15 x 16.72 x 84 = 21,067 um2. The first plan assumed
+8,000 um2 of routed cells, which gave a core of 366.98 by 146.88 um. The first placement of the full RTL
+on that core came to 56.0% (9,109 um2 of cells). Most of the difference is scan, since each of the 12,179
+flops grows by about a quarter when it becomes an ``SDFHx1``.
+
+The clock tree, hold cells and repair after the tree add about two points of that core, 1,080 um2, so we
+size the core for about 10,200 um2 of routed cells:
 
 .. code-block:: text
 
-   core = (8,000 + 21,067) / 0.54 = 53,828 um2
-   width = sqrt(53,828 x 2.5) = 366.8 um, height = 146.7 um
+   core = (10,200 + 21,067) / 0.54 = 57,900 um2
+   width = sqrt(57,900 x 2.5) = 380.5 um, height = 152.2 um
 
-The scripts round the width to whole sites (6,796 x 0.054 = 366.98 um) and the height to a multiple of eight
-rows (544 x 0.27 = 146.88 um). The row pitch of 0.27 um and the M4 track pitch of 0.048 um only meet every
-2.16 um, and a multiple of eight rows is what lets an SRAM stand flush with the top of the core with its
-M4 pins on the track grid. A ring of 2.16 um round the core holds the pins.
+The scripts round the width to whole sites (7,046 x 0.054 = 380.48 um) and the height to a multiple of
+eight rows (560 x 0.27 = 151.20 um). The row pitch of 0.27 um and the M4 track pitch of 0.048 um only meet
+every 2.16 um, and a multiple of eight rows is what lets an SRAM stand flush with the top of the core with
+its M4 pins on the track grid. Rounding the height down puts the routed estimate at 54.4% on a core of
+57,529 um2, with an aspect of 2.52. A ring of 2.16 um round the core holds the pins.
 
 ======================== ==================
 item                     size
 ======================== ==================
-core                     366.98 x 146.88 um
-die                      371.30 x 151.20 um
+core                     380.48 x 151.20 um
+die                      384.80 x 155.52 um
 SRAM row                 346.80 x 84.00 um
-logic strip below it     366.98 x 62.88 um
+logic strip below it     380.48 x 67.20 um
 ======================== ==================
 
-Clock tree, hold buffers and timing repair still add about two points after placement, so the floorplan
-check (``flow/check_floorplan.tcl``) takes the placed utilization plus two points and accepts 51% to 57%.
-
-The first placement of the full RTL came to 56.0% (9,100 um2 of cells), about 58% once routed. Most of the
-difference from the plan is scan: each of the 12,179 flops grows by about a quarter when it becomes an
-``SDFHx1``. Either the outline grows to about 378 by 151 um, which holds 54% for 9,800 um2 of routed cells,
-or the plan accepts 58%. The outline stays open until RTL freeze.
+The floorplan check (``flow/check_floorplan.tcl``) adds the two points to a placed design and takes a
+routed one as it is, and accepts 53% to 55%. The figure is measured again on the routed design.
 
 SRAM row and channels
 ---------------------
@@ -53,13 +55,13 @@ for an instance.
 A pair channel carries 534 wires, which leave the pins on M4 and turn south on the vertical layers. In a
 12 um channel M3, M5 and M7 give 333, 250 and 187 tracks, about 740 after the power straps, so the channel
 is about 70% used before any wire crosses it. At 10 um that rises to 85%, which is too tight next to the
-pin access, and each extra micron costs the row eight microns of the 20 um that it has to spare.
+pin access, and each extra micron costs the row eight microns of the 34 um that it has to spare.
 
 .. code-block:: text
 
-   15 x 16.72 + 8 x 12 = 346.8 um of 366.98 um
+   15 x 16.72 + 8 x 12 = 346.8 um of 380.48 um
 
-The spare 20 um lie east of the last coarse store bank, where the position and gain units and the video
+The spare 34 um lie east of the last coarse store bank, where the position and gain units and the video
 output sit. Rows inside a channel are kept, but they get soft blockages before global placement. Without
 them the placer fills the channels and routing overflows at their mouths; the interface registers gather
 just below each channel instead. Every SRAM keeps a 2 um keep-out, cut out of the rows by the tap cell step.

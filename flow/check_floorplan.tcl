@@ -15,8 +15,8 @@ set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set aspect [expr {$core_width / $core_height}]
-if {abs($core_width - 367.0) > 1.0 || abs($core_height - 147.0) > 1.0} {
-    fail [format "core is %.2f x %.2f um, planned 367 x 147" $core_width $core_height]
+if {abs($core_width - 380.5) > 1.0 || abs($core_height - 151.2) > 1.0} {
+    fail [format "core is %.2f x %.2f um, planned 380.5 x 151.2" $core_width $core_height]
 } elseif {$aspect < 2.4 || $aspect > 2.6} {
     fail [format "core aspect %.2f, planned 2.5" $aspect]
 } else {
@@ -39,15 +39,21 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-# The tree, hold buffers and timing repair still add about two points after placement, and the plan's 54% at
-# routing holds to within three points either way.
-set routed [expr {$utilization + 2.0}]
-if {$routed < 51.0 || $routed > 57.0} {
-    fail [format "utilization %.1f%% after placement, about %.1f%% once routed, against 54%% planned (51%% to 57%%)" \
-        $utilization $routed]
+
+# A placed design still lacks the tree, hold cells and repairs of about two points, so its figure is
+# raised by that much. A routed design is taken as it is.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+set stage [expr {$routed ? "routed" : "after placement"}]
+set expected [expr {$routed ? $utilization : $utilization + 2.0}]
+if {$expected < 53.0 || $expected > 55.0} {
+    fail [format "utilization %.1f%% %s, about %.1f%% once routed, against 54%% planned (53%% to 55%%)" \
+        $utilization $stage $expected]
 } else {
-    pass [format "utilization %.1f%% after placement, about %.1f%% once routed (cells %.0f um2, macros %.0f um2)" \
-        $utilization $routed $cell_area $macro_area]
+    pass [format "utilization %.1f%% %s, about %.1f%% once routed (cells %.0f um2, macros %.0f um2)" \
+        $utilization $stage $expected $cell_area $macro_area]
 }
 
 # SRAM row

@@ -15,8 +15,8 @@ read_sdc $::env(SDC)
 # Sizes snap to the site (0.054 um) and to eight rows, which puts an SRAM flush with the top on its pin tracks.
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {round(367.0 / $site_width) * $site_width}]
-set core_height [expr {round(147.0 / $row_height / 8) * 8 * $row_height}]
+set core_width [expr {round(380.5 / $site_width) * $site_width}]
+set core_height [expr {round(151.2 / $row_height / 8) * 8 * $row_height}]
 set margin [expr {8 * $row_height}]
 set core_left $margin
 set core_bottom $margin
