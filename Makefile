@@ -10,6 +10,7 @@ TOP := millpond_shr
 FLOW := build/flow
 SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
+LAYOUT_SDC := constraints/flow.sdc
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all synth floorplan place report picture check-floorplan test-floorplan-check early clean-flow FORCE
@@ -47,11 +48,11 @@ synth: $(FLOW)/synth.v
 
 # Layout stages
 # Each stage reads the database of the one before and writes its own, with a DEF beside it.
-LAYOUT_ENV = BUILD=$(FLOW) NETLIST=$(FLOW)/synth.v SDC=$(SDC)
+LAYOUT_ENV = BUILD=$(FLOW) NETLIST=$(FLOW)/synth.v SDC=$(LAYOUT_SDC)
 
 define layout_stage
 $(FLOW)/stamps/$(1): FORCE | $(2)
-	$$(call stamp,$(2) flow/$(1).tcl flow/libraries.tcl $(SDC) tools/stage.tcl,$(PNR_STAGE))
+	$$(call stamp,$(2) flow/$(1).tcl flow/libraries.tcl $(SDC) $(LAYOUT_SDC) tools/stage.tcl,$(PNR_STAGE))
 
 $(FLOW)/$(3).odb: $(FLOW)/stamps/$(1)
 	STAGE=flow/$(1).tcl $(LAYOUT_ENV) $(PNR_STAGE) > $(FLOW)/$(1).log 2>&1 || { tail -20 $(FLOW)/$(1).log; exit 1; }
@@ -69,7 +70,7 @@ place: $(FLOW)/6_place.odb $(FLOW)/placed.png
 
 # Timing, cells by unit and congestion
 $(FLOW)/stamps/report: FORCE | $(FLOW)/6_place.odb
-	$(call stamp,$(FLOW)/6_place.odb flow/report.tcl flow/libraries.tcl $(SDC) tools/stage.tcl,$(PNR_STAGE))
+	$(call stamp,$(FLOW)/6_place.odb flow/report.tcl flow/libraries.tcl $(SDC) $(LAYOUT_SDC) tools/stage.tcl,$(PNR_STAGE))
 
 $(FLOW)/reports/timing.txt: $(FLOW)/stamps/report
 	STAGE=flow/report.tcl $(LAYOUT_ENV) $(PNR_STAGE) > $(FLOW)/report.log 2>&1 || { tail -20 $(FLOW)/report.log; exit 1; }

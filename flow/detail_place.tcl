@@ -9,8 +9,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_placement_padding -instances [get_cells u_envelope.*] -left 1 -right 1
 
 # Port buffers
-# Every switching port gets its own buffer. Inputs under case analysis (scan_en, scan_mode) are left alone;
-# repair then builds scan_en's tree for its fanout.
+# Every input and output gets its own buffer, scan_en and scan_mode too, since the layout constraints leave
+# them free. Repair then builds scan_en's tree for its fanout.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 estimate_parasitics -placement
