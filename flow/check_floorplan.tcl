@@ -15,8 +15,8 @@ set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set aspect [expr {$core_width / $core_height}]
-if {abs($core_width - 380.5) > 1.0 || abs($core_height - 151.2) > 1.0} {
-    fail [format "core is %.2f x %.2f um, planned 380.5 x 151.2" $core_width $core_height]
+if {abs($core_width - 372.8) > 1.0 || abs($core_height - 151.2) > 1.0} {
+    fail [format "core is %.2f x %.2f um, planned 372.8 x 151.2" $core_width $core_height]
 } elseif {$aspect < 2.4 || $aspect > 2.6} {
     fail [format "core aspect %.2f, planned 2.5" $aspect]
 } else {
@@ -40,20 +40,20 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 
-# A placed design still lacks the tree, hold cells and repairs of about two points, so its figure is
-# raised by that much. A routed design is taken as it is.
+# A placed design still lacks the tree, hold cells and the repairs after it, which added 0.4 points in the
+# first routed run, so its figure is raised by half a point. A routed design is taken as it is.
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 set stage [expr {$routed ? "routed" : "after placement"}]
-set expected [expr {$routed ? $utilization : $utilization + 2.0}]
+set expected [expr {$routed ? $utilization : $utilization + 0.5}]
+set figures [format "cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 if {$expected < 53.0 || $expected > 55.0} {
-    fail [format "utilization %.1f%% %s, about %.1f%% once routed, against 54%% planned (53%% to 55%%)" \
-        $utilization $stage $expected]
+    fail [format "utilization %.1f%% %s, about %.1f%% once routed (%s), against 54%% planned (53%% to 55%%)" \
+        $utilization $stage $expected $figures]
 } else {
-    pass [format "utilization %.1f%% %s, about %.1f%% once routed (cells %.0f um2, macros %.0f um2)" \
-        $utilization $stage $expected $cell_area $macro_area]
+    pass [format "utilization %.1f%% %s, about %.1f%% once routed (%s)" $utilization $stage $expected $figures]
 }
 
 # SRAM row
@@ -197,8 +197,8 @@ foreach bterm [$block getBTerms] {
 if {$settings > 0 && $high_pins == 0} { pass "signals on M2 to M7 in $settings stage settings, supply pins on M9" }
 
 # Envelope density
-# Measured in bins of 40 rows square over the row area, so halos and blockages don't dilute it. Every bin that
-# holds an envelope cell stays below 65%, leaving the ECO's cells room beside the loop.
+# Measured in bins of 40 rows square over the row area, so halos and blockages don't dilute it, and without
+# fill. Every bin that holds an envelope cell stays below 65%, leaving the ECO's cells room beside the loop.
 set bin [expr {40 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 proc bin_of {x y} { list [expr {$x / $::bin}] [expr {$y / $::bin}] }
 set free {}
@@ -215,7 +215,7 @@ set used {}
 set envelope_bins {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$inst isPlaced]} continue
+    if {[$master isBlock] || ![$inst isPlaced] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
     lassign [$inst getLocation] x y
     set key [bin_of $x $y]
     dict set used $key [expr {([dict exists $used $key] ? [dict get $used $key] : 0) + [$master getWidth] * [$master getHeight]}]

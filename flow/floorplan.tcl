@@ -15,7 +15,7 @@ read_sdc $::env(SDC)
 # Sizes snap to the site (0.054 um) and to eight rows, which puts an SRAM flush with the top on its pin tracks.
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {round(380.5 / $site_width) * $site_width}]
+set core_width [expr {round(372.8 / $site_width) * $site_width}]
 set core_height [expr {round(151.2 / $row_height / 8) * 8 * $row_height}]
 set margin [expr {8 * $row_height}]
 set core_left $margin
@@ -83,7 +83,9 @@ set_io_pin_constraint -pin_names [get_ports $video_out] -region "right:$core_bot
 set south [get_ports {csr_* pix_rst_n cfg_clk cfg_rst_n scan_en scan_mode}]
 set_io_pin_constraint -pin_names $south -region bottom:*
 set die_middle [expr {($core_right + $margin) / 2.0}]
-place_pin -pin_name pix_clk -layer M5 -location [list $die_middle 0.0] -pin_size {0.048 0.6} -force_to_die_boundary
+# Fixed pins get the pin placer's own size, one M5 wire wide at the minimum area. A wider one breaks the M5
+# width table at routing.
+place_pin -pin_name pix_clk -layer M5 -location [list $die_middle 0.0] -pin_size {0.024 0.084} -force_to_die_boundary
 
 # Scan pins
 # Chains are stitched later in vertical stripes, eight across the strip for pix_clk and two for cfg_clk.
@@ -95,9 +97,9 @@ foreach {first count} {0 8 8 2} {
         set chain [expr {$first + $index}]
         set left [expr {$core_left + $index * $stripe}]
         place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list [expr {$left + 0.25 * $stripe}] 0.0] \
-            -pin_size {0.048 0.6} -force_to_die_boundary
+            -pin_size {0.024 0.084} -force_to_die_boundary
         place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$left + 0.75 * $stripe}] 0.0] \
-            -pin_size {0.048 0.6} -force_to_die_boundary
+            -pin_size {0.024 0.084} -force_to_die_boundary
     }
 }
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.864
