@@ -15,6 +15,10 @@ PNR = $(PIN) laypnr -threads 4 -no_splash -exit
 PNR_STAGE = $(PIN) laypnr --no-guess -threads 4 -no_splash -exit tools/stage.tcl
 PNR_VERSION = laypnr --version
 
+# Detailed routing: eight threads on the flow's four cores and four more, apart from the checks' two
+ROUTE_CPUS ?= 4-9,12-13
+PNR_ROUTE_STAGE = taskset -c $(ROUTE_CPUS) laypnr --no-guess -threads 8 -no_splash -exit tools/stage.tcl
+
 # Simulation and equivalence
 SIM = poppy sim
 SIM_VERSION = poppy --version
