@@ -13,8 +13,11 @@ SHIFT_SDC := constraints/shift.sdc
 LAYOUT_SDC := constraints/flow.sdc
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth floorplan place report picture check-floorplan test-floorplan-check early clean-flow FORCE
+.PHONY: all synth floorplan place cts route gds report picture check-floorplan check-route test-floorplan-check early clean-flow FORCE
 all: report
+
+# A stage that fails leaves no database that looks up to date
+.DELETE_ON_ERROR:
 
 # Content stamps
 # A stage reruns only when the text of one of its inputs, or its command, changes. Each stamp file is
@@ -50,12 +53,13 @@ synth: $(FLOW)/synth.v
 # Each stage reads the database of the one before and writes its own, with a DEF beside it.
 LAYOUT_ENV = BUILD=$(FLOW) NETLIST=$(FLOW)/synth.v SDC=$(LAYOUT_SDC)
 
+# A fourth argument names a variable with another stage command, for detailed routing on more threads.
 define layout_stage
 $(FLOW)/stamps/$(1): FORCE | $(2)
-	$$(call stamp,$(2) flow/$(1).tcl flow/libraries.tcl $(SDC) $(LAYOUT_SDC) tools/stage.tcl,$(PNR_STAGE))
+	$$(call stamp,$(2) flow/$(1).tcl flow/libraries.tcl $(SDC) $(LAYOUT_SDC) tools/stage.tcl,$$($(or $(4),PNR_STAGE)))
 
 $(FLOW)/$(3).odb: $(FLOW)/stamps/$(1)
-	STAGE=flow/$(1).tcl $(LAYOUT_ENV) $(PNR_STAGE) > $(FLOW)/$(1).log 2>&1 || { tail -20 $(FLOW)/$(1).log; exit 1; }
+	STAGE=flow/$(1).tcl $(LAYOUT_ENV) $$($(or $(4),PNR_STAGE)) > $(FLOW)/$(1).log 2>&1 || { tail -20 $(FLOW)/$(1).log; exit 1; }
 endef
 
 $(eval $(call layout_stage,floorplan,$(FLOW)/synth.v,1_floorplan))
@@ -64,9 +68,34 @@ $(eval $(call layout_stage,scan_swap,$(FLOW)/2_power.odb,3_scan))
 $(eval $(call layout_stage,global_place,$(FLOW)/3_scan.odb,4_global))
 $(eval $(call layout_stage,scan_stitch,$(FLOW)/4_global.odb,5_stitch))
 $(eval $(call layout_stage,detail_place,$(FLOW)/5_stitch.odb,6_place))
+$(eval $(call layout_stage,clock_tree,$(FLOW)/6_place.odb,7_cts))
+$(eval $(call layout_stage,global_route,$(FLOW)/7_cts.odb,8_grt))
+$(eval $(call layout_stage,detail_route,$(FLOW)/8_grt.odb,9_route,PNR_ROUTE_STAGE))
 
 floorplan: $(FLOW)/3_scan.odb
 place: $(FLOW)/6_place.odb $(FLOW)/placed.png
+cts: $(FLOW)/7_cts.odb
+route: $(FLOW)/9_route.odb
+
+# GDS of the routed block, with pictures of its layout and of the routing congestion
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(FLOW)/stamps/gds: FORCE | $(FLOW)/9_route.odb
+	$(call stamp,$(FLOW)/9_route.def flow/gds.py,$(PYTHON))
+
+$(FLOW)/final.gds: $(FLOW)/stamps/gds
+	$(PYTHON) flow/gds.py $(FLOW)/9_route.def $@ > $(FLOW)/gds.log 2>&1 || { tail -20 $(FLOW)/gds.log; exit 1; }
+
+$(FLOW)/stamps/route_pictures: FORCE | $(FLOW)/9_route.odb
+	$(call stamp,$(FLOW)/9_route.def flow/route_pictures.tcl,openroad)
+
+$(FLOW)/routed.png: $(FLOW)/stamps/route_pictures
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW)/9_route.def LAYOUT_IMAGE=$@ CONGESTION_IMAGE=$(FLOW)/congestion.png \
+		$(PIN) openroad -threads 4 -no_splash -exit flow/route_pictures.tcl > $(FLOW)/route_pictures.log 2>&1 \
+		|| { tail -20 $(FLOW)/route_pictures.log; exit 1; }
+	@test -s $@ && test -s $(FLOW)/congestion.png
+
+gds: $(FLOW)/final.gds $(FLOW)/routed.png
 
 # Timing, cells by unit and congestion
 $(FLOW)/stamps/report: FORCE | $(FLOW)/6_place.odb
@@ -92,6 +121,10 @@ picture: $(FLOW)/placed.png
 # Floorplan and scan targets
 check-floorplan: $(FLOW)/6_place.odb
 	$(LAYOUT_ENV) $(PNR) flow/check_floorplan.tcl
+
+# The same targets on the routed design, utilization as routed
+check-route: $(FLOW)/9_route.odb
+	DB=$(FLOW)/9_route.odb $(LAYOUT_ENV) $(PNR) flow/check_floorplan.tcl
 
 # The check must pass the placed design and fail a damaged copy
 test-floorplan-check: $(FLOW)/6_place.odb

@@ -1,7 +1,7 @@
 Layout flow
 ===========
 
-MILLPOND-SHR is laid out flat: one die of about 385 by 156 um, the fifteen SRAMs in a single row along the
+MILLPOND-SHR is laid out flat: one die of about 377 by 156 um, the fifteen SRAMs in a single row along the
 north edge and all logic in the strip below them. This note derives the outline, the SRAM channels and the
 power grid, and says how the scripts under ``flow/`` build them. The tools behind each step are listed in
 ``tools/README.rst``.
@@ -15,31 +15,33 @@ the specification asks for 54%. The macros take 15 x 16.72 x 84 = 21,067 um2. Th
 on that core came to 56.0% (9,109 um2 of cells). Most of the difference is scan, since each of the 12,179
 flops grows by about a quarter when it becomes an ``SDFHx1``.
 
-The clock tree, hold cells and repair after the tree add about two points of that core, 1,080 um2, so we
-size the core for about 10,200 um2 of routed cells:
+We first sized the core for about 10,200 um2 of routed cells, assuming that the clock tree, hold cells and
+repair after the tree add two points. That gave 380.48 by 151.20 um. The first routed pass on it came to
+52.9% with 9,366 um2 of cells, so routing had added only 0.4 points to the placement. The outline was then
+corrected once, keeping the height and the strip below the SRAMs:
 
 .. code-block:: text
 
-   core = (10,200 + 21,067) / 0.54 = 57,900 um2
-   width = sqrt(57,900 x 2.5) = 380.5 um, height = 152.2 um
+   core = (9,366 + 21,067) / 0.54 = 56,357 um2
+   height = 151.20 um (560 rows), width = 56,357 / 151.20 = 372.7 um
 
-The scripts round the width to whole sites (7,046 x 0.054 = 380.48 um) and the height to a multiple of
-eight rows (560 x 0.27 = 151.20 um). The row pitch of 0.27 um and the M4 track pitch of 0.048 um only meet
-every 2.16 um, and a multiple of eight rows is what lets an SRAM stand flush with the top of the core with
-its M4 pins on the track grid. Rounding the height down puts the routed estimate at 54.4% on a core of
-57,529 um2, with an aspect of 2.52. A ring of 2.16 um round the core holds the pins.
+The scripts round the width to whole sites (6,904 x 0.054 = 372.82 um) and keep the height a multiple of
+eight rows. The row pitch of 0.27 um and the M4 track pitch of 0.048 um only meet every 2.16 um, and a
+multiple of eight rows is what lets an SRAM stand flush with the top of the core with its M4 pins on the
+track grid. The aspect is 2.47, and the routed design came to 54.0%. A ring of 2.16 um round the core
+holds the pins.
 
 ======================== ==================
 item                     size
 ======================== ==================
-core                     380.48 x 151.20 um
-die                      384.80 x 155.52 um
+core                     372.82 x 151.20 um
+die                      377.14 x 155.52 um
 SRAM row                 346.80 x 84.00 um
-logic strip below it     380.48 x 67.20 um
+logic strip below it     372.82 x 67.20 um
 ======================== ==================
 
-The floorplan check (``flow/check_floorplan.tcl``) adds the two points to a placed design and takes a
-routed one as it is, and accepts 53% to 55%. The figure is measured again on the routed design.
+The floorplan check (``flow/check_floorplan.tcl``) adds half a point to a placed design, takes a routed one
+as it is, and accepts 53% to 55%. ``make check-route`` runs it on the routed design.
 
 SRAM row and channels
 ---------------------
@@ -55,13 +57,14 @@ for an instance.
 A pair channel carries 534 wires, which leave the pins on M4 and turn south on the vertical layers. In a
 12 um channel M3, M5 and M7 give 333, 250 and 187 tracks, about 740 after the power straps, so the channel
 is about 70% used before any wire crosses it. At 10 um that rises to 85%, which is too tight next to the
-pin access, and each extra micron costs the row eight microns of the 34 um that it has to spare.
+pin access, and each extra micron costs the row eight microns of the 26 um that it has to spare. The first routed pass
+used 8.6% of the routing resources, with no overflow, so the channels stay at 12 um.
 
 .. code-block:: text
 
-   15 x 16.72 + 8 x 12 = 346.8 um of 380.48 um
+   15 x 16.72 + 8 x 12 = 346.8 um of 372.82 um
 
-The spare 34 um lie east of the last coarse store bank, where the position and gain units and the video
+The spare 26 um lie east of the last coarse store bank, where the position and gain units and the video
 output sit. Rows inside a channel are kept, but they get soft blockages before global placement. Without
 them the placer fills the channels and routing overflows at their mouths; the interface registers gather
 just below each channel instead. Every SRAM keeps a 2 um keep-out, cut out of the rows by the tap cell step.
@@ -71,7 +74,9 @@ Pins
 
 Video enters on the west edge and leaves on the east edge, both within the logic strip. The register port,
 clocks, resets and scan ports are on the south edge, and ``pix_clk`` is fixed at the middle of that edge so
-that its tree starts at the centre of the logic. Side pins are on M4 and south pins on M5.
+that its tree starts at the centre of the logic. Side pins are on M4 and south pins on M5. The pins that the
+script fixes (``pix_clk`` and the scan pins) get the placer's own size, one M5 wire wide (0.024 um) and
+0.084 um long, because a wider pin breaks the M5 width table.
 
 Power grid
 ----------
@@ -93,8 +98,10 @@ and pass the current to the M6 straps above. M8 and M9 carry nothing but supply,
 
 Two via arrays need wider cut pitches than pdngen chooses: V6 (M6 to M7) at 0.078 um and V8 (M8 to M9) at
 0.114 um, or the spacing rules of those cuts fail at sign-off. With VDD and VSS straps on M9 every 24 um,
-every bump of the 50 um bump pitch lies within 12 um of a strap of its own net. The static drop has not
-been measured yet.
+every bump of the 50 um bump pitch lies within 12 um of a strap of its own net. The sign-off
+configuration feeds each rail at its bumps, not over every strap, which would hide the drop: VDD at x = 25,
+75, ... 325 um and y = 25, 75 and 125 um, VSS half a pitch away at x = 50, 100, ... 350 um and y = 50, 100
+and 150 um, each on the nearest M9 strap of its net. The static drop has not been measured yet.
 
 Note that M7 carries full-length straps at a 21.6 um pitch, where the architecture planned short stubs
 between M6 and M8. pdngen has no stub form, and the straps take about 5% of the M7 tracks.
@@ -124,11 +131,81 @@ repair fixes slew, capacitance and fanout (``scan_en`` gets its buffer tree here
 ideal clocks, and the cells are legalized. The paths that setup repair had to mend are kept in
 ``build/flow/reports/before_repair.txt``, because they mark the RTL stages with the least slack.
 
+Layout constraints
+------------------
+
+Sign-off times the two modes apart, with ``scan_en`` and ``scan_mode`` held by case analysis in
+``constraints/func.sdc`` and ``constraints/shift.sdc``. The layout repairs one set of constraints, so it
+reads ``constraints/flow.sdc``, which sources the functional file and releases both scan controls. Every
+scan link (``QN`` to ``SI``) then gets hold repair along with the functional paths, which covers the shift
+mode too, since hold does not depend on the period. The scan controls get an input delay and a bound of
+half a shift period, with no hold check, because they only change while the clocks run at 10 ns.
+``scan_mode`` also reaches ``csr_ack`` through the register port's reset hold, and that path is not timed.
+
+Clock tree
+----------
+
+``flow/clock_tree.tcl`` builds the ``pix_clk`` and ``cfg_clk`` trees from their south pins with
+``BUFx8``, ``BUFx12f`` and ``BUFx16f`` cells, a ``BUFx24`` root and a skew bound of 30 ps. Clock wires are
+estimated on M5 (19 ohm/um) instead of the platform's mean of 51 ohm/um. Branches behind the clock gates
+are balanced with the rest, and a gate whose registers hang directly on its output gets one buffer, so that
+every register has a tree.
+
+The SRAMs are taken off the clock before the tree is built, since the tree builder would give them a tree
+of their own, far ahead of the registers. Afterwards they get a branch of their own: a trunk buffer beside
+the root, one buffer for each group of three or four neighbouring SRAMs at the foot of their channels, and
+one buffer beside each SRAM's clock pin. That pin lies at the top of the macro and loads 25 fF, so it must
+end a short wire. Hung on the stubs of the tree, the 80 um climb to the pin put the SRAMs up to 60 ps
+behind the registers. The trunk takes its input from the clock net (port, root or first level) whose arrival
+brings the SRAMs closest to 40 ps ahead of the registers' mean, so that their inputs need few hold cells.
+``build/flow/reports/sram_clocks.txt`` lists the lead of each SRAM.
+
+The constraints are then read again with ``clock_tree_built`` set, so the port budgets count from the mean
+clock arrival. Setup is repaired at the slow corner, and hold at the fast corner with a margin of 10 ps,
+with the ``HB`` delay cells allowed. Every stage from here on loads both corners.
+
+=============================== ===================================
+figure (first routed pass)      value
+=============================== ===================================
+pix_clk latency, slow corner    224 to 247 ps, tree skew 23 ps
+cfg_clk latency, slow corner    179 to 192 ps, tree skew 12 ps
+SRAM lead on the registers      42 to 71 ps
+hold cells, tree stage          401
+hold cells, global route stage  691
+scan_en tree                    9 buffers, at most 32 pins a net
+=============================== ===================================
+
+The plan budgeted 3,000 to 3,500 hold cells in shift mode. About 1,100 were needed, because the chains are
+ordered by location and most links carry enough wire.
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7, and M8 and M9 carry only the supply. Global routing
+used 8.6% of the resources with no overflow, the tightest gcell at 98% near the line store's channel
+mouths, so no layer gets an adjustment. ``flow/global_route.tcl`` repairs setup and hold on the global
+routes, and the stage stops if either is missed, so that no design that misses timing is routed in detail.
+``flow/detail_route.tcl`` routes in detail on eight threads, runs ``check_antennas`` (ASAP7 has no antenna
+rules, so it finds nothing), places fillers of each threshold voltage, connects the supplies and writes the
+database and the DEF. Only then are the wires extracted for the timing reports, since extraction drops the
+router's patches.
+
+GDS and pictures
+----------------
+
+``flow/gds.py`` streams the routed DEF out with KLayout, using the platform's layer map and the cells' GDS
+where they lie, into ``build/flow/final.gds``. The SRAM has no layout in the platform and stays an empty
+cell, as in a stock block. The script fails if a cell other than the SRAM has no layout or if the routes
+have no vias. ``flow/route_pictures.tcl`` draws ``build/flow/routed.png`` and the global routing
+congestion, ``build/flow/congestion.png``.
+
 Running it
 ----------
 
 ``make place`` runs synthesis and every layout stage up to the legalized placement, and draws
-``build/flow/placed.png``. ``make report`` adds the timing at the slow corner, the cells by unit and a
-global route for congestion, and runs the floorplan check. Each stage keeps a content stamp of its inputs
-and its command under ``build/flow/stamps``, so it runs again only when one of them changes, not when a
-file is merely touched. Every stage writes its database and a DEF to ``build/flow``.
+``build/flow/placed.png``. ``make cts`` builds the clock tree, ``make route`` routes globally and in detail,
+and ``make gds`` writes the GDS and the pictures. ``make report`` adds the timing at the slow corner, the
+cells by unit and a global route for congestion of the placed design, and runs the floorplan check. Each
+stage keeps a content stamp of its inputs and its command under ``build/flow/stamps``, so it runs again
+only when one of them changes, not when a file is merely touched, and a stage that fails leaves no
+database behind. Every stage writes its database and a DEF to ``build/flow``.
