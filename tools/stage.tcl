@@ -17,6 +17,7 @@ set checks {
     global_route {placement clocked timed limits setup hold}
     detail_route {placement routed route_violations antennas clocked timed}
 }
+
 # Stages from the clock tree on read the fast corner too. The SRAM's one typical view is read for both
 # corners (STA-1140), and the fast RVT library's XOR and XNOR cells carry an arc group that the slow ones
 # lack and that is passed by (STA-1122). The checks at the end name no corner and take the first, the slow
@@ -32,6 +33,7 @@ if {$stage in {clock_tree global_route detail_route}} {
 if {$stage eq "detail_route"} {
     lappend allowed DRT-9890 ANT-9700
 }
+
 if {[dict exists $checks $stage]} {
     check_run -allow $allowed [dict get $checks $stage]
 }
