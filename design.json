@@ -69,7 +69,8 @@
    "+test=raster",
    "+test=wide",
    "+test=tall",
-   "+test=random +seed=1"
+   "+test=random +seed=3",
+   "+test=random +seed=8"
   ]
  },
  "spec": "doc/spec.rst",
