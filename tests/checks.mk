@@ -84,3 +84,12 @@ test-xcheck:
 	else \
 		echo "FAIL test-xcheck: status $$status, the missing reset was not caught, see $$log"; exit 1; \
 	fi
+
+# Reference model self-test
+.PHONY: model
+model:
+	@mkdir -p $(CHECKS)
+	@$(call check_sim,model_selftest,-f model/files.f,,) > $(CHECKS)/model.log 2>&1; \
+	status=$$?; grep -h '^MODEL' $(CHECKS)/model.log; \
+	if [ $$status -eq 0 ] && grep -q '^MODEL PASS' $(CHECKS)/model.log; then echo "PASS model"; \
+	else echo "FAIL model: status $$status, see $(CHECKS)/model.log"; exit 1; fi
