@@ -3,7 +3,23 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth.v"
-def = "build/flow/6_place.def"
+def = "build/flow/9_route.def"
+gds = "build/flow/final.gds"
+
+# Supply bumps
+# Each rail is fed at bumps on a 50 um pitch, the two rails offset by half a pitch, at the point of the
+# nearest M9 strap of the rail under each bump.
+[power]
+sources.VDD = [
+    ["M9", 18.16, 25.0], ["M9", 66.16, 25.0], ["M9", 114.16, 25.0], ["M9", 186.16, 25.0], ["M9", 234.16, 25.0], ["M9", 282.16, 25.0], ["M9", 330.16, 25.0],
+    ["M9", 18.16, 75.0], ["M9", 66.16, 75.0], ["M9", 114.16, 75.0], ["M9", 186.16, 75.0], ["M9", 234.16, 75.0], ["M9", 282.16, 75.0], ["M9", 330.16, 75.0],
+    ["M9", 18.16, 125.0], ["M9", 66.16, 125.0], ["M9", 114.16, 125.0], ["M9", 186.16, 125.0], ["M9", 234.16, 125.0], ["M9", 282.16, 125.0], ["M9", 330.16, 125.0],
+]
+sources.VSS = [
+    ["M9", 54.16, 50.0], ["M9", 102.16, 50.0], ["M9", 150.16, 50.0], ["M9", 198.16, 50.0], ["M9", 246.16, 50.0], ["M9", 294.16, 50.0], ["M9", 342.16, 50.0],
+    ["M9", 54.16, 100.0], ["M9", 102.16, 100.0], ["M9", 150.16, 100.0], ["M9", 198.16, 100.0], ["M9", 246.16, 100.0], ["M9", 294.16, 100.0], ["M9", 342.16, 100.0],
+    ["M9", 54.16, 150.0], ["M9", 102.16, 150.0], ["M9", 150.16, 150.0], ["M9", 198.16, 150.0], ["M9", 246.16, 150.0], ["M9", 294.16, 150.0], ["M9", 342.16, 150.0],
+]
 
 # Modes
 
