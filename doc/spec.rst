@@ -71,7 +71,7 @@ not fit one period, so the loop is unrolled. Outside the loop we form, for the
 even pixel ``x = 2b`` and the odd pixel ``x = 2b + 1`` of beat ``b``::
 
    W1 = max(Vmax[2b+1], Vmax[2b] - dh)
-   T  = W1 + 2dh                     (18 bits, sign and overflow kept)
+   T  = W1 + 2dh                     (17 bits, carry kept)
 
 The loop register holds only ``E = Emax[2b-1]``. Each clock it selects
 ``Emax[2b+1] = max(W1, E - 2dh)``, computed as ``(E - 2dh) > W1`` through a compare
@@ -82,6 +82,10 @@ registered restart flag, set on the first beat of every line, forces the select
 to ``W1`` and the even result to ``Vmax[0]``, so nothing of the previous line or
 of the unreset loop register reaches the output. The minimum envelope is the
 mirror image.
+
+Every term formed outside the loop is one bit wider than its 16-bit operands,
+a sign bit where it can fall below zero (``V0 - dh``) and a carry where it can
+pass 65535 (``T``). No term needs both, so 17 bits serve.
 
 Line store
 ~~~~~~~~~~
@@ -371,10 +375,10 @@ Clock gating and scan
 ---------------------
 
 Clock gates (``ICGx1_ASAP7_75t_R`` inside ``clock_gate``) sit on the working and
-shadow banks, the pyramid and the upsampler's coarse registers, with
-``scan_en`` as their test enable. Ten scan chains are stitched after placement,
-0 to 7 on ``pix_clk`` and 8 and 9 on ``cfg_clk``. Scan flops (``SDFHx1``) have only
-QN, so the chains invert.
+shadow banks, the line store's write register, the pyramid and the upsampler's
+coarse registers, with ``scan_en`` as their test enable. Ten scan chains are
+stitched after placement, 0 to 7 on ``pix_clk`` and 8 and 9 on ``cfg_clk``. Scan
+flops (``SDFHx1``) have only QN, so the chains invert.
 
 Floorplan
 ---------
