@@ -37,7 +37,7 @@ foreach line [split [read [open $file_list]] \n] {
 read_rtl -top $top {*}$sources
 
 read_sdc -read_dir /opt/signoff $sdc
-synthesize -effort high
+synthesize -effort high -stages [file rootname $netlist]_stages
 
 file mkdir $reports
 report_results > $reports/synth_results.txt
