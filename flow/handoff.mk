@@ -1,1 +1,231 @@
 # Hand-off views, own sign-off checks and the sign-off run
+
+include tools/handoff.mk
+
+# The Makefile sets these after its includes, and the rule names below need them first.
+TOP ?= millpond_shr
+FLOW ?= build/flow
+SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+
+CHECKS_SIGNOFF = build/checks_signoff
+VIEWS = build/views
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: equiv equiv-synth test-equiv check-vt test-vt-check check-clocks test-clock-check own-checks \
+	test-own-checks views signoff ci ci-function ci-early
+
+# Final layout
+# The latest stage database and GDS of the flow, so that each new stage takes over as it is added.
+FINAL_DB ?= $(lastword $(sort $(wildcard $(FLOW)/[0-9]_*.odb)))
+FINAL_GDS ?= $(lastword $(sort $(wildcard $(FLOW)/*.gds)))
+
+define need_file
+	@test -n "$(2)" -a -s "$(2)" || { echo "FAIL $(1): no file '$(2)'"; exit 1; }
+endef
+
+# Equivalence with the RTL
+# The proof compares the scan-stitched placed netlist, the last of the flow that CI builds, and the
+# synthesized one alone. Both are read with the slow libraries of synthesis.
+EQUIV_LIBERTY = $(foreach vt,LVT SLVT RVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+	$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))) \
+	$(LIB_DIR)/fakeram_256x128.lib
+EQUIV_STAGES = $(FLOW)/synth_stages
+comma = ,
+empty =
+space = $(empty) $(empty)
+
+# $(call equiv_run,NAME,FOLDER,NETLIST SOURCE,EDIT)
+define equiv_run
+	$(call need_file,$(1),$(EQUIV_STAGES)/ladder.txt)
+	@rm -rf $(2) && mkdir -p $(2)/in
+	@$(3) EDIT=$(4) NETLIST=$(2)/in/netlist.v $(HANDOFF_PNR) flow/equiv_netlist.tcl > $(2)/netlist.log 2>&1 \
+		|| { tail -20 $(2)/netlist.log; echo "FAIL $(1): no netlist, see $(2)/netlist.log"; exit 1; }
+	@$(call equiv_reference,$(2)/in/ref.v,$(EQUIV_LIBERTY),scan_out,$(RTL_FILES)) > $(2)/reference.log 2>&1 \
+		|| { tail -20 $(2)/reference.log; echo "FAIL $(1): no reference, see $(2)/reference.log"; exit 1; }
+	@cp -r $(EQUIV_STAGES) $(2)/in/stages
+	@sed "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach file,$(realpath $(EQUIV_LIBERTY)),'$(file)'))|" \
+		tools/equiv_job.yaml > $(2)/job.yaml
+	@start=$$(date +%s); ($(call equiv_prove,$(2))) > $(2)/prove.log 2>&1; \
+		echo "$$? $$(( $$(date +%s) - start ))" > $(2)/status
+	@grep -h 'Verdict' $(2)/prove.log | sed 's/^.*Verdict/Verdict/' | cut -c1-400 || true
+endef
+
+define equiv_verdict
+	@read status seconds < $(2)/status; if [ "$$status" = 0 ]; then \
+		echo "PASS $(1): equivalent to the RTL in $$seconds s"; \
+	else \
+		echo "FAIL $(1): status $$status after $$seconds s, see $(2)/prove.log"; exit 1; \
+	fi
+endef
+
+equiv: $(FLOW)/6_place.odb
+	$(call equiv_run,equiv,$(CHECKS_SIGNOFF)/equiv_place,DB=$(FLOW)/6_place.odb,)
+	$(call equiv_verdict,equiv,$(CHECKS_SIGNOFF)/equiv_place)
+
+equiv-synth: $(FLOW)/synth.v
+	$(call equiv_run,equiv-synth,$(CHECKS_SIGNOFF)/equiv_synth,SYNTH=$(FLOW)/synth.v,)
+	$(call equiv_verdict,equiv-synth,$(CHECKS_SIGNOFF)/equiv_synth)
+
+# One gate of the placed netlist changed must be found unequal (status 1), not merely unproved.
+test-equiv: $(FLOW)/6_place.odb
+	$(call equiv_run,test-equiv,$(CHECKS_SIGNOFF)/equiv_swapped,DB=$(FLOW)/6_place.odb,tests/cases/equiv_gate_swap.tcl)
+	@read status seconds < $(CHECKS_SIGNOFF)/equiv_swapped/status; \
+	if [ "$$status" = 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(CHECKS_SIGNOFF)/equiv_swapped/prove.log; then \
+		echo "PASS test-equiv: the changed gate is found unequal"; \
+	else \
+		echo "FAIL test-equiv: status $$status on a changed gate, see $(CHECKS_SIGNOFF)/equiv_swapped/prove.log"; exit 1; \
+	fi
+
+# Vt mix
+VT_DB ?= $(FINAL_DB)
+
+# $(call vt_run,LOG,TABLE,EDIT)
+define vt_run
+	@mkdir -p $(CHECKS_SIGNOFF) && rm -f $(1) $(2)
+	@DB=$(VT_DB) TABLE=$(2) EDIT=$(3) $(HANDOFF_PNR) flow/check_vt.tcl > $(1) 2>&1; \
+		echo $$? > $(1).status; cat $(2) 2>/dev/null; grep -h '^\(pass\|FAIL\)' $(1) || true
+endef
+
+check-vt:
+	$(call need_file,check-vt,$(VT_DB))
+	$(call vt_run,$(CHECKS_SIGNOFF)/vt.log,$(CHECKS_SIGNOFF)/vt.txt,)
+	@if [ "$$(cat $(CHECKS_SIGNOFF)/vt.log.status)" = 0 ] && grep -q '^pass SLVT' $(CHECKS_SIGNOFF)/vt.log; then \
+		echo "PASS check-vt: $(VT_DB)"; \
+	else \
+		echo "FAIL check-vt: see $(CHECKS_SIGNOFF)/vt.log"; exit 1; \
+	fi
+
+# With every RVT cell made SLVT the share must fail.
+test-vt-check:
+	$(call need_file,test-vt-check,$(VT_DB))
+	$(call vt_run,$(CHECKS_SIGNOFF)/vt_swapped.log,$(CHECKS_SIGNOFF)/vt_swapped.txt,tests/cases/vt_slvt_swap.tcl)
+	@if [ "$$(cat $(CHECKS_SIGNOFF)/vt_swapped.log.status)" = 1 ] && grep -q '^FAIL SLVT' $(CHECKS_SIGNOFF)/vt_swapped.log; then \
+		echo "PASS test-vt-check: the SLVT share over the limit fails"; \
+	else \
+		echo "FAIL test-vt-check: the swapped design was not caught, see $(CHECKS_SIGNOFF)/vt_swapped.log"; exit 1; \
+	fi
+
+# Clock skew and insertion delay
+# One session for each corner and mode, since several corners in one session mix their latencies.
+CLOCK_DB ?= $(FINAL_DB)
+CLOCK_CORNERS = SS TT FF
+CLOCK_HEADER = printf '%-4s %-6s %-8s %6s %5s %8s %9s %8s %6s %9s %-14s %-10s %s\n' corner mode clock flops srams \
+	earliest insertion skew target target SRAMs parasitics verdict
+
+# $(call clock_session,RUN,CORNER,MODE,SDC,EDIT) writes RUN.rows, RUN.log and RUN.status
+clock_session = DB=$(CLOCK_DB) CORNER=$(2) MODE=$(3) SDC=$(4) ROWS=$(1).rows EDIT=$(5) \
+	$(HANDOFF_PNR) flow/check_clocks.tcl > $(1).log 2>&1; echo $$? > $(1).status
+
+check-clocks:
+	$(call need_file,check-clocks,$(CLOCK_DB))
+	@rm -rf $(CHECKS_SIGNOFF)/clocks && mkdir -p $(CHECKS_SIGNOFF)/clocks
+	@for corner in $(CLOCK_CORNERS); do for mode in func shift; do \
+		if [ $$mode = func ]; then sdc=$(SDC); else sdc=$(SHIFT_SDC); fi; \
+		$(call clock_session,$(CHECKS_SIGNOFF)/clocks/$${corner}_$$mode,$$corner,$$mode,$$sdc,); \
+	done; done
+	@{ echo "Clock arrivals in ps, targets for skew and insertion"; $(CLOCK_HEADER); \
+		for corner in $(CLOCK_CORNERS); do cat $(CHECKS_SIGNOFF)/clocks/$${corner}_*.rows 2>/dev/null; done; \
+	} > $(CHECKS_SIGNOFF)/clocks.txt
+	@cat $(CHECKS_SIGNOFF)/clocks.txt
+	@failed=0; for corner in $(CLOCK_CORNERS); do for mode in func shift; do \
+		run=$(CHECKS_SIGNOFF)/clocks/$${corner}_$$mode; \
+		if [ "$$(cat $$run.status 2>/dev/null)" != 0 ] || [ "$$(grep -c ' pass$$' $$run.rows 2>/dev/null)" != 2 ]; then \
+			grep -h '^FAIL\|Error' $$run.log | head -5; failed=$$((failed + 1)); \
+		fi; \
+	done; done; \
+	if [ $$failed -eq 0 ]; then echo "PASS check-clocks: $(CLOCK_DB)"; \
+	else echo "FAIL check-clocks: $$failed of 6 corner and mode runs, see $(CHECKS_SIGNOFF)/clocks.txt"; exit 1; fi
+
+# Delay cells in front of the latest flop of pix_clk must raise its skew and fail the run.
+test-clock-check:
+	$(call need_file,test-clock-check,$(CLOCK_DB))
+	@rm -rf $(CHECKS_SIGNOFF)/clock_test && mkdir -p $(CHECKS_SIGNOFF)/clock_test
+	@$(call clock_session,$(CHECKS_SIGNOFF)/clock_test/plain,SS,func,$(SDC),)
+	@$(call clock_session,$(CHECKS_SIGNOFF)/clock_test/delayed,SS,func,$(SDC),tests/cases/clock_delay.tcl)
+	@plain=$(CHECKS_SIGNOFF)/clock_test/plain; delayed=$(CHECKS_SIGNOFF)/clock_test/delayed; \
+	cat $$plain.rows $$delayed.rows 2>/dev/null; \
+	before=$$(awk '$$3 == "pix_clk" {print $$8}' $$plain.rows 2>/dev/null); \
+	after=$$(awk '$$3 == "pix_clk" {print $$8}' $$delayed.rows 2>/dev/null); \
+	if [ -n "$$before" ] && [ -n "$$after" ] && [ "$$(cat $$delayed.status 2>/dev/null)" = 1 ] \
+		&& grep -q '^FAIL SS func pix_clk' $$delayed.log && awk -v a="$$after" -v b="$$before" 'BEGIN {exit !(a > b + 50)}'; then \
+		echo "PASS test-clock-check: pix_clk skew $$before ps, $$after ps with the delay cells, and the run fails"; \
+	else \
+		echo "FAIL test-clock-check: the delayed clock pin was not caught, see $$delayed.log"; exit 1; \
+	fi
+
+own-checks: check-vt check-clocks check-floorplan scan-sim xcheck
+test-own-checks: test-equiv test-vt-check test-clock-check test-floorplan-check test-scan-sim test-xcheck
+
+# Hand-off views
+# Written from the final database by make variables, so that the rules follow the flow's last stage.
+VIEWS_DB ?= $(FINAL_DB)
+VIEWS_GDS ?= $(FINAL_GDS)
+VIEWS_UNROUTED ?=
+VIEW_CORNERS = SS TT FF
+VIEW_FILES = $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
+	$(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
+
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+$(VIEWS)/$(TOP).gds: $(VIEWS_GDS)
+	$(call need_file,views,$(VIEWS_GDS))
+	@mkdir -p $(@D)
+	cp $(VIEWS_GDS) $@
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) &: $(VIEWS_DB) \
+		flow/views_layout.tcl
+	$(call need_file,views,$(VIEWS_DB))
+	@mkdir -p $(VIEWS) $(CHECKS_SIGNOFF)/views
+	DB=$(VIEWS_DB) VIEWS=$(VIEWS) VIEWS_UNROUTED=$(VIEWS_UNROUTED) $(HANDOFF_PNR) flow/views_layout.tcl > $(CHECKS_SIGNOFF)/views/layout.log 2>&1 \
+		|| { tail -20 $(CHECKS_SIGNOFF)/views/layout.log; exit 1; }
+
+# The timing models are written from constraints without set_driving_cell, which would add the slow
+# driver's delay to every arc of the clock port.
+$(CHECKS_SIGNOFF)/views/func_model.sdc: $(SDC)
+	@mkdir -p $(@D)
+	grep -v 'set_driving_cell' $(SDC) > $@
+
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(CHECKS_SIGNOFF)/views/func_model.sdc flow/views_timing.tcl
+	DB=$(VIEWS_DB) VIEWS=$(VIEWS) CORNER=$* SPEF=$< SDC=$(CHECKS_SIGNOFF)/views/func_model.sdc \
+		$(HANDOFF_PNR) flow/views_timing.tcl > $(CHECKS_SIGNOFF)/views/timing_$*.log 2>&1 \
+		|| { tail -20 $(CHECKS_SIGNOFF)/views/timing_$*.log; exit 1; }
+
+$(VIEWS)/$(TOP)_func.sdc: $(VIEWS_DB) $(SDC) flow/views_sdc.tcl
+	@mkdir -p $(VIEWS) $(CHECKS_SIGNOFF)/views
+	DB=$(VIEWS_DB) VIEWS=$(VIEWS) MODE=func SDC=$(SDC) $(HANDOFF_PNR) flow/views_sdc.tcl \
+		> $(CHECKS_SIGNOFF)/views/sdc_func.log 2>&1 || { tail -20 $(CHECKS_SIGNOFF)/views/sdc_func.log; exit 1; }
+
+$(VIEWS)/$(TOP)_shift.sdc: $(VIEWS_DB) $(SHIFT_SDC) flow/views_sdc.tcl
+	@mkdir -p $(VIEWS) $(CHECKS_SIGNOFF)/views
+	DB=$(VIEWS_DB) VIEWS=$(VIEWS) MODE=shift SDC=$(SHIFT_SDC) $(HANDOFF_PNR) flow/views_sdc.tcl \
+		> $(CHECKS_SIGNOFF)/views/sdc_shift.log 2>&1 || { tail -20 $(CHECKS_SIGNOFF)/views/sdc_shift.log; exit 1; }
+
+# Sign-off
+# Everything is built through GDS first. The command and the own checks then all run, even after a
+# failure, and the run fails if any of them failed. The own checks run in a second make, which reads the
+# final database's name only once it exists.
+signoff: gds
+	@mkdir -p $(CHECKS_SIGNOFF) && rm -f $(CHECKS_SIGNOFF)/signoff_failed
+	signoff run signoff/$(TOP).toml --out build/signoff || echo "signoff run" >> $(CHECKS_SIGNOFF)/signoff_failed
+	$(MAKE) --no-print-directory -k check-vt check-clocks check-floorplan scan-sim xcheck \
+		|| echo "own checks" >> $(CHECKS_SIGNOFF)/signoff_failed
+	@if [ -s $(CHECKS_SIGNOFF)/signoff_failed ]; then \
+		echo "FAIL signoff: $$(paste -sd, $(CHECKS_SIGNOFF)/signoff_failed)"; exit 1; \
+	fi
+	@echo "PASS signoff: the command and every own check"
+
+# Continuous integration
+# The function checks and the flow run side by side. Once placed, the proof, the early sign-off run and
+# the floorplan check share the placed database, which none of them rebuilds.
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/ci_function
+
+ci-early:
+	$(call need_file,ci-early,$(FLOW)/6_place.def)
+	signoff run signoff/$(TOP).toml --early $(FLOW)/6_place.def --out build/ci_early
+
+ci:
+	@MAKE="$(MAKE)" PLACED=$(FLOW)/6_place.odb LOGS=build/ci_logs flow/ci_steps.sh
