@@ -1,0 +1,60 @@
+#!/bin/bash
+# Steps of make ci, timed, each make target in a log of its own
+# Usage: MAKE=make PLACED=build/flow/6_place.odb LOGS=build/ci_logs flow/ci_steps.sh
+set -u
+mkdir -p "$LOGS"
+rm -f "$LOGS"/*.result
+
+run_step() {
+    local name=$1
+    shift
+    local start=$(date +%s)
+    $MAKE --no-print-directory "$@" > "$LOGS/$name.log" 2>&1
+    local status=$?
+    echo "$status $(( $(date +%s) - start ))" > "$LOGS/$name.result"
+    if [ $status -eq 0 ]; then echo "pass $name"; else echo "FAIL $name, see $LOGS/$name.log"; fi
+}
+
+# Function checks beside the flow
+run_step function ci-function &
+run_step place place
+
+# Steps on the placed database
+# The placed database is taken as it stands (make -o), so that these runs never rebuild or restamp the
+# flow at the same time.
+after_place=(equiv ci-early check-floorplan)
+if [ "$(cut -d' ' -f1 "$LOGS/place.result")" = 0 ]; then
+    for target in "${after_place[@]}"; do
+        run_step "$target" -o "$PLACED" "$target" &
+    done
+else
+    for target in "${after_place[@]}"; do
+        echo "FAIL $target, not run since place failed"
+        echo "1 0" > "$LOGS/$target.result"
+    done
+fi
+wait
+
+# Times and count
+passed=0
+failed=0
+printf '%-16s %-6s %8s\n' step result seconds
+for name in function place "${after_place[@]}"; do
+    if [ -s "$LOGS/$name.result" ]; then
+        read status seconds < "$LOGS/$name.result"
+    else
+        status=1
+        seconds=0
+    fi
+    if [ "$status" -eq 0 ]; then
+        result=pass
+        passed=$((passed + 1))
+    else
+        result=FAIL
+        failed=$((failed + 1))
+        tail -15 "$LOGS/$name.log" 2>/dev/null | sed "s/^/  $name: /"
+    fi
+    printf '%-16s %-6s %8d\n' "$name" "$result" "$seconds"
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
