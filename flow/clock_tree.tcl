@@ -66,7 +66,7 @@ proc clock_buffer {name master net x y} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
     $inst setLocation [expr {round($x * $::units)}] [expr {round($y * $::units)}]
     $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $::block $name]
+    set output [odb::dbNet_create $::block ${name}_clock]
     $output setSigType CLOCK
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $output
@@ -155,7 +155,7 @@ foreach inst [$block getInsts] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { incr registers }
     }
     if {$registers == 0} continue
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [$net getName] -buffer_name gated_clock -net_name gated_clock
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [$net getName] -buffer_name gated_clock_buffer -net_name gated_clock_net
     incr gated
 }
 puts "gated clocks given a buffer: $gated"
