@@ -16,9 +16,10 @@ LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 	test-own-checks views signoff ci ci-function ci-early
 
 # Final layout
-# The latest stage database and GDS of the flow, so that each new stage takes over as it is added.
-FINAL_DB ?= $(lastword $(sort $(wildcard $(FLOW)/[0-9]_*.odb)))
-FINAL_GDS ?= $(lastword $(sort $(wildcard $(FLOW)/*.gds)))
+# The routed database and the merged GDS. Each check and view takes its own variable, so that it can be
+# pointed at another stage or at the ECO's database.
+FINAL_DB ?= $(FLOW)/9_route.odb
+FINAL_GDS ?= $(FLOW)/final.gds
 
 define need_file
 	@test -n "$(2)" -a -s "$(2)" || { echo "FAIL $(1): no file '$(2)'"; exit 1; }
@@ -87,7 +88,7 @@ define vt_run
 		echo $$? > $(1).status; cat $(2) 2>/dev/null; grep -h '^\(pass\|FAIL\)' $(1) || true
 endef
 
-check-vt:
+check-vt: $(VT_DB)
 	$(call need_file,check-vt,$(VT_DB))
 	$(call vt_run,$(CHECKS_SIGNOFF)/vt.log,$(CHECKS_SIGNOFF)/vt.txt,)
 	@if [ "$$(cat $(CHECKS_SIGNOFF)/vt.log.status)" = 0 ] && grep -q '^pass SLVT' $(CHECKS_SIGNOFF)/vt.log; then \
@@ -97,7 +98,7 @@ check-vt:
 	fi
 
 # With every RVT cell made SLVT the share must fail.
-test-vt-check:
+test-vt-check: $(VT_DB)
 	$(call need_file,test-vt-check,$(VT_DB))
 	$(call vt_run,$(CHECKS_SIGNOFF)/vt_swapped.log,$(CHECKS_SIGNOFF)/vt_swapped.txt,tests/cases/vt_slvt_swap.tcl)
 	@if [ "$$(cat $(CHECKS_SIGNOFF)/vt_swapped.log.status)" = 1 ] && grep -q '^FAIL SLVT' $(CHECKS_SIGNOFF)/vt_swapped.log; then \
@@ -117,7 +118,7 @@ CLOCK_HEADER = printf '%-4s %-6s %-8s %6s %5s %8s %9s %8s %6s %9s %-14s %-10s %s
 clock_session = DB=$(CLOCK_DB) CORNER=$(2) MODE=$(3) SDC=$(4) ROWS=$(1).rows EDIT=$(5) \
 	$(HANDOFF_PNR) flow/check_clocks.tcl > $(1).log 2>&1; echo $$? > $(1).status
 
-check-clocks:
+check-clocks: $(CLOCK_DB)
 	$(call need_file,check-clocks,$(CLOCK_DB))
 	@rm -rf $(CHECKS_SIGNOFF)/clocks && mkdir -p $(CHECKS_SIGNOFF)/clocks
 	@for corner in $(CLOCK_CORNERS); do for mode in func shift; do \
@@ -138,7 +139,7 @@ check-clocks:
 	else echo "FAIL check-clocks: $$failed of 6 corner and mode runs, see $(CHECKS_SIGNOFF)/clocks.txt"; exit 1; fi
 
 # Delay cells in front of the latest flop of pix_clk must raise its skew and fail the run.
-test-clock-check:
+test-clock-check: $(CLOCK_DB)
 	$(call need_file,test-clock-check,$(CLOCK_DB))
 	@rm -rf $(CHECKS_SIGNOFF)/clock_test && mkdir -p $(CHECKS_SIGNOFF)/clock_test
 	@$(call clock_session,$(CHECKS_SIGNOFF)/clock_test/plain,SS,func,$(SDC),)
@@ -205,8 +206,7 @@ $(VIEWS)/$(TOP)_shift.sdc: $(VIEWS_DB) $(SHIFT_SDC) flow/views_sdc.tcl
 
 # Sign-off
 # Everything is built through GDS first. The command and the own checks then all run, even after a
-# failure, and the run fails if any of them failed. The own checks run in a second make, which reads the
-# final database's name only once it exists.
+# failure, and the run fails if any of them failed.
 signoff: gds
 	@mkdir -p $(CHECKS_SIGNOFF) && rm -f $(CHECKS_SIGNOFF)/signoff_failed
 	signoff run signoff/$(TOP).toml --out build/signoff || echo "signoff run" >> $(CHECKS_SIGNOFF)/signoff_failed
