@@ -159,7 +159,7 @@ own-checks: check-vt check-clocks check-floorplan scan-sim xcheck
 test-own-checks: test-equiv test-vt-check test-clock-check test-floorplan-check test-scan-sim test-xcheck
 
 # Hand-off views
-# Written from the final database by make variables, so that the rules follow the flow's last stage.
+# Written from the final database (VIEWS_DB) and GDS (VIEWS_GDS), which must be routed and merged.
 VIEWS_DB ?= $(FINAL_DB)
 VIEWS_GDS ?= $(FINAL_GDS)
 VIEWS_UNROUTED ?=
@@ -194,14 +194,12 @@ $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(CHECKS_SIGNOFF)/views/func_model
 		$(HANDOFF_PNR) flow/views_timing.tcl > $(CHECKS_SIGNOFF)/views/timing_$*.log 2>&1 \
 		|| { tail -20 $(CHECKS_SIGNOFF)/views/timing_$*.log; exit 1; }
 
-$(VIEWS)/$(TOP)_func.sdc: $(VIEWS_DB) $(SDC) flow/views_sdc.tcl
-	@mkdir -p $(VIEWS) $(CHECKS_SIGNOFF)/views
-	DB=$(VIEWS_DB) VIEWS=$(VIEWS) MODE=func SDC=$(SDC) $(HANDOFF_PNR) flow/views_sdc.tcl \
+$(VIEWS)/$(TOP)_func.sdc: $(VIEWS)/$(TOP)_SS.spef $(SDC) flow/views_sdc.tcl
+	DB=$(VIEWS_DB) VIEWS=$(VIEWS) MODE=func SDC=$(SDC) CORNER=SS SPEF=$< $(HANDOFF_PNR) flow/views_sdc.tcl \
 		> $(CHECKS_SIGNOFF)/views/sdc_func.log 2>&1 || { tail -20 $(CHECKS_SIGNOFF)/views/sdc_func.log; exit 1; }
 
-$(VIEWS)/$(TOP)_shift.sdc: $(VIEWS_DB) $(SHIFT_SDC) flow/views_sdc.tcl
-	@mkdir -p $(VIEWS) $(CHECKS_SIGNOFF)/views
-	DB=$(VIEWS_DB) VIEWS=$(VIEWS) MODE=shift SDC=$(SHIFT_SDC) $(HANDOFF_PNR) flow/views_sdc.tcl \
+$(VIEWS)/$(TOP)_shift.sdc: $(VIEWS)/$(TOP)_SS.spef $(SHIFT_SDC) flow/views_sdc.tcl
+	DB=$(VIEWS_DB) VIEWS=$(VIEWS) MODE=shift SDC=$(SHIFT_SDC) CORNER=SS SPEF=$< $(HANDOFF_PNR) flow/views_sdc.tcl \
 		> $(CHECKS_SIGNOFF)/views/sdc_shift.log 2>&1 || { tail -20 $(CHECKS_SIGNOFF)/views/sdc_shift.log; exit 1; }
 
 # Sign-off
