@@ -383,12 +383,29 @@ flops (``SDFHx1``) have only QN, so the chains invert.
 Floorplan
 ---------
 
-The fifteen SRAMs take 15 x 16.72 x 84 = 21,067 um2. With about 8,000 um2 of
-standard cells, taps included, 54% utilization gives a core of about
-53,800 um2, or 367 x 147 um at 2.5 to 1. The SRAMs stand in one row along the
-north edge, tops flush with the core, in pairs whose west member is mirrored so
-that both pin edges face one 12 um channel. Seven pairs and the single coarsest
-SRAM use 15 x 16.72 + 8 x 12 = 347 um of the 367. West to east: the line store,
-the coarsest store and the coarse store. The logic fills the 60 um strip below
-in data-flow order, and video enters on the west edge and leaves on the east.
-``doc/flow.rst`` gives the derivation in full.
+The fifteen SRAMs take 15 x 16.72 x 84 = 21,067 um2. Utilization counts the
+standard cells (taps included, fill and decap not) and the macros over the core.
+The outline was fixed from the first routed pass of the frozen RTL, whose cells
+came to 9,366 um2:
+
+.. code-block:: text
+
+   core   = (9,366 + 21,067) / 0.54 = 56,357 um2
+   height = 151.20 um (560 rows, a multiple of 2.16 um so that the SRAM pins
+            meet the M4 tracks)
+   width  = 56,357 / 151.20 = 372.7 um, rounded to 372.82 um of whole sites
+
+The core is 372.82 x 151.20 um (56,370 um2, aspect 2.47) and the die, with a
+2.16 um pin ring, 377.14 x 155.52 um (58,652 um2). The SRAMs stand in one row
+along the north edge, tops flush with the core, in pairs whose west member is
+mirrored so that both pin edges face one 12 um channel. Seven pairs and the
+single coarsest SRAM use 15 x 16.72 + 8 x 12 = 347 um of the width. West to
+east: the line store, the coarsest store and the coarse store. The logic fills
+the 67 um strip below in data-flow order, and video enters on the west edge and
+leaves on the east. ``doc/flow.rst`` gives the steps that led to this outline.
+
+RTL freeze
+----------
+
+The RTL was frozen at the first routed pass, with ``COARSE_TAPS`` at 4. After
+freeze an RTL change needs a reason from a report, a review or a failing test.
