@@ -89,22 +89,60 @@ M5          0.12       5.4       straps over the logic
 M5 (SRAM)   0.12       2.976     straps over each SRAM, joining its M4 bars
 M6          0.288      5.4       straps, over the SRAMs too
 M7          0.544      21.6      straps from M6 up to the mesh
-M8          1.6        21.6      mesh
-M9          1.6        24        mesh, and the block's supply pins
+M8          1.6        10        mesh, VDD at y = 5.5 + 10k, VSS 5 um above
+M9          1.6        10        mesh and supply pins, VSS at x = 5 + 10k, VDD 5 um east
 =========== ========== ========= ============================================
 
-The SRAM supply pins are full-width M4 bars every 0.768 um, so M5 straps over each macro reach all of them
-and pass the current to the M6 straps above. M8 and M9 carry nothing but supply, and signals stop at M7.
+Pitches are those of one net, with the other net's strap beside it. The SRAM supply pins are full-width M4
+bars every 0.768 um, so M5 straps over each macro reach all of them and pass the current to the M6 straps
+above. M8 and M9 carry nothing but supply, and signals stop at M7. Every M1 rail segment, in the SRAM
+channels and beside the macros too, has at least one via stack to an M5 strap of its own net.
 
 Two via arrays need wider cut pitches than pdngen chooses: V6 (M6 to M7) at 0.078 um and V8 (M8 to M9) at
-0.114 um, or the spacing rules of those cuts fail at sign-off. With VDD and VSS straps on M9 every 24 um,
-every bump of the 50 um bump pitch lies within 12 um of a strap of its own net. The sign-off
-configuration feeds each rail at its bumps, not over every strap, which would hide the drop: VDD at x = 25,
-75, ... 325 um and y = 25, 75 and 125 um, VSS half a pitch away at x = 50, 100, ... 350 um and y = 50, 100
-and 150 um, each on the nearest M9 strap of its net. The static drop has not been measured yet.
+0.114 um, or the spacing rules of those cuts fail at sign-off.
 
 Note that M7 carries full-length straps at a 21.6 um pitch, where the architecture planned short stubs
 between M6 and M8. pdngen has no stub form, and the straps take about 5% of the M7 tracks.
+
+Bumps
+~~~~~
+
+Each rail has a bump every 50 um in both directions. Both rails share the bump rows at y = 28, 78 and 128
+um, which leaves about 25.5 um to the bottom and to the top of the core, and within a row VDD sits at x =
+15 + 50k (8 bumps) and VSS 25 um further east at x = 40 + 50k (7 bumps). A bump is a 16 um pad. The
+sign-off configuration ties it to the M9 straps of its own net that lie under it, with a feed point every
+1.6 um over the 16 um of each strap, and not to every strap, since a feed on every strap hides the drop.
+The M8 and M9 pitch of 10 um is chosen for the pads. With the pad centre halfway between two straps of its
+net, each pad covers two M9 straps of its net (5 um either side), and two M8 straps of its net cross them
+under the pad (2.5 and 7.5 um from the row), so the current enters the mesh through V8 arrays right under
+the pad.
+
+Drop
+~~~~
+
+The static drop is taken at the power of the workload run with 2.5 mW added for every SRAM. The SRAMs carry
+three quarters of the current, at about 4 W/mm2 over their own area against 1.1 W/mm2 in the logic strip:
+
+.. code-block:: text
+
+   total                 115.8 mW, 165 mA a rail at 0.7 V
+   SRAMs                 15 x (3.34 + 2.5) mW = 87.6 mW over 15 x 16.72 x 84 um
+   logic and clocks      28.2 mW over 372.82 x 67.2 um
+   M8 or M9 strap        0.4 ohm/sq / 1.6 um = 0.25 ohm/um
+   M8 or M9 mesh         0.4 x 10 / 1.6 = 2.5 ohm/sq a direction
+
+The first grid had M9 at a 24 um pitch and M8 at 21.6 um, and was fed at one 1.6 um point a bump. At that
+pitch a bump's point sat up to 15 um along M9 from the first M8 strap of its net. The VSS bumps then on the
+top row (y = 150 um) drove 6 to 7 mA each down 15.2 um of M9 to the M8 strap at y = 134.76 um, which is
+3.8 ohm and about 25 mV before any current reached a cell. The VSS bumps on the row at y = 100 um had 8.4
+and 13.2 um to go, and the logic strip had only the VSS row at y = 50 um, at its north edge. VSS dropped
+9.3% (65.1 mV) and VDD 4.0% (28 mV), and no VSS pin of the block sat less than 35 mV above ground.
+
+On the present grid and bumps the worst drop is 1.26% (8.85 mV) on VDD and 1.48% (10.4 mV) on VSS, against
+the limit of 3% (21 mV). The logic strip stays under 5.7 mV on both rails. Both worst spots are the SRAM
+clock leaf buffer of bank 1 in the top row of the first channel. A channel's rows reach the grid through a
+single M5 pair, and the ``BUFx12f`` sits about 4 um along the thin M1 and M2 rails from it, above the last
+M6 strap at y = 148.5 um. That spot has room to spare, so the channels keep their one M5 pair.
 
 Scan
 ----

@@ -15,8 +15,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.4 -pitch 24.0 -offset 4.0
+
+# M8 and M9 mesh
+# Both run at a 10 um pitch a net, so that every 16 um bump pad lies over two M9 straps and two M8 straps of
+# its own net. The 24 um M9 pitch left a single strap under a pad, and the 21.6 um M8 pitch left up to 15 um
+# of thin M9 between the pad and the first M8 strap, which alone cost about 25 mV.
+# M8 puts VDD on y = 5.5 + 10k and VSS on y = 10.5 + 10k, M9 puts VSS on x = 5 + 10k and VDD on x = 10 + 10k.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 3.34 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.84 -starts_with GROUND
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
