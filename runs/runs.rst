@@ -14,6 +14,10 @@ SRAM clock (sram_clock.rst)  2026-12-25 clock tree  +22.7     0        +10.0    
 first route (route.rst)      2026-12-25 route       +21.2     0        +9.6        0         42, 0 9,366      52.9%
 core 372.82 (outline.rst)    2026-12-25 route       +13.1     0        +6.2        0         0     9,359      54.0%
 sign-off slack, 372.82 core  2026-12-25 route       +18.1     0        +3.8        0         0     9,359      54.0%
+power grid (power_grid.rst)  2026-12-25 route       +24.1     0        +7.2        0         0     9,370      54.0%
 ============================ ========== =========== ========= ======== =========== ========= ===== ========== ===========
 
 The first route's DRC count is the one before and after the fixed pins were resized.
+
+The power grid run drops 1.26% on VDD and 1.48% on VSS, where the first whole sign-off run read 4.00% and
+9.30%.
