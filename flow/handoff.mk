@@ -227,3 +227,10 @@ ci-early:
 
 ci:
 	@MAKE="$(MAKE)" PLACED=$(FLOW)/6_place.odb LOGS=build/ci_logs flow/ci_steps.sh
+
+# Committed pictures
+# Scaled copies of the routed layout and its congestion map, for the README and the run records.
+.PHONY: doc-pictures
+doc-pictures: $(FLOW)/routed.png $(FLOW)/congestion.png
+	convert $(FLOW)/routed.png -resize 800x -colors 64 doc/layout.png
+	convert $(FLOW)/congestion.png -resize 800x -colors 64 runs/congestion.png
