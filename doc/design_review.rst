@@ -11,36 +11,36 @@ assertion or the layout run that covers the case. Runs and their results are in
 First review
 ------------
 
-====  ========  ====================================================  ==========================================  ===================================
-id    severity  failing case                                          fix                                         covered by
-====  ========  ====================================================  ==========================================  ===================================
-R1    critical  Flat black with ``dh = 16``: ``V0 - dh`` wraps in 16  Every term formed outside the envelope      ``+test=extremes`` (flat 0 and 4095,
-                bits to 65520 and the max envelope reads white. At    loop carries a sign and an overflow bit     dh and dv 255, beat by beat against
-                ``Y = 4095``, ``W1 + 2dh`` wraps to 16.               (18 bits). The loop itself is unchanged.    the model), model self-test
-R2    critical  A bright last pixel then a dark first pixel: the      The restart flag forces the loop select to  ``+test=edges``, gate simulation
-                restart forced only the odd select, so pixel 0 took   ``W1`` and the even output to ``V0``.       from random starts
-                the previous line's envelope, and after reset an                                                  (signoff gatesim)
+====  ========  ====================================================  ===========================================  ====================================
+id    severity  failing case                                          fix                                          covered by
+====  ========  ====================================================  ===========================================  ====================================
+R1    critical  Flat black with ``dh = 16``: ``V0 - dh`` wraps in 16  Every term formed outside the envelope       ``+test=extremes`` (flat 0 and 4095,
+                bits to 65520 and the max envelope reads white. At    loop carries a sign and an overflow bit      dh and dv 255, beat by beat against
+                ``Y = 4095``, ``W1 + 2dh`` wraps to 16.               (17 bits). The loop itself is unchanged.     the model), model self-test
+R2    critical  A bright last pixel then a dark first pixel: the      The restart flag forces the loop select to   ``+test=edges``, gate simulation
+                restart forced only the odd select, so pixel 0 took   ``W1`` and the even output to ``V0``.        from random starts
+                the previous line's envelope, and after reset an                                                   (signoff gatesim)
                 unreset register.
-R3    major     With a read-to-write offset of 16 clocks the write    Offset fixed, odd and under 32, so reads    ``sram_256x128`` assertion in every
-                of word ``w`` lands on the read of word ``w + 8`` in  fall on even clocks and writes on odd       run, with 7680-pixel lines
-                the same bank, on every word.                         ones. 32-clock minimum gap between lines.   (``+test=wide``) and 32-pixel lines
-                                                                                                                  at 32-clock gaps (``+test=edges``)
-R4    major     Short frames with a 16-clock gap and a pending        Minimum gap raised to 32 idle clocks, above ``+test=commit`` (32-clock gaps,
-                commit: the shadows load while about 20 pixels of     the path's 28. A shorter gap raises a       new curves each frame),
-                the previous frame are still in the curve stages.     raster error.                               ``+test=raster`` (31-clock gap)
-R5    major     A flat area or zero weights give ``Smax - Smin = 0``  ``p = Y`` where ``Smax - Smin`` is zero,    ``+test=extremes``
+R3    major     With a read-to-write offset of 16 clocks the write    Offset fixed, odd and under 32, so reads     ``sram_256x128`` assertion in every
+                of word ``w`` lands on the read of word ``w + 8`` in  fall on even clocks and writes on odd        run, with 7680-pixel lines
+                the same bank, on every word.                         ones. 32-clock minimum gap between lines.    (``+test=wide``) and 32-pixel lines
+                                                                                                                   at 32-clock gaps (``+test=edges``)
+R4    major     Short frames with a 16-clock gap and a pending        Minimum gap raised to 32 idle clocks, above  ``+test=commit`` (32-clock gaps,
+                commit: the shadows load while about 20 pixels of     the path's 28. A shorter gap raises a        new curves each frame),
+                the previous frame are still in the curve stages.     raster error.                                ``+test=raster`` (31-clock gap)
+R5    major     A flat area or zero weights give ``Smax - Smin = 0``  ``p = Y`` where ``Smax - Smin`` is zero,     ``+test=extremes``
                 and the reciprocal has no normalized input.           selected beside the reciprocal.
-R6    major     A write waiting through ``cfg_rst_n`` is accepted in  The clear is the reset ANDed with its       ``+test=cfg_reset``
+R6    major     A write waiting through ``cfg_rst_n`` is accepted in  The clear is the reset ANDed with its        ``+test=cfg_reset``
                 the first cycle after reset and then erased by a      delayed copy, so it ends with the reset.
                 clear that outlasts the reset by two cycles.          Minimum ``cfg_rst_n`` is 4 cycles.
-R7    minor     A sticky raster flag on ``pix_clk`` can't be cleared  The flag lives on the cfg side and clears   ``+test=raster`` (set, clear, set)
+R7    minor     A sticky raster flag on ``pix_clk`` can't be cleared  The flag lives on the cfg side and clears    ``+test=raster`` (set, clear, set)
                 from the cfg side, and a one-clock event can be       on a write of one.
                 missed by a two-flop synchronizer.
-R8    minor     The stage budget took 80 ps for flop overhead; the    Budget 100 to 120 ps of flop overhead,      placed timing at SS (``runs/``)
+R8    minor     The stage budget took 80 ps for flop overhead; the    Budget 100 to 120 ps of flop overhead,       placed timing at SS (``runs/``)
                 LVT ``SDFHx1`` needs 100 to 120 ps at SS.             LVT flops.
-R9    minor     At FF a direct scan link has about 16 ps of margin;   Budget 3,000 to 3,500 hold cells in shift   hold repair count after the clock
-                the budget counted only SRAM hold buffers.            mode, order chains to keep links short.     tree, sign-off hold in ``shift``
-====  ========  ====================================================  ==========================================  ===================================
+R9    minor     At FF a direct scan link has about 16 ps of margin;   Budget 3,000 to 3,500 hold cells in shift    hold repair count after the clock
+                the budget counted only SRAM hold buffers.            mode, order chains to keep links short.      tree, sign-off hold in ``shift``
+====  ========  ====================================================  ===========================================  ====================================
 
 Second review
 -------------

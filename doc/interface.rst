@@ -8,32 +8,32 @@ Formulas for the video path are in ``doc/spec.rst``.
 Ports
 -----
 
-================  =====  ====  ===========  =========================================================
-port              dir    bits  clock        description
-================  =====  ====  ===========  =========================================================
-``pix_clk``       in     1                  pixel clock, 1.188 GHz
-``pix_rst_n``     in     1     async        pixel domain reset, active low, at least 4 cycles
-``cfg_clk``       in     1                  register port clock, 100 MHz
-``cfg_rst_n``     in     1     async        register domain reset, active low, at least 4 cycles
-``s_axis_tvalid`` in     1     ``pix_clk``  beat valid, no back-pressure
-``s_axis_tdata``  in     48    ``pix_clk``  [11:0] even luma, [23:12] odd luma, [35:24] Cb, [47:36] Cr
-``s_axis_tuser``  in     1     ``pix_clk``  first beat of a frame
-``s_axis_tlast``  in     1     ``pix_clk``  last beat of a line
-``m_axis_tvalid`` out    1     ``pix_clk``  beat valid
-``m_axis_tdata``  out    48    ``pix_clk``  same layout as the input
-``m_axis_tuser``  out    1     ``pix_clk``  first beat of a frame
-``m_axis_tlast``  out    1     ``pix_clk``  last beat of a line
-``csr_req``       in     1     ``cfg_clk``  request, held until ``csr_ack`` rises
-``csr_we``        in     1     ``cfg_clk``  1 for a write
-``csr_addr``      in     8     ``cfg_clk``  word address
-``csr_wdata``     in     32    ``cfg_clk``  write data
-``csr_ack``       out    1     ``cfg_clk``  acknowledge
-``csr_rdata``     out    32    ``cfg_clk``  read data, valid while ``csr_ack`` is high
-``scan_en``       in     1                  scan shift enable
-``scan_mode``     in     1                  scan test mode, holds the internal resets inactive
-``scan_in``       in     10                 chain inputs, 0 to 7 on ``pix_clk``, 8 and 9 on ``cfg_clk``
-``scan_out``      out    10                 chain outputs (tied low in the RTL)
-================  =====  ====  ===========  =========================================================
+=================  =====  ====  ===========  ===========================================================
+port               dir    bits  clock        description
+=================  =====  ====  ===========  ===========================================================
+``pix_clk``        in     1                  pixel clock, 1.188 GHz
+``pix_rst_n``      in     1     async        pixel domain reset, active low, at least 4 cycles
+``cfg_clk``        in     1                  register port clock, 100 MHz
+``cfg_rst_n``      in     1     async        register domain reset, active low, at least 4 cycles
+``s_axis_tvalid``  in     1     ``pix_clk``  beat valid, no back-pressure
+``s_axis_tdata``   in     48    ``pix_clk``  [11:0] even luma, [23:12] odd luma, [35:24] Cb, [47:36] Cr
+``s_axis_tuser``   in     1     ``pix_clk``  first beat of a frame
+``s_axis_tlast``   in     1     ``pix_clk``  last beat of a line
+``m_axis_tvalid``  out    1     ``pix_clk``  beat valid
+``m_axis_tdata``   out    48    ``pix_clk``  same layout as the input
+``m_axis_tuser``   out    1     ``pix_clk``  first beat of a frame
+``m_axis_tlast``   out    1     ``pix_clk``  last beat of a line
+``csr_req``        in     1     ``cfg_clk``  request, held until ``csr_ack`` rises
+``csr_we``         in     1     ``cfg_clk``  1 for a write
+``csr_addr``       in     8     ``cfg_clk``  word address
+``csr_wdata``      in     32    ``cfg_clk``  write data
+``csr_ack``        out    1     ``cfg_clk``  acknowledge
+``csr_rdata``      out    32    ``cfg_clk``  read data, valid while ``csr_ack`` is high
+``scan_en``        in     1                  scan shift enable
+``scan_mode``      in     1                  scan test mode, holds the internal resets inactive
+``scan_in``        in     10                 chain inputs, 0 to 7 on ``pix_clk``, 8 and 9 on ``cfg_clk``
+``scan_out``       out    10                 chain outputs (tied low in the RTL)
+=================  =====  ====  ===========  ===========================================================
 
 Port timing, taken from the mean clock arrival at the registers:
 
@@ -98,26 +98,26 @@ its shadow, loaded from the working copy at the first frame start after COMMIT.
 Reads always return the working copy. Unused bits read 0, and unused addresses
 read 0 and ignore writes.
 
-===========  ==============  ======  ===  ====================  ========================================================
-address      name            access  S    reset                 fields
-===========  ==============  ======  ===  ====================  ========================================================
-0x00         ID              RO           0x4D505348            block identifier
-0x01         CONTROL         RW      yes  0x0                   [0] ENABLE, [1] reserved, reads 0
-0x02         COMMIT          RW           0x0                   [0] write 1 to request; reads 1 while the commit
-                                                                is pending or its acknowledge has not returned
-0x03         STATUS          RW1C         0x0                   [0] WRITE_WHILE_PENDING, [1] RASTER_ERROR,
-                                                                sticky, cleared by writing 1
-0x04         DECAY_FULL      RW      yes  0x1010                [7:0] dh, [15:8] dv, full resolution
-0x05         DECAY_L1        RW      yes  0x1010                [7:0] dh, [15:8] dv, L1
-0x06         DECAY_L2        RW      yes  0x1010                [7:0] dh, [15:8] dv, L2
-0x07         DECAY_L3        RW      yes  0x1010                [7:0] dh, [15:8] dv, L3
-0x08         SIM_SHIFT       RW      yes  0x4                   [3:0] similarity shift
-0x10 - 0x13  SIM_TABLE       RW      yes  0xFFFFFFFF            four 8-bit entries a word, entry 4a+b in bits [8b+7:8b]
-0x40 - 0x60  LUMA_LIFT       RW      yes  0x400                 [11:0] knot 0 to 32
-0x68 - 0x88  LUMA_COMPRESS   RW      yes  0x400                 [11:0] knot 0 to 32
-0x90 - 0xB0  CHROMA_LIFT     RW      yes  0x400                 [11:0] knot 0 to 32
-0xB8 - 0xD8  CHROMA_COMPRESS RW      yes  0x400                 [11:0] knot 0 to 32
-===========  ==============  ======  ===  ====================  ========================================================
+===========  ===============  ======  ===  ====================  ========================================================
+address      name             access  S    reset                 fields
+===========  ===============  ======  ===  ====================  ========================================================
+0x00         ID               RO           0x4D505348            block identifier
+0x01         CONTROL          RW      yes  0x0                   [0] ENABLE, [1] reserved, reads 0
+0x02         COMMIT           RW           0x0                   [0] write 1 to request; reads 1 while the commit
+                                                                 is pending or its acknowledge has not returned
+0x03         STATUS           RW1C         0x0                   [0] WRITE_WHILE_PENDING, [1] RASTER_ERROR,
+                                                                 sticky, cleared by writing 1
+0x04         DECAY_FULL       RW      yes  0x1010                [7:0] dh, [15:8] dv, full resolution
+0x05         DECAY_L1         RW      yes  0x1010                [7:0] dh, [15:8] dv, L1
+0x06         DECAY_L2         RW      yes  0x1010                [7:0] dh, [15:8] dv, L2
+0x07         DECAY_L3         RW      yes  0x1010                [7:0] dh, [15:8] dv, L3
+0x08         SIM_SHIFT        RW      yes  0x4                   [3:0] similarity shift
+0x10 - 0x13  SIM_TABLE        RW      yes  0xFFFFFFFF            four 8-bit entries a word, entry 4a+b in bits [8b+7:8b]
+0x40 - 0x60  LUMA_LIFT        RW      yes  0x400                 [11:0] knot 0 to 32
+0x68 - 0x88  LUMA_COMPRESS    RW      yes  0x400                 [11:0] knot 0 to 32
+0x90 - 0xB0  CHROMA_LIFT      RW      yes  0x400                 [11:0] knot 0 to 32
+0xB8 - 0xD8  CHROMA_COMPRESS  RW      yes  0x400                 [11:0] knot 0 to 32
+===========  ===============  ======  ===  ====================  ========================================================
 
 Commit
 ~~~~~~

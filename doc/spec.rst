@@ -204,13 +204,13 @@ line           rows used
 The taps are ``COARSE_TAPS`` samples, the same columns in both rows. With
 ``i0 = x >> 3`` and ``fx = x & 7``, and every column clamped to ``0 .. NC-1``:
 
-==============  ==========================  =======================================
-``COARSE_TAPS``  columns                     horizontal weights ``wx``
-==============  ==========================  =======================================
-2               ``i0``                      8
-4 (planned)     ``i0``, ``i0+1``            ``8 - fx``, ``fx``
-6               ``i0-1``, ``i0``, ``i0+1``  ``(8 - fx) >> 1``, 4, ``(fx + 1) >> 1``
-==============  ==========================  =======================================
+=================  ==========================  =======================================
+``COARSE_TAPS``    columns                     horizontal weights ``wx``
+=================  ==========================  =======================================
+2                  ``i0``                      8
+4 (planned)        ``i0``, ``i0+1``            ``8 - fx``, ``fx``
+6                  ``i0-1``, ``i0``, ``i0+1``  ``(8 - fx) >> 1``, 4, ``(fx + 1) >> 1``
+=================  ==========================  =======================================
 
 With ``t = (y - 1) & 7``, the vertical weights are ``8 - t`` for row ``c - 1`` and
 ``t`` for row ``c``. For each tap, with ``C`` its merged sample::
@@ -277,16 +277,16 @@ A beat sampled on ``s_axis`` at clock edge ``n`` is driven on ``m_axis`` after e
 ``n + 28``, with its ``tuser`` and ``tlast``. The latency is the same for every
 beat, in every mode of CONTROL and across raster errors.
 
-==============================================  ======
-pixel path stage group                          clocks
-==============================================  ======
-input register, west to east transit            2
-upsampler                                       8
-position (product, reciprocal, Newton, product) 8
-curves (index, knot select, interpolation)      6
-gain on Y, Cb, Cr, clamp, output register       4
-total                                           28
-==============================================  ======
+===============================================  ======
+pixel path stage group                           clocks
+===============================================  ======
+input register, west to east transit             2
+upsampler                                        8
+position (product, reciprocal, Newton, product)  8
+curves (index, knot select, interpolation)       6
+gain on Y, Cb, Cr, clamp, output register        4
+total                                            28
+===============================================  ======
 
 Raster rules
 ------------

@@ -15,6 +15,7 @@ first route (route.rst)      2026-12-25 route       +21.2     0        +9.6     
 core 372.82 (outline.rst)    2026-12-25 route       +13.1     0        +6.2        0         0     9,359      54.0%
 sign-off slack, 372.82 core  2026-12-25 route       +18.1     0        +3.8        0         0     9,359      54.0%
 power grid (power_grid.rst)  2026-12-25 route       +24.1     0        +7.2        0         0     9,370      54.0%
+sign-off run 3               2026-12-25 sign-off    +31.2     0        +5.6        0         0     9,139      54.0%
 ============================ ========== =========== ========= ======== =========== ========= ===== ========== ===========
 
 The first route's DRC count is the one before and after the fixed pins were resized.

@@ -1,5 +1,5 @@
-First whole sign-off runs
-=========================
+Whole sign-off runs
+===================
 
 Both runs read the routed DEF of the 372.82 x 151.20 um core and its GDS, at commit ``bc94202`` and then
 ``cd8f4f5``.
@@ -49,3 +49,28 @@ IR drop VDD / VSS        4.00% / 9.30%  3%
 line and branch coverage 100% / 100%    90%
 mutants caught           90% / 95%      85% / 70%
 ======================== ============== ==============
+
+Run 3
+-----
+
+After the crossings were listed and the power grid was rebuilt (``power_grid.rst``), the whole run passed::
+
+    PASS  ir           2 of 2 items passed, 1061 s
+            note: static, with ideal supplies: VDD at the 480 points of power.sources; VSS at the 420 points
+    SIGNOFF PASS millpond_shr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+======================== ============== ==============
+figure                   run 2          run 3
+======================== ============== ==============
+setup slack, SS          +18.1 ps       +31.2 ps
+hold slack, FF           +3.8 ps        +5.6 ps
+clock skew               25.5 ps        25.3 ps
+IR drop, worst rail      9.30%          1.48%
+utilization              53.98%         54.00%
+router, DRC violations   0, 0           0, 0
+verdict                  FAIL           PASS
+======================== ============== ==============
+
+The run was recorded into ``runs/signoff.csv`` with ``--record``. Antennas are not judged, since the kit has
+no antenna rules. Figures on paths through the SRAMs, and the IR drop, rest on the SRAM's typical-only view
+and on 2.5 mW for each SRAM.

@@ -1,0 +1,20 @@
+name,figure,value
+millpond_shr,bench_cycles,58480
+millpond_shr,bench_latency_cycles,28
+millpond_shr,bench_pixels_per_clock,2
+millpond_shr,bench_workload_end_ns,49068
+millpond_shr,bench_workload_start_ns,4470
+millpond_shr,cell_area_um2,9139.28
+millpond_shr,core_area_um2,56369.8
+millpond_shr,die_area_um2,58652.2
+millpond_shr,excepted_endpoints,7148
+millpond_shr,exceptions,24
+millpond_shr,hold_slack_ns,0.005606
+millpond_shr,latency_spread_cycles,0
+millpond_shr,max_delays_ns,10.8417
+millpond_shr,period_ns,0.8417
+millpond_shr,power_mw,115.84
+millpond_shr,setup_slack_ns,0.031197
+millpond_shr,synth_cells,50770
+millpond_shr,timed_endpoints,52653
+millpond_shr,wire_length_um,448610
