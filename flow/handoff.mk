@@ -207,7 +207,10 @@ $(VIEWS)/$(TOP)_shift.sdc: $(VIEWS)/$(TOP)_SS.spef $(SHIFT_SDC) flow/views_sdc.t
 # failure, and the run fails if any of them failed.
 signoff: gds
 	@mkdir -p $(CHECKS_SIGNOFF) && rm -f $(CHECKS_SIGNOFF)/signoff_failed
-	signoff run signoff/$(TOP).toml --out build/signoff || echo "signoff run" >> $(CHECKS_SIGNOFF)/signoff_failed
+	signoff run signoff/$(TOP).toml --out build/signoff 2>&1 | tee $(CHECKS_SIGNOFF)/signoff.log
+	@# SIGNOFF OPEN and PARTIAL exit 0 as well, so only the verdict line counts.
+	@tail -1 $(CHECKS_SIGNOFF)/signoff.log | grep -q '^SIGNOFF PASS' \
+		|| echo "signoff run" >> $(CHECKS_SIGNOFF)/signoff_failed
 	$(MAKE) --no-print-directory -k check-vt check-clocks check-floorplan scan-sim xcheck \
 		|| echo "own checks" >> $(CHECKS_SIGNOFF)/signoff_failed
 	@if [ -s $(CHECKS_SIGNOFF)/signoff_failed ]; then \
