@@ -101,3 +101,25 @@ clocks) and compared every output in every cycle, with no difference.
   address. Only a gap inside a line, which is illegal, flushes in mid-line with a
   different address. We compared the coarsest store's write port in every clock
   over L3 rows after the first, with several L3 words, and found no difference.
+
+Not tested
+----------
+
+Two outcomes of the interface's "Requests that meet" table are not reached by
+the bench. A raster error event in the very cycle that STATUS is cleared can't
+be placed to the cycle from outside, because the event reaches the cfg side
+through a synchronizer of uncertain delay. A write-while-pending in the cycle
+that STATUS is cleared can't happen, because the register port takes one
+transfer at a time, so that row only states the rule. The RTL gives the event
+priority over the clear in both cases.
+
+Other checks
+------------
+
+Besides the sign-off command's own checks, the project runs the reference
+model's self-test (``make model``), a scan shift through all ten chains of the
+laid-out netlist (``make scan-sim``), a four-state run that finds no unknown
+control output after reset (``make xcheck``), the SLVT share and the clock skew
+and insertion at every corner and mode (``make check-vt``, ``make
+check-clocks``) and the floorplan and scan targets (``make check-floorplan``).
+``make test-own-checks`` shows each of them failing on a damaged input.
