@@ -74,3 +74,21 @@ verdict                  FAIL           PASS
 The run was recorded into ``runs/signoff.csv`` with ``--record``. Antennas are not judged, since the kit has
 no antenna rules. Figures on paths through the SRAMs, and the IR drop, rest on the SRAM's typical-only view
 and on 2.5 mW for each SRAM.
+
+Run 4: make signoff from a clean clone
+--------------------------------------
+
+``make signoff`` ran in a fresh clone of commit ``cac4851``: synthesis, every layout stage to GDS, the
+sign-off command and the project's own checks, in 19 min 50 s::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS millpond_shr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS check-vt: build/flow/9_route.odb
+    PASS check-clocks: build/flow/9_route.odb
+    PASS scan-sim: build/checks/scan_sim.log
+    PASS xcheck: build/checks/xcheck.log
+    PASS signoff: the command and every own check
+
+The rebuilt layout gave the same figures as run 3 (the record check compares them with
+``runs/signoff.csv``). The lock check had nothing to compare in that clone, which has no locked copy beside
+it; run 3 passed it.
