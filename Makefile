@@ -138,3 +138,4 @@ clean-flow:
 	rm -rf $(FLOW)
 
 FORCE:
+include eco/eco.mk

@@ -102,7 +102,7 @@ read 0 and ignore writes.
 address      name             access  S    reset                 fields
 ===========  ===============  ======  ===  ====================  ========================================================
 0x00         ID               RO           0x4D505348            block identifier
-0x01         CONTROL          RW      yes  0x0                   [0] ENABLE, [1] reserved, reads 0
+0x01         CONTROL          RW      yes  0x0                   [0] ENABLE, [1] SPLIT_QUADRANT (base revision: reads 0)
 0x02         COMMIT           RW           0x0                   [0] write 1 to request; reads 1 while the commit
                                                                  is pending or its acknowledge has not returned
 0x03         STATUS           RW1C         0x0                   [0] WRITE_WHILE_PENDING, [1] RASTER_ERROR,
@@ -118,6 +118,13 @@ address      name             access  S    reset                 fields
 0x90 - 0xB0  CHROMA_LIFT      RW      yes  0x400                 [11:0] knot 0 to 32
 0xB8 - 0xD8  CHROMA_COMPRESS  RW      yes  0x400                 [11:0] knot 0 to 32
 ===========  ===============  ======  ===  ====================  ========================================================
+
+CONTROL.SPLIT_QUADRANT exists in the split-quadrant revision only. Set and
+committed, it makes the full-resolution envelopes restart at column 3840 and
+line 2160 from the next frame start on (specification, section "Split-quadrant
+revision"); clear, the block behaves exactly as the base revision. A pix reset
+clears it in the shadow with ENABLE. In the base revision bit 1 ignores writes
+and reads 0.
 
 Commit
 ~~~~~~

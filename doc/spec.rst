@@ -83,6 +83,34 @@ to ``W1`` and the even result to ``Vmax[0]``, so nothing of the previous line or
 of the unreset loop register reaches the output. The minimum envelope is the
 mirror image.
 
+Split-quadrant revision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is delivered in two revisions with the same ports, timing and
+latency. The base revision is described above. The split-quadrant revision,
+for 4x4K square-division output, adds CONTROL bit 1, SPLIT_QUADRANT (shadowed
+and committed like ENABLE, cleared in the shadow by a pix reset). With the
+frame's shadowed bit set, the full-resolution envelopes also restart at the
+quadrant seams, column 3840 and line 2160::
+
+   Vmax[x] = s[x]                                  if y = 0, or SPLIT and y = 2160
+   Emax[x] = Vmax[x]                               if x = 0, or SPLIT and x = 3840
+
+and the mirror image for ``Vmin`` and ``Emin``. So no full-resolution envelope
+crosses either seam: on line 2160 the previous line's envelope from the line
+store is not used, and at column 3840 (the even pixel of beat 1920) the
+horizontal feedback is replaced by the incoming sample, exactly as on line 0
+and at a line start. The restart flag of the envelope loop is then set on beat
+0 and on beat 1920, and the vertical select takes the sample on line 0 and on
+line 2160; both are decoded from the beat and line numbers one clock ahead of
+the loop and registered, so the loop itself is unchanged. The coarse levels run
+the same recurrences as in the base revision, on whatever full-resolution
+envelopes they receive. With the bit clear every output is bit- and
+clock-identical to the base revision. The shadowed bit holds still while a
+frame's beats pass, since the 32-clock gap before a frame start is longer than
+the 28-clock pixel path. A seam outside the frame (a frame at most 3840 pixels
+wide, or at most 2160 lines tall) has no effect.
+
 Every term formed outside the loop is one bit wider than its 16-bit operands,
 a sign bit where it can fall below zero (``V0 - dh``) and a carry where it can
 pass 65535 (``T``). No term needs both, so 17 bits serve.
@@ -275,7 +303,7 @@ Latency
 
 A beat sampled on ``s_axis`` at clock edge ``n`` is driven on ``m_axis`` after edge
 ``n + 28``, with its ``tuser`` and ``tlast``. The latency is the same for every
-beat, in every mode of CONTROL and across raster errors.
+beat, in every mode of CONTROL and across raster errors, in both revisions.
 
 ===============================================  ======
 pixel path stage group                           clocks

@@ -1,0 +1,126 @@
+diff --git a/rtl/envelope.sv b/rtl/envelope.sv
+--- a/rtl/envelope.sv
++++ b/rtl/envelope.sv
+@@ -11,6 +11,7 @@ module envelope (
+   input  logic        beat_valid,
+   input  logic [11:0] beat_index,
+   input  logic [12:0] line_index,
++  input  logic        split_quadrant,
+   input  logic [11:0] luma_even,
+   input  logic [11:0] luma_odd,
+   input  logic [7:0]  decay_h,
+@@ -56,12 +57,18 @@ module envelope (
+   end
+ 
+   // restart terms
++  // With split-quadrant delivery the envelopes also restart at column 3840
++  // (beat 1920) and on line 2160. The shadow holds still while a frame's beats
++  // pass, since the frame gap is longer than the pixel path.
++  localparam logic [11:0] SEAM_BEAT = 12'd1920;
++  localparam logic [12:0] SEAM_LINE = 13'd2160;
++
+   logic first_line;
+   logic restart;
+ 
+   always_ff @(posedge clk) begin
+-    first_line <= line_stage[4] == '0;
+-    restart <= beat_stage[6] == '0;
++    first_line <= (line_stage[4] == '0) | (split_quadrant & (line_stage[4] == SEAM_LINE));
++    restart <= (beat_stage[6] == '0) | (split_quadrant & (beat_stage[6] == SEAM_BEAT));
+   end
+ 
+   // line store
+diff --git a/rtl/millpond_shr.sv b/rtl/millpond_shr.sv
+--- a/rtl/millpond_shr.sv
++++ b/rtl/millpond_shr.sv
+@@ -62,6 +62,7 @@ module millpond_shr #(
+   logic        raster_error;
+   logic        shadow_load;
+   logic        enable;
++  logic        split_quadrant;
+ 
+   register_port u_regport (
+     .cfg_clk        (cfg_clk),
+@@ -82,7 +83,8 @@ module millpond_shr #(
+     .frame_start    (frame_start),
+     .raster_error   (raster_error),
+     .shadow_load    (shadow_load),
+-    .enable         (enable)
++    .enable         (enable),
++    .split_quadrant (split_quadrant)
+   );
+ 
+   logic [3:0][7:0] decay_h;
+@@ -160,6 +162,7 @@ module millpond_shr #(
+     .beat_valid     (beat_valid),
+     .beat_index     (beat_index),
+     .line_index     (line_index),
++    .split_quadrant (split_quadrant),
+     .luma_even      (luma_even),
+     .luma_odd       (luma_odd),
+     .decay_h        (decay_h[0]),
+diff --git a/rtl/register_port.sv b/rtl/register_port.sv
+--- a/rtl/register_port.sv
++++ b/rtl/register_port.sv
+@@ -25,7 +25,8 @@ module register_port (
+   input  logic        frame_start,
+   input  logic        raster_error,
+   output logic        shadow_load,
+-  output logic        enable
++  output logic        enable,
++  output logic        split_quadrant
+ );
+ 
+   localparam logic [31:0] BLOCK_ID = 32'h4D50_5348;
+@@ -90,14 +91,14 @@ module register_port (
+   assign cfg_write_data = csr_wdata;
+   assign write_while_pending = write & shadowed & commit_pending;
+ 
+-  // CONTROL
+-  logic control_working;
++  // CONTROL: [0] ENABLE, [1] SPLIT_QUADRANT
++  logic [1:0] control_working;
+ 
+   always_ff @(posedge cfg_clk) begin
+     if (cfg_clear) begin
+-      control_working <= 1'b0;
++      control_working <= 2'b00;
+     end else if (cfg_write && csr_addr == CONTROL_ADDRESS) begin
+-      control_working <= csr_wdata[0];
++      control_working <= csr_wdata[1:0];
+     end
+   end
+ 
+@@ -147,18 +148,19 @@ module register_port (
+     .q     (commit_acknowledge_cfg)
+   );
+ 
+-  // CONTROL shadow, pass-through after a pix reset
+-  logic control_shadow;
++  // CONTROL shadow, pass-through and no split after a pix reset
++  logic [1:0] control_shadow;
+ 
+   always_ff @(posedge pix_clk) begin
+     if (pix_reset) begin
+-      control_shadow <= 1'b0;
++      control_shadow <= 2'b00;
+     end else if (shadow_load) begin
+       control_shadow <= control_working;
+     end
+   end
+ 
+-  assign enable = control_shadow;
++  assign enable = control_shadow[0];
++  assign split_quadrant = control_shadow[1];
+ 
+   // raster error, pix side
+   logic error_request;
+@@ -239,7 +241,7 @@ module register_port (
+     if (access) begin
+       case (csr_addr)
+         ID_ADDRESS:      csr_rdata <= BLOCK_ID;
+-        CONTROL_ADDRESS: csr_rdata <= {31'h0, control_working};
++        CONTROL_ADDRESS: csr_rdata <= {30'h0, control_working};
+         COMMIT_ADDRESS:  csr_rdata <= {31'h0, commit_pending};
+         STATUS_ADDRESS:  csr_rdata <= {30'h0, raster_flag, pending_flag};
+         default:         csr_rdata <= cfg_read_data;

@@ -1,0 +1,84 @@
+# Settings that both revisions share: modes, the SRAM, scan, port budgets and crossings
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Macros
+
+[[macro]]
+name = "fakeram_256x128"
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout"
+
+# Port drive and load, and the scan ports' budgets
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3367]
+output_ns = [0.0, 0.3367]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+output_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Crossings between pix_clk and cfg_clk
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.commit_acknowledge", "u_regport.commit_request", "u_regport.error_acknowledge", "u_regport.error_request"]
+reason = "commit and raster error handshakes; each request is a level held until its synchronized acknowledge returns"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n"]
+to = ["u_pix_reset_sync.first_stage"]
+reason = "pixel reset pin, asserted asynchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.first_stage"]
+reason = "register port reset pin, asserted asynchronously"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.control_working", "u_parameter_bank.g_sim_table[*].word_working", "u_parameter_bank.sim_shift_working", "u_parameter_bank.g_decay[*].level_working", "u_curves.u_curve_bank.g_curve[*].g_knot[*].knot_working"]
+to = ["u_regport.control_shadow", "u_parameter_bank.sim_table_shadow", "u_parameter_bank.sim_shift_shadow", "u_parameter_bank.decay_shadow", "u_curves.u_curve_bank.g_curve[*].curve_shadow"]
+reason = "working registers are held while a commit is pending, and the shadows load only at a frame start that sees the synchronized commit request"
