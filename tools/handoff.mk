@@ -13,3 +13,7 @@ equiv_reference = $(HANDOFF_PIN) gatesyn ref --top $(TOP) $(addprefix --lib ,$(2
 # Proof of a folder that holds job.yaml, with its inputs in in/: $(call equiv_prove,FOLDER). The prover
 # refuses paths through a symbolic link and inputs in its working folder, so it runs in the real folder.
 equiv_prove = cd "$$(realpath $(1))" && $(HANDOFF_PIN) eqcheck --config job.yaml
+
+# Layout ECO on the routed base: eight threads on the routing cores, the stage's checks at its end. Nets
+# whose pins change lose their sign-off parasitics and are estimated again (STA-3192).
+ECO_PNR_STAGE = taskset -c $(ROUTE_CPUS) laypnr --no-guess --allow STA-3192 -threads 8 -no_splash -exit tools/eco_stage.tcl
