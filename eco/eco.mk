@@ -5,13 +5,13 @@ ECO_SRC = $(ECO)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_BASE_SOURCES = $(sort $(wildcard rtl/*.sv rtl/files.f model/*.sv model/files.f tb/*.sv tb/files.f tb/models/*.v))
 
-.PHONY: eco-src eco-model eco-bench
+.PHONY: eco eco-src eco-synth eco-model eco-bench
 
 # Patched sources
 # A copy of rtl/, model/ and tb/ with every patch of eco/ applied, remade when the text of a source or a
 # patch changes.
 $(ECO)/stamps/src: FORCE
-	$(call stamp,$(ECO_BASE_SOURCES) $(ECO_PATCHES),patch -p1)
+	$(call stamp,$(ECO_BASE_SOURCES) $(ECO_PATCHES) eco/eco.mk,patch -p1)
 
 $(ECO_SRC)/rtl/files.f: $(ECO)/stamps/src
 	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
@@ -19,6 +19,7 @@ $(ECO_SRC)/rtl/files.f: $(ECO)/stamps/src
 	@for file in $(ECO_PATCHES); do \
 		patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC).new < $$file || { echo "FAIL eco-src: $$file does not apply"; exit 1; }; \
 	done
+	@sed -i -E 's#^(-f +)?(rtl|model|tb)/#\1$(ECO_SRC)/\2/#' $(ECO_SRC).new/*/files.f
 	@rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
 	@echo "eco-src: $(ECO_SRC) from $(words $(ECO_PATCHES)) patches"
 
@@ -27,11 +28,60 @@ eco-src: $(ECO_SRC)/rtl/files.f
 # Model self-test of the revision
 eco-model: eco-src
 	@mkdir -p $(CHECKS)
-	@cd $(ECO_SRC) && $(call check_sim,model_selftest,-f model/files.f,,) > $(abspath $(CHECKS))/eco_model.log 2>&1; \
+	@$(call check_sim,model_selftest,-f $(ECO_SRC)/model/files.f,,) > $(CHECKS)/eco_model.log 2>&1; \
 	status=$$?; grep -h '^MODEL' $(CHECKS)/eco_model.log; \
 	if [ $$status -eq 0 ] && grep -q '^MODEL PASS' $(CHECKS)/eco_model.log; then echo "PASS eco-model"; \
 	else echo "FAIL eco-model: status $$status, see $(CHECKS)/eco_model.log"; exit 1; fi
 
+# Patched RTL, synthesized as the reference for equivalence
+$(ECO)/stamps/synth: FORCE | $(ECO_SRC)/rtl/files.f
+	$(call stamp,$(ECO_SRC)/rtl/*.sv $(ECO_SRC)/rtl/files.f tools/synth.tcl tools/tools.mk $(SDC),$(SYNTH) $(SYNTH_VTS))
+
+$(ECO)/synth.v: $(ECO)/stamps/synth
+	$(SYNTH) $(TOP) $@ $(ECO)/reports $(SDC) $(ECO_SRC)/rtl/files.f "$(SYNTH_VTS)" > $(ECO)/synth.log 2>&1 \
+		|| { tail -20 $(ECO)/synth.log; exit 1; }
+
+eco-synth: $(ECO)/synth.v
+
 # Testbench of the revision, every run of eco/design.json
 eco-bench: eco-src
 	signoff run signoff/$(TOP)_eco.toml --only design,bench --out build/so_eco_bench
+
+# Layout ECO
+# The routed base and its sign-off parasitics go in; the revision's routed database, DEF, scan listing and
+# GDS come out. Detailed routing runs on the eight routing threads.
+ECO_PARASITICS ?= build/signoff/$(TOP)/parasitics
+
+$(ECO_PARASITICS)/SS.spef: | $(FLOW)/9_route.odb
+	signoff run signoff/$(TOP).toml --only slack
+
+$(ECO)/stamps/layout: FORCE | $(FLOW)/9_route.odb $(ECO)/synth.v $(ECO_PARASITICS)/SS.spef
+	$(call stamp,$(FLOW)/9_route.def $(FLOW)/scan_chains.txt flow/eco.tcl flow/libraries.tcl $(LAYOUT_SDC) tools/eco_stage.tcl,$(ECO_PNR_STAGE))
+
+$(ECO)/9_route.odb: $(ECO)/stamps/layout
+	STAGE=flow/eco.tcl BASE=$(FLOW) BUILD=$(ECO) SDC=$(LAYOUT_SDC) PARASITICS=$(ECO_PARASITICS) \
+		CHAINS=$(FLOW)/scan_chains.txt $(ECO_PNR_STAGE) > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }
+
+$(ECO)/stamps/gds: FORCE | $(ECO)/9_route.odb
+	$(call stamp,$(ECO)/9_route.def flow/gds.py,$(PYTHON))
+
+$(ECO)/final.gds: $(ECO)/stamps/gds
+	$(PYTHON) flow/gds.py $(ECO)/9_route.def $@ > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; exit 1; }
+
+eco: $(ECO)/final.gds
+
+# Own checks of the revision
+# The base's checks, pointed at the revision's database, chain listing and patched RTL.
+ECO_CHECKS = $(ECO)/checks
+ECO_RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(ECO_SRC)/rtl/files.f 2>/dev/null)
+
+.PHONY: eco-scan-sim eco-equiv eco-own-checks
+
+eco-scan-sim: $(ECO)/9_route.odb
+	@$(MAKE) --no-print-directory scan-sim CHECKS=$(ECO_CHECKS) SCAN_DB=$(ECO)/9_route.odb SCAN_CHAINS=$(ECO)/scan_chains.txt
+
+eco-equiv: EQUIV_STAGES = $(ECO)/synth_stages
+eco-equiv: RTL_FILES = $(ECO_RTL_FILES)
+eco-equiv: $(ECO)/9_route.odb $(ECO)/synth.v
+	$(call equiv_run,eco-equiv,$(ECO_CHECKS)/equiv,DB=$(ECO)/9_route.odb,)
+	$(call equiv_verdict,eco-equiv,$(ECO_CHECKS)/equiv)

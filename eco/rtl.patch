@@ -72,55 +72,55 @@ diff --git a/rtl/register_port.sv b/rtl/register_port.sv
  );
  
    localparam logic [31:0] BLOCK_ID = 32'h4D50_5348;
-@@ -90,14 +91,14 @@ module register_port (
+@@ -90,14 +91,17 @@ module register_port (
    assign cfg_write_data = csr_wdata;
    assign write_while_pending = write & shadowed & commit_pending;
  
 -  // CONTROL
--  logic control_working;
 +  // CONTROL: [0] ENABLE, [1] SPLIT_QUADRANT
-+  logic [1:0] control_working;
+   logic control_working;
++  logic split_working;
  
    always_ff @(posedge cfg_clk) begin
      if (cfg_clear) begin
--      control_working <= 1'b0;
-+      control_working <= 2'b00;
+       control_working <= 1'b0;
++      split_working <= 1'b0;
      end else if (cfg_write && csr_addr == CONTROL_ADDRESS) begin
--      control_working <= csr_wdata[0];
-+      control_working <= csr_wdata[1:0];
+       control_working <= csr_wdata[0];
++      split_working <= csr_wdata[1];
      end
    end
  
-@@ -147,18 +148,19 @@ module register_port (
+@@ -147,18 +151,22 @@ module register_port (
      .q     (commit_acknowledge_cfg)
    );
  
 -  // CONTROL shadow, pass-through after a pix reset
--  logic control_shadow;
 +  // CONTROL shadow, pass-through and no split after a pix reset
-+  logic [1:0] control_shadow;
+   logic control_shadow;
++  logic split_shadow;
  
    always_ff @(posedge pix_clk) begin
      if (pix_reset) begin
--      control_shadow <= 1'b0;
-+      control_shadow <= 2'b00;
+       control_shadow <= 1'b0;
++      split_shadow <= 1'b0;
      end else if (shadow_load) begin
        control_shadow <= control_working;
++      split_shadow <= split_working;
      end
    end
  
--  assign enable = control_shadow;
-+  assign enable = control_shadow[0];
-+  assign split_quadrant = control_shadow[1];
+   assign enable = control_shadow;
++  assign split_quadrant = split_shadow;
  
    // raster error, pix side
    logic error_request;
-@@ -239,7 +241,7 @@ module register_port (
+@@ -239,7 +247,7 @@ module register_port (
      if (access) begin
        case (csr_addr)
          ID_ADDRESS:      csr_rdata <= BLOCK_ID;
 -        CONTROL_ADDRESS: csr_rdata <= {31'h0, control_working};
-+        CONTROL_ADDRESS: csr_rdata <= {30'h0, control_working};
++        CONTROL_ADDRESS: csr_rdata <= {30'h0, split_working, control_working};
          COMMIT_ADDRESS:  csr_rdata <= {31'h0, commit_pending};
          STATUS_ADDRESS:  csr_rdata <= {30'h0, raster_flag, pending_flag};
          default:         csr_rdata <= cfg_read_data;
