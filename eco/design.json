@@ -67,10 +67,10 @@
    "+test=cfg_reset",
    "+test=resets",
    "+test=raster",
-   "+test=wide",
-   "+test=tall",
+   "+test=wide,tall",
    "+test=random +seed=3",
-   "+test=random +seed=8"
+   "+test=random +seed=8",
+   "+test=split_columns,split_lines,split_control"
   ]
  },
  "spec": "doc/spec.rst",
