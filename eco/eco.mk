@@ -75,7 +75,22 @@ eco: $(ECO)/final.gds
 ECO_CHECKS = $(ECO)/checks
 ECO_RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(ECO_SRC)/rtl/files.f 2>/dev/null)
 
-.PHONY: eco-scan-sim eco-equiv eco-own-checks
+.PHONY: eco-scan-sim eco-equiv eco-check-vt eco-check-clocks eco-check-route eco-xcheck eco-own-checks eco-views \
+	eco-picture
+
+eco-check-vt: $(ECO)/9_route.odb
+	@$(MAKE) --no-print-directory check-vt VT_DB=$(ECO)/9_route.odb CHECKS_SIGNOFF=$(ECO_CHECKS)
+
+eco-check-clocks: $(ECO)/9_route.odb
+	@$(MAKE) --no-print-directory check-clocks CLOCK_DB=$(ECO)/9_route.odb CHECKS_SIGNOFF=$(ECO_CHECKS)
+
+# Floorplan and scan targets on the routed revision, with its chain listing
+eco-check-route: $(ECO)/9_route.odb
+	DB=$(ECO)/9_route.odb BUILD=$(ECO) NETLIST=$(ECO)/synth.v SDC=$(LAYOUT_SDC) $(PNR) flow/check_floorplan.tcl
+
+eco-xcheck: eco-src
+	@$(MAKE) --no-print-directory xcheck CHECKS=$(ECO_CHECKS) \
+		XCHECK_SOURCES="$(ECO_RTL_FILES) tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v tests/xcheck_tb.sv"
 
 eco-scan-sim: $(ECO)/9_route.odb
 	@$(MAKE) --no-print-directory scan-sim CHECKS=$(ECO_CHECKS) SCAN_DB=$(ECO)/9_route.odb SCAN_CHAINS=$(ECO)/scan_chains.txt
@@ -85,3 +100,17 @@ eco-equiv: RTL_FILES = $(ECO_RTL_FILES)
 eco-equiv: $(ECO)/9_route.odb $(ECO)/synth.v
 	$(call equiv_run,eco-equiv,$(ECO_CHECKS)/equiv,DB=$(ECO)/9_route.odb,)
 	$(call equiv_verdict,eco-equiv,$(ECO_CHECKS)/equiv)
+
+eco-own-checks: eco-check-vt eco-check-clocks eco-check-route eco-scan-sim eco-xcheck eco-equiv
+
+# Hand-off views of the revision, beside the base's
+eco-views: $(ECO)/final.gds
+	@$(MAKE) --no-print-directory revision-views VIEWS=build/views/split_quadrant VIEWS_DB=$(ECO)/9_route.odb \
+		VIEWS_GDS=$(ECO)/final.gds VIEWS_RTL=$(ECO_SRC)/rtl CHECKS_SIGNOFF=$(ECO_CHECKS)
+
+# Picture of the revision with the ECO's cells marked, whole and around each group of new cells
+$(ECO)/eco.png: $(ECO)/9_route.odb flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO)/9_route.def IMAGE=$@ CELLS=$(ECO)/reports/eco_cells.txt \
+		openroad -no_splash -exit flow/eco_picture.tcl > $(ECO)/picture.log 2>&1 || { tail -20 $(ECO)/picture.log; exit 1; }
+
+eco-picture: $(ECO)/eco.png

@@ -15,8 +15,9 @@ run_step() {
     if [ $status -eq 0 ]; then echo "pass $name"; else echo "FAIL $name, see $LOGS/$name.log"; fi
 }
 
-# Function checks beside the flow
+# Function checks of both revisions beside the flow
 run_step function ci-function &
+run_step eco-function ci-eco-function &
 run_step place place
 
 # Steps on the placed database
@@ -39,7 +40,7 @@ wait
 passed=0
 failed=0
 printf '%-16s %-6s %8s\n' step result seconds
-for name in function place "${after_place[@]}"; do
+for name in function eco-function place "${after_place[@]}"; do
     if [ -s "$LOGS/$name.result" ]; then
         read status seconds < "$LOGS/$name.result"
     else

@@ -9,11 +9,11 @@ SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 
 CHECKS_SIGNOFF = build/checks_signoff
-VIEWS = build/views
+VIEWS ?= build/views/base
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: equiv equiv-synth test-equiv check-vt test-vt-check check-clocks test-clock-check own-checks \
-	test-own-checks views signoff ci ci-function ci-early
+	test-own-checks views revision-views signoff ci ci-function ci-eco-function ci-early
 
 # Final layout
 # The routed database and the merged GDS. Each check and view takes its own variable, so that it can be
@@ -155,21 +155,46 @@ test-clock-check: $(CLOCK_DB)
 		echo "FAIL test-clock-check: the delayed clock pin was not caught, see $$delayed.log"; exit 1; \
 	fi
 
+# Envelope loop paths
+# Stage 8 of both envelope loops and the D cones of the restart and first-line flags, at SS on a sign-off
+# run's extracted wires. The database is no prerequisite, so that a report never remakes a layout stage.
+LOOP_DB ?= $(FINAL_DB)
+LOOP_SPEF ?= build/signoff/$(TOP)/parasitics/SS.spef
+
+.PHONY: loop-paths
+loop-paths:
+	$(call need_file,loop-paths,$(LOOP_DB))
+	$(call need_file,loop-paths,$(LOOP_SPEF))
+	@mkdir -p $(CHECKS_SIGNOFF)
+	@DB=$(LOOP_DB) SPEF=$(LOOP_SPEF) SDC=$(SDC) REPORT=$(CHECKS_SIGNOFF)/loop_paths.txt $(HANDOFF_PNR) \
+		flow/loop_paths.tcl > $(CHECKS_SIGNOFF)/loop_paths.log 2>&1 \
+		|| { tail -20 $(CHECKS_SIGNOFF)/loop_paths.log; echo "FAIL loop-paths: see $(CHECKS_SIGNOFF)/loop_paths.log"; exit 1; }
+	@sed -n '1,/^$$/p' $(CHECKS_SIGNOFF)/loop_paths.txt
+
 own-checks: check-vt check-clocks check-floorplan scan-sim xcheck
 test-own-checks: test-equiv test-vt-check test-clock-check test-floorplan-check test-scan-sim test-xcheck
 
 # Hand-off views
-# Written from the final database (VIEWS_DB) and GDS (VIEWS_GDS), which must be routed and merged.
+# Written from the final database (VIEWS_DB) and GDS (VIEWS_GDS), which must be routed and merged, with a copy
+# of the revision's RTL (VIEWS_RTL). make views writes both revisions.
 VIEWS_DB ?= $(FINAL_DB)
 VIEWS_GDS ?= $(FINAL_GDS)
+VIEWS_RTL ?= rtl
 VIEWS_UNROUTED ?=
 VIEW_CORNERS = SS TT FF
 VIEW_FILES = $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
 	$(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
 
-views: $(VIEW_FILES)
-	@ls -l $(VIEW_FILES)
+views: revision-views eco-views
+
+revision-views: $(VIEW_FILES) $(VIEWS)/rtl/files.f
+	@ls -l $(VIEW_FILES) $(VIEWS)/rtl/files.f
+
+$(VIEWS)/rtl/files.f: $(wildcard $(VIEWS_RTL)/*.sv $(VIEWS_RTL)/files.f)
+	@rm -rf $(VIEWS)/rtl && mkdir -p $(VIEWS)/rtl
+	cp $(VIEWS_RTL)/*.sv $(VIEWS)/rtl/
+	sed -E 's#^.*/##' $(VIEWS_RTL)/files.f > $@
 
 $(VIEWS)/$(TOP).gds: $(VIEWS_GDS)
 	$(call need_file,views,$(VIEWS_GDS))
@@ -203,26 +228,35 @@ $(VIEWS)/$(TOP)_shift.sdc: $(VIEWS)/$(TOP)_SS.spef $(SHIFT_SDC) flow/views_sdc.t
 		> $(CHECKS_SIGNOFF)/views/sdc_shift.log 2>&1 || { tail -20 $(CHECKS_SIGNOFF)/views/sdc_shift.log; exit 1; }
 
 # Sign-off
-# Everything is built through GDS first. The command and the own checks then all run, even after a
+# Both revisions: the base is built through GDS and judged, then the ECO runs on the rebuilt base with the
+# base run's parasitics, and the revision is judged. The command and the own checks all run, even after a
 # failure, and the run fails if any of them failed.
 signoff: gds
 	@mkdir -p $(CHECKS_SIGNOFF) && rm -f $(CHECKS_SIGNOFF)/signoff_failed
 	signoff run signoff/$(TOP).toml --out build/signoff 2>&1 | tee $(CHECKS_SIGNOFF)/signoff.log
 	@# SIGNOFF OPEN and PARTIAL exit 0 as well, so only the verdict line counts.
 	@tail -1 $(CHECKS_SIGNOFF)/signoff.log | grep -q '^SIGNOFF PASS' \
-		|| echo "signoff run" >> $(CHECKS_SIGNOFF)/signoff_failed
-	$(MAKE) --no-print-directory -k check-vt check-clocks check-floorplan scan-sim xcheck \
-		|| echo "own checks" >> $(CHECKS_SIGNOFF)/signoff_failed
+		|| echo "base sign-off run" >> $(CHECKS_SIGNOFF)/signoff_failed
+	$(MAKE) --no-print-directory -k check-vt check-clocks check-route scan-sim xcheck \
+		|| echo "base own checks" >> $(CHECKS_SIGNOFF)/signoff_failed
+	$(MAKE) --no-print-directory eco eco-picture || echo "ECO" >> $(CHECKS_SIGNOFF)/signoff_failed
+	signoff run signoff/$(TOP)_eco.toml --out build/signoff 2>&1 | tee $(CHECKS_SIGNOFF)/signoff_eco.log
+	@tail -1 $(CHECKS_SIGNOFF)/signoff_eco.log | grep -q '^SIGNOFF PASS' \
+		|| echo "split-quadrant sign-off run" >> $(CHECKS_SIGNOFF)/signoff_failed
+	$(MAKE) --no-print-directory -k eco-own-checks || echo "split-quadrant own checks" >> $(CHECKS_SIGNOFF)/signoff_failed
 	@if [ -s $(CHECKS_SIGNOFF)/signoff_failed ]; then \
 		echo "FAIL signoff: $$(paste -sd, $(CHECKS_SIGNOFF)/signoff_failed)"; exit 1; \
 	fi
-	@echo "PASS signoff: the command and every own check"
+	@echo "PASS signoff: both revisions, the command and every own check"
 
 # Continuous integration
 # The function checks and the flow run side by side. Once placed, the proof, the early sign-off run and
 # the floorplan check share the placed database, which none of them rebuilds.
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/ci_function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci_function
+
+ci-eco-function: eco-src
+	signoff run signoff/$(TOP)_eco.toml --only design,bench --out build/ci_eco_function
 
 ci-early:
 	$(call need_file,ci-early,$(FLOW)/6_place.def)

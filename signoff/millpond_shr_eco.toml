@@ -11,8 +11,8 @@ gds = "build/eco/final.gds"
 [frozen]
 start = "build/flow/9_route.def"
 keep = ["clock_tree", "pins", "outline"]
-except = ["u_regport.control_working[1]*", "u_regport.control_shadow[1]*"]
-reason = "the split-quadrant ECO adds the CONTROL bit and its shadow on the leaves of bit 0"
+except = ["u_regport.split_working$_DFFE_PP_", "u_regport.split_shadow$_DFFE_PP_"]
+reason = "the split-quadrant ECO adds CONTROL bit 1 and its shadow as sinks of bit 0's clock leaves"
 
 [[goal]]
 figure = "cells_added"
@@ -31,3 +31,10 @@ max = 28
 figure = "bench_min_latency_cycles"
 min = 28
 max = 28
+
+# CONTROL bit 1 crosses as bit 0 does
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.split_working"]
+to = ["u_regport.split_shadow"]
+reason = "the working bit is held while a commit is pending, and the shadow loads only at a frame start that sees the synchronized commit request"
