@@ -3,7 +3,7 @@ MILLPOND-SHR interface
 
 The block has a video input and output on ``pix_clk``, a register port on
 ``cfg_clk`` and the scan ports. The two clocks are asynchronous to each other.
-Formulas for the video path are in ``doc/spec.rst``.
+Formulas for the video path are in the MILLPOND-SHR specification.
 
 Ports
 -----
@@ -51,7 +51,7 @@ Video
 A beat is transferred in every clock with ``s_axis_tvalid`` high. There is no
 ``tready``. The beat leaves on ``m_axis`` exactly 28 clocks later with the same
 ``tuser`` and ``tlast``, and ``m_axis_tvalid`` is high in exactly those clocks.
-The raster rules and what happens when they are broken are in ``doc/spec.rst``
+The raster rules and what happens when they are broken are in the MILLPOND-SHR specification
 (Raster rules). In short:
 
 ============================================  ==========================================
@@ -74,7 +74,7 @@ Each reset pin is sampled by a two-flop synchronizer in its own domain, so the
 domain enters reset on the second clock edge after the pin falls and leaves it
 on the second edge after the pin rises. "In reset" below means that interval.
 Outputs in the two cycles after the pin falls still show the state from before
-the reset. ``doc/spec.rst`` (Resets) says what each reset clears.
+the reset. The specification's section Resets says what each reset clears.
 
 Register port
 -------------

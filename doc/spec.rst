@@ -11,7 +11,7 @@ chosen by that position.
 This document is the reference for the RTL, the reference model
 (``model/millpond_model_pkg.sv``) and the testbench. Every formula below is exact
 integer arithmetic. Ports, registers and the commit protocol are in
-``doc/interface.rst``.
+the MILLPOND-SHR interface document.
 
 Data flow
 ---------
@@ -430,7 +430,7 @@ mirrored so that both pin edges face one 12 um channel. Seven pairs and the
 single coarsest SRAM use 15 x 16.72 + 8 x 12 = 347 um of the width. West to
 east: the line store, the coarsest store and the coarse store. The logic fills
 the 67 um strip below in data-flow order, and video enters on the west edge and
-leaves on the east. ``doc/flow.rst`` gives the steps that led to this outline.
+leaves on the east. The Layout flow note gives the steps that led to this outline.
 
 RTL freeze
 ----------

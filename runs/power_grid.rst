@@ -36,7 +36,7 @@ pad, placed halfway between two M9 straps of its net and fed over the 16 um of b
 sit on the bump rows at y = 28, 78 and 128 um, about 25.5 um from the bottom and top of the core, VDD at x
 = 15 + 50k and VSS at x = 40 + 50k, so each rail keeps a 50 um pitch and every part of the logic strip and
 of the SRAM row has a bump of each rail within about 26 um in y. M5, M6 and M7, the V6 and V8 cut pitches,
-and the SRAM grid are unchanged, so signals see the same straps. The derivation is in ``doc/flow.rst``.
+and the SRAM grid are unchanged, so signals see the same straps. The derivation is in the Layout flow note (Power grid).
 
 The power stage and every layout stage after it ran again (about two and a half minutes), and sign-off ran
 the grid, power and IR checks alone::

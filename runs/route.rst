@@ -17,7 +17,7 @@ more on messages of the tool's no-guess mode that say nothing about this layout:
 router step holds, and the absent antenna rules of ASAP7. Both are named in the stage wrapper. The filler
 step then wanted fillers of every threshold voltage, since a gap takes the implant of its neighbours.
 
-The routed design came to 52.9%, which led to the outline correction (``outline.rst``). The corrected core
+The routed design came to 52.9%, which led to the outline correction (Outline for 54% routed). The corrected core
 routed clean at the first try.
 
 =========================== =============== ===============

@@ -5,18 +5,26 @@ Timing is at the slow corner for setup and the fast corner for hold, with derate
 placement the clocks are ideal. From the clock tree on the layout times its own constraints, with both
 scan controls free. The sign-off row is the sign-off command's own timing of both modes on extracted wires.
 
-============================ ========== =========== ========= ======== =========== ========= ===== ========== ===========
-run                          date       stage       WNS (ps)  TNS (ps) hold (ps)   overflow  DRC   cells um2  utilization
-============================ ========== =========== ========= ======== =========== ========= ===== ========== ===========
-first placement, 366.98 core 2026-12-25 placement   +8.9      0        +16.6       n/a       n/a   9,109      56.0%
-core 380.48 (outline.rst)    2026-12-25 placement   +10.8     0        +19.9       0         n/a   9,153      52.5%
-SRAM clock (sram_clock.rst)  2026-12-25 clock tree  +22.7     0        +10.0       n/a       n/a   n/a        n/a
-first route (route.rst)      2026-12-25 route       +21.2     0        +9.6        0         42, 0 9,366      52.9%
-core 372.82 (outline.rst)    2026-12-25 route       +13.1     0        +6.2        0         0     9,359      54.0%
-sign-off slack, 372.82 core  2026-12-25 route       +18.1     0        +3.8        0         0     9,359      54.0%
-power grid (power_grid.rst)  2026-12-25 route       +24.1     0        +7.2        0         0     9,370      54.0%
-sign-off run 3               2026-12-25 sign-off    +31.2     0        +5.6        0         0     9,139      54.0%
-============================ ========== =========== ========= ======== =========== ========= ===== ========== ===========
+=============================== ======= =========== ========= ======== =========== ========= ===== ========== ===========
+run                             commit  stage       WNS (ps)  TNS (ps) hold (ps)   overflow  DRC   cells um2  utilization
+=============================== ======= =========== ========= ======== =========== ========= ===== ========== ===========
+first placement, 366.98 core    222698e placement   +8.9      0        +16.6       n/a       n/a   9,109      56.0%
+core 380.48                     004856f placement   +10.8     0        +19.9       0         n/a   9,153      52.5%
+SRAM clock                      3b501f7 clock tree  +22.7     0        +10.0       n/a       n/a   n/a        n/a
+first route                     3b501f7 route       +21.2     0        +9.6        0         42, 0 9,366      52.9%
+core 372.82                     dcba433 route       +13.1     0        +6.2        0         0     9,359      54.0%
+sign-off slack, 372.82 core     bc94202 route       +18.1     0        +3.8        0         0     9,359      54.0%
+power grid                      061f76b route       +24.1     0        +7.2        0         0     9,370      54.0%
+sign-off run 3                  ae801ad sign-off    +31.2     0        +5.6        0         0     9,139      54.0%
+sign-off run 5, die-area goal   4c22d05 sign-off    +31.2     0        +5.6        0         0     9,139      54.0%
+split-quadrant ECO, round 1     a642e38 ECO route   +24.1     0        +7.3        0         0     n/a        n/a
+=============================== ======= =========== ========= ======== =========== ========= ===== ========== ===========
+
+The commit is the one that holds the run's inputs. The SRAM clock and first route runs were made on the
+working tree that became ``3b501f7``, and the first placement on the one recorded in ``222698e``. Each run
+has its record: Outline for 54% routed (both core rows), SRAM clock branch, First routed passes, Power grid
+and bumps for static IR drop, Whole sign-off runs, and Split-quadrant ECO for the last row. The ECO row is the layout's own timing on
+its own extraction, as in the route rows.
 
 The first route's DRC count is the one before and after the fixed pins were resized.
 

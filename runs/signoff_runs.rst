@@ -53,7 +53,7 @@ mutants caught           90% / 95%      85% / 70%
 Run 3
 -----
 
-After the crossings were listed and the power grid was rebuilt (``power_grid.rst``), the whole run passed::
+After the crossings were listed and the power grid was rebuilt (Power grid and bumps for static IR drop), the whole run passed::
 
     PASS  ir           2 of 2 items passed, 1061 s
             note: static, with ideal supplies: VDD at the 480 points of power.sources; VSS at the 420 points
