@@ -101,8 +101,17 @@ channels and beside the macros too, has at least one via stack to an M5 strap of
 Two via arrays need wider cut pitches than pdngen chooses: V6 (M6 to M7) at 0.078 um and V8 (M8 to M9) at
 0.114 um, or the spacing rules of those cuts fail at sign-off.
 
-Note that M7 carries full-length straps at a 21.6 um pitch, where the architecture planned short stubs
-between M6 and M8. pdngen has no stub form, and the straps take about 5% of the M7 tracks.
+Note that M7 carries full-height straps at a 21.6 um pitch, where the architecture planned short stubs
+between M6 and M8, because pdngen has no stub form. M7 runs vertically with a track every 0.064 um (the
+platform's track grid), so one 21.6 um pitch holds about 337 tracks. A 0.544 um strap keeps signal wires
+at the wide-metal spacing of 0.072 um, which closes every track whose centre lies within 0.088 um of the
+strap, 0.72 um or 11 tracks. The VDD and VSS straps of a pitch close 22 tracks, 6.5% of them, although
+their metal covers only 5.0% of the width. Over the core the 18 pairs close 396 of the 5,825 M7 tracks
+(6.8%), counted on the routed base.
+
+Signals still route on M2 to M7 without overflow. The global route of the layout that sign-off run 5
+passed ends with no overflow on any layer and uses 5.0% of the M7 capacity, and run 5 measured 21,120 um
+of M7 wire, 4.7% of the 448,610 um routed.
 
 Bumps
 ~~~~~
@@ -215,6 +224,27 @@ scan_en tree                    9 buffers, at most 32 pins a net
 
 The plan budgeted 3,000 to 3,500 hold cells in shift mode. About 1,100 were needed, because the chains are
 ordered by location and most links carry enough wire.
+
+Skew bound
+~~~~~~~~~~
+
+The own clock check (``make check-clocks``) holds each tree to 42 ps of skew, 5% of the 841.7 ps period
+(42.1 ps). The bound is the tree's share of the cycle budget. Of every period the flops take 100 to
+120 ps at SS (Design review, finding R8), the setup uncertainty takes 25 ps for the jitter of
+``pix_clk`` and a margin, and logic gets the rest. With the tree at its bound, clock and margin take at
+most 67 ps (8%) and every stage keeps about 655 ps of logic. Sign-off allows the same 5% for the skew of
+the port registers.
+
+Because sign-off propagates the clocks, skew is not part of the uncertainty. The skew between a path's own
+launch and capture flops goes straight into its slack, and the worst setup slack of +31.2 ps in sign-off
+run 5 already contains it. The own bound is a guard on the tree as built, measured over every flop of the
+clock. A 5% share keeps the tree's spread of the same order as the uncertainty and the worst slack, so the
+tree can't take a larger part of the cycle than the margin that the constraints and the layout leave.
+
+The bound is tight on the present tree. ``make check-clocks`` at commit ``c526dac`` on the layout of
+sign-off run 5 gives 39.0 ps of ``pix_clk`` skew at SS, 3 ps under the bound, and 28.4 ps for ``cfg_clk``.
+The split-quadrant ECO hangs its new flops on existing leaves, and ``make eco-check-clocks`` measures the
+skew again on the revised layout.
 
 Routing
 -------
