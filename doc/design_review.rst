@@ -1,12 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by
-engineers who had no part in it. Each finding was worked through on a concrete
-case. The fixes are part of ``doc/spec.rst`` and ``doc/interface.rst``. The last
-column names the testbench run (``+test=NAME`` of ``tb/millpond_tb.sv``), the
-assertion or the layout run that covers the case. Runs and their results are in
-``runs/``.
+The design review checked the plan against the requirements before design work began. It is a list of
+findings, each a concrete case on which the plan failed, with its severity, the fix and the test or run
+that the fix owes. Every finding was worked through on its case, and the fixes are part of the MILLPOND-SHR
+specification and the MILLPOND-SHR interface. The last column names what covers the case: a testbench run
+(``+test=NAME``), an assertion or a layout run.
 
 First review
 ------------
@@ -39,7 +38,9 @@ R7    minor     A sticky raster flag on ``pix_clk`` can't be cleared  The flag l
 R8    minor     The stage budget took 80 ps for flop overhead; the    Budget 100 to 120 ps of flop overhead,       placed timing at SS (``runs/``)
                 LVT ``SDFHx1`` needs 100 to 120 ps at SS.             LVT flops.
 R9    minor     At FF a direct scan link has about 16 ps of margin;   Budget 3,000 to 3,500 hold cells in shift    hold repair count after the clock
-                the budget counted only SRAM hold buffers.            mode, order chains to keep links short.      tree, sign-off hold in ``shift``
+                the budget counted only SRAM hold buffers.            mode, order chains to keep links short.      tree, sign-off hold in ``shift``.
+                                                                                                                   Sign-off run 5: 1,065 hold cells
+                                                                                                                   (``hold*``), +5.6 ps hold at FF
 ====  ========  ====================================================  ===========================================  ====================================
 
 Second review
