@@ -233,7 +233,8 @@ The own clock check (``make check-clocks``) holds each tree to 42 ps of skew, 5%
 120 ps at SS (Design review, finding R8), the setup uncertainty takes 25 ps for the jitter of
 ``pix_clk`` and a margin, and logic gets the rest. With the tree at its bound, clock and margin take at
 most 67 ps (8%) and every stage keeps about 655 ps of logic. Sign-off allows the same 5% for the skew of
-the port registers.
+the port registers. Insertion is held to 420 ps, half the period, so that the 5% early and late derates on
+the tree cost at most another 5% of the period (2 x 5% x 420 ps = 42 ps).
 
 Because sign-off propagates the clocks, skew is not part of the uncertainty. The skew between a path's own
 launch and capture flops goes straight into its slack, and the worst setup slack of +31.2 ps in sign-off

@@ -24,7 +24,7 @@ the earliest flop's early arrival, over every flop of the clock. Insertion is th
 sink, SRAMs included. The SRAMs are clocked ahead of the flops on purpose and don't count for skew. Their
 lead below is the earliest flop's arrival less the SRAM's, so a negative figure would mean an SRAM clocked
 after some flop. The targets are 42 ps of skew and 420 ps of insertion for both clocks, and the layout
-flow note derives them (Layout flow, Clock tree). The rows are copied from
+flow note derives them (Layout flow, Skew bound). The rows are copied from
 ``build/checks_signoff/clocks.txt``.
 
 ======  =====  =======  ======  =====  =========  =========  ======  ==============  ============  =======
