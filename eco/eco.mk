@@ -95,8 +95,9 @@ eco-xcheck: eco-src
 eco-scan-sim: $(ECO)/9_route.odb
 	@$(MAKE) --no-print-directory scan-sim CHECKS=$(ECO_CHECKS) SCAN_DB=$(ECO)/9_route.odb SCAN_CHAINS=$(ECO)/scan_chains.txt
 
+# Target variables pass on to prerequisites, so these two are ones that only the proof's recipe reads.
 eco-equiv: EQUIV_STAGES = $(ECO)/synth_stages
-eco-equiv: RTL_FILES = $(ECO_RTL_FILES)
+eco-equiv: EQUIV_SOURCES = $(ECO_RTL_FILES)
 eco-equiv: $(ECO)/9_route.odb $(ECO)/synth.v
 	$(call equiv_run,eco-equiv,$(ECO_CHECKS)/equiv,DB=$(ECO)/9_route.odb,)
 	$(call equiv_verdict,eco-equiv,$(ECO_CHECKS)/equiv)

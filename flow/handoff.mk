@@ -32,6 +32,7 @@ EQUIV_LIBERTY = $(foreach vt,LVT SLVT RVT,$(foreach group,SEQ INVBUF SIMPLE AO O
 	$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))) \
 	$(LIB_DIR)/fakeram_256x128.lib
 EQUIV_STAGES = $(FLOW)/synth_stages
+EQUIV_SOURCES = $(RTL_FILES)
 comma = ,
 empty =
 space = $(empty) $(empty)
@@ -42,7 +43,7 @@ define equiv_run
 	@rm -rf $(2) && mkdir -p $(2)/in
 	@$(3) EDIT=$(4) NETLIST=$(2)/in/netlist.v $(HANDOFF_PNR) flow/equiv_netlist.tcl > $(2)/netlist.log 2>&1 \
 		|| { tail -20 $(2)/netlist.log; echo "FAIL $(1): no netlist, see $(2)/netlist.log"; exit 1; }
-	@$(call equiv_reference,$(2)/in/ref.v,$(EQUIV_LIBERTY),scan_out,$(RTL_FILES)) > $(2)/reference.log 2>&1 \
+	@$(call equiv_reference,$(2)/in/ref.v,$(EQUIV_LIBERTY),scan_out,$(EQUIV_SOURCES)) > $(2)/reference.log 2>&1 \
 		|| { tail -20 $(2)/reference.log; echo "FAIL $(1): no reference, see $(2)/reference.log"; exit 1; }
 	@cp -r $(EQUIV_STAGES) $(2)/in/stages
 	@sed "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach file,$(realpath $(EQUIV_LIBERTY)),'$(file)'))|" \

@@ -7,10 +7,11 @@ synth = "build/eco/synth.v"
 def = "build/eco/9_route.def"
 gds = "build/eco/final.gds"
 
-# The routed base is the start. New flops join existing clock leaves, so the tree's sinks grow by them.
+# The routed base is the start: no base cell moves, SRAMs included. New flops join existing clock leaves, so
+# the tree's sinks grow by them.
 [frozen]
 start = "build/flow/9_route.def"
-keep = ["clock_tree", "pins", "outline"]
+keep = ["placement", "clock_tree", "pins", "outline"]
 except = ["u_regport.split_working$_DFFE_PP_", "u_regport.split_shadow$_DFFE_PP_"]
 reason = "the split-quadrant ECO adds CONTROL bit 1 and its shadow as sinks of bit 0's clock leaves"
 
