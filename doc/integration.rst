@@ -1,0 +1,142 @@
+MILLPOND-SHR integration notes
+==============================
+
+MILLPOND-SHR is a hard block of 377.14 x 155.52 um, delivered in two revisions with the same outline,
+pins, supply bumps and timing targets. The base revision is the block as specified. The split-quadrant
+revision adds CONTROL.SPLIT_QUADRANT, which restarts the full-resolution envelopes at column 3840 and line
+2160 for 4x4K square-division output. It was made from the routed base by a layout ECO, so its pins, SRAM
+places and clock tree are those of the base. This note lists what the chip needs from the block and what
+the block needs from the chip. Formulas and registers are in the MILLPOND-SHR specification and the
+MILLPOND-SHR interface document.
+
+Deliverables
+------------
+
+``make views`` writes each revision's views, the base under ``build/views/base`` and the revision under
+``build/views/split_quadrant``:
+
+=========================================  ===================================================================
+file                                       content
+=========================================  ===================================================================
+``millpond_shr.gds``                       layout, standard cells merged, SRAMs as their LEF abstract
+``millpond_shr.lef``                       abstract: pins, obstructions on every routing layer
+``millpond_shr.v``                         routed netlist with scan
+``millpond_shr_SS.spef`` (TT, FF)          extracted parasitics of the routed block
+``millpond_shr_SS.lib`` (TT, FF)           timing model, each corner written in a session of its own
+``millpond_shr_func.sdc``, ``_shift.sdc``  constraints of the two modes
+``rtl/``                                   the revision's RTL (the split-quadrant copy has the patch applied)
+=========================================  ===================================================================
+
+The timing models are written from constraints without ``set_driving_cell``, so the clock port's arcs
+carry no driver delay. Each corner's model comes from a session with that corner alone loaded, because a
+session with several corners gives the fast model the slow clock-to-output.
+
+Pins and layers
+---------------
+
+==========================================================  =======  =======  ========================================
+pins                                                        edge     layer    note
+==========================================================  =======  =======  ========================================
+``s_axis_*``                                                west     M4       below the SRAM row
+``m_axis_*``                                                east     M4       below the SRAM row
+``pix_clk``                                                 south    M5       fixed at the middle of the edge
+``scan_in[n]``, ``scan_out[n]``                             south    M5       at 1/4 and 3/4 of chain n's stripe
+``cfg_clk``, resets, ``csr_*``, ``scan_en``, ``scan_mode``  south    M5       placed by the pin placer
+==========================================================  =======  =======  ========================================
+
+Signals route on M2 to M7 and clocks on M4 to M7. M1, M2 and M5 to M7 carry the power rails and straps as well,
+and M8 and M9 carry only the supply mesh, so the chip routes no signal over the block. The SRAM row lies along
+the north edge, so the south edge with the control pins should face the chip's register bus and clock
+source.
+
+Clocks and resets
+-----------------
+
+``pix_clk`` (1.188 GHz, 841.7 ps) and ``cfg_clk`` (100 MHz) are asynchronous to each other. The port
+budgets of the interface document are taken from the mean clock arrival at the registers, which sign-off
+run 5 of the base put at 222 ps (SS), 166 ps (TT) and 134 ps (FF) for ``pix_clk`` and 169, 124 and 99 ps
+for ``cfg_clk``. A chip clock tree that balances to these arrivals sees the same budgets. The block's own
+skew and insertion delay per corner are in the README's targets table.
+
+``pix_rst_n`` and ``cfg_rst_n`` are asserted asynchronously, active low, and must last at least four cycles
+of their own clock. Each enters its domain through a two-flop synchronizer. ``scan_mode`` holds both
+internal resets inactive.
+
+Video timing
+------------
+
+Every beat leaves ``m_axis`` exactly 28 ``pix_clk`` cycles after it was sampled on ``s_axis``, in both
+revisions and in every mode of CONTROL. Sync, timecode and ancillary data that travel beside the video must
+be delayed by the same 28 cycles. Throughput is two pixels every clock with no back-pressure.
+
+The input must follow the raster rules of the specification:
+
+- every line is a multiple of 32 pixels and at most 7680 pixels long, and every line of a frame has the
+  length of its first line,
+- the beats of a line arrive on consecutive clocks,
+- at least 32 idle clocks separate two lines, across a frame boundary too,
+- ``tuser`` marks only the first beat of a frame.
+
+The split-quadrant seams need frames wider than 3840 pixels and taller than 2160 lines to take effect.
+
+Register sequence
+-----------------
+
+After both resets, software writes the working registers (CONTROL, the decays, the similarity table and the
+curves) and then writes 1 to COMMIT. The shadows load at the next frame start, and COMMIT reads 0 again a
+few ``cfg_clk`` cycles later. A pix reset clears the CONTROL shadow to pass-through with no split, so
+software must commit again after every pix reset. A write to a shadowed register while COMMIT reads 1 is
+dropped and sets STATUS.WRITE_WHILE_PENDING.
+
+In the split-quadrant revision, CONTROL bit 1 is SPLIT_QUADRANT and is committed like ENABLE. In the base
+revision the bit reads 0 and ignores writes, so software can read it back to tell the revisions apart.
+
+Scan
+----
+
+Scan flops are swapped in and stitched by the layout, ten chains in all. ``scan_en`` selects shift and
+``scan_mode`` holds the internal resets inactive and must be 1 for the whole test. Chains 0 to 7 are
+clocked by ``pix_clk`` and chains 8 and 9 by ``cfg_clk``. Both clocks run at 100 MHz in shift. Every flop
+drives its successor from its inverted output, so a chain with an odd number of flops inverts the pattern.
+
+=====================  ======================  ==================================
+chains                 base, flops             split-quadrant revision, flops
+=====================  ======================  ==================================
+0, 1, 3 to 7           1,294 each              1,294 each
+2                      1,294                   1,295 (adds the CONTROL bit 1 shadow)
+8                      913                     914 (adds the CONTROL bit 1 working register)
+9                      914                     914
+=====================  ======================  ==================================
+
+``build/flow/scan_chains.txt`` and ``build/eco/scan_chains.txt`` list every chain in order.
+
+Supply
+------
+
+The static IR drop result assumes supply bumps on three rows (y = 28, 78 and 128 um). Each rail has a bump
+every 50 um along a row, VDD at x = 15 + 50k um (eight a row) and VSS at x = 40 + 50k um (seven a row), 45
+bumps in all. A bump is a 16 um pad on M9 that ties to the two M9 straps of its net under it (the mesh has
+a strap of each net every 10 um). With these bumps the base drops 1.26% (VDD) and 1.48% (VSS) of 0.7 V in
+sign-off run 5, against a limit of 3%. A chip that feeds the block from fewer bumps or from the mesh edge
+must run its own drop analysis.
+
+Timing views and corners
+------------------------
+
+Sign-off times SS, TT and FF of the ASAP7 libraries in both modes (``func`` and ``shift``), with one set of
+RC rules for all three corners. In ``func`` ``scan_en`` and ``scan_mode`` are held at 0 by case analysis.
+The setup uncertainty is 25 ps and the hold uncertainty 8 ps. In a flat chip timing run, hold inside the
+block can read a few picoseconds worse than in the block alone, and the block's hold margin is 5.6 ps at
+FF, so the chip should time the block flat or from these views with that in mind.
+
+Estimates
+---------
+
+These figures rest on views that are not characterised, and must be read as estimates:
+
+- every path that starts or ends at an SRAM pin, because the SRAM has a typical view only, used at every
+  corner with a cell-delay derate of 0.90 early and 1.10 late,
+- the static IR drop, which counts 2.5 mW for every active SRAM,
+- the block's power (115.8 mW on the sustained workload in sign-off run 5 of the base), of which 87.6 mW is
+  the SRAMs' from the same typical view,
+- the SRAMs in the GDS, which are empty abstracts as in every stock ASAP7 block.
