@@ -123,3 +123,184 @@ control output after reset (``make xcheck``), the SLVT share and the clock skew
 and insertion at every corner and mode (``make check-vt``, ``make
 check-clocks``) and the floorplan and scan targets (``make check-floorplan``).
 ``make test-own-checks`` shows each of them failing on a damaged input.
+
+Split-quadrant revision
+-----------------------
+
+The split-quadrant revision adds CONTROL.SPLIT_QUADRANT, which makes the
+full-resolution envelopes restart at column 3840 and on line 2160 (MILLPOND-SHR
+specification, section Split-quadrant revision). Its model and testbench are
+the base files with two patches, ``eco/model.patch`` and ``eco/tb.patch``, which
+``make eco-src`` applies together with the RTL patch to a copy under
+``build/eco/src``. The revision's sign-off configuration runs the bench list of
+``eco/design.json``.
+
+Model
+~~~~~
+
+The model's settings gain the bit. With it set, the line envelope takes the
+sample at x = 3840 and on line 2160, as it does at x = 0 and on line 0, and the
+coarse levels, the merge and the pixel path run the base code unchanged.
+``make eco-model`` runs the self-test, which now also checks:
+
+- the unrolled two-pixel loop with the restart flag on beats 0 and 1920 against
+  the serial form with the column seam, on 120 lines of 3872 to 7680 pixels,
+- a bright or dark band just before each seam: with the bit set the first
+  envelope after the seam is the sample, with the bit clear the band carries
+  across, and nothing before the seam changes,
+- frames across the column seam (3872 x 20, 4096 x 17), the line seam (32 x 2176)
+  and both (3872 x 2168) against the whole-frame reference, which has the seams
+  written in,
+- the patched model against the base model, line by line, on beats, positions,
+  the line store and every coarse row.
+
+The base model for the last check is made by the build. The model patch copies
+``model/millpond_model_pkg.sv`` to ``model/millpond_base_model_pkg.sv`` and
+renames the package, so the comparison always runs against the base tree's
+current model, and a change to the base file's first lines makes the patch fail
+rather than leave a stale copy. With the bit clear, 15 frames match the base
+model exactly: 3872 x 20 and 7680 x 9 across the column seam, 32 x 2176 across
+the line seam and 12 random frames of up to 1024 x 40. With the bit set, frames
+that stop at the seams (3840 x 12, 32 x 2160 and 6 random ones) match as well,
+while frames across a seam differ in 3 to 304 beats. The self-test takes about
+a minute, most of it for the 3872 x 2168 frame.
+
+Testbench
+~~~~~~~~~
+
+The patched bench reads CONTROL through a mask of 0x3, carries SPLIT_QUADRANT in
+its settings image and clears it with ENABLE in its own shadow at a pix reset.
+Two seam pictures are added. Each puts a band at one extreme (4095 or 0) just
+before the seams, 1 to 7 pixels left of column 3840 depending on the line and on
+lines 2153 to 2159, and texture near the other extreme (400 or 3700, within 64
+codes) in the 32 columns and 16 lines just after them. The band stops short of
+column 3832 and line 2152, because these are L1 sample positions and the L1
+recurrence would carry the band across the seam whatever the full-resolution
+envelopes do. The texture after the seam stays clear of 0 and 4095, because a
+pixel at either extreme gets position 0 or 4095 whatever its envelopes are.
+
+In the split tests every frame also goes through a twin model with the bit
+inverted. The bench counts the beats in which the two models differ and
+requires that count to be nonzero for a frame across a seam and zero for a
+frame whose seams lie outside it. A frame that matches the model under one
+setting would therefore fail under the other, which is what lets the commit
+tests see which setting a frame ran with.
+
+A run now takes a comma-separated list of tests, each seeding its random draws
+as it would alone, so ``+test=wide,tall`` drives the same frames and settings as
+the two base runs. The sign-off bench takes at most twelve runs, so wide and
+tall share one run and the three split tests share another:
+
+=========================  ============================================================
+test                       what it covers
+=========================  ============================================================
+``split_columns``          Bit set: 3872 x 18 bright left of column 3840 and dark right
+                           of it, the reverse, 4096 x 17 bright and 7680 x 9 dark. A
+                           3840 x 10 frame, whose seam lies outside, is unchanged by
+                           the bit. The first two frames again with the bit clear.
+``split_lines``            A 32 x 2176 frame bright above line 2160 and dark below with
+                           the bit set, and a commit that clears it on line 2100. The
+                           next 32 x 2176 frame, dark above, runs clear while a commit
+                           sets the bit on line 2150, and a 3872 x 4 frame shows it set.
+                           A 32 x 2160 frame is unchanged by the bit.
+``split_control``          CONTROL read-back, a write without a commit, commits in
+                           mid-frame in both directions, the bit without ENABLE (video
+                           passes through), a write to CONTROL while a commit is
+                           pending, a pix reset (the next frame passes through, the
+                           working copy still reads 3, a new commit brings the bit
+                           back), commits pending across a pix reset in both
+                           directions, and a cfg reset that clears the working bit
+                           and leaves the frame's setting. All frames are 3872 x 4.
+``split_corner``           One 3872 x 2168 frame across both seams. Not in the list.
+=========================  ============================================================
+
+Every frame across a seam differs from its twin in 45 to 15,373 beats. The two
+frames whose seams lie outside, and the pass-through frames, differ in none.
+Pixel 3840 of line 2160 is reached only by ``split_corner``. We checked that its
+picture shows that pixel: a model that skips only the horizontal or only the
+vertical restart there changes 96 beats of the frame.
+
+Run times
+~~~~~~~~~
+
+Times are the simulator's wall time in run ``build/so_eco_func`` (commit
+``a28ef05``), with other jobs on the machine.
+
+============================================  ==========  ======
+run                                           clocks      time
+============================================  ==========  ======
+eight base runs, workload to raster           443,170     6.0 s
+``+test=wide,tall``                           154,180     1.3 s
+``+test=random +seed=3`` and ``+seed=8``      66,793      0.9 s
+``+test=split_columns,split_lines,...``       675,938     6.7 s
+all twelve                                    1,340,081   14.9 s
+``+test=split_corner``, by hand               4,272,197   60 s
+============================================  ==========  ======
+
+The three split tests take 237,055, 325,986 and 113,480 clocks on their own.
+The twelve base runs took 8.6 s on the same machine. Wall times move with the
+load: ``make eco-bench`` (``build/so_eco_bench``, from the tree of the commit
+that adds this section) took 20.6 s for all twelve, 12.1 s of it for the split
+run. ``split_corner`` alone is
+over the 40 s that the sign-off command allows for all runs together, so it is
+left out of the list. It is run from the bench that ``make eco-bench`` builds,
+as ``build/so_eco_bench/bench/obj/bench +test=split_corner +period_ns=0.8417``,
+and its watchdog allows it 5 ms of simulated time.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/millpond_shr_eco.toml --only
+design,bench,coverage,mutants --out build/so_eco_func`` at commit ``a28ef05``
+passed every check:
+
+=================  ========================  ============
+figure             result                    bar
+=================  ========================  ============
+lines              701 of 701 (100%)         90%
+branches           220 of 220 (100%)         90%
+mutants, all       27 of 30 caught (90%)     26 of 30
+mutants, control   19 of 20 caught (95%)     14 of 20
+=================  ========================  ============
+
+The four survivors are the base's, described under Surviving mutants above:
+``envelope.sv:51`` (line 50 of the base), ``coarsest_store.sv:16``,
+``upsampler.sv:122`` and ``pyramid.sv:401``. Their reasons still hold. The
+stage-4 line number that the first one changes now also feeds the line-2160
+decode, but the change still reaches only the last beat of a line, whose two
+pixels feed no L1 sample, and line 2160 does not read the line store when the
+bit is set.
+
+Only one of the 50 drawn mutants falls in the revision's own logic (the CONTROL
+read, caught by ``pix_reset``). We therefore mutated the new logic by hand in a
+copy of the patched RTL and ran the split tests, ``wide,tall`` and ``commit`` on
+each mutant:
+
+============================================  ===========================================
+mutant                                        caught by
+============================================  ===========================================
+column restart on beat 1919 or 1921           ``split_columns``, ``split_lines``,
+                                              ``split_control``
+line restart on line 2159 or 2161             ``split_lines``
+column restart without the bit                ``split_columns`` (bit clear), ``split_control``
+line restart without the bit                  ``split_lines`` (bit clear)
+restarts decoded from the working copy        ``split_lines``, ``split_control``
+cfg reset keeps the working bit               ``split_control``
+read-back bits swapped                        ``split_control``, ``commit``
+pix reset keeps the shadow bit                survives, see below
+============================================  ===========================================
+
+The base runs ``wide`` and ``tall`` catch neither restart without the bit, since
+their scene content makes no difference at the seams. The seam pictures with
+the bit clear are needed for that.
+
+Not tested
+~~~~~~~~~~
+
+The pix reset's clear of the SPLIT_QUADRANT shadow can't be seen at the ports.
+The same reset clears ENABLE, so the video passes through whatever the bit is,
+and only a commit sets ENABLE again, which loads the bit from the working copy
+in the same clock. The bench clears the bit in its own shadow and checks the
+pass-through frame and the frame after the next commit, and the hand mutant that
+keeps the bit across the reset survives for this reason. ``split_corner`` is not
+part of the bench list, as given above.

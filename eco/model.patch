@@ -87,7 +87,7 @@ index ec04bb2..dfa918d 100644
  
      // One row of a coarse level from its input samples and its own previous row
 diff --git a/model/model_selftest.sv b/model/model_selftest.sv
-index d431fe8..5ae5140 100644
+index d431fe8..6c662be 100644
 --- a/model/model_selftest.sv
 +++ b/model/model_selftest.sv
 @@ -58,7 +58,7 @@ module model_selftest;
@@ -219,7 +219,7 @@ index d431fe8..5ae5140 100644
 +                                                     lines, SEAM_COLUMN / 2));
 +    endfunction
 +
-+    // One line of the extreme band value at x, ground elsewhere
++    // Line at the band value from band_from to band_to - 1, ground elsewhere
 +    function beat_queue seam_line(int pixels, int band_from, int band_to, int band, int ground);
 +      beat_queue beats;
 +      for (int b = 0; b < pixels / 2; b++) begin
