@@ -241,11 +241,13 @@ The three split tests take 237,055, 325,986 and 113,480 clocks on their own.
 The twelve base runs took 8.6 s on the same machine. Wall times move with the
 load: ``make eco-bench`` (``build/so_eco_bench``, from the tree of the commit
 that adds this section) took 20.6 s for all twelve, 12.1 s of it for the split
-run. ``split_corner`` alone is
-over the 40 s that the sign-off command allows for all runs together, so it is
-left out of the list. It is run from the bench that ``make eco-bench`` builds,
-as ``build/so_eco_bench/bench/obj/bench +test=split_corner +period_ns=0.8417``,
-and its watchdog allows it 5 ms of simulated time.
+run.
+
+``split_corner`` alone is over the 40 s that the sign-off command allows for all
+runs together, so it is left out of the list. It is run from the bench that
+``make eco-bench`` builds, as ``build/so_eco_bench/bench/obj/bench
++test=split_corner +period_ns=0.8417``, and its watchdog allows it 5 ms of
+simulated time.
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
