@@ -102,7 +102,7 @@ eco-equiv: $(ECO)/9_route.odb $(ECO)/synth.v
 	$(call equiv_run,eco-equiv,$(ECO_CHECKS)/equiv,DB=$(ECO)/9_route.odb,)
 	$(call equiv_verdict,eco-equiv,$(ECO_CHECKS)/equiv)
 
-eco-own-checks: eco-check-vt eco-check-clocks eco-check-route eco-scan-sim eco-xcheck eco-equiv
+eco-own-checks: eco-check-vt eco-check-clocks eco-check-route eco-scan-sim eco-xcheck eco-equiv eco-corner
 
 # Hand-off views of the revision, beside the base's
 eco-views: $(ECO)/final.gds
@@ -115,3 +115,34 @@ $(ECO)/eco.png: $(ECO)/9_route.odb flow/eco_picture.tcl
 		openroad -no_splash -exit flow/eco_picture.tcl > $(ECO)/picture.log 2>&1 || { tail -20 $(ECO)/picture.log; exit 1; }
 
 eco-picture: $(ECO)/eco.png
+
+# The frame that crosses both seams
+# A 3,872 x 2,168 frame of 4.3 million clocks is longer than the sign-off command gives the whole bench, so
+# it runs here, in make signoff, against the patched model. Only a zero status with BENCH PASS passes.
+.PHONY: eco-corner
+eco-corner: eco-src
+	@mkdir -p $(ECO_CHECKS)
+	@$(call check_sim,millpond_tb,-f $(ECO_SRC)/tb/files.f,,+test=split_corner +period_ns=0.8417) \
+		> $(ECO_CHECKS)/corner.log 2>&1; status=$$?; log=$(ECO_CHECKS)/corner.log; \
+	grep -h '^\(frame\|split_corner\|BENCH\)' $$log; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'FAIL' $$log; then \
+		echo "PASS eco-corner: $$log"; \
+	else \
+		echo "FAIL eco-corner: status $$status, see $$log"; exit 1; \
+	fi
+
+# With the line seam moved to line 2161 in a scratch copy of the patched RTL, the corner frame must fail.
+.PHONY: test-eco-corner
+test-eco-corner: eco-src
+	@rm -rf $(ECO)/corner_test && mkdir -p $(ECO)/corner_test && cp -r $(ECO_SRC)/* $(ECO)/corner_test/
+	@sed -i "s/13'd2160/13'd2161/" $(ECO)/corner_test/rtl/envelope.sv
+	@grep -q "13'd2161" $(ECO)/corner_test/rtl/envelope.sv || { echo "FAIL test-eco-corner: seam not moved"; exit 1; }
+	@sed -i 's#$(ECO_SRC)/#$(ECO)/corner_test/#' $(ECO)/corner_test/*/files.f
+	@mkdir -p $(ECO_CHECKS)
+	@$(call check_sim,millpond_tb,-f $(ECO)/corner_test/tb/files.f,,+test=split_corner +period_ns=0.8417) \
+		> $(ECO_CHECKS)/corner_test.log 2>&1; status=$$?; log=$(ECO_CHECKS)/corner_test.log; \
+	if grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log; then \
+		echo "PASS test-eco-corner: the moved seam fails the corner frame (status $$status)"; \
+	else \
+		echo "FAIL test-eco-corner: status $$status, the moved seam was not caught, see $$log"; exit 1; \
+	fi
