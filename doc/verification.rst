@@ -244,10 +244,11 @@ that adds this section) took 20.6 s for all twelve, 12.1 s of it for the split
 run.
 
 ``split_corner`` alone is over the 40 s that the sign-off command allows for all
-runs together, so it is left out of the list. It is run from the bench that
-``make eco-bench`` builds, as ``build/so_eco_bench/bench/obj/bench
-+test=split_corner +period_ns=0.8417``, and its watchdog allows it 5 ms of
-simulated time.
+runs together, so it is left out of the list. ``make eco-corner`` runs it against
+the patched model, and ``make signoff`` runs that target among the revision's own
+checks. It took 17 s there (commit ``3403505``), and its watchdog allows 5 ms of
+simulated time. ``make test-eco-corner`` moves the line seam to 2161 in a scratch
+copy of the patched RTL and sees the frame fail (96 checks).
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
@@ -305,4 +306,4 @@ and only a commit sets ENABLE again, which loads the bit from the working copy
 in the same clock. The bench clears the bit in its own shadow and checks the
 pass-through frame and the frame after the next commit, and the hand mutant that
 keeps the bit across the reset survives for this reason. ``split_corner`` is not
-part of the bench list, as given above.
+part of the sign-off command's bench list and runs only in ``make signoff``.
