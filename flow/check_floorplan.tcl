@@ -24,7 +24,7 @@ if {abs($core_width - 372.8) > 1.0 || abs($core_height - 151.2) > 1.0} {
 }
 
 # Utilization
-# Standard cells with taps, fill and decap left out, plus macros, over the core.
+# Standard cells, taps included, plus macros, over the core. Fill and decap are left out.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
