@@ -267,8 +267,12 @@ ci:
 	@MAKE="$(MAKE)" PLACED=$(FLOW)/6_place.odb LOGS=build/ci_logs flow/ci_steps.sh
 
 # Committed pictures
-# Scaled copies of the routed layout and its congestion map, for the README and the run records.
+# Scaled copies of the routed layouts, the base's congestion map and the ECO's cells, for the README and the
+# run records.
 .PHONY: doc-pictures
-doc-pictures: $(FLOW)/routed.png $(FLOW)/congestion.png
+doc-pictures: $(FLOW)/routed.png $(FLOW)/congestion.png build/eco/eco.png
 	convert $(FLOW)/routed.png -resize 800x -colors 64 doc/layout.png
 	convert $(FLOW)/congestion.png -resize 800x -colors 64 runs/congestion.png
+	convert build/eco/eco.png -resize 800x -colors 64 doc/layout_split_quadrant.png
+	convert build/eco/eco_1.png -resize 400x -colors 64 doc/eco_seam_cells.png
+	convert build/eco/eco_2.png -resize 400x -colors 64 doc/eco_control_cells.png

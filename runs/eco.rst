@@ -21,8 +21,8 @@ group                                cells  what it is
 CONTROL bit 1 and its shadow         2      ``split_working`` and ``split_shadow``, beside bit 0's flops, on
                                             bit 0's clock leaves, scan enables and chains
 their next-state logic               8      bit 0's next-state cells cloned with bit 1's write data and
-                                            registers (six of them copies of the buffer chain behind the
-                                            shadow's feedback)
+                                            registers (five of them copies of the inverter chain behind
+                                            the shadow's feedback)
 column seam, beat 1920               6      decode of ``beat_stage[6]``, AND with the shadow, OR into the
                                             D input of ``restart``
 line seam, line 2160                 6      decode of ``line_stage[4]``, AND with the shadow, OR into the

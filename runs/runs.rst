@@ -30,3 +30,24 @@ The first route's DRC count is the one before and after the fixed pins were resi
 
 The power grid run drops 1.26% on VDD and 1.48% on VSS, where the first whole sign-off run read 4.00% and
 9.30%.
+
+Continuous integration
+----------------------
+
+``bash .ci/run`` on a fresh clone of commit ``ed17cbe``, with an empty HOME and a whole sign-off run of the
+split-quadrant revision on the same machine, passed in 5 min 50 s. Steps on one line run side by side, so
+the total is about the longest chain (place, then the early run):
+
+================  ======  =======
+step              result  seconds
+================  ======  =======
+function          pass    244
+eco-function      pass    154
+place             pass    144
+equiv             pass    42
+ci-early          pass    207
+check-floorplan   pass    1
+================  ======  =======
+
+The function step now takes coverage beside the lock, design, bench and mutant checks, and the
+eco-function step runs the split-quadrant revision's bench on its patched copy.

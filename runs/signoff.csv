@@ -18,3 +18,22 @@ millpond_shr,setup_slack_ns,0.031197
 millpond_shr,synth_cells,50770
 millpond_shr,timed_endpoints,52653
 millpond_shr,wire_length_um,448610
+millpond_shr_eco,bench_cycles,58480
+millpond_shr_eco,bench_latency_cycles,28
+millpond_shr_eco,bench_pixels_per_clock,2
+millpond_shr_eco,bench_workload_end_ns,49068
+millpond_shr_eco,bench_workload_start_ns,4470
+millpond_shr_eco,cell_area_um2,9142.58
+millpond_shr_eco,core_area_um2,56369.8
+millpond_shr_eco,die_area_um2,58652.2
+millpond_shr_eco,excepted_endpoints,7152
+millpond_shr_eco,exceptions,24
+millpond_shr_eco,hold_slack_ns,0.005672
+millpond_shr_eco,latency_spread_cycles,0
+millpond_shr_eco,max_delays_ns,10.8417
+millpond_shr_eco,period_ns,0.8417
+millpond_shr_eco,power_mw,115.846
+millpond_shr_eco,setup_slack_ns,0.031197
+millpond_shr_eco,synth_cells,50572
+millpond_shr_eco,timed_endpoints,52661
+millpond_shr_eco,wire_length_um,450007

@@ -1,8 +1,8 @@
 Whole sign-off runs
 ===================
 
-Both runs read the routed DEF of the 372.82 x 151.20 um core and its GDS, at commit ``bc94202`` and then
-``cd8f4f5``.
+Runs 1 and 2 read the routed DEF of the 372.82 x 151.20 um core and its GDS, at commit ``bc94202`` and
+then ``cd8f4f5``. Later runs name their commit in their section.
 
 Run 1: shared names in the netlist
 ----------------------------------
@@ -92,3 +92,59 @@ sign-off command and the project's own checks, in 19 min 50 s::
 The rebuilt layout gave the same figures as run 3 (the record check compares them with
 ``runs/signoff.csv``). The lock check had nothing to compare in that clone, which has no locked copy beside
 it; run 3 passed it.
+
+Run 5: the die-area goal
+------------------------
+
+The locked limits gained a goal of at most 58,700 um2 of die area, the outline that 54% utilization gave at
+RTL freeze. The whole run on the unchanged base layout, with the new limits that commit ``4c22d05`` holds,
+passed with ``--record`` in 23 min 20 s. Every figure equalled run 3's, so ``runs/signoff.csv`` kept its
+content::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS millpond_shr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The die is 377.14 x 155.52 um, 58,652 um2.
+
+Split-quadrant runs 1 and 2
+---------------------------
+
+The revision's configuration (``signoff/millpond_shr_eco.toml``) includes its own locked limits, the same
+as the base's, and adds the ECO's goals: at most 150 cells added and 300 moved, and a latency of exactly 28
+clocks. Its ``[frozen]`` entry starts from the routed base and keeps placement, clock tree, pins and
+outline, with the two new flops listed as the tree's only new sinks.
+
+Run 1 (commit ``787a947``, bench of ``a28ef05``) passed every check but one, because ``runs/signoff.csv``
+had no row for the revision yet::
+
+    PASS  frozen       5 of 5 items passed, 353 s
+    PASS  goals        10 of 10 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for millpond_shr_eco: run once with --record, and commit it
+    SIGNOFF FAIL millpond_shr_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Run 2 (commit ``ed17cbe``) is the same run with ``--record``:
+
+::
+
+    PASS  frozen       5 of 5 items passed, 416 s
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS millpond_shr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+It took 25 min 40 s beside a CI run.
+
+============================  ==============  ==============
+figure                        base, run 5     revision, run 2
+============================  ==============  ==============
+setup slack, func SS          +31.2 ps        +31.2 ps
+hold slack, FF, both modes    +5.6 ps         +5.7 ps
+cells added / moved           n/a             30 / 0
+nets rerouted                 n/a             85
+IR drop, worst rail           1.48%           1.48%
+power, workload               115.8 mW        115.8 mW
+utilization                   54.00%          54.00%
+router, DRC violations        0, 0            0, 0
+verdict                       PASS            PASS
+============================  ==============  ==============
