@@ -17,9 +17,11 @@ R1    critical  Flat black with ``dh = 16``: ``V0 - dh`` wraps in 16  Every term
                 bits to 65520 and the max envelope reads white. At    loop carries a sign and an overflow bit      dh and dv 255, beat by beat against
                 ``Y = 4095``, ``W1 + 2dh`` wraps to 16.               (17 bits). The loop itself is unchanged.     the model), model self-test
 R2    critical  A bright last pixel then a dark first pixel: the      The restart flag forces the loop select to   ``+test=edges``, gate simulation
-                restart forced only the odd select, so pixel 0 took   ``W1`` and the even output to ``V0``.        from random starts
-                the previous line's envelope, and after reset an                                                   (signoff gatesim)
-                unreset register.
+                restart forced only the odd select, so pixel 0 took   ``W1`` and the even output to ``V0``. In     from random starts
+                the previous line's envelope, and after reset an      the split-quadrant revision the same flag    (signoff gatesim), and in the
+                unreset register. In the ECO the same path would      is also set on beat 1920, so both selects    split-quadrant revision
+                carry column 3839's envelope into column 3840.        restart at column 3840 too.                  ``+test=split_columns`` (bright
+                                                                                                                   columns up to 3839, dark from 3840)
 R3    major     With a read-to-write offset of 16 clocks the write    Offset fixed, odd and under 32, so reads     ``sram_256x128`` assertion in every
                 of word ``w`` lands on the read of word ``w + 8`` in  fall on even clocks and writes on odd        run, with 7680-pixel lines
                 the same bank, on every word.                         ones. 32-clock minimum gap between lines.    (``+test=wide``) and 32-pixel lines
