@@ -67,7 +67,8 @@ Sign-off figures
 
 The sign-off command judged round 4 at commit ``a642e38`` with ``--only slack,electrical,frozen,equiv,
 placement`` (``build/so_eco_1``), and the frozen check again with the SRAMs' placement kept
-(``build/so_eco_2``, commit ``787a947``). The loop figures come from ``make loop-paths`` on each layout with
+(``build/so_eco_2``, commit ``787a947``). The router and DRC figures are the revision's whole sign-off
+run 2 (commit ``ed17cbe``). The loop figures come from ``make loop-paths`` on each layout with
 its own sign-off parasitics.
 
 ===========================================  ===============  ===============
@@ -87,6 +88,7 @@ cfg_clk skew, SS, own check (ps)             28.4             28.4
 pix_clk insertion, SS, own check (ps)        244.9            245.0
 routed utilization, own check                54.0%            54.0%
 envelope bins, densest                       63.2%            63.2%
+router violations, sign-off DRC              0, 0             0, 0
 ===========================================  ===============  ===============
 
 The loops lose about a picosecond, from the rerouted clock leaf and the flags' output nets, which now
