@@ -53,7 +53,7 @@ eco-bench: eco-src
 ECO_PARASITICS ?= build/signoff/$(TOP)/parasitics
 
 $(ECO_PARASITICS)/SS.spef: | $(FLOW)/9_route.odb
-	signoff run signoff/$(TOP).toml --only slack
+	signoff run signoff/$(TOP).toml --only slack --out build/signoff/$(TOP)
 
 $(ECO)/stamps/layout: FORCE | $(FLOW)/9_route.odb $(ECO)/synth.v $(ECO_PARASITICS)/SS.spef
 	$(call stamp,$(FLOW)/9_route.def $(FLOW)/scan_chains.txt flow/eco.tcl flow/libraries.tcl $(LAYOUT_SDC) tools/eco_stage.tcl,$(ECO_PNR_STAGE))

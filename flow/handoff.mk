@@ -234,14 +234,14 @@ $(VIEWS)/$(TOP)_shift.sdc: $(VIEWS)/$(TOP)_SS.spef $(SHIFT_SDC) flow/views_sdc.t
 # failure, and the run fails if any of them failed.
 signoff: gds
 	@mkdir -p $(CHECKS_SIGNOFF) && rm -f $(CHECKS_SIGNOFF)/signoff_failed
-	signoff run signoff/$(TOP).toml --out build/signoff 2>&1 | tee $(CHECKS_SIGNOFF)/signoff.log
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) 2>&1 | tee $(CHECKS_SIGNOFF)/signoff.log
 	@# SIGNOFF OPEN and PARTIAL exit 0 as well, so only the verdict line counts.
 	@tail -1 $(CHECKS_SIGNOFF)/signoff.log | grep -q '^SIGNOFF PASS' \
 		|| echo "base sign-off run" >> $(CHECKS_SIGNOFF)/signoff_failed
 	$(MAKE) --no-print-directory -k check-vt check-clocks check-route scan-sim xcheck \
 		|| echo "base own checks" >> $(CHECKS_SIGNOFF)/signoff_failed
 	$(MAKE) --no-print-directory eco eco-picture || echo "ECO" >> $(CHECKS_SIGNOFF)/signoff_failed
-	signoff run signoff/$(TOP)_eco.toml --out build/signoff 2>&1 | tee $(CHECKS_SIGNOFF)/signoff_eco.log
+	signoff run signoff/$(TOP)_eco.toml --out build/signoff/$(TOP)_eco 2>&1 | tee $(CHECKS_SIGNOFF)/signoff_eco.log
 	@tail -1 $(CHECKS_SIGNOFF)/signoff_eco.log | grep -q '^SIGNOFF PASS' \
 		|| echo "split-quadrant sign-off run" >> $(CHECKS_SIGNOFF)/signoff_failed
 	$(MAKE) --no-print-directory -k eco-own-checks || echo "split-quadrant own checks" >> $(CHECKS_SIGNOFF)/signoff_failed
