@@ -17,14 +17,17 @@ sign-off slack, 372.82 core     bc94202 route       +18.1     0        +3.8     
 power grid                      061f76b route       +24.1     0        +7.2        0         0     9,370      54.0%
 sign-off run 3                  ae801ad sign-off    +31.2     0        +5.6        0         0     9,139      54.0%
 sign-off run 5, die-area goal   4c22d05 sign-off    +31.2     0        +5.6        0         0     9,139      54.0%
-split-quadrant ECO, round 1     a642e38 ECO route   +24.1     0        +7.3        0         0     n/a        n/a
+split-quadrant ECO, round 4     a642e38 ECO route   +24.1     0        +7.3        0         0     n/a        n/a
+split-quadrant sign-off run 2   ed17cbe sign-off    +31.2     0        +5.7        0         0     9,143      54.0%
+release 1.0, base run 7         2d78285 sign-off    +31.2     0        +5.6        0         0     9,139      54.0%
+release 1.0, split run 4        2d78285 sign-off    +31.2     0        +5.7        0         0     9,143      54.0%
 =============================== ======= =========== ========= ======== =========== ========= ===== ========== ===========
 
 The commit is the one that holds the run's inputs. The SRAM clock and first route runs were made on the
 working tree that became ``3b501f7``, and the first placement on the one recorded in ``222698e``. Each run
 has its record: Outline for 54% routed (both core rows), SRAM clock branch, First routed passes, Power grid
-and bumps for static IR drop, Whole sign-off runs, and Split-quadrant ECO for the last row. The ECO row is the layout's own timing on
-its own extraction, as in the route rows.
+and bumps for static IR drop, Whole sign-off runs (the sign-off rows) and Split-quadrant ECO. The ECO row
+is the layout's own timing on its own extraction, as in the route rows.
 
 The first route's DRC count is the one before and after the fixed pins were resized.
 

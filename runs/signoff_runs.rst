@@ -148,3 +148,47 @@ utilization                   54.00%          54.00%
 router, DRC violations        0, 0            0, 0
 verdict                       PASS            PASS
 ============================  ==============  ==============
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``2d78285``. It was cloned afresh beside the project, so that the lock check had the
+locked limits to compare, with an empty ``build/`` folder, and ``make signoff`` rebuilt both revisions from
+it in 46 min 42 s: synthesis and every layout stage of the base, the base's sign-off run (run 6), the own
+checks of the base, the ECO on the rebuilt base, the revision's sign-off run (split-quadrant run 3) and the
+revision's own checks::
+
+    SIGNOFF PASS millpond_shr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    pass utilization 54.0% routed, about 54.0% once routed (cells 9370 um2, macros 21067 um2)
+    floorplan check: all targets met
+    SIGNOFF PASS millpond_shr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS eco-equiv: equivalent to the RTL in 25 s
+    PASS eco-corner: build/eco/checks/corner.log
+    PASS signoff: both revisions, the command and every own check
+
+Both record checks passed, so the rebuilt layouts gave the figures of run 5 and split-quadrant run 2, and
+every figure in the table below is in fact the same.
+
+The release bars were then run on the rebuilt layouts of the same clone, ``signoff run ... --release``,
+one configuration at a time (base run 7 and split-quadrant run 4)::
+
+    SIGNOFF PASS millpond_shr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS millpond_shr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+==============================  ===============  ===============
+figure                          base, run 7      revision, run 4
+==============================  ===============  ===============
+setup slack, func SS            +31.2 ps         +31.2 ps
+hold slack, FF, both modes      +5.6 ps          +5.7 ps
+latency, every beat             28 clocks        28 clocks
+cells added / moved / removed   n/a              30 / 0 / 0
+nets rerouted                   n/a              85
+IR drop, worst rail             1.48%            1.48%
+power, workload                 115.8 mW         115.8 mW
+die area                        58,652 um2       58,652 um2
+router, DRC violations          0, 0             0, 0
+verdict with --release          PASS             PASS
+==============================  ===============  ===============
+
+The release runs took 17 min 32 s (base) and 18 min 38 s (revision). Both reports give release true,
+verdict PASS and no check left out.
