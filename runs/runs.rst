@@ -52,5 +52,8 @@ ci-early          pass    207
 check-floorplan   pass    1
 ================  ======  =======
 
+On the release record's commit ``290a7b4``, with the machine otherwise idle, the same run passed in 3 min 24 s
+(function 142 s, eco-function 89 s, place 76 s, equiv 29 s, ci-early 128 s).
+
 The function step now takes coverage beside the lock, design, bench and mutant checks, and the
 eco-function step runs the split-quadrant revision's bench on its patched copy.
