@@ -169,5 +169,7 @@ allowed, since each changes the registers of the frozen RTL.
 Not checked
 -----------
 
-Hold on the grown D cones was not timed here. The decode only adds delay to those cones, and the ECO's
-own sign-off run times their hold. The ECO's slack after the change is not recorded here either.
+Hold on the grown D cones was not timed here. The decode only adds delay to those cones. The ECO's own
+record (Split-quadrant ECO) gives the figures after the change: ``restart`` at +214.8 ps and
+``first_line`` at +366.2 ps, the loops within 1.2 ps of the figures above, and hold through every new cell
+at +21.9 ps or more on the flow's extraction, with +5.7 ps as the revision's worst hold at sign-off.
