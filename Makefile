@@ -131,11 +131,14 @@ test-floorplan-check: $(FLOW)/6_place.odb
 	BUILD=$(FLOW) PNR="$(PNR)" tests/floorplan_check.sh
 
 # Constraints and taps on the placed design
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+EARLY_OUT ?= build/flow_signoff_early
 early: $(FLOW)/6_place.odb
-	signoff run signoff/$(TOP).toml --early $(FLOW)/6_place.def --out build/flow_signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/6_place.def --out $(EARLY_OUT)
 
 clean-flow:
 	rm -rf $(FLOW)
 
 FORCE:
 include eco/eco.mk
+include grade/grade.mk

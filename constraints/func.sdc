@@ -1,6 +1,7 @@
 # MILLPOND-SHR functional mode (ps, fF)
 
-set pix_period 841.7
+# The 1.25 GHz speed grade sets its own period before it reads this file; nothing else differs.
+if {![info exists pix_period]} { set pix_period 841.7 }
 set cfg_period 10000.0
 
 # Clocks

@@ -31,8 +31,16 @@ unset_timing_derate
 # Targets, ps
 # Skew is held to 5% of the pixel period. Insertion is held to half of it, so that the 5% early and late
 # derates on the tree cost at most another 5% of the period. cfg_clk's tree spans the same strip and gets
-# the same figures.
-set targets {pix_clk {skew 42 insertion 420} cfg_clk {skew 42 insertion 420}}
+# the same figures. CLOCK_TARGETS gives skew and insertion, 42 and 420 at 841.7 ps and 40 and 400 for the
+# 800 ps grade.
+if {![info exists ::env(CLOCK_TARGETS)] || [llength $::env(CLOCK_TARGETS)] != 2} {
+    error "CLOCK_TARGETS must give the skew and insertion targets in ps"
+}
+lassign $::env(CLOCK_TARGETS) skew_target insertion_target
+set targets [dict create]
+foreach clock {pix_clk cfg_clk} {
+    dict set targets $clock [dict create skew $skew_target insertion $insertion_target]
+}
 
 # Latency of every sink
 # Flops set the skew. SRAMs are clocked ahead of the flops on purpose, so they count only for insertion.

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Steps of make ci, timed, each make target in a log of its own
-# Usage: MAKE=make PLACED=build/flow/6_place.odb LOGS=build/ci_logs flow/ci_steps.sh
+# Usage: MAKE=make PLACED=build/flow/6_place.odb GRADE_PLACED=build/grade_1250/flow/6_place.odb LOGS=build/ci_logs
+#        flow/ci_steps.sh
 set -u
 mkdir -p "$LOGS"
 rm -f "$LOGS"/*.result
@@ -18,6 +19,7 @@ run_step() {
 # Function checks of both revisions beside the flow
 run_step function ci-function &
 run_step eco-function ci-eco-function &
+run_step grade-place grade-place &
 run_step place place
 
 # Steps on the placed database
@@ -34,13 +36,27 @@ else
         echo "1 0" > "$LOGS/$target.result"
     done
 fi
+
+# The 1.25 GHz grade's placement is taken as it stands too, once it is done.
+wait
+grade_after_place=(grade-ci-early grade-check-floorplan)
+if [ "$(cut -d' ' -f1 "$LOGS/grade-place.result")" = 0 ]; then
+    for target in "${grade_after_place[@]}"; do
+        run_step "$target" -o "$GRADE_PLACED" "$target" &
+    done
+else
+    for target in "${grade_after_place[@]}"; do
+        echo "FAIL $target, not run since grade-place failed"
+        echo "1 0" > "$LOGS/$target.result"
+    done
+fi
 wait
 
 # Times and count
 passed=0
 failed=0
 printf '%-16s %-6s %8s\n' step result seconds
-for name in function eco-function place "${after_place[@]}"; do
+for name in function eco-function place "${after_place[@]}" grade-place "${grade_after_place[@]}"; do
     if [ -s "$LOGS/$name.result" ]; then
         read status seconds < "$LOGS/$name.result"
     else

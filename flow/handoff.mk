@@ -116,7 +116,9 @@ CLOCK_HEADER = printf '%-4s %-6s %-8s %6s %5s %8s %9s %8s %6s %9s %-14s %-10s %s
 	earliest insertion skew target target SRAMs parasitics verdict
 
 # $(call clock_session,RUN,CORNER,MODE,SDC,EDIT) writes RUN.rows, RUN.log and RUN.status
-clock_session = DB=$(CLOCK_DB) CORNER=$(2) MODE=$(3) SDC=$(4) ROWS=$(1).rows EDIT=$(5) \
+# Targets of skew and insertion in ps, derived from the period in the Layout flow note
+CLOCK_TARGETS ?= 42 420
+clock_session = CLOCK_TARGETS="$(CLOCK_TARGETS)" DB=$(CLOCK_DB) CORNER=$(2) MODE=$(3) SDC=$(4) ROWS=$(1).rows EDIT=$(5) \
 	$(HANDOFF_PNR) flow/check_clocks.tcl > $(1).log 2>&1; echo $$? > $(1).status
 
 check-clocks: $(CLOCK_DB)
@@ -187,7 +189,7 @@ VIEW_FILES = $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
 	$(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
 
-views: revision-views eco-views
+views: revision-views eco-views grade-revision-views
 
 revision-views: $(VIEW_FILES) $(VIEWS)/rtl/files.f
 	@ls -l $(VIEW_FILES) $(VIEWS)/rtl/files.f
@@ -211,9 +213,12 @@ $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/
 
 # The timing models are written from constraints without set_driving_cell, which would add the slow
 # driver's delay to every arc of the clock port.
-$(CHECKS_SIGNOFF)/views/func_model.sdc: $(SDC)
+# The grade's constraints set the period and read the base's, so both files are copied in that order,
+# without the line that reads the second.
+MODEL_SDC_SOURCES ?= $(SDC)
+$(CHECKS_SIGNOFF)/views/func_model.sdc: $(MODEL_SDC_SOURCES)
 	@mkdir -p $(@D)
-	grep -v 'set_driving_cell' $(SDC) > $@
+	cat $(MODEL_SDC_SOURCES) | grep -v 'set_driving_cell\|^source \[file join' > $@
 
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(CHECKS_SIGNOFF)/views/func_model.sdc flow/views_timing.tcl
 	DB=$(VIEWS_DB) VIEWS=$(VIEWS) CORNER=$* SPEF=$< SDC=$(CHECKS_SIGNOFF)/views/func_model.sdc \
@@ -229,8 +234,9 @@ $(VIEWS)/$(TOP)_shift.sdc: $(VIEWS)/$(TOP)_SS.spef $(SHIFT_SDC) flow/views_sdc.t
 		> $(CHECKS_SIGNOFF)/views/sdc_shift.log 2>&1 || { tail -20 $(CHECKS_SIGNOFF)/views/sdc_shift.log; exit 1; }
 
 # Sign-off
-# Both revisions: the base is built through GDS and judged, then the ECO runs on the rebuilt base with the
-# base run's parasitics, and the revision is judged. The command and the own checks all run, even after a
+# Both revisions and the 1.25 GHz grade: the base is built through GDS and judged, then the ECO runs on the
+# rebuilt base with the base run's parasitics, and the revision is judged; last the grade is laid out and
+# judged. The command and the own checks all run, even after a
 # failure, and the run fails if any of them failed.
 signoff: gds
 	@mkdir -p $(CHECKS_SIGNOFF) && rm -f $(CHECKS_SIGNOFF)/signoff_failed
@@ -245,10 +251,16 @@ signoff: gds
 	@tail -1 $(CHECKS_SIGNOFF)/signoff_eco.log | grep -q '^SIGNOFF PASS' \
 		|| echo "split-quadrant sign-off run" >> $(CHECKS_SIGNOFF)/signoff_failed
 	$(MAKE) --no-print-directory -k eco-own-checks || echo "split-quadrant own checks" >> $(CHECKS_SIGNOFF)/signoff_failed
+	$(MAKE) --no-print-directory grade-gds || echo "1.25 GHz grade layout" >> $(CHECKS_SIGNOFF)/signoff_failed
+	signoff run signoff/$(TOP)_1250.toml --out build/signoff/$(TOP)_1250 2>&1 | tee $(CHECKS_SIGNOFF)/signoff_1250.log
+	@tail -1 $(CHECKS_SIGNOFF)/signoff_1250.log | grep -q '^SIGNOFF PASS' \
+		|| echo "1.25 GHz grade sign-off run" >> $(CHECKS_SIGNOFF)/signoff_failed
+	$(MAKE) --no-print-directory -k grade-check-vt grade-check-clocks grade-check-route grade-scan-sim grade-xcheck \
+		|| echo "1.25 GHz grade own checks" >> $(CHECKS_SIGNOFF)/signoff_failed
 	@if [ -s $(CHECKS_SIGNOFF)/signoff_failed ]; then \
 		echo "FAIL signoff: $$(paste -sd, $(CHECKS_SIGNOFF)/signoff_failed)"; exit 1; \
 	fi
-	@echo "PASS signoff: both revisions, the command and every own check"
+	@echo "PASS signoff: both revisions and the 1.25 GHz grade, the command and every own check"
 
 # Continuous integration
 # The function checks and the flow run side by side. Once placed, the proof, the early sign-off run and
@@ -259,12 +271,13 @@ ci-function:
 ci-eco-function: eco-src
 	signoff run signoff/$(TOP)_eco.toml --only design,bench --out build/ci_eco_function
 
+CI_EARLY_OUT ?= build/ci_early
 ci-early:
 	$(call need_file,ci-early,$(FLOW)/6_place.def)
-	signoff run signoff/$(TOP).toml --early $(FLOW)/6_place.def --out build/ci_early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/6_place.def --out $(CI_EARLY_OUT)
 
 ci:
-	@MAKE="$(MAKE)" PLACED=$(FLOW)/6_place.odb LOGS=build/ci_logs flow/ci_steps.sh
+	@MAKE="$(MAKE)" PLACED=$(FLOW)/6_place.odb GRADE_PLACED=$(GRADE)/flow/6_place.odb LOGS=build/ci_logs flow/ci_steps.sh
 
 # Committed pictures
 # Scaled copies of the routed layouts, the base's congestion map and the ECO's cells, for the README and the

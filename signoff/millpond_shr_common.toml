@@ -1,14 +1,5 @@
-# Settings that both revisions share: modes, the SRAM, scan, port budgets and crossings
-
-# Modes
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Settings that every configuration shares: the SRAM, scan, port budgets and crossings. Each configuration
+# names its own modes, functional first, since the speed grade reads its own functional constraints.
 
 # Macros
 
@@ -23,18 +14,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout"
 
-# Port drive and load, and the scan ports' budgets
+# Port drive and load, and the scan ports' budgets in shift mode (in func mode they follow the period, in
+# each configuration)
 
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.3367]
-output_ns = [0.0, 0.3367]
 
 [[timing.port]]
 name = "scan_*"

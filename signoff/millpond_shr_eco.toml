@@ -1,6 +1,21 @@
 include = ["signoff/millpond_shr_eco.limits.toml", "signoff/millpond_shr_common.toml", "signoff/millpond_shr_bumps.toml"]
 design = "eco/design.json"
 
+# Modes: functional at 1.188 GHz, then scan shift. The scan ports get 40% of the period in functional mode.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3367]
+output_ns = [0.0, 0.3367]
+
 # The revision's netlist is proved against the resynthesized patched RTL.
 [files]
 synth = "build/eco/synth.v"
