@@ -247,6 +247,12 @@ sign-off run 5 gives 39.0 ps of ``pix_clk`` skew at SS, 3 ps under the bound, an
 The split-quadrant ECO hangs its new flops on existing leaves, and ``make eco-check-clocks`` measures the
 skew again on the revised layout.
 
+For the 1.25 GHz grade the bound is derived again from 800 ps in the same way: 5% gives 40 ps of skew and
+half the period 400 ps of insertion. Flops, uncertainty and a tree at its bound then take at most 185 ps
+(23%), and logic keeps about 615 ps a stage. ``make grade-check-clocks`` applies 40 and 400 ps (the
+make variable ``CLOCK_TARGETS``). On the grade's layout it gives 34.5 ps of ``pix_clk`` skew and
+39.5 ps of ``cfg_clk`` skew at SS (1.25 GHz speed grade record under ``runs/``).
+
 Routing
 -------
 
@@ -267,6 +273,18 @@ where they lie, into ``build/flow/final.gds``. The SRAM has no layout in the pla
 cell, as in a stock block. The script fails if a cell other than the SRAM has no layout or if the routes
 have no vias. ``flow/route_pictures.tcl`` draws ``build/flow/routed.png`` and the global routing
 congestion, ``build/flow/congestion.png``.
+
+1.25 GHz speed grade
+--------------------
+
+The grade runs the same scripts on the same RTL with ``constraints/flow_1250.sdc``, which sets the period
+to 800 ps and reads ``constraints/flow.sdc``; ``constraints/func_1250.sdc`` does the same for the
+functional constraints. The functional file takes the period from there where it is set, so the scan port
+budgets (40% of the period) and the crossing bounds (one period) follow it, and the grade keeps no second
+copy of the constraints. Synthesis reads the grade's constraints; every layout setting is the base's.
+``grade/grade.mk`` gives each target of the base a ``grade-`` twin that builds in ``build/grade_1250``,
+so the base's stamps and databases are never touched. The rounds, the plan and their figures are in the
+1.25 GHz speed grade record under ``runs/``.
 
 Running it
 ----------

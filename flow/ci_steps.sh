@@ -1,7 +1,6 @@
 #!/bin/bash
 # Steps of make ci, timed, each make target in a log of its own
-# Usage: MAKE=make PLACED=build/flow/6_place.odb GRADE_PLACED=build/grade_1250/flow/6_place.odb LOGS=build/ci_logs
-#        flow/ci_steps.sh
+# Usage: MAKE=make PLACED=build/flow/6_place.odb LOGS=build/ci_logs flow/ci_steps.sh
 set -u
 mkdir -p "$LOGS"
 rm -f "$LOGS"/*.result
@@ -19,7 +18,27 @@ run_step() {
 # Function checks of both revisions beside the flow
 run_step function ci-function &
 run_step eco-function ci-eco-function &
-run_step grade-place grade-place &
+
+# The 1.25 GHz grade's placement, then its early run and floorplan check, beside the base. Each grade target
+# runs in a make of its own, which finds the placement's stamps current and rebuilds nothing; only the
+# floorplan check looks at them.
+grade_after_place=(grade-ci-early grade-check-floorplan)
+grade_chain() {
+    run_step grade-place grade-place
+    if [ "$(cut -d' ' -f1 "$LOGS/grade-place.result")" = 0 ]; then
+        for target in "${grade_after_place[@]}"; do
+            run_step "$target" "$target" &
+        done
+        wait
+    else
+        for target in "${grade_after_place[@]}"; do
+            echo "FAIL $target, not run since grade-place failed"
+            echo "1 0" > "$LOGS/$target.result"
+        done
+    fi
+}
+grade_chain &
+
 run_step place place
 
 # Steps on the placed database
@@ -37,25 +56,12 @@ else
     done
 fi
 
-# The 1.25 GHz grade's placement is taken as it stands too, once it is done.
-wait
-grade_after_place=(grade-ci-early grade-check-floorplan)
-if [ "$(cut -d' ' -f1 "$LOGS/grade-place.result")" = 0 ]; then
-    for target in "${grade_after_place[@]}"; do
-        run_step "$target" -o "$GRADE_PLACED" "$target" &
-    done
-else
-    for target in "${grade_after_place[@]}"; do
-        echo "FAIL $target, not run since grade-place failed"
-        echo "1 0" > "$LOGS/$target.result"
-    done
-fi
 wait
 
 # Times and count
 passed=0
 failed=0
-printf '%-16s %-6s %8s\n' step result seconds
+printf '%-22s %-6s %8s\n' step result seconds
 for name in function eco-function place "${after_place[@]}" grade-place "${grade_after_place[@]}"; do
     if [ -s "$LOGS/$name.result" ]; then
         read status seconds < "$LOGS/$name.result"
@@ -71,7 +77,7 @@ for name in function eco-function place "${after_place[@]}" grade-place "${grade
         failed=$((failed + 1))
         tail -15 "$LOGS/$name.log" 2>/dev/null | sed "s/^/  $name: /"
     fi
-    printf '%-16s %-6s %8d\n' "$name" "$result" "$seconds"
+    printf '%-22s %-6s %8d\n' "$name" "$result" "$seconds"
 done
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -277,7 +277,7 @@ ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/6_place.def --out $(CI_EARLY_OUT)
 
 ci:
-	@MAKE="$(MAKE)" PLACED=$(FLOW)/6_place.odb GRADE_PLACED=$(GRADE)/flow/6_place.odb LOGS=build/ci_logs flow/ci_steps.sh
+	@MAKE="$(MAKE)" PLACED=$(FLOW)/6_place.odb LOGS=build/ci_logs flow/ci_steps.sh
 
 # Committed pictures
 # Scaled copies of the routed layouts, the base's congestion map and the ECO's cells, for the README and the
