@@ -51,12 +51,17 @@ synth: $(FLOW)/synth.v
 
 # Layout stages
 # Each stage reads the database of the one before and writes its own, with a DEF beside it.
-LAYOUT_ENV = BUILD=$(FLOW) NETLIST=$(FLOW)/synth.v SDC=$(LAYOUT_SDC)
+LAYOUT_ENV = BUILD=$(FLOW) NETLIST=$(FLOW)/synth.v SDC=$(LAYOUT_SDC) PIN_TABLE=$(PIN_TABLE)
+
+# The base places its pins; a layout that must keep them names the table of the base's pins here.
+PIN_TABLE ?=
+STAGE_INPUTS_floorplan = $(PIN_TABLE)
 
 # A fourth argument names a variable with another stage command, for detailed routing on more threads.
+# A stage's further inputs, if any, stand in STAGE_INPUTS_<stage>.
 define layout_stage
 $(FLOW)/stamps/$(1): FORCE | $(2)
-	$$(call stamp,$(2) flow/$(1).tcl flow/libraries.tcl $(SDC) $(LAYOUT_SDC) tools/stage.tcl,$$($(or $(4),PNR_STAGE)))
+	$$(call stamp,$(2) flow/$(1).tcl flow/libraries.tcl $(SDC) $(LAYOUT_SDC) tools/stage.tcl $(STAGE_INPUTS_$(1)),$$($(or $(4),PNR_STAGE)))
 
 $(FLOW)/$(3).odb: $(FLOW)/stamps/$(1)
 	STAGE=flow/$(1).tcl $(LAYOUT_ENV) $$($(or $(4),PNR_STAGE)) > $(FLOW)/$(1).log 2>&1 || { tail -20 $(FLOW)/$(1).log; exit 1; }

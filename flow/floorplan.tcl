@@ -74,35 +74,62 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Pins
-# Video runs west to east through the logic strip under the SRAM row; the rest sits on the south edge.
-set strip_top [expr {$sram_bottom - 2.0}]
-set video_in {s_axis_tvalid s_axis_tdata[*] s_axis_tuser s_axis_tlast}
-set video_out {m_axis_tvalid m_axis_tdata[*] m_axis_tuser m_axis_tlast}
-set_io_pin_constraint -pin_names [get_ports $video_in] -region "left:$core_bottom-$strip_top"
-set_io_pin_constraint -pin_names [get_ports $video_out] -region "right:$core_bottom-$strip_top"
-set south [get_ports {csr_* pix_rst_n cfg_clk cfg_rst_n scan_en scan_mode}]
-set_io_pin_constraint -pin_names $south -region bottom:*
-set die_middle [expr {($core_right + $margin) / 2.0}]
-# Fixed pins get the pin placer's own size, one M5 wire wide at the minimum area. A wider one breaks the M5
-# width table at routing.
-place_pin -pin_name pix_clk -layer M5 -location [list $die_middle 0.0] -pin_size {0.024 0.084} -force_to_die_boundary
-
-# Scan pins
-# Chains are stitched later in vertical stripes, eight across the strip for pix_clk and two for cfg_clk.
-# Each chain climbs the west half of its stripe and comes back down the east half, so its scan_in goes a
-# quarter of the way into the stripe and its scan_out three quarters.
-foreach {first count} {0 8 8 2} {
-    set stripe [expr {$core_width / $count}]
-    for {set index 0} {$index < $count} {incr index} {
-        set chain [expr {$first + $index}]
-        set left [expr {$core_left + $index * $stripe}]
-        place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list [expr {$left + 0.25 * $stripe}] 0.0] \
-            -pin_size {0.024 0.084} -force_to_die_boundary
-        place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$left + 0.75 * $stripe}] 0.0] \
-            -pin_size {0.024 0.084} -force_to_die_boundary
+# A layout of the same RTL at another clock keeps the pins of the base: PIN_TABLE then names the table of
+# the base's pins (flow/pin_table.py), and each pin takes its layer and box from it. The pin placer runs
+# only for the base, which has no table.
+if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    if {[$block getDbUnitsPerMicron] != 1000} { error "pin table: boxes are in units of 1/1000 um" }
+    set placed 0
+    foreach line [split [read [open $::env(PIN_TABLE)]] \n] {
+        if {[string trim $line] eq "" || [string match "#*" $line]} continue
+        lassign $line name layer_name x1 y1 x2 y2
+        set bterm [$block findBTerm $name]
+        set layer [$tech findLayer $layer_name]
+        if {$bterm eq "NULL" || $layer eq "NULL"} { error "pin table: no port or layer for '$line'" }
+        if {[llength [$bterm getBPins]]} { error "pin table: $name is listed twice" }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus PLACED
+        incr placed
     }
+    foreach bterm [$block getBTerms] {
+        if {[llength [$bterm getBPins]] == 0} { error "pin table: no place for [$bterm getName]" }
+    }
+    puts "pins from $::env(PIN_TABLE): $placed"
+} else {
+    # Pins
+    # Video runs west to east through the logic strip under the SRAM row; the rest sits on the south edge.
+    set strip_top [expr {$sram_bottom - 2.0}]
+    set video_in {s_axis_tvalid s_axis_tdata[*] s_axis_tuser s_axis_tlast}
+    set video_out {m_axis_tvalid m_axis_tdata[*] m_axis_tuser m_axis_tlast}
+    set_io_pin_constraint -pin_names [get_ports $video_in] -region "left:$core_bottom-$strip_top"
+    set_io_pin_constraint -pin_names [get_ports $video_out] -region "right:$core_bottom-$strip_top"
+    set south [get_ports {csr_* pix_rst_n cfg_clk cfg_rst_n scan_en scan_mode}]
+    set_io_pin_constraint -pin_names $south -region bottom:*
+    set die_middle [expr {($core_right + $margin) / 2.0}]
+    # Fixed pins get the pin placer's own size, one M5 wire wide at the minimum area. A wider one breaks the M5
+    # width table at routing.
+    place_pin -pin_name pix_clk -layer M5 -location [list $die_middle 0.0] -pin_size {0.024 0.084} -force_to_die_boundary
+
+    # Scan pins
+    # Chains are stitched later in vertical stripes, eight across the strip for pix_clk and two for cfg_clk.
+    # Each chain climbs the west half of its stripe and comes back down the east half, so its scan_in goes a
+    # quarter of the way into the stripe and its scan_out three quarters.
+    foreach {first count} {0 8 8 2} {
+        set stripe [expr {$core_width / $count}]
+        for {set index 0} {$index < $count} {incr index} {
+            set chain [expr {$first + $index}]
+            set left [expr {$core_left + $index * $stripe}]
+            place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list [expr {$left + 0.25 * $stripe}] 0.0] \
+                -pin_size {0.024 0.084} -force_to_die_boundary
+            place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$left + 0.75 * $stripe}] 0.0] \
+                -pin_size {0.024 0.084} -force_to_die_boundary
+        }
+    }
+    place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.864
 }
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.864
 
 # Tap cells
 # The halo keeps a 2 um keep-out round every SRAM.
