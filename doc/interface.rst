@@ -11,7 +11,7 @@ Ports
 =================  =====  ====  ===========  ===========================================================
 port               dir    bits  clock        description
 =================  =====  ====  ===========  ===========================================================
-``pix_clk``        in     1                  pixel clock, 1.188 GHz
+``pix_clk``        in     1                  pixel clock, 1.188 GHz (1.25 GHz in the speed grade)
 ``pix_rst_n``      in     1     async        pixel domain reset, active low, at least 4 cycles
 ``cfg_clk``        in     1                  register port clock, 100 MHz
 ``cfg_rst_n``      in     1     async        register domain reset, active low, at least 4 cycles
@@ -35,7 +35,8 @@ port               dir    bits  clock        description
 ``scan_out``       out    10                 chain outputs (tied low in the RTL)
 =================  =====  ====  ===========  ===========================================================
 
-Port timing, taken from the mean clock arrival at the registers:
+Port timing, taken from the mean clock arrival at the registers, the same in
+the 1.25 GHz speed grade:
 
 ===================  ===========  ============
 ports                input delay  output delay

@@ -437,3 +437,13 @@ RTL freeze
 
 The RTL was frozen at the first routed pass, with ``COARSE_TAPS`` at 4. After
 freeze an RTL change needs a reason from a report, a review or a failing test.
+
+1.25 GHz speed grade
+--------------------
+
+The base revision also comes as a speed grade with ``pix_clk`` at 1.25 GHz
+(800 ps). It is the same RTL and function, with the same ports, pins, outline,
+supply bumps, port budgets and 28-clock latency; only the layout differs. It
+carries two pixels every clock at the higher rate. There is no split-quadrant
+revision of the grade, so in it CONTROL bit 1 reads 0 and ignores writes, as in
+the base.

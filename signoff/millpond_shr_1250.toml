@@ -21,3 +21,9 @@ output_ns = [0.0, 0.320]
 synth = "build/grade_1250/flow/synth.v"
 def = "build/grade_1250/flow/9_route.def"
 gds = "build/grade_1250/flow/final.gds"
+
+# The grade keeps the base's pins, ports and outline; everything inside is laid out anew.
+[frozen]
+start = "build/flow/9_route.def"
+keep = ["ports", "pins", "outline"]
+reason = "the 1.25 GHz grade is a drop-in for the base revision: same ports, pin shapes and places, die and core"
