@@ -23,20 +23,20 @@ millpond_shr_1250,bench_latency_cycles,28
 millpond_shr_1250,bench_pixels_per_clock,2
 millpond_shr_1250,bench_workload_end_ns,46843
 millpond_shr_1250,bench_workload_start_ns,4470
-millpond_shr_1250,cell_area_um2,9218.19
+millpond_shr_1250,cell_area_um2,9166.66
 millpond_shr_1250,core_area_um2,56369.8
 millpond_shr_1250,die_area_um2,58652.2
 millpond_shr_1250,excepted_endpoints,7148
 millpond_shr_1250,exceptions,24
-millpond_shr_1250,hold_slack_ns,0.009077
+millpond_shr_1250,hold_slack_ns,0.009023
 millpond_shr_1250,latency_spread_cycles,0
 millpond_shr_1250,max_delays_ns,11.6417
 millpond_shr_1250,period_ns,0.8
-millpond_shr_1250,power_mw,122.328
-millpond_shr_1250,setup_slack_ns,0.019313
+millpond_shr_1250,power_mw,121.877
+millpond_shr_1250,setup_slack_ns,0.014271
 millpond_shr_1250,synth_cells,51275
 millpond_shr_1250,timed_endpoints,52653
-millpond_shr_1250,wire_length_um,469360
+millpond_shr_1250,wire_length_um,458641
 millpond_shr_eco,bench_cycles,58480
 millpond_shr_eco,bench_latency_cycles,28
 millpond_shr_eco,bench_pixels_per_clock,2
