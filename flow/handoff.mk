@@ -256,7 +256,7 @@ signoff: gds
 	@tail -1 $(CHECKS_SIGNOFF)/signoff_1250.log | grep -q '^SIGNOFF PASS' \
 		|| echo "1.25 GHz grade sign-off run" >> $(CHECKS_SIGNOFF)/signoff_failed
 	$(MAKE) --no-print-directory -k grade-check-vt grade-check-clocks grade-check-route grade-scan-sim grade-xcheck \
-		|| echo "1.25 GHz grade own checks" >> $(CHECKS_SIGNOFF)/signoff_failed
+		check-grade-pins || echo "1.25 GHz grade own checks" >> $(CHECKS_SIGNOFF)/signoff_failed
 	@if [ -s $(CHECKS_SIGNOFF)/signoff_failed ]; then \
 		echo "FAIL signoff: $$(paste -sd, $(CHECKS_SIGNOFF)/signoff_failed)"; exit 1; \
 	fi
@@ -280,8 +280,8 @@ ci:
 	@MAKE="$(MAKE)" PLACED=$(FLOW)/6_place.odb LOGS=build/ci_logs flow/ci_steps.sh
 
 # Committed pictures
-# Scaled copies of the routed layouts, the base's congestion map and the ECO's cells, for the README and the
-# run records.
+# Scaled copies of the routed layouts (base, split-quadrant revision, 1.25 GHz grade), the base's congestion
+# map and the ECO's cells, for the README and the run records.
 .PHONY: doc-pictures
 doc-pictures: $(FLOW)/routed.png $(FLOW)/congestion.png build/eco/eco.png
 	convert $(FLOW)/routed.png -resize 800x -colors 64 doc/layout.png
@@ -289,3 +289,5 @@ doc-pictures: $(FLOW)/routed.png $(FLOW)/congestion.png build/eco/eco.png
 	convert build/eco/eco.png -resize 800x -colors 64 doc/layout_split_quadrant.png
 	convert build/eco/eco_1.png -resize 400x -colors 64 doc/eco_seam_cells.png
 	convert build/eco/eco_2.png -resize 400x -colors 64 doc/eco_control_cells.png
+	$(MAKE) --no-print-directory grade-gds
+	convert $(GRADE)/flow/routed.png -resize 800x -colors 64 doc/layout_1250.png
