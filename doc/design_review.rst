@@ -43,6 +43,8 @@ R9    minor     At FF a direct scan link has about 16 ps of margin;   Budget 3,0
                 the budget counted only SRAM hold buffers.            mode, order chains to keep links short.      tree, sign-off hold in ``shift``.
                                                                                                                    Sign-off run 5: 1,065 hold cells
                                                                                                                    (``hold*``), +5.6 ps hold at FF
+                                                                                                                   1.25 GHz grade run 2: 930 hold
+                                                                                                                   cells, +9.0 ps hold at FF
 ====  ========  ====================================================  ===========================================  ====================================
 
 Second review

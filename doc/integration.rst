@@ -2,7 +2,7 @@ MILLPOND-SHR integration notes
 ==============================
 
 MILLPOND-SHR is a hard block of 377.14 x 155.52 um, delivered in two revisions with the same outline,
-pins, supply bumps and timing targets. The base revision is the block as specified. The split-quadrant
+pins, supply bumps and timing targets, and the base revision also in a 1.25 GHz speed grade (last section). The base revision is the block as specified. The split-quadrant
 revision adds CONTROL.SPLIT_QUADRANT, which restarts the full-resolution envelopes at column 3840 and line
 2160 for 4x4K square-division output. It was made from the routed base by a layout ECO, so its pins, SRAM
 places and clock tree are those of the base. This note lists what the chip needs from the block and what
@@ -12,8 +12,8 @@ MILLPOND-SHR interface document.
 Deliverables
 ------------
 
-``make views`` writes each revision's views, the base under ``build/views/base`` and the revision under
-``build/views/split_quadrant``:
+``make views`` writes each revision's views, the base under ``build/views/base``, the revision under
+``build/views/split_quadrant`` and the 1.25 GHz grade under ``build/views/grade_1250``:
 
 =========================================  ===================================================================
 file                                       content
@@ -140,3 +140,34 @@ These figures rest on views that are not characterised, and must be read as esti
 - the block's power (115.8 mW on the sustained workload in sign-off run 5 of the base), of which 87.6 mW is
   the SRAMs' from the same typical view,
 - the SRAMs in the GDS, which are empty abstracts as in every stock ASAP7 block.
+
+1.25 GHz speed grade
+--------------------
+
+The grade is the base revision, RTL and function unchanged, laid out again for ``pix_clk`` at 1.25 GHz
+(800 ps). It has the base's outline, ports, pin shapes and places (sign-off holds them to the routed base,
+and ``make check-grade-pins`` compares them), supply bumps, port budgets, scan chain lengths and latency,
+so either layout drops into the same place. Only the base revision has a grade: in it CONTROL bit 1 reads
+0 and ignores writes. The cell placement, clock tree and chain order are its own, so its views, and not
+the base's, must be used with it; ``build/grade_1250/flow/scan_chains.txt`` lists its chains.
+
+The mean clock arrival at the registers, from grade sign-off run 2, to which the port budgets count:
+
+=======  ====================  ====================
+corner   ``pix_clk``           ``cfg_clk``
+=======  ====================  ====================
+SS       225 ps (base 222)     177 ps (base 169)
+TT       168 ps (base 166)     130 ps (base 124)
+FF       136 ps (base 134)     103 ps (base 99)
+=======  ====================  ====================
+
+The grade's views (``build/views/grade_1250``) are written as the base's are, each corner's timing model in
+a session of its own, from the grade's constraints with ``pix_clk`` at 800 ps. Sign-off gives the grade
++14.3 ps of setup at SS and +9.0 ps of hold at FF in both modes, so the hold margin that a flat chip run
+may eat into is larger than the base's 5.6 ps.
+
+Power on the sustained workload is 121.9 mW (base 115.8 mW), of which the SRAMs take 92.0 mW and leakage
+2.0 mW at TT. The static IR drop counts 2.63 mW for every active SRAM (2.5 mW scaled to the clock) and is
+1.36% on VDD and 1.43% on VSS with the same bumps. These figures are estimates for the same reasons as the
+base's (Estimates). The own clock targets are 40 ps of skew and 400 ps of insertion at 800 ps; the grade's
+``pix_clk`` skew at SS is 39.5 ps.

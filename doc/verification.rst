@@ -307,3 +307,14 @@ in the same clock. The bench clears the bit in its own shadow and checks the
 pass-through frame and the frame after the next commit, and the hand mutant that
 keeps the bit across the reset survives for this reason. ``split_corner`` is not
 part of the sign-off command's bench list and runs only in ``make signoff``.
+
+1.25 GHz speed grade
+--------------------
+
+The grade has the base's RTL, model and testbench; the testbench is unchanged and locked. Its sign-off
+configuration runs the same twelve runs, coverage and mutants with ``pix_clk`` at 800 ps (grade sign-off
+run 2, commit ``3ee31e0``): every run passes, throughput is 2.000 pixels a clock and every beat leaves
+28 clocks after it arrives, coverage is 100% of lines and branches, and the mutant scores are 90% and 95%
+with the same four survivors as the base. The gate-level simulation, the equivalence proof against the
+RTL and the own scan shift and four-state reset runs were made on the grade's own netlist and pass. The
+frame across both seams belongs to the split-quadrant revision and has no counterpart in the grade.

@@ -40,7 +40,8 @@ Plan
 
 The count above came first. Round 1, the base's flow and settings unchanged at the new period, was then
 run as the reference before the plan was written down, so the plan is stated against round 1's figures
-and not ahead of them.
+and not ahead of them. Its pins turned out to differ from the base's, and round 2 corrected that; the
+figures of the plan's items below are those of both rounds.
 
 Synthesis
   The RTL and the synthesis script are the base's; synthesis reads the grade's constraints. Registers keep
@@ -78,107 +79,152 @@ Hold
   repair keeps its margins (10 ps after the tree, 5 ps on the global routes), and the count and the
   sign-off margin are the measures.
 
-A further round was to be run only if round 1 missed at sign-off. It did not, so rounds 2 and 3 were not
-run.
+A round beyond these was to be run only if one missed at sign-off. None did, so no third round was run.
 
 Round 1: the base's flow at 800 ps
 ----------------------------------
 
 ``make grade-gds`` at commit ``b499fca`` (its inputs unchanged since the working tree where it first
-ran). Placement is judged at the slow corner with scan flops, clock gates, derates and uncertainty in and
-ideal clocks, later stages with propagated clocks, as in the base's records.
+ran), then grade sign-off run 1, recorded at ``60acf38``. Placement is judged at the slow corner with
+scan flops, clock gates, derates and uncertainty in and ideal clocks, later stages with propagated clocks,
+as in the base's records. Placed timing met 800 ps with +3.5 ps, well inside the 5% of the period that
+allows routing, so the round was routed. The sign-off command passed it: setup +19.3 ps, hold +9.1 ps,
+1,404 hold cells, SLVT 12.8%, 122.3 mW, and every own check passed, ``pix_clk`` skew 34.5 ps and
+``cfg_clk`` skew 39.5 ps at SS.
 
-=============================  ====================  =====================
-figure                         base, 841.7 ps        grade, 800 ps
-=============================  ====================  =====================
-synthesized cells              50,785                51,290
-placed setup slack (ideal)     +13.8 ps              +3.5 ps
-Vt swaps by placement repair   6,924                 8,970
-Vt swaps behind the tree       7,804                 6,822
-hold cells, tree stage         406                   443
-hold cells, global route       659                   961
-global route setup / hold      +18.0 / +9.5 ps       +7.9 / +10.0 ps
-routed, own extraction         +24.1 / +7.2 ps       +14.6 / +7.9 ps
-=============================  ====================  =====================
+Cause of a second round: the floorplan script runs the pin placer for every pin but ``pix_clk`` and the scan
+pins, and the placer placed the video and register port pins for the grade's netlist. 163 of the 182 signal
+pins stood elsewhere than in the base (45 of ``s_axis_tdata``, 40 of ``m_axis_tdata``, the 67 address and
+data pins of the register port and 11 other control pins), so the grade was no drop-in for the base. The
+fix: the floorplan takes every pin from a table of the base's pins (``grade/base_pins.txt``, written by
+``flow/pin_table.py`` from the base's floorplan) and runs no pin placer; ``make check-grade-pins`` compares
+both routed layouts' pins, and the grade's configuration has sign-off hold ports, pin shapes and outline to
+the routed base (``[frozen]``). The base's floorplan came out the same as before.
 
-Placed timing met 800 ps with +3.5 ps, well inside the 5% of the period that allows routing, so the
-round was routed. Global routing had no overflow and detailed routing ended with no violation.
+Round 2: the base's pins
+------------------------
 
-The sign-off command passed it (grade sign-off run 1, commit ``b499fca``, recorded at ``60acf38``):
+.. image:: ../doc/layout_1250.png
+   :width: 600
 
-=============================  ====================  =====================
-figure                         base (run 5)          grade (run 1)
-=============================  ====================  =====================
-setup, func, SS                +31.2 ps              +19.3 ps
-hold, FF, both modes           +5.6 ps               +9.1 ps
-hold cells (``hold*``)         1,065                 1,404
-cells (routed, no fill)        55,932                56,999
-LVT / SLVT / RVT               22.5 / 10.4 / 67.1%   23.6 / 12.8 / 63.6%
-leakage, TT                    2.00 mW               2.01 mW
-total power, workload          115.8 mW              122.3 mW
-SRAM power                     87.6 mW               92.1 mW
-static IR drop                 1.48%                 1.54%
-utilization                    54.0%                 54.1%
-wire length                    448,610 um            469,360 um
-=============================  ====================  =====================
+The routed grade of round 2, SRAM row along the north edge, pins as in the base.
 
-The Vt counts are the routed DEF's, without fill and tap cells; ``make grade-check-vt`` gives 12.8% SLVT
-too. Repair moved cells out of RVT (67.1% to 63.6%) into LVT and SLVT on the failing cones, and the SLVT
-share stays a third of its limit. Leakage rose by 0.6% and the total by 5.6%, a little more than the 5.2%
-rise of the clock, since the wires are 5% longer.
+``make grade-gds`` at commit ``3ee31e0``, then grade sign-off run 2 (recorded at ``1a1875f``). Everything
+else is as in round 1. This round is the grade.
 
-The register trees, from ``flow/register_fanout.tcl`` on both routed layouts (the largest figure over the
-group):
+=============================  ====================  ====================  ====================
+figure                         base, 841.7 ps        round 1, 800 ps       round 2, 800 ps
+=============================  ====================  ====================  ====================
+synthesized cells              50,785                51,290                51,290
+placed setup slack (ideal)     +13.8 ps              +3.5 ps               +12.4 ps
+Vt swaps by placement repair   6,924                 8,970                 5,898
+Vt swaps behind the tree       7,804                 6,822                 2,796
+hold cells, tree stage         406                   443                   325
+hold cells, global route       659                   961                   605
+global route setup / hold      +18.0 / +9.5 ps       +7.9 / +10.0 ps       +6.9 / +8.7 ps
+routed, own extraction         +24.1 / +7.2 ps       +14.6 / +7.9 ps       +8.5 / +9.3 ps
+=============================  ====================  ====================  ====================
+
+Placed timing gained 9 ps over round 1, since the pins that the placer had spread along the edges now sit
+where the base's data flow put them. Global routing had no overflow (8.8% of the resources) and detailed
+routing ended with no violation. The sign-off figures:
+
+=============================  ====================  ====================  ====================
+figure                         base (run 5)          round 1 (run 1)       round 2 (run 2)
+=============================  ====================  ====================  ====================
+setup, func, SS                +31.2 ps              +19.3 ps              +14.3 ps
+hold, FF, both modes           +5.6 ps               +9.1 ps               +9.0 ps
+hold cells (``hold*``)         1,065                 1,404                 930
+cells (routed, no fill)        55,932                56,999                56,327
+LVT / SLVT / RVT               22.5 / 10.4 / 67.1%   23.6 / 12.8 / 63.6%   23.8 / 10.5 / 65.7%
+leakage, TT                    2.00 mW               2.01 mW               2.00 mW
+total power, workload          115.8 mW              122.3 mW              121.9 mW
+SRAM power                     87.6 mW               92.1 mW               92.0 mW
+static IR drop, VSS            1.48%                 1.54%                 1.43%
+utilization                    54.0%                 54.1%                 54.0%
+wire length                    448,610 um            469,360 um            458,641 um
+=============================  ====================  ====================  ====================
+
+The Vt counts are the routed DEF's, without fill and tap cells; ``make grade-check-vt`` gives the same
+SLVT share. Repair moved cells out of RVT (67.1% to 65.7%) into LVT and, on the failing cones, SLVT, and
+the SLVT share stays under a third of its limit. Leakage is unchanged at 2.00 mW, and the total rose by
+5.2%, as the clock did; the SRAMs take three quarters of it (92.0 mW, from their typical view). The IR drop
+is 1.36% on VDD and 1.43% on VSS, against 3%.
+
+The register trees, from ``flow/register_fanout.tcl`` on the routed layouts (the largest figure over the
+group; hold buffers count as sinks):
 
 ===================  ==========  ====================  =========================
-registers            count       base                  grade
+registers            count       base                  grade (round 2)
 ===================  ==========  ====================  =========================
-``weight``           112         64 sinks, 6 cells,    68 sinks, 6 cells,
-                                 3 levels              4 levels
-``window_envelope``  128         41 sinks, 5 cells,    38 sinks, 4 cells,
+``weight``           112         64 sinks, 6 cells,    68 sinks, 8 cells,
                                  3 levels              3 levels
+``window_envelope``  128         41 sinks, 5 cells,    38 sinks, 6 cells,
+                                 3 levels              4 levels
 ===================  ==========  ====================  =========================
 
-Own checks on the layout (``make grade-check-vt grade-check-clocks grade-check-route grade-scan-sim
-grade-xcheck``): SLVT 12.8% of 56,984 cells; ``pix_clk`` skew 34.5 ps at SS, 24.2 at TT and 24.6 at FF,
-insertion 233.9 ps at SS, against 40 and 400; ``cfg_clk`` skew 39.5 ps at SS against 40; utilization
-54.1% routed; the floorplan and scan targets; the shift through all ten chains (1,294 flops on each
-``pix_clk`` chain, 913 and 914 on ``cfg_clk``); the four-state reset run. All pass.
+Repair gave the weight trees two more buffers and kept their depth; no register was duplicated, since
+sign-off counts 12,179 registers in the base and in the grade.
+
+Own checks on round 2's layout (``make grade-check-vt grade-check-clocks grade-check-route
+grade-scan-sim grade-xcheck check-grade-pins``), all passing:
+
+=========================  =================================================================
+check                      result
+=========================  =================================================================
+SLVT share                 10.5% of 56,312 cells, limit 35%
+``pix_clk``, SS            skew 39.5 ps (bound 40), insertion 245.0 ps (bound 400)
+``pix_clk``, TT / FF       skew 24.0 / 20.3 ps, insertion 179.2 / 143.9 ps
+``cfg_clk``, SS            skew 35.3 ps, insertion 200.7 ps
+``cfg_clk``, TT / FF       skew 25.2 / 20.3 ps, insertion 147.5 / 117.2 ps
+SRAM lead, SS / FF         24.0 to 52.0 ps / 1.7 to 25.6 ps ahead of the earliest flop
+utilization                54.0% routed (cells 9,398 um2, SRAMs 21,067 um2)
+floorplan and scan         every target met; chains 1,294 x 8 on ``pix_clk``, 913 and 914
+scan shift                 all ten chains, 1,358 clocks
+four-state reset run       video controls known from 4.2 ns, ``csr_ack`` from 30.0 ns
+pins                       all 205 pins on the base's layer and box
+=========================  =================================================================
+
+Both modes give the same clock figures. The tree is the base's in kind, and the ``pix_clk`` skew at SS
+is set by one flop of the pyramid (``middle_index[1]``, 245.0 ps, the next at 241.0 ps) against the video
+input's earliest at 205.5 ps.
 
 Worst paths of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the slack of every endpoint in grade sign-off run 1. Setup at func, SS: 49 endpoints lie within
-30 ps, in the same units as in the base (25 in the upsampler, 15 in the position unit, 9 in the curves),
-and none in the gain. The ten worst:
+From the slack of every endpoint in grade sign-off run 2. Setup at func, SS: 188 endpoints lie within
+30 ps, in the same four units as in the base (104 in the upsampler, 59 in the position unit, 20 in the
+curves, 5 in the gain). The ten worst:
 
-================  ===================================  ==========================================  ==========
-unit              endpoint                             startpoint                                  slack (ps)
-================  ===================================  ==========================================  ==========
-``u_curves``      ``weighted_low_21[38]``              ``u_curves.fraction_20[8]``                 +19.3
-``u_upsampler``   ``min_high[1][0][1][17]``            ``u_upsampler.window_envelope[0][1][26]``   +20.5
-``u_curves``      ``weighted_low_21[37]``              ``u_curves.fraction_20[8]``                 +20.9
-``u_position``    ``error_low_13[35]``                 ``u_position.seed_12[15]``                  +21.2
-``u_upsampler``   ``min_high[1][0][1][20]``            ``u_upsampler.window_envelope[0][1][26]``   +21.3
-``u_curves``      ``weighted_low_21[55]``              ``u_curves.knot_low_20[32]``                +21.4
-``u_position``    ``ratio_high_17[13]``                ``u_position.reciprocal_16[9]``             +21.9
-``u_upsampler``   ``min_low[0][0][0][18]``             ``u_upsampler.window_envelope[0][0][17]``   +22.0
-``u_curves``      ``weighted_low_21[90]``              ``u_curves.fraction_20[29]``                +22.2
-``u_upsampler``   ``min_low[0][1][0][18]``             ``u_upsampler.window_envelope[1][0][19]``   +22.7
-================  ===================================  ==========================================  ==========
+================  ===================================  ============================================  ==========
+unit              endpoint                             startpoint                                    slack (ps)
+================  ===================================  ============================================  ==========
+``u_upsampler``   ``min_high_sum[0][21]``              ``u_upsampler.min_high[0][1][0][0]``          +14.3
+``u_position``    ``luma_weight_12[23]``               ``u_position.luma_weight_low_11[7]``          +16.8
+``u_upsampler``   ``max_low[1][0][1][17]``             ``u_upsampler.window_envelope[0][1][2]``      +17.0
+``u_curves``      ``weighted_high_21[37]``             ``u_curves.fraction_20[10]``                  +17.5
+``u_upsampler``   ``max_high[1][1][0][16]``            ``u_upsampler.weight[1][1][0][11]``           +17.7
+``u_position``    ``luma_weight_12[25]``               ``u_position.luma_weight_low_11[7]``          +18.1
+``u_upsampler``   ``max_low[1][0][0][20]``             ``u_upsampler.window_envelope[0][0][3]``      +18.8
+``u_curves``      ``weighted_high_21[36]``             ``u_curves.fraction_20[10]``                  +18.8
+``u_upsampler``   ``max_low[0][0][1][16]``             ``u_upsampler.weight[0][0][1][13]``           +19.5
+``u_upsampler``   ``max_high[1][1][0][20]``            ``u_upsampler.weight[1][1][0][11]``           +19.9
+================  ===================================  ============================================  ==========
 
-The envelope loop on the grade's sign-off parasitics (``make grade-loop-paths``): odd envelopes +103.4 ps
-(max loop) and +73.4 ps (min loop), even envelopes +88.8 and +88.4 ps. Hold at FF is the same in both
-modes; the ten worst are scan links (``QN`` to ``SI``) or the cfg scan input, from +9.1 ps
-(``u_pixel_delay.data_stage[25][11]``) to +10.5 ps, held by hold repair's 10 ps margin after the tree.
+None starts or ends at an SRAM, a port or the envelope loop. The envelope loop on the grade's sign-off
+parasitics (``make grade-loop-paths``): odd envelopes +103.0 ps (max loop) and +97.7 ps (min loop), even
+envelopes +118.4 and +59.1 ps. Hold at FF is the same in both modes; the worst are scan links (``QN`` to
+``SI``), from +9.0 ps (``u_position.reciprocal_low_15[34]``) up, held by hold repair's 10 ps margin
+after the tree.
 
 What limits the grade
 ~~~~~~~~~~~~~~~~~~~~~
 
-Setup is bounded by the same arithmetic cones as the base's: the curves' knot weighting, the upsampler's
-weighted sums and the position unit's reciprocal. With 19 ps left at 800 ps, the next step in speed would
-need those cones cut by a register stage, which the frozen RTL and the fixed 28-clock latency rule out.
-``cfg_clk`` skew at SS is 39.5 ps, 0.5 ps under the own bound, set by the curve bank's gated knot
-registers (152 to 190 ps) against the register port's earliest flop (150 ps). The tree builder's level
-balancing (``-balance_levels``) was tried on round 1's placement and gave the same tree, byte for byte, so
-it is not used. ``cfg_clk`` runs at 10 ns, so the skew costs no timing; it is listed as open.
+Setup is bounded by the same arithmetic cones as the base's: the upsampler's weighted sums, the position
+unit's weights and reciprocal and the curves' knot weighting. With 14 ps left at 800 ps, a faster grade
+would need those cones cut by a register stage, which the frozen RTL and the fixed 28-clock latency rule
+out. The ``pix_clk`` skew at SS is 39.5 ps, 0.5 ps under the own bound, in round 1 it was the ``cfg_clk``
+tree at 39.5 ps: the tree builder's spread of about 35 to 40 ps at SS is the same in the base (39.0 ps
+against 42) and in both rounds, and it is measured, not estimated. The tree builder's level balancing
+(``-balance_levels``) was tried on round 1's placement and gave the same tree, byte for byte, so it is not
+used. The margin is listed as open.

@@ -85,6 +85,16 @@ The routed check's report::
     pass envelope at most 63.2% dense over 81 bins
     floorplan check: all targets met
 
+1.25 GHz grade
+--------------
+
+The same checks run on the grade's layout as ``make grade-check-vt grade-check-clocks grade-check-route
+grade-scan-sim grade-xcheck``, with the clock targets derived for 800 ps (40 ps of skew, 400 ps of
+insertion), together with ``make check-grade-pins``, which compares the pins of the base's and the grade's
+routed layouts. Their results on round 2's layout are in the 1.25 GHz speed grade record. ``make
+test-grade-pins`` moves the 101 pins of the south edge up by 1 um in a copy of the grade's DEF, and the
+comparison then fails (101 of 205 pins differ), as it must.
+
 Not checked
 -----------
 

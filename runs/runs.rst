@@ -21,13 +21,21 @@ split-quadrant ECO, round 4     a642e38 ECO route   +24.1     0        +7.3     
 split-quadrant sign-off run 2   ed17cbe sign-off    +31.2     0        +5.7        0         0     9,143      54.0%
 release 1.0, base run 7         2d78285 sign-off    +31.2     0        +5.6        0         0     9,139      54.0%
 release 1.0, split run 4        2d78285 sign-off    +31.2     0        +5.7        0         0     9,143      54.0%
+1.25 GHz grade, round 1         b499fca placement   +3.5      0        +18.5       n/a       n/a   n/a        n/a
+1.25 GHz grade, round 1         b499fca route       +14.6     0        +7.9        0         0     n/a        n/a
+1.25 GHz grade sign-off run 1   b499fca sign-off    +19.3     0        +9.1        0         0     9,218      54.1%
+1.25 GHz grade, round 2         3ee31e0 placement   +12.4     0        +12.9       n/a       n/a   n/a        n/a
+1.25 GHz grade, round 2         3ee31e0 route       +8.5      0        +9.3        0         0     n/a        n/a
+1.25 GHz grade sign-off run 2   3ee31e0 sign-off    +14.3     0        +9.0        0         0     9,167      54.0%
 =============================== ======= =========== ========= ======== =========== ========= ===== ========== ===========
 
 The commit is the one that holds the run's inputs. The SRAM clock and first route runs were made on the
 working tree that became ``3b501f7``, and the first placement on the one recorded in ``222698e``. Each run
 has its record: Outline for 54% routed (both core rows), SRAM clock branch, First routed passes, Power grid
-and bumps for static IR drop, Whole sign-off runs (the sign-off rows) and Split-quadrant ECO. The ECO row
-is the layout's own timing on its own extraction, as in the route rows.
+and bumps for static IR drop, Whole sign-off runs (the sign-off rows), Split-quadrant ECO and 1.25 GHz
+speed grade. The grade's rows time it at 800 ps; its round 1 placed the pins anew and was replaced by round
+2, which keeps the base's. The ECO row is the layout's own timing on its own extraction, as in the route
+rows.
 
 The first route's DRC count is the one before and after the fixed pins were resized.
 

@@ -149,6 +149,37 @@ router, DRC violations        0, 0            0, 0
 verdict                       PASS            PASS
 ============================  ==============  ==============
 
+1.25 GHz grade runs 1 and 2
+---------------------------
+
+The grade's configuration (``signoff/millpond_shr_1250.toml``) includes its own locked limits, with
+``pix_clk`` at 800 ps and 2.63 mW per SRAM, and the settings shared with the base. Run 1 (commit
+``b499fca``, with ``--record``) judged the grade's first layout, whose pins the pin placer had placed anew,
+and passed in 18 min 28 s::
+
+    SIGNOFF PASS millpond_shr_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Run 2 (commit ``3ee31e0``, with ``--record``) judged round 2, which keeps the base's pins, and passed in
+19 min 36 s::
+
+    SIGNOFF PASS millpond_shr_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The configuration gained its ``[frozen]`` table (ports, pins and outline against the routed base) after
+run 2, at ``5e6d50c``. A run of that check alone on round 2's layout passed (3 of 3 items).
+
+==============================  ===============  ===============
+figure                          run 1            run 2
+==============================  ===============  ===============
+setup slack, func SS            +19.3 ps         +14.3 ps
+hold slack, FF, both modes      +9.1 ps          +9.0 ps
+latency, every beat             28 clocks        28 clocks
+IR drop, worst rail (VSS)       1.54%            1.43%
+power, workload                 122.3 mW         121.9 mW
+die area                        58,652 um2       58,652 um2
+router, DRC violations          0, 0             0, 0
+pins as the base's              no (163 moved)   yes
+==============================  ===============  ===============
+
 Release 1.0
 -----------
 
