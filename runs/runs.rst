@@ -63,5 +63,10 @@ check-floorplan   pass    1
 On the release record's commit ``290a7b4``, with the machine otherwise idle, the same run passed in 3 min 24 s
 (function 142 s, eco-function 89 s, place 76 s, equiv 29 s, ci-early 128 s).
 
+With the 1.25 GHz grade's steps added (its placement, early run and floorplan check, beside the base's),
+``bash .ci/run`` on a fresh clone of commit ``752b299`` with an empty HOME passed all nine steps in
+4 min 3 s, the machine otherwise idle: function 158 s, eco-function 112 s, place 100 s, equiv 33 s,
+ci-early 141 s, check-floorplan 0 s, grade-place 102 s, grade-ci-early 140 s, grade-check-floorplan 2 s.
+
 The function step now takes coverage beside the lock, design, bench and mutant checks, and the
 eco-function step runs the split-quadrant revision's bench on its patched copy.
