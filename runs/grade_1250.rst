@@ -151,6 +151,11 @@ the SLVT share stays under a third of its limit. Leakage is unchanged at 2.00 mW
 5.2%, as the clock did; the SRAMs take three quarters of it (92.0 mW, from their typical view). The IR drop
 is 1.36% on VDD and 1.43% on VSS, against 3%.
 
+Hold did not cost what the plan expected. Round 1 took 1,404 hold cells, but round 2, with the same
+netlist, constraints and settings and only the pins changed, took 930, fewer than the base's 1,065, with
++9.0 ps of margin at FF. Where the difference comes from was not analysed; the count moves with the
+placement at least as much as with the clock.
+
 The register trees, from ``flow/register_fanout.tcl`` on the routed layouts (the largest figure over the
 group; hold buffers count as sinks):
 
