@@ -223,3 +223,52 @@ verdict with --release          PASS             PASS
 
 The release runs took 17 min 32 s (base) and 18 min 38 s (revision). Both reports give release true,
 verdict PASS and no check left out.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``752b299``. It adds the 1.25 GHz grade beside both revisions, whose RTL, layouts
+and figures are unchanged. It was cloned afresh beside the project with an empty ``build/`` folder, and
+``make signoff`` rebuilt all three from it in 68 min 34 s: the base through GDS and its sign-off run (run
+8), the base's own checks, the ECO and the revision's sign-off run (split-quadrant run 5) and own checks,
+then the grade through GDS, its sign-off run (grade run 3) and its own checks with the pin comparison::
+
+    SIGNOFF PASS millpond_shr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    pass utilization 54.0% routed, about 54.0% once routed (cells 9370 um2, macros 21067 um2)
+    SIGNOFF PASS millpond_shr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS eco-equiv: equivalent to the RTL in 25 s
+    PASS eco-corner: build/eco/checks/corner.log
+    SIGNOFF PASS millpond_shr_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    pass utilization 54.0% routed, about 54.0% once routed (cells 9398 um2, macros 21067 um2)
+    PASS pins: all 205 pins on the same layer and box in build/flow/9_route.def and build/grade_1250/flow/9_route.def
+    PASS signoff: both revisions and the 1.25 GHz grade, the command and every own check
+
+All three record checks passed (21 of 21 figures each), so the rebuilt layouts gave the figures of base
+run 5, split-quadrant run 2 and grade run 2. The grade's run now includes its ``[frozen]`` table, which
+passed. The own clock checks gave the same rows as in release 1.0 for both revisions and as on round 2's
+layout for the grade.
+
+The release bars were then run on the rebuilt layouts of the same clone, ``signoff run ... --release``,
+one configuration at a time (base run 9, split-quadrant run 6, grade run 4)::
+
+    SIGNOFF PASS millpond_shr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS millpond_shr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS millpond_shr_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+==============================  ===============  ===============  ===============
+figure                          base, run 9      revision, run 6  grade, run 4
+==============================  ===============  ===============  ===============
+pix_clk period                  841.7 ps         841.7 ps         800 ps
+setup slack, func SS            +31.2 ps         +31.2 ps         +14.3 ps
+hold slack, FF, both modes      +5.6 ps          +5.7 ps          +9.0 ps
+latency, every beat             28 clocks        28 clocks        28 clocks
+cells added / moved / removed   n/a              30 / 0 / 0       n/a
+IR drop, worst rail             1.48%            1.48%            1.43%
+power, workload                 115.8 mW         115.8 mW         121.9 mW
+die area                        58,652 um2       58,652 um2       58,652 um2
+router, DRC violations          0, 0             0, 0             0, 0
+verdict with --release          PASS             PASS             PASS
+==============================  ===============  ===============  ===============
+
+The release runs took 21 min 14 s (base), 23 min 40 s (revision) and 20 min 53 s (grade). Each report gives
+release true, verdict PASS and no check left out.
