@@ -27,6 +27,9 @@ release 1.0, split run 4        2d78285 sign-off    +31.2     0        +5.7     
 1.25 GHz grade, round 2         3ee31e0 placement   +12.4     0        +12.9       n/a       n/a   n/a        n/a
 1.25 GHz grade, round 2         3ee31e0 route       +8.5      0        +9.3        0         0     n/a        n/a
 1.25 GHz grade sign-off run 2   3ee31e0 sign-off    +14.3     0        +9.0        0         0     9,167      54.0%
+release 1.1, base run 9         752b299 sign-off    +31.2     0        +5.6        0         0     9,139      54.0%
+release 1.1, split run 6        752b299 sign-off    +31.2     0        +5.7        0         0     9,143      54.0%
+release 1.1, grade run 4        752b299 sign-off    +14.3     0        +9.0        0         0     9,167      54.0%
 =============================== ======= =========== ========= ======== =========== ========= ===== ========== ===========
 
 The commit is the one that holds the run's inputs. The SRAM clock and first route runs were made on the
