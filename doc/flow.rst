@@ -178,6 +178,125 @@ repair fixes slew, capacitance and fanout (``scan_en`` gets its buffer tree here
 ideal clocks, and the cells are legalized. The paths that setup repair had to mend are kept in
 ``build/flow/reports/before_repair.txt``, because they mark the RTL stages with the least slack.
 
+Spare cells
+-----------
+
+The block carries spare cells, so that a change found after the base layers are made can be done in metal
+and vias alone. ``flow/spares.tcl`` inserts them as a stage of its own, right after global placement and
+before the chains are stitched, so that the spare flops join the chains and the tree like any other flop.
+``flow/spare_plan.tcl`` holds the mix below, which the stage and the own check both read.
+
+Mix
+~~~
+
+A change to the control logic of this block looks like CONTROL bit 2 (specification, section
+"Chroma-bypass revision"): one new working bit on ``cfg_clk`` and one shadow on ``pix_clk``, each with the
+load, hold and clear that the netlist's own register bits use (an ``AO32`` of load and hold, with an
+inverter from the flop's ``QN``), a read-back term and-ed with the address decode and or-ed into one read
+data bit, and one select split off an existing select (a ``NAND2``/``AND2`` pair) whose new nets fan out to
+24 loads through two or three buffers. That is about 15 gates, two flops and four buffers, most of them
+within 20 um of the control logic they join. Each island holds about one such change's local gates:
+
+=================  =====  ==========================================================================
+cell (LVT)         count  purpose
+=================  =====  ==========================================================================
+``INVx2``          2      polarity, ``Q`` from a spare flop's ``QN``
+``NAND2x1``        2      decode, the inverted half of a split select
+``NOR2x1``         1      decode
+``AND2x2``         2      a gated select or enable
+``OR2x2``          1      a new term into a read-data or clear path
+``AO21x1``         1      set or merge
+``AO22x1``         1      two-way select
+``AO32x1``         1      register bit with load and hold, as the netlist's own enable flops
+``OA21x2``         1      a clear into a select
+``BUFx4f``         1      repair of a new net with fanout
+``BUFx2``          1      repair, hold
+``TIELOx1``        1      ties every input of the island's logic spares and every spare flop's ``D``
+=================  =====  ==========================================================================
+
+That is 14 logic spares and one tie cell, 1.31 um2, per island. Spare flops are ``SDFHx1``, the scan flop
+of the block, so that they are scan flops from the start.
+
+Islands and their places
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Islands are found by query on the globally placed design; no coordinate is typed in:
+
+#. A grid over the core, 31 um by 22.4 um (12 columns, 7 rows), keeps each point that is a legal place:
+   inside the core by 3 um, at least 4 um from every SRAM (the 2 um keep-out and 2 um more), and in no
+   density bin of the envelope check (40 rows square) that holds an envelope cell, so that islands stay
+   out of the envelope unit's padded area and its 65% bins. On the base's global placement that leaves
+   40 grid islands, in the logic strip, in the channels between SRAMs and in the strip east of the row.
+#. Coverage: while a register lies more than 35 um (Manhattan, cell origin to island centre) from every
+   island, an island is added at the legal place nearest that register, on a 2 um search grid. On the
+   base this adds about eight, mostly in the channels beside the line store's read registers.
+#. Dense islands beside the control logic: three around the centroid of the register port's cells,
+   two around that of the parameter bank's, and three at the centroids of the output registers
+   (``m_axis`` flops) taken in thirds from west to east, each moved to the nearest legal place, 8 um
+   apart.
+
+Each island packs its cells into two neighbouring rows, one site apart, left to right from its centre,
+skipping taps, so it spans about 5 um by 0.54 um. The cells are placed on legal sites in the rows'
+orientation and set ``FIXED``, so legalization places the logic around them and no later step moves them.
+The distance bound stated for the layout is 40 um: every register and every output register has an island
+within 40 um on the routed design (35 um at global placement, with 5 um for legalization and repair).
+
+Spare flops
+~~~~~~~~~~~
+
+=========  =====  ===============================================================================
+clock      count  where
+=========  =====  ===============================================================================
+pix_clk    16     one in each of the eight dense islands, one in every fifth of the others, west to
+                  east, until 16
+cfg_clk    7      two in each register-port island, one in the westmost parameter-bank island
+=========  =====  ===============================================================================
+
+Each spare flop's clock pin is joined at insertion to the clock's own net, the one that the ungated
+registers hang on, so the tree builder takes it as a sink of an ungated branch. None hangs on a clock gate:
+1,780 of the 1,827 ``cfg_clk`` flops sit behind per-register gates that open only on their own address,
+and the ``pix_clk`` shadow gate opens only on the commit load, which the pix reset does not open, so a
+spare there could never serve a new register bit with a clear (Design review, finding M1). ``SE`` joins
+``scan_en``, ``D`` the island's tie cell, and the stitch puts ``SI`` and ``QN`` on a chain.
+
+The counts keep the chains balanced (finding M3): ``pix_clk`` has 10,352 flops, 8 chains of 1,294, and
+with 16 spares 10,368, 8 chains of 1,296; ``cfg_clk`` has 1,827, 913 and 914, and with 7 spares 1,834, two
+chains of 917. The split-quadrant ECO then adds one flop to a ``pix_clk`` chain and one to a ``cfg_clk``
+chain, and each domain still differs by one at most, which the own check allows.
+
+A spare flop costs clock power on every edge although its data never changes: its clock pin (0.49 fF) and
+its share of the leaf wire, and the internal clock energy of the Liberty view, about 2.5 fJ a cycle in all,
+so about 3 uW at 1.188 GHz and 0.25 uW at 100 MHz. The 16 ``pix_clk`` spares cost about 0.05 mW and the 7
+``cfg_clk`` spares under 0.002 mW, about 0.04% of the block's power; the run record gives the measured
+figure.
+
+Cost
+~~~~
+
+With about 56 islands the spares are about 840 logic and tie cells and 23 flops, 1.6% of the routed cells,
+and about 82 um2, 0.15 points of utilization on a 56,370 um2 core (the own floorplan check counts them).
+
+Protection
+~~~~~~~~~~
+
+Logic spares, their tie cells and the tie nets get ``dont_touch`` at insertion, so no repair resizes,
+buffers or removes them. A ``dont_touch`` flop stops the tree builder, so the spare flops are set
+``dont_touch`` from the first repair on (placement repair), released only for the tree builder, and set
+again right after the tree is built, before any repair behind it (finding M4). The routed stage compares
+every spare with the list that the insertion wrote (``build/flow/spares.txt``): it fails if a spare is
+missing or its master or place has changed.
+
+Own check
+~~~~~~~~~
+
+The floorplan and scan check (``make check-floorplan``, ``make check-route``) learns the spares: the count
+of each type in each island against the mix, each spare inside its island's box, every input of a logic
+spare and every spare flop's ``D`` on a tie cell's net, no logic spare's output loaded, every spare flop
+clocked from its port with no clock gate on the way, on a chain, and the chains still balanced. A revision
+that uses spares names them in a list (make variable ``SPARES_USED``); those are exempt from the tie and
+unloaded-output rules, and still counted (finding M5). ``tests/cases/`` holds damaged copies that the
+check must fail: a spare removed, a spare's input left floating, and a spare flop moved behind a clock gate.
+
 Layout constraints
 ------------------
 

@@ -103,7 +103,8 @@ read 0 and ignore writes.
 address      name             access  S    reset                 fields
 ===========  ===============  ======  ===  ====================  ========================================================
 0x00         ID               RO           0x4D505348            block identifier
-0x01         CONTROL          RW      yes  0x0                   [0] ENABLE, [1] SPLIT_QUADRANT (base revision: reads 0)
+0x01         CONTROL          RW      yes  0x0                   [0] ENABLE, [1] SPLIT_QUADRANT, [2] CHROMA_BYPASS
+                                                                 (each in its own revision only, else reads 0)
 0x02         COMMIT           RW           0x0                   [0] write 1 to request; reads 1 while the commit
                                                                  is pending or its acknowledge has not returned
 0x03         STATUS           RW1C         0x0                   [0] WRITE_WHILE_PENDING, [1] RASTER_ERROR,
@@ -126,6 +127,18 @@ line 2160 from the next frame start on (specification, section "Split-quadrant
 revision"); clear, the block behaves exactly as the base revision. A pix reset
 clears it in the shadow with ENABLE. In the base revision bit 1 ignores writes
 and reads 0.
+
+CONTROL.CHROMA_BYPASS exists in the chroma-bypass revision only. It is written
+and read back with CONTROL and loaded into its shadow by the same commit as
+ENABLE. With ENABLE and CHROMA_BYPASS both set in the shadow, ``tdata[47:24]``
+(Cb and Cr of the beat) leaves exactly as it entered, 28 clocks later, while
+``tdata[23:0]`` is processed as before (specification, section "Chroma-bypass
+revision"). With ENABLE clear the whole beat passes as before. A pix reset
+clears the bit in the shadow with ENABLE; a cfg reset clears its working copy;
+a write to CONTROL while a commit is pending changes no bit of CONTROL and sets
+STATUS.WRITE_WHILE_PENDING. In the base revision, the split-quadrant revision
+and the 1.25 GHz grade bit 2 ignores writes and reads 0, and in the
+chroma-bypass revision bit 1 does.
 
 Commit
 ~~~~~~

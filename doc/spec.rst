@@ -86,7 +86,7 @@ mirror image.
 Split-quadrant revision
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The block is delivered in two revisions with the same ports, timing and
+The block is delivered in revisions with the same ports, timing and
 latency. The base revision is described above. The split-quadrant revision,
 for 4x4K square-division output, adds CONTROL bit 1, SPLIT_QUADRANT (shadowed
 and committed like ENABLE, cleared in the shadow by a pix reset). With the
@@ -298,12 +298,38 @@ Each pixel's luma uses its own ``p``. The chroma pair of a beat uses
 
 With CONTROL.ENABLE clear, ``tdata`` leaves unchanged at the same latency.
 
+Chroma-bypass revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+A third revision of the block, the chroma-bypass revision, adds CONTROL bit 2,
+CHROMA_BYPASS, for sources whose chroma is already graded. It is made from the
+base revision by a change in metal and vias alone (Layout flow note, section
+"Spare cells"), and has the base's ports, timing and 28-clock latency. The bit
+is shadowed like ENABLE: its working copy is written with CONTROL, read back in
+bit 2, and loaded into its shadow by the same commit, in the same clock as
+ENABLE's. With both ENABLE and CHROMA_BYPASS set in the shadow, every beat
+leaves as::
+
+   tdata[23:0]  = Yout of both pixels, as above
+   tdata[47:24] = Cb and Cr exactly as they entered, 28 clocks earlier
+
+With ENABLE clear the whole beat passes unchanged, whatever CHROMA_BYPASS holds;
+with ENABLE set and CHROMA_BYPASS clear the beat is processed as in the base
+revision. A pix reset clears CHROMA_BYPASS in the shadow together with ENABLE, a
+cfg reset clears its working copy with the other working registers, and a write
+to CONTROL while a commit is pending changes neither bit and sets
+STATUS.WRITE_WHILE_PENDING. The shadow holds still while a frame's beats pass,
+since the 32-clock gap before a frame start is longer than the 28-clock pixel
+path, so a commit that changes the bit takes effect from the first beat of a
+frame and never inside one. In the base revision, the split-quadrant revision
+and the 1.25 GHz grade, bit 2 reads 0 and ignores writes.
+
 Latency
 -------
 
 A beat sampled on ``s_axis`` at clock edge ``n`` is driven on ``m_axis`` after edge
 ``n + 28``, with its ``tuser`` and ``tlast``. The latency is the same for every
-beat, in every mode of CONTROL and across raster errors, in both revisions.
+beat, in every mode of CONTROL and across raster errors, in every revision.
 
 ===============================================  ======
 pixel path stage group                           clocks
@@ -445,5 +471,5 @@ The base revision also comes as a speed grade with ``pix_clk`` at 1.25 GHz
 (800 ps). It is the same RTL and function, with the same ports, pins, outline,
 supply bumps, port budgets and 28-clock latency; only the layout differs. It
 carries two pixels every clock at the higher rate. There is no split-quadrant
-revision of the grade, so in it CONTROL bit 1 reads 0 and ignores writes, as in
-the base.
+revision and no chroma-bypass revision of the grade, so in it CONTROL bits 1
+and 2 read 0 and ignore writes, as in the base.
