@@ -66,3 +66,58 @@ S3    minor     The effect of a pix reset on the shadows was not      A pix rese
                 defined, so software could not tell whether to        pass-through. Software commits again after
                 commit again.                                         every pix reset.
 ====  ========  ====================================================  ==========================================  ===================================
+
+Spare cells and the chroma-bypass revision
+------------------------------------------
+
+The plan for spare cells and a metal-only change was read against the project at release 1.1 (M rows), and
+the specification change and the spare-cell plan as written in the Layout flow note were read again before
+the RTL patch and the insertion script were written (C rows).
+
+====  ========  ====================================================  ==========================================  ===================================
+id    severity  failing case                                          fix                                         covered by
+====  ========  ====================================================  ==========================================  ===================================
+M1    high      A spare flop on "the nearest leaf" lands behind a     Spare flops hang only on a clock's own net  Own floorplan check, shown failing
+                clock gate: 1,780 of the 1,827 ``cfg_clk`` flops sit  at insertion, so the tree puts them on      on a spare flop moved behind a gate
+                behind per-register gates, so a working bit built     ungated leaves. The own check fails a       (``tests/cases/spare_gated.tcl``);
+                on the DECAY_L1 gate's leaf never loads on a write    spare flop whose clock passes a gate.       the revision's bench runs of the
+                of CONTROL, and a ``pix_clk`` spare on a shadow gate                                              new bit and its proof
+                can't be cleared by a pix reset.
+M2    high      The shadows' crossing bound and hold false path find  The revision's constraints read the base's   The revision's sign-off timing and
+                ``*shadow*/D``. A spare used as the new shadow keeps  and add the used spare's ``D`` to both       crossings checks
+                its spare name, so the ``cfg_clk`` to ``pix_clk``     exceptions; its crossing entries name the
+                path into it is timed as synchronous.                 spares as the netlist does.
+M3    medium    With 30 ``pix_clk`` spares the chains become 1,297    16 ``pix_clk`` spares (a multiple of 8) and  The split-quadrant revision's
+                and 1,298, and the split-quadrant ECO's flop makes    7 ``cfg_clk`` spares (an even total), so    floorplan and scan check on the
+                1,299 against 1,297, which the own check rejects.     each domain still differs by one at most    rebuilt base
+                                                                      after that ECO.
+M4    medium    ``dont_touch`` spare flops stop the tree builder;     Logic spares and ties get ``dont_touch`` at  The base's routed spare check (the
+                left free, hold repair may resize them and a routed   insertion; spare flops get it before the    routed stage and the own check)
+                check of unchanged masters fails.                     first repair, lose it only for the tree
+                                                                      builder and get it right after the tree.
+M5    medium    "Every spare input tied" fails by construction on a   The check ties only logic spares' inputs    The own spare check on the base and
+                spare flop's clock, scan enable and scan input, and   and the flops' ``D``; a revision names the  on the revision
+                on the revision's used spares.                        spares it uses (``SPARES_USED``).
+C1    high      The same as M2, shown in timing: with the shadow      As M2.                                      As M2
+                exception taken off ``control_shadow`` alone, setup
+                from ``control_working`` is timed against a
+                ``pix_clk`` edge 8.3 ps after a ``cfg_clk`` edge and
+                fails by 196.7 ps on the routed base; with it, the
+                path has 638.7 ps to spare.
+C2    medium    An island centre 4 um from an SRAM packs its cells    An island is placed only where its whole    The own check's island box and
+                5 um eastward, but a channel row is only 7.94 um      box is legal (one row segment each row,     keep-out tests on the inserted
+                long: replayed on the base's global placement, all    clear of taps, outside the keep-out); in a  layout
+                14 channel islands overran their row (one at          channel the packing is centred on the row.
+                x = 327.66 um in a row ending at 330.21 um).
+C3    low       The 5 um allowance for legalization is wrong (13      The bound is measured again on the          Own floorplan check on the placed
+                registers move more than 5 um, up to 18.0 um), and    finished layout by the own check.           and routed layouts
+                the stated 40 um had no check.
+C4    low       The mix assumed an ``AO32`` working bit, but the      A third ``AND2`` in the mix; the read-back  The revision's equivalence proof
+                netlist's ``control_working`` is an ``AO33`` whose    term is or-ed at the read data flop's       and bench
+                hold term has three inputs, so the register-port      ``D`` pin, not inside the ``OA332``.
+                island runs out of ``AND2`` cells; ``csr_rdata[2]``
+                is fed by an ``OA332``.
+C5    low       "31 um by 22.4 um, 12 columns, 7 rows" is ambiguous   Points at grid cell centres.                Layout flow note
+                (7 x 22.4 um exceeds the core; corners give 25
+                islands, centres 40).
+====  ========  ====================================================  ==========================================  ===================================

@@ -203,7 +203,7 @@ cell (LVT)         count  purpose
 ``INVx2``          2      polarity, ``Q`` from a spare flop's ``QN``
 ``NAND2x1``        2      decode, the inverted half of a split select
 ``NOR2x1``         1      decode
-``AND2x2``         2      a gated select or enable
+``AND2x2``         3      a gated select or enable, a hold term with its clear
 ``OR2x2``          1      a new term into a read-data or clear path
 ``AO21x1``         1      set or merge
 ``AO22x1``         1      two-way select

@@ -278,6 +278,7 @@ set scan_flops 0
 foreach inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops } }
 set lengths {pix_clk {} cfg_clk {}}
 set chained 0
+set chained_flops {}
 for {set chain 0} {$chain < 10} {incr chain} {
     set domain [expr {$chain < 8 ? "pix_clk" : "cfg_clk"}]
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -299,6 +300,7 @@ for {set chain 0} {$chain < 10} {incr chain} {
         set port [clock_port [[$last findITerm CLK] getNet]]
         if {$port ne $domain} { fail "chain $chain: [$last getName] is clocked from '$port', not $domain" }
         incr length
+        dict set chained_flops [$last getName] $chain
         set net [[$last findITerm QN] getNet]
     }
     if {$ended ne "scan_out\[$chain\]"} { fail "chain $chain ends at '$ended' after $length flops" }
@@ -315,6 +317,146 @@ dict for {domain counts} $lengths {
 }
 if {![llength [lsearch -all -glob $failures *chain*]]} {
     pass "10 chains, [join [dict get $lengths pix_clk] /] on pix_clk and [join [dict get $lengths cfg_clk] /] on cfg_clk"
+}
+
+# Spare cells
+# Checked against the listing that the insertion wrote and the plan's mix. A revision names the spares that it
+# uses in SPARES_USED, and only those may have inputs off the tie cells or loaded outputs.
+source [file join [file dirname [info script]] spare_plan.tcl]
+source [file join [file dirname [info script]] spare_list.tcl]
+set spare_path [expr {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne "" ? $::env(SPARE_LIST) : "$build/spares.txt"}]
+set used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set handle [open $::env(SPARES_USED)]
+    foreach line [split [read $handle] \n] {
+        set words [regexp -all -inline {\S+} $line]
+        if {[llength $words] && ![string match #* [lindex $words 0]]} { dict set used [lindex $words end] 1 }
+    }
+    close $handle
+    if {![dict size $used]} { fail "spare use list $::env(SPARES_USED) names no spare" }
+}
+
+proc driver_inst {net} {
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return ""
+}
+
+proc tied {iterm} {
+    set driver [driver_inst [$iterm getNet]]
+    expr {$driver ne "" && [string match TIE* [[$driver getMaster] getName]]}
+}
+
+# Clock port of a flop and the clock gates on the way
+proc clock_source {net} {
+    set gates {}
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $gates] } }
+        set driver [driver_inst $net]
+        if {$driver eq ""} { return [list "" $gates] }
+        if {[string match ICG* [[$driver getMaster] getName]]} { lappend gates [$driver getName] }
+        set next ""
+        foreach pin {CLK A} {
+            set input [$driver findITerm $pin]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} { set next [$input getNet]; break }
+        }
+        if {$next eq ""} { return [list "" $gates] }
+        set net $next
+    }
+    return [list "" $gates]
+}
+
+if {[catch {read_spare_list $spare_path} listing]} {
+    fail "spare cells: $listing"
+} else {
+    set spare_failures [llength $failures]
+    set islands [dict get $listing islands]
+    set spares [dict get $listing spares]
+    foreach problem [spare_changes $block $listing] { fail $problem }
+    foreach name [dict keys $used] {
+        if {![dict exists $spares $name]} { fail "spare use list names $name, which is no listed spare" }
+    }
+
+    set flop_counts {pix_clk 0 cfg_clk 0}
+    set island_counts {}
+    set logic 0
+    dict for {name spare} $spares {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set island [dict get $spare island]
+        set master [string map [list $spare_suffix ""] [[$inst getMaster] getName]]
+        dict update island_counts $island counts { dict incr counts $master }
+        if {![dict exists $islands $island]} { fail "spare $name belongs to no listed island $island"; continue }
+
+        lassign [dict get $islands $island box] xmin ymin xmax ymax
+        set box [$inst getBBox]
+        if {[$box xMin] < $xmin || [$box yMin] < $ymin || [$box xMax] > $xmax || [$box yMax] > $ymax} {
+            fail "spare $name lies outside island $island"
+        }
+
+        set is_used [dict exists $used $name]
+        if {$master eq $spare_flop} {
+            set domain [expr {[string match *_pix_flop* $name] ? "pix_clk" : "cfg_clk"}]
+            dict incr flop_counts $domain
+            lassign [clock_source [[$inst findITerm CLK] getNet]] port gates
+            if {$port ne $domain} { fail "spare flop $name is clocked from '$port', not $domain" }
+            if {[llength $gates]} { fail "spare flop $name is clocked through the gate [lindex $gates 0]" }
+            if {![dict exists $chained_flops $name]} { fail "spare flop $name is on no scan chain" }
+            if {!$is_used && ![tied [$inst findITerm D]]} { fail "spare flop $name has D off the tie cells" }
+        } elseif {$master eq $spare_tie} {
+            if {![$inst isDoNotTouch]} { fail "tie cell $name is not dont_touch" }
+        } else {
+            incr logic
+            if {![$inst isDoNotTouch]} { fail "spare $name is not dont_touch" }
+            if {$is_used} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && ![tied $iterm]} {
+                    fail "spare $name has input [[$iterm getMTerm] getName] off the tie cells"
+                }
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
+                    [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
+                    fail "spare $name drives [[$iterm getNet] getName]"
+                }
+            }
+        }
+    }
+
+    set expected [dict merge $spare_mix [list $spare_tie 1]]
+    dict for {island entry} $islands {
+        set counts [expr {[dict exists $island_counts $island] ? [dict get $island_counts $island] : {}}]
+        dict for {master count} $expected {
+            set found [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+            if {$found != $count} { fail "island $island holds $found $master, planned $count" }
+        }
+    }
+    dict for {domain count} $spare_flops {
+        if {[dict get $flop_counts $domain] != $count} {
+            fail "[dict get $flop_counts $domain] spare flops on $domain, planned $count"
+        }
+    }
+
+    # Reach
+    set farthest 0.0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match SDFH* $master] && ![string match DFF* $master]} continue
+        lassign [$inst getLocation] x y
+        set nearest 1e12
+        dict for {island entry} $islands {
+            set nearest [expr {min($nearest, abs($x - [dict get $entry x]) + abs($y - [dict get $entry y]))}]
+        }
+        if {$nearest > $farthest} { set farthest $nearest; set farthest_name [$inst getName] }
+    }
+    set farthest [um $farthest]
+    if {$farthest > $spare_reach} {
+        fail [format "register %s is %.1f um from the nearest island, bound %.0f um" $farthest_name $farthest $spare_reach]
+    }
+
+    if {[llength $failures] == $spare_failures} {
+        pass [format "%d spare islands, %d logic spares, %d+%d spare flops ungated and chained, %d in use, every\
+            register within %.1f um of an island" [dict size $islands] $logic [dict get $flop_counts pix_clk] \
+            [dict get $flop_counts cfg_clk] [dict size $used] $farthest]
+    }
 }
 
 if {[llength $failures]} {

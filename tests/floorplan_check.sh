@@ -36,6 +36,33 @@ else
     done
 fi
 
+# Spare cells: each damaged copy must fail with its own message
+spare_cases=(
+    'spare_removed|spare spare_.*_NAND2x1_.* is missing'
+    'spare_floating|spare spare_.*_AO22x1 has input B2 off the tie cells'
+    'spare_gated|spare flop spare_.*_pix_flop is clocked through the gate'
+)
+for entry in "${spare_cases[@]}"; do
+    name=${entry%%|*}
+    message=${entry#*|}
+    if ! $PNR "tests/cases/$name.tcl" > "$BUILD/tests/$name.log" 2>&1; then
+        echo "FAIL: could not write the $name copy, see $BUILD/tests/$name.log"
+        failed=$((failed + 1))
+    elif DB="$BUILD/tests/$name.odb" $PNR flow/check_floorplan.tcl > "$BUILD/tests/check_$name.log" 2>&1; then
+        echo "FAIL: the $name copy passed the floorplan check"
+        failed=$((failed + 1))
+    elif grep -q "^FAIL $message" "$BUILD/tests/check_placed.log"; then
+        echo "FAIL: the placed design already gives '$message'"
+        failed=$((failed + 1))
+    elif grep -q "^FAIL $message" "$BUILD/tests/check_$name.log"; then
+        echo "pass: $name caught: $(grep "^FAIL $message" "$BUILD/tests/check_$name.log" | head -1)"
+        passed=$((passed + 1))
+    else
+        echo "FAIL: the $name copy failed without '$message'"
+        failed=$((failed + 1))
+    fi
+done
+
 if [ $placed -ne 0 ]; then
     echo "note: the placed design itself fails the check:"
     grep '^FAIL' "$BUILD/tests/check_placed.log" | sed 's/^/    /'
