@@ -56,6 +56,8 @@ LAYOUT_ENV = BUILD=$(FLOW) NETLIST=$(FLOW)/synth.v SDC=$(LAYOUT_SDC) PIN_TABLE=$
 # The base places its pins; a layout that must keep them names the table of the base's pins here.
 PIN_TABLE ?=
 STAGE_INPUTS_floorplan = $(PIN_TABLE)
+STAGE_INPUTS_spares = flow/spare_plan.tcl
+STAGE_INPUTS_detail_route = flow/spare_list.tcl $(FLOW)/spares.txt
 
 # A fourth argument names a variable with another stage command, for detailed routing on more threads.
 # A stage's further inputs, if any, stand in STAGE_INPUTS_<stage>.
@@ -71,7 +73,8 @@ $(eval $(call layout_stage,floorplan,$(FLOW)/synth.v,1_floorplan))
 $(eval $(call layout_stage,power,$(FLOW)/1_floorplan.odb,2_power))
 $(eval $(call layout_stage,scan_swap,$(FLOW)/2_power.odb,3_scan))
 $(eval $(call layout_stage,global_place,$(FLOW)/3_scan.odb,4_global))
-$(eval $(call layout_stage,scan_stitch,$(FLOW)/4_global.odb,5_stitch))
+$(eval $(call layout_stage,spares,$(FLOW)/4_global.odb,4_spares))
+$(eval $(call layout_stage,scan_stitch,$(FLOW)/4_spares.odb,5_stitch))
 $(eval $(call layout_stage,detail_place,$(FLOW)/5_stitch.odb,6_place))
 $(eval $(call layout_stage,clock_tree,$(FLOW)/6_place.odb,7_cts))
 $(eval $(call layout_stage,global_route,$(FLOW)/7_cts.odb,8_grt))
@@ -147,3 +150,4 @@ clean-flow:
 FORCE:
 include eco/eco.mk
 include grade/grade.mk
+include chroma/chroma.mk

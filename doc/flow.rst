@@ -190,12 +190,15 @@ Mix
 ~~~
 
 A change to the control logic of this block looks like CONTROL bit 2 (specification, section
-"Chroma-bypass revision"): one new working bit on ``cfg_clk`` and one shadow on ``pix_clk``, each with the
-load, hold and clear that the netlist's own register bits use (an ``AO32`` of load and hold, with an
-inverter from the flop's ``QN``), a read-back term and-ed with the address decode and or-ed into one read
-data bit, and one select split off an existing select (a ``NAND2``/``AND2`` pair) whose new nets fan out to
-24 loads through two or three buffers. That is about 15 gates, two flops and four buffers, most of them
-within 20 um of the control logic they join. Each island holds about one such change's local gates:
+"Chroma-bypass revision"). The netlist builds ``control_working`` as an ``AO33`` of load and hold, the hold
+term being the inverted load, the inverted clear and ``Q``, and ``control_shadow`` as an ``AO32``. A new
+working bit then takes an ``AO32``, an ``AND2`` for its hold term and an inverter for ``Q`` from the
+flop's ``QN``. A new shadow takes an ``AO32`` and an inverter. A read-back term is one more ``AO32``,
+and-ing the access, the address decode and the bit and or-ing the product with the old next state of the
+read data bit at its flop. A select split off the ENABLE select is an ``AND2`` and a ``NAND2`` beside each
+group of output registers. That is about ten gates beside the register port, two flops, and a pair of gates
+or buffers at each of a few places along the output stage. Each island holds about one such change's local
+gates:
 
 =================  =====  ==========================================================================
 cell (LVT)         count  purpose
@@ -214,32 +217,39 @@ cell (LVT)         count  purpose
 ``TIELOx1``        1      ties every input of the island's logic spares and every spare flop's ``D``
 =================  =====  ==========================================================================
 
-That is 14 logic spares and one tie cell, 1.31 um2, per island. Spare flops are ``SDFHx1``, the scan flop
+That is 15 logic spares and one tie cell, 1.40 um2, per island. Spare flops are ``SDFHx1``, the scan flop
 of the block, so that they are scan flops from the start.
 
 Islands and their places
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Islands are found by query on the globally placed design; no coordinate is typed in:
+Islands are found by query on the globally placed design; no coordinate is typed in. An island packs its
+cells into two neighbouring rows, one site apart, from its centre, with room for three spare flops, so it
+spans about 5 um by 0.54 um. A place is legal when the whole box is: each row's cells within one row
+segment and clear of taps, outside every SRAM's 2 um keep-out, 3 um inside the core, 1 um from any other
+island, and in no density bin of the envelope check (40 rows square) that holds an envelope cell unless
+that bin, island included, is at most 45% full at global placement. The own check holds those bins under
+65%. The tree and repair added 4 points to them in the base and legalization spreads a bin by a few more,
+so 45% keeps the islands out of the envelope unit's crowded bins and its padding, while the sparse bins
+in the SRAM channels, where a row is only 7.9 um long and the packing is centred on the row, stay open.
 
-#. A grid over the core, 31 um by 22.4 um (12 columns, 7 rows), keeps each point that is a legal place:
-   inside the core by 3 um, at least 4 um from every SRAM (the 2 um keep-out and 2 um more), and in no
-   density bin of the envelope check (40 rows square) that holds an envelope cell, so that islands stay
-   out of the envelope unit's padded area and its 65% bins. On the base's global placement that leaves
-   40 grid islands, in the logic strip, in the channels between SRAMs and in the strip east of the row.
-#. Coverage: while a register lies more than 35 um (Manhattan, cell origin to island centre) from every
-   island, an island is added at the legal place nearest that register, on a 2 um search grid. On the
-   base this adds about eight, mostly in the channels beside the line store's read registers.
+#. Grid: the centre of each cell of a 31 um by 22.4 um grid over the core (12 columns, 7 rows from the
+   core's south-west corner), where legal. The base gets 33 grid islands.
 #. Dense islands beside the control logic: three around the centroid of the register port's cells,
    two around that of the parameter bank's, and three at the centroids of the output registers
-   (``m_axis`` flops) taken in thirds from west to east, each moved to the nearest legal place, 8 um
-   apart.
+   (``m_axis`` flops) taken in thirds from west to east, each at the nearest legal place.
+#. Coverage: while a register lies more than 35 um (Manhattan, cell origin to island centre) from every
+   island, an island goes to the legal place nearest that register, on a 2 um search grid. A register
+   that global placement left over an SRAM is taken at the nearest point west, east or south that is
+   clear of the keep-outs, where legalization will put it. The base gets eight coverage islands, the
+   1.25 GHz grade ten.
 
-Each island packs its cells into two neighbouring rows, one site apart, left to right from its centre,
-skipping taps, so it spans about 5 um by 0.54 um. The cells are placed on legal sites in the rows'
-orientation and set ``FIXED``, so legalization places the logic around them and no later step moves them.
-The distance bound stated for the layout is 40 um: every register and every output register has an island
-within 40 um on the routed design (35 um at global placement, with 5 um for legalization and repair).
+The cells are placed on legal sites in the rows' orientation and set ``FIXED``, so legalization places the
+logic around them and no later step moves them. The distance bound stated for the layout is 40 um: every
+register, the output registers included, has an island within 40 um on the placed and routed design.
+Insertion covers every register to 35 um at global placement. Most registers move far less than 5 um in
+legalization and repair, but a few move up to 18 um, so the own check measures the bound again on the
+finished layout (34.5 um on the base's placement).
 
 Spare flops
 ~~~~~~~~~~~
@@ -273,8 +283,9 @@ figure.
 Cost
 ~~~~
 
-With about 56 islands the spares are about 840 logic and tie cells and 23 flops, 1.6% of the routed cells,
-and about 82 um2, 0.15 points of utilization on a 56,370 um2 core (the own floorplan check counts them).
+The base has 49 islands: 735 logic spares, 49 tie cells and 23 flops, 807 cells or 1.3% of the roughly
+62,000 placed cells, and 77 um2, 0.14 points of utilization on a 56,370 um2 core (the own floorplan check
+counts them).
 
 Protection
 ~~~~~~~~~~

@@ -31,9 +31,15 @@ foreach inst [$block getInsts] {
 }
 
 # Trees
+# The spare flops are sinks like any other, so they lose dont_touch for the tree builder alone.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop* [$inst getName]]} { lappend spare_flops $inst; $inst setDoNotTouch 0 }
+}
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -max_skew 30
+foreach inst $spare_flops { $inst setDoNotTouch 1 }
 estimate_parasitics -placement
 
 # SRAM branch

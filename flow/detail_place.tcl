@@ -8,6 +8,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The envelope unit keeps its padding through legalization.
 set_placement_padding -instances [get_cells u_envelope.*] -left 1 -right 1
 
+# Spare flops
+# They are dont_touch from the first repair on. Only the tree builder, which stops on a dont_touch flop, lifts it.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_flop* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # Port buffers
 # Every input and output gets its own buffer, scan_en and scan_mode too, since the layout constraints leave
 # them free. Repair then builds scan_en's tree for its fanout.

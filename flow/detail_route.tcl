@@ -27,6 +27,12 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 global_connect
 check_placement -verbose
 
+# Every spare as inserted
+source [file join [file dirname [info script]] spare_list.tcl]
+set spare_problems [spare_changes $block [read_spare_list $build/spares.txt]]
+foreach problem $spare_problems { puts "spare check: $problem" }
+if {[llength $spare_problems]} { error "[llength $spare_problems] spares missing or changed" }
+
 write_db $build/9_route.odb
 write_def $build/9_route.def
 

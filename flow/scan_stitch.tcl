@@ -1,6 +1,6 @@
 # Scan chains by location: 0 to 7 on pix_clk, 8 and 9 on cfg_clk
 set build $::env(BUILD)
-read_db $build/4_global.odb
+read_db $build/4_spares.odb
 set block [ord::get_db_block]
 
 # Clock port of a flop, traced back through clock gates and buffers

@@ -8,6 +8,7 @@ set spare [lindex [lsort [lmap inst [$block getInsts] {
 }]] 0]
 set inst [$block findInst $spare]
 $inst setDoNotTouch 0
+foreach iterm [$inst getITerms] { if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 } }
 odb::dbInst_destroy $inst
 puts "removed $spare"
 
