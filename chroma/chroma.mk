@@ -1,0 +1,120 @@
+# Chroma-bypass revision, made from the routed base by patches and a metal-only change on its spare cells
+
+CHROMA = build/chroma
+CHROMA_SRC = $(CHROMA)/src
+CHROMA_PATCHES = $(sort $(wildcard chroma/*.patch))
+CHROMA_SDC = constraints/func_chroma.sdc
+CHROMA_LAYOUT_SDC = constraints/flow_chroma.sdc
+CHROMA_SPARES = chroma/spares.txt
+
+.PHONY: chroma chroma-src chroma-synth chroma-model chroma-bench chroma-spare-table
+
+# Patched sources
+$(CHROMA)/stamps/src: FORCE
+	$(call stamp,$(ECO_BASE_SOURCES) $(CHROMA_PATCHES) chroma/chroma.mk,patch -p1)
+
+$(CHROMA_SRC)/rtl/files.f: $(CHROMA)/stamps/src
+	@rm -rf $(CHROMA_SRC).new && mkdir -p $(CHROMA_SRC).new
+	@cp -r rtl model tb $(CHROMA_SRC).new/
+	@for file in $(CHROMA_PATCHES); do \
+		patch -p1 -s --no-backup-if-mismatch -d $(CHROMA_SRC).new < $$file || { echo "FAIL chroma-src: $$file does not apply"; exit 1; }; \
+	done
+	@sed -i -E 's#^(-f +)?(rtl|model|tb)/#\1$(CHROMA_SRC)/\2/#' $(CHROMA_SRC).new/*/files.f
+	@rm -rf $(CHROMA_SRC) && mv $(CHROMA_SRC).new $(CHROMA_SRC)
+	@echo "chroma-src: $(CHROMA_SRC) from $(words $(CHROMA_PATCHES)) patches"
+
+chroma-src: $(CHROMA_SRC)/rtl/files.f
+
+chroma-model: chroma-src
+	@mkdir -p $(CHECKS)
+	@$(call check_sim,model_selftest,-f $(CHROMA_SRC)/model/files.f,,) > $(CHECKS)/chroma_model.log 2>&1; \
+	status=$$?; grep -h '^MODEL' $(CHECKS)/chroma_model.log; \
+	if [ $$status -eq 0 ] && grep -q '^MODEL PASS' $(CHECKS)/chroma_model.log; then echo "PASS chroma-model"; \
+	else echo "FAIL chroma-model: status $$status, see $(CHECKS)/chroma_model.log"; exit 1; fi
+
+# Patched RTL, synthesized as the reference for equivalence
+$(CHROMA)/stamps/synth: FORCE | $(CHROMA_SRC)/rtl/files.f
+	$(call stamp,$(CHROMA_SRC)/rtl/*.sv $(CHROMA_SRC)/rtl/files.f tools/synth.tcl tools/tools.mk $(SDC),$(SYNTH) $(SYNTH_VTS))
+
+$(CHROMA)/synth.v: $(CHROMA)/stamps/synth
+	$(SYNTH) $(TOP) $@ $(CHROMA)/reports $(SDC) $(CHROMA_SRC)/rtl/files.f "$(SYNTH_VTS)" > $(CHROMA)/synth.log 2>&1 \
+		|| { tail -20 $(CHROMA)/synth.log; exit 1; }
+
+chroma-synth: $(CHROMA)/synth.v
+
+chroma-bench: chroma-src
+	signoff run signoff/$(TOP)_chroma.toml --only design,bench --out build/so_chroma_bench
+
+# Spares that the change takes
+# chroma/spares.txt names a spare for each role of the change. It is generated from the routed base (the
+# nearest free spare of each type to the logic that it joins) and committed, since the constraints and the
+# sign-off configuration name the same spares.
+chroma-spare-table: $(FLOW)/9_route.odb
+	BASE=$(FLOW) TABLE=$(CHROMA_SPARES).new $(PNR) flow/chroma_spares.tcl > $(CHROMA)/spare_table.log 2>&1 \
+		|| { tail -20 $(CHROMA)/spare_table.log; exit 1; }
+	mv -f $(CHROMA_SPARES).new $(CHROMA_SPARES)
+
+# Metal-only change
+# The routed base with its spares and sign-off parasitics goes in; the revision's routed database, DEF, scan
+# listing and GDS come out.
+$(CHROMA)/stamps/layout: FORCE | $(FLOW)/9_route.odb $(CHROMA)/synth.v $(ECO_PARASITICS)/SS.spef
+	$(call stamp,$(FLOW)/9_route.def $(FLOW)/scan_chains.txt $(FLOW)/spares.txt $(CHROMA_SPARES) flow/chroma.tcl \
+		flow/libraries.tcl $(CHROMA_LAYOUT_SDC) constraints/chroma_spares.sdc $(LAYOUT_SDC) $(SDC) tools/eco_stage.tcl,$(ECO_PNR_STAGE))
+
+$(CHROMA)/9_route.odb: $(CHROMA)/stamps/layout
+	@mkdir -p $(CHROMA)/reports
+	STAGE=flow/chroma.tcl BASE=$(FLOW) BUILD=$(CHROMA) SDC=$(CHROMA_LAYOUT_SDC) PARASITICS=$(ECO_PARASITICS) \
+		SPARES=$(CHROMA_SPARES) $(ECO_PNR_STAGE) > $(CHROMA)/chroma.log 2>&1 || { tail -20 $(CHROMA)/chroma.log; exit 1; }
+
+$(CHROMA)/stamps/gds: FORCE | $(CHROMA)/9_route.odb
+	$(call stamp,$(CHROMA)/9_route.def flow/gds.py,$(PYTHON))
+
+$(CHROMA)/final.gds: $(CHROMA)/stamps/gds
+	$(PYTHON) flow/gds.py $(CHROMA)/9_route.def $@ > $(CHROMA)/gds.log 2>&1 || { tail -20 $(CHROMA)/gds.log; exit 1; }
+
+chroma: $(CHROMA)/final.gds
+
+# Own checks of the revision
+CHROMA_CHECKS = $(CHROMA)/checks
+CHROMA_RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(CHROMA_SRC)/rtl/files.f 2>/dev/null)
+
+.PHONY: chroma-check-vt chroma-check-clocks chroma-check-route chroma-xcheck chroma-scan-sim chroma-equiv \
+	chroma-own-checks chroma-views chroma-picture
+
+chroma-check-vt: $(CHROMA)/9_route.odb
+	@$(MAKE) --no-print-directory check-vt VT_DB=$(CHROMA)/9_route.odb CHECKS_SIGNOFF=$(CHROMA_CHECKS)
+
+chroma-check-clocks: $(CHROMA)/9_route.odb
+	@$(MAKE) --no-print-directory check-clocks CLOCK_DB=$(CHROMA)/9_route.odb CHECKS_SIGNOFF=$(CHROMA_CHECKS)
+
+# Floorplan, scan and spare targets, with the spares that the change uses exempt from the tie rule
+chroma-check-route: $(CHROMA)/9_route.odb
+	DB=$(CHROMA)/9_route.odb BUILD=$(CHROMA) SPARE_LIST=$(FLOW)/spares.txt SPARES_USED=$(CHROMA_SPARES) \
+		NETLIST=$(CHROMA)/synth.v SDC=$(CHROMA_LAYOUT_SDC) $(PNR) flow/check_floorplan.tcl
+
+chroma-xcheck: chroma-src
+	@$(MAKE) --no-print-directory xcheck CHECKS=$(CHROMA_CHECKS) \
+		XCHECK_SOURCES="$(CHROMA_RTL_FILES) tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v tests/xcheck_tb.sv"
+
+chroma-scan-sim: $(CHROMA)/9_route.odb
+	@$(MAKE) --no-print-directory scan-sim CHECKS=$(CHROMA_CHECKS) SCAN_DB=$(CHROMA)/9_route.odb \
+		SCAN_CHAINS=$(FLOW)/scan_chains.txt
+
+chroma-equiv: EQUIV_STAGES = $(CHROMA)/synth_stages
+chroma-equiv: EQUIV_SOURCES = $(CHROMA_RTL_FILES)
+chroma-equiv: $(CHROMA)/9_route.odb $(CHROMA)/synth.v
+	$(call equiv_run,chroma-equiv,$(CHROMA_CHECKS)/equiv,DB=$(CHROMA)/9_route.odb,)
+	$(call equiv_verdict,chroma-equiv,$(CHROMA_CHECKS)/equiv)
+
+chroma-own-checks: chroma-check-vt chroma-check-clocks chroma-check-route chroma-scan-sim chroma-xcheck chroma-equiv
+
+chroma-views: $(CHROMA)/final.gds
+	@$(MAKE) --no-print-directory revision-views VIEWS=build/views/chroma_bypass VIEWS_DB=$(CHROMA)/9_route.odb \
+		VIEWS_GDS=$(CHROMA)/final.gds VIEWS_RTL=$(CHROMA_SRC)/rtl CHECKS_SIGNOFF=$(CHROMA_CHECKS) \
+		SDC=$(CHROMA_SDC)
+
+$(CHROMA)/chroma.png: $(CHROMA)/9_route.odb flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(CHROMA)/9_route.def IMAGE=$@ CELLS=$(CHROMA)/reports/spares_used.txt \
+		openroad -no_splash -exit flow/eco_picture.tcl > $(CHROMA)/picture.log 2>&1 || { tail -20 $(CHROMA)/picture.log; exit 1; }
+
+chroma-picture: $(CHROMA)/chroma.png
