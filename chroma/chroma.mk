@@ -92,6 +92,19 @@ chroma-check-route: $(CHROMA)/9_route.odb
 	DB=$(CHROMA)/9_route.odb BUILD=$(CHROMA) SPARE_LIST=$(FLOW)/spares.txt SPARES_USED=$(CHROMA_SPARES) \
 		NETLIST=$(CHROMA)/synth.v SDC=$(CHROMA_LAYOUT_SDC) $(PNR) flow/check_floorplan.tcl
 
+# Without the use list the same layout must fail the tie rule on the used spares
+.PHONY: test-chroma-check-route
+test-chroma-check-route: $(CHROMA)/9_route.odb
+	@mkdir -p $(CHROMA_CHECKS)
+	@DB=$(CHROMA)/9_route.odb BUILD=$(CHROMA) SPARE_LIST=$(FLOW)/spares.txt SPARES_USED= NETLIST=$(CHROMA)/synth.v \
+		SDC=$(CHROMA_LAYOUT_SDC) $(PNR) flow/check_floorplan.tcl > $(CHROMA_CHECKS)/check_unlisted.log 2>&1; \
+	status=$$?; log=$(CHROMA_CHECKS)/check_unlisted.log; grep -h '^FAIL' $$log | head -5; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL spare .* off the tie cells' $$log; then \
+		echo "PASS test-chroma-check-route: the used spares fail the tie rule unless listed"; \
+	else \
+		echo "FAIL test-chroma-check-route: status $$status, see $$log"; exit 1; \
+	fi
+
 chroma-xcheck: chroma-src
 	@$(MAKE) --no-print-directory xcheck CHECKS=$(CHROMA_CHECKS) \
 		XCHECK_SOURCES="$(CHROMA_RTL_FILES) tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v tests/xcheck_tb.sv"
@@ -103,18 +116,35 @@ chroma-scan-sim: $(CHROMA)/9_route.odb
 chroma-equiv: EQUIV_STAGES = $(CHROMA)/synth_stages
 chroma-equiv: EQUIV_SOURCES = $(CHROMA_RTL_FILES)
 chroma-equiv: $(CHROMA)/9_route.odb $(CHROMA)/synth.v
-	$(call equiv_run,chroma-equiv,$(CHROMA_CHECKS)/equiv,DB=$(CHROMA)/9_route.odb,)
+	$(call equiv_run,chroma-equiv,$(CHROMA_CHECKS)/equiv,DB=$(CHROMA)/9_route.odb,flow/chroma_equiv_names.tcl)
 	$(call equiv_verdict,chroma-equiv,$(CHROMA_CHECKS)/equiv)
 
 chroma-own-checks: chroma-check-vt chroma-check-clocks chroma-check-route chroma-scan-sim chroma-xcheck chroma-equiv
 
+# Hand-off views, with the LEF's pins checked against the base's
 chroma-views: $(CHROMA)/final.gds
 	@$(MAKE) --no-print-directory revision-views VIEWS=build/views/chroma_bypass VIEWS_DB=$(CHROMA)/9_route.odb \
 		VIEWS_GDS=$(CHROMA)/final.gds VIEWS_RTL=$(CHROMA_SRC)/rtl CHECKS_SIGNOFF=$(CHROMA_CHECKS) \
-		SDC=$(CHROMA_SDC)
+		SDC=$(CHROMA_SDC) MODEL_SDC_SOURCES="constraints/func.sdc constraints/chroma_spares.sdc"
+	@$(MAKE) --no-print-directory revision-views
+	python3 flow/lef_pins.py build/views/base/$(TOP).lef build/views/chroma_bypass/$(TOP).lef
 
-$(CHROMA)/chroma.png: $(CHROMA)/9_route.odb flow/eco_picture.tcl
+$(CHROMA)/chroma.png: $(CHROMA)/9_route.odb flow/chroma_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(CHROMA)/9_route.def IMAGE=$@ CELLS=$(CHROMA)/reports/spares_used.txt \
-		openroad -no_splash -exit flow/eco_picture.tcl > $(CHROMA)/picture.log 2>&1 || { tail -20 $(CHROMA)/picture.log; exit 1; }
+		NETS=$(CHROMA)/reports/chroma_nets.txt openroad -no_splash -exit flow/chroma_picture.tcl \
+		> $(CHROMA)/picture.log 2>&1 || { tail -20 $(CHROMA)/picture.log; exit 1; }
 
 chroma-picture: $(CHROMA)/chroma.png
+
+# The LEF pin comparison must fail a copy with one pin shape moved
+.PHONY: test-lef-pins
+test-lef-pins:
+	$(call need_file,test-lef-pins,build/views/chroma_bypass/$(TOP).lef)
+	@mkdir -p $(CHROMA_CHECKS)
+	awk '/PIN csr_ack/ {found = 1} found && /RECT/ && !done {sub(/RECT +[0-9.]+/, "RECT 0.5"); done = 1} {print}' \
+		build/views/chroma_bypass/$(TOP).lef > $(CHROMA_CHECKS)/pin_moved.lef
+	@if python3 flow/lef_pins.py build/views/chroma_bypass/$(TOP).lef $(CHROMA_CHECKS)/pin_moved.lef; then \
+		echo "FAIL test-lef-pins: the moved pin was not caught"; exit 1; \
+	else \
+		echo "PASS test-lef-pins: the moved pin is caught"; \
+	fi

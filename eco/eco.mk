@@ -86,7 +86,8 @@ eco-check-clocks: $(ECO)/9_route.odb
 
 # Floorplan and scan targets on the routed revision, with its chain listing
 eco-check-route: $(ECO)/9_route.odb
-	DB=$(ECO)/9_route.odb BUILD=$(ECO) NETLIST=$(ECO)/synth.v SDC=$(LAYOUT_SDC) $(PNR) flow/check_floorplan.tcl
+	DB=$(ECO)/9_route.odb BUILD=$(ECO) SPARE_LIST=$(FLOW)/spares.txt NETLIST=$(ECO)/synth.v SDC=$(LAYOUT_SDC) \
+		$(PNR) flow/check_floorplan.tcl
 
 eco-xcheck: eco-src
 	@$(MAKE) --no-print-directory xcheck CHECKS=$(ECO_CHECKS) \

@@ -15,9 +15,10 @@ run_step() {
     if [ $status -eq 0 ]; then echo "pass $name"; else echo "FAIL $name, see $LOGS/$name.log"; fi
 }
 
-# Function checks of both revisions beside the flow
+# Function checks of the three revisions beside the flow
 run_step function ci-function &
 run_step eco-function ci-eco-function &
+run_step chroma-function ci-chroma-function &
 
 # The 1.25 GHz grade's placement, then its early run and floorplan check, beside the base. Each grade target
 # runs in a make of its own, which finds the placement's stamps current and rebuilds nothing; only the
@@ -62,7 +63,7 @@ wait
 passed=0
 failed=0
 printf '%-22s %-6s %8s\n' step result seconds
-for name in function eco-function place "${after_place[@]}" grade-place "${grade_after_place[@]}"; do
+for name in function eco-function chroma-function place "${after_place[@]}" grade-place "${grade_after_place[@]}"; do
     if [ -s "$LOGS/$name.result" ]; then
         read status seconds < "$LOGS/$name.result"
     else

@@ -13,7 +13,7 @@ VIEWS ?= build/views/base
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: equiv equiv-synth test-equiv check-vt test-vt-check check-clocks test-clock-check own-checks \
-	test-own-checks views revision-views signoff ci ci-function ci-eco-function ci-early
+	test-own-checks views revision-views signoff ci ci-function ci-eco-function ci-chroma-function ci-early
 
 # Final layout
 # The routed database and the merged GDS. Each check and view takes its own variable, so that it can be
@@ -189,7 +189,7 @@ VIEW_FILES = $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
 	$(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
 
-views: revision-views eco-views grade-revision-views
+views: revision-views eco-views chroma-views grade-revision-views
 
 revision-views: $(VIEW_FILES) $(VIEWS)/rtl/files.f
 	@ls -l $(VIEW_FILES) $(VIEWS)/rtl/files.f
@@ -234,25 +234,32 @@ $(VIEWS)/$(TOP)_shift.sdc: $(VIEWS)/$(TOP)_SS.spef $(SHIFT_SDC) flow/views_sdc.t
 		> $(CHECKS_SIGNOFF)/views/sdc_shift.log 2>&1 || { tail -20 $(CHECKS_SIGNOFF)/views/sdc_shift.log; exit 1; }
 
 # Sign-off
-# Both revisions and the 1.25 GHz grade: the base is built through GDS and judged, then the ECO runs on the
-# rebuilt base with the base run's parasitics, and the revision is judged; last the grade is laid out and
-# judged. The command and the own checks all run, even after a
-# failure, and the run fails if any of them failed.
+# Three revisions and the 1.25 GHz grade: the base is built through GDS and judged, then the split-quadrant
+# ECO and the chroma-bypass change run on the rebuilt base with the base run's parasitics, and each revision
+# is judged; last the grade is laid out and judged. The command and the own checks all run, even after a
+# failure, and the run fails if any of them failed. SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
 signoff: gds
 	@mkdir -p $(CHECKS_SIGNOFF) && rm -f $(CHECKS_SIGNOFF)/signoff_failed
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) 2>&1 | tee $(CHECKS_SIGNOFF)/signoff.log
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) 2>&1 | tee $(CHECKS_SIGNOFF)/signoff.log
 	@# SIGNOFF OPEN and PARTIAL exit 0 as well, so only the verdict line counts.
 	@tail -1 $(CHECKS_SIGNOFF)/signoff.log | grep -q '^SIGNOFF PASS' \
 		|| echo "base sign-off run" >> $(CHECKS_SIGNOFF)/signoff_failed
 	$(MAKE) --no-print-directory -k check-vt check-clocks check-route scan-sim xcheck \
 		|| echo "base own checks" >> $(CHECKS_SIGNOFF)/signoff_failed
 	$(MAKE) --no-print-directory eco eco-picture || echo "ECO" >> $(CHECKS_SIGNOFF)/signoff_failed
-	signoff run signoff/$(TOP)_eco.toml --out build/signoff/$(TOP)_eco 2>&1 | tee $(CHECKS_SIGNOFF)/signoff_eco.log
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco 2>&1 | tee $(CHECKS_SIGNOFF)/signoff_eco.log
 	@tail -1 $(CHECKS_SIGNOFF)/signoff_eco.log | grep -q '^SIGNOFF PASS' \
 		|| echo "split-quadrant sign-off run" >> $(CHECKS_SIGNOFF)/signoff_failed
 	$(MAKE) --no-print-directory -k eco-own-checks || echo "split-quadrant own checks" >> $(CHECKS_SIGNOFF)/signoff_failed
+	$(MAKE) --no-print-directory chroma chroma-picture || echo "chroma-bypass change" >> $(CHECKS_SIGNOFF)/signoff_failed
+	signoff run signoff/$(TOP)_chroma.toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_chroma 2>&1 \
+		| tee $(CHECKS_SIGNOFF)/signoff_chroma.log
+	@tail -1 $(CHECKS_SIGNOFF)/signoff_chroma.log | grep -q '^SIGNOFF PASS' \
+		|| echo "chroma-bypass sign-off run" >> $(CHECKS_SIGNOFF)/signoff_failed
+	$(MAKE) --no-print-directory -k chroma-own-checks || echo "chroma-bypass own checks" >> $(CHECKS_SIGNOFF)/signoff_failed
 	$(MAKE) --no-print-directory grade-gds || echo "1.25 GHz grade layout" >> $(CHECKS_SIGNOFF)/signoff_failed
-	signoff run signoff/$(TOP)_1250.toml --out build/signoff/$(TOP)_1250 2>&1 | tee $(CHECKS_SIGNOFF)/signoff_1250.log
+	signoff run signoff/$(TOP)_1250.toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_1250 2>&1 | tee $(CHECKS_SIGNOFF)/signoff_1250.log
 	@tail -1 $(CHECKS_SIGNOFF)/signoff_1250.log | grep -q '^SIGNOFF PASS' \
 		|| echo "1.25 GHz grade sign-off run" >> $(CHECKS_SIGNOFF)/signoff_failed
 	$(MAKE) --no-print-directory -k grade-check-vt grade-check-clocks grade-check-route grade-scan-sim grade-xcheck \
@@ -260,7 +267,7 @@ signoff: gds
 	@if [ -s $(CHECKS_SIGNOFF)/signoff_failed ]; then \
 		echo "FAIL signoff: $$(paste -sd, $(CHECKS_SIGNOFF)/signoff_failed)"; exit 1; \
 	fi
-	@echo "PASS signoff: both revisions and the 1.25 GHz grade, the command and every own check"
+	@echo "PASS signoff: three revisions and the 1.25 GHz grade, the command and every own check"
 
 # Continuous integration
 # The function checks and the flow run side by side. Once placed, the proof, the early sign-off run and
@@ -270,6 +277,9 @@ ci-function:
 
 ci-eco-function: eco-src
 	signoff run signoff/$(TOP)_eco.toml --only design,bench --out build/ci_eco_function
+
+ci-chroma-function: chroma-src
+	signoff run signoff/$(TOP)_chroma.toml --only design,bench --out build/ci_chroma_function
 
 CI_EARLY_OUT ?= build/ci_early
 ci-early:
