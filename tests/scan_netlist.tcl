@@ -15,6 +15,7 @@ foreach inst [$block getInsts] {
     if {![regsub {_ASAP7_75t_(L|SL)$} $name {_ASAP7_75t_R} twin]} continue
     set master [$db findMaster $twin]
     if {$master eq "NULL"} { error "no RVT twin $twin for [$inst getName]" }
+    $inst setDoNotTouch 0
     $inst swapMaster $master
     incr swapped
 }
