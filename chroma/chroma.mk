@@ -125,7 +125,7 @@ chroma-own-checks: chroma-check-vt chroma-check-clocks chroma-check-route chroma
 chroma-views: $(CHROMA)/final.gds
 	@$(MAKE) --no-print-directory revision-views VIEWS=build/views/chroma_bypass VIEWS_DB=$(CHROMA)/9_route.odb \
 		VIEWS_GDS=$(CHROMA)/final.gds VIEWS_RTL=$(CHROMA_SRC)/rtl CHECKS_SIGNOFF=$(CHROMA_CHECKS) \
-		SDC=$(CHROMA_SDC) MODEL_SDC_SOURCES="constraints/func.sdc constraints/chroma_spares.sdc"
+		VIEWS_SDC=$(CHROMA_SDC) MODEL_SDC_SOURCES="constraints/func.sdc constraints/chroma_spares.sdc"
 	@$(MAKE) --no-print-directory revision-views
 	python3 flow/lef_pins.py build/views/base/$(TOP).lef build/views/chroma_bypass/$(TOP).lef
 

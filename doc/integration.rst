@@ -1,19 +1,25 @@
 MILLPOND-SHR integration notes
 ==============================
 
-MILLPOND-SHR is a hard block of 377.14 x 155.52 um, delivered in two revisions with the same outline,
-pins, supply bumps and timing targets, and the base revision also in a 1.25 GHz speed grade (last section). The base revision is the block as specified. The split-quadrant
-revision adds CONTROL.SPLIT_QUADRANT, which restarts the full-resolution envelopes at column 3840 and line
-2160 for 4x4K square-division output. It was made from the routed base by a layout ECO, so its pins, SRAM
-places and clock tree are those of the base. This note lists what the chip needs from the block and what
+MILLPOND-SHR is a hard block of 377.14 x 155.52 um, delivered in three revisions with the same outline,
+pins, supply bumps and timing targets, and the base revision also in a 1.25 GHz speed grade (last section).
+The base revision is the block as specified. The split-quadrant revision adds CONTROL.SPLIT_QUADRANT, which
+restarts the full-resolution envelopes at column 3840 and line 2160 for 4x4K square-division output. It was
+made from the routed base by a layout ECO, so its pins, SRAM places and clock tree are those of the base.
+The chroma-bypass revision adds CONTROL.CHROMA_BYPASS, which passes Cb and Cr unchanged while luma is
+processed. It was made from the routed base in metal and vias alone, on the base's spare cells, so every
+cell, fill included, stands where it stands in the base, and the revision drops in for the base with the
+same views apart from its routing. This note lists what the chip needs from the block and what
 the block needs from the chip. Formulas and registers are in the MILLPOND-SHR specification and the
 MILLPOND-SHR interface document.
 
 Deliverables
 ------------
 
-``make views`` writes each revision's views, the base under ``build/views/base``, the revision under
-``build/views/split_quadrant`` and the 1.25 GHz grade under ``build/views/grade_1250``:
+``make views`` writes each revision's views, the base under ``build/views/base``, the revisions under
+``build/views/split_quadrant`` and ``build/views/chroma_bypass``, and the 1.25 GHz grade under
+``build/views/grade_1250``. The chroma-bypass LEF's pins are checked equal to the base's
+(``flow/lef_pins.py``):
 
 =========================================  ===================================================================
 file                                       content
@@ -24,7 +30,7 @@ file                                       content
 ``millpond_shr_SS.spef`` (TT, FF)          extracted parasitics of the routed block
 ``millpond_shr_SS.lib`` (TT, FF)           timing model, each corner written in a session of its own
 ``millpond_shr_func.sdc``, ``_shift.sdc``  constraints of the two modes
-``rtl/``                                   the revision's RTL (the split-quadrant copy has the patch applied)
+``rtl/``                                   the revision's RTL (each revision's copy has its patch applied)
 =========================================  ===================================================================
 
 The timing models are written from constraints without ``set_driving_cell``, so the clock port's arcs
@@ -88,8 +94,10 @@ few ``cfg_clk`` cycles later. A pix reset clears the CONTROL shadow to pass-thro
 software must commit again after every pix reset. A write to a shadowed register while COMMIT reads 1 is
 dropped and sets STATUS.WRITE_WHILE_PENDING.
 
-In the split-quadrant revision, CONTROL bit 1 is SPLIT_QUADRANT and is committed like ENABLE. In the base
-revision the bit reads 0 and ignores writes, so software can read it back to tell the revisions apart.
+In the split-quadrant revision, CONTROL bit 1 is SPLIT_QUADRANT, and in the chroma-bypass revision CONTROL
+bit 2 is CHROMA_BYPASS. Each is committed like ENABLE. Where a revision lacks the bit it reads 0 and ignores
+writes, so software can write 0x7 to CONTROL and read it back to tell the revisions apart (0x1 base and
+grade, 0x3 split-quadrant, 0x5 chroma-bypass).
 
 Scan
 ----
@@ -99,16 +107,40 @@ Scan flops are swapped in and stitched by the layout, ten chains in all. ``scan_
 clocked by ``pix_clk`` and chains 8 and 9 by ``cfg_clk``. Both clocks run at 100 MHz in shift. Every flop
 drives its successor from its inverted output, so a chain with an odd number of flops inverts the pattern.
 
-=====================  ======================  ==================================
-chains                 base, flops             split-quadrant revision, flops
-=====================  ======================  ==================================
-0, 1, 3 to 7           1,294 each              1,294 each
-2                      1,294                   1,295 (adds the CONTROL bit 1 shadow)
-8                      913                     914 (adds the CONTROL bit 1 working register)
-9                      914                     914
-=====================  ======================  ==================================
+=====================  =====================  ======================================
+chains                 base and chroma-bypass  split-quadrant revision, flops
+=====================  =====================  ======================================
+0, 1, 3 to 7           1,296 each              1,296 each
+2                      1,296                   1,297 (adds the CONTROL bit 1 shadow)
+8                      917                     918 (adds the CONTROL bit 1 working register)
+9                      917                     917
+=====================  =====================  ======================================
 
-``build/flow/scan_chains.txt`` and ``build/eco/scan_chains.txt`` list every chain in order.
+The counts include the 23 spare flops. The chroma-bypass revision uses two of them in place and keeps the
+base's chains.
+
+``build/flow/scan_chains.txt`` (base and chroma-bypass) and ``build/eco/scan_chains.txt`` list every chain in
+order.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The base carries 49 islands of spare cells over its logic area, listed with their cells and places in
+``build/flow/spares.txt`` (Layout flow note, section "Spare cells"). Each island holds 15 logic spares
+(inverters, NAND2, NOR2, AND2, OR2, AO21, AO22, AO32, OA21 and two buffers) and a tie cell that ties all
+their inputs; 16 islands also hold a ``pix_clk`` spare flop and four a ``cfg_clk`` one, 23 flops in all,
+each on an ungated branch of its clock's tree and on a scan chain. Every register has an island within
+40 um. Islands are denser beside the register port, the parameter bank and the output stage. The spares
+are ``dont_touch`` and fixed, so they stand in every revision and in the grade where the base has them
+(the grade has its own 52 islands, placed by the same rules).
+
+A change in metal alone is applied to the routed base as ``flow/chroma.tcl`` applies CONTROL bit 2: take
+the spares nearest the logic to be changed from the tie net, reconnect their pins and the pins they join,
+remove the wires of the nets whose pins changed, and route those nets again with the base layers, the
+clock tree and the fill untouched. The sign-off configuration then freezes ``base_layers``, ``clock_tree``,
+``pins`` and ``outline`` against the routed base, and the own floorplan check is given the list of used
+spares. Only the metal and via masks change. A spare flop used as a new register keeps its spare name, so
+constraints that find registers by name must be given its pins (``constraints/chroma_spares.sdc``).
 
 Supply
 ------

@@ -308,6 +308,64 @@ pass-through frame and the frame after the next commit, and the hand mutant that
 keeps the bit across the reset survives for this reason. ``split_corner`` is not
 part of the sign-off command's bench list and runs only in ``make signoff``.
 
+Chroma-bypass revision
+----------------------
+
+The chroma-bypass revision adds CONTROL bit 2, CHROMA_BYPASS. Its model and bench are the base's with the
+patches in ``chroma/``, applied by the build to ``build/chroma/src``, and the locked bench in ``tb/`` is
+unchanged.
+
+The model's settings gain the bit, loaded from CONTROL bit 2. With ENABLE and the bit both set, Cb and Cr
+leave as they came and luma is processed as before. The self-test adds a frame with the bit set and compares
+against a copy of the base model: with the bit clear, and with ENABLE clear and the bit set, every output
+equals the base's; with both set, luma, positions and every store equal the base's and chroma is the input.
+Chroma at 0, 2048 and 4095 with zero and full-scale chroma curves is checked too. The self-test passes with
+324,989 checks, and fails 16 of them with the model set to ignore the bit.
+
+The patched bench reads CONTROL through a mask of 0x5 and carries bit 2 into the model's settings. Each
+frame records the CONTROL shadow it was sent under, and on every beat the bench checks, apart from the
+model, that chroma is the input beat's when both bits are set and that the whole beat is unchanged when
+ENABLE is clear. A twin model with the bit inverted shows that each frame really tests the bit. The seven
+new runs go in one entry of the sign-off list, as ``+test=chroma_bypass,chroma_disabled,...``:
+
+========================  ===================================================================================
+run                       checks
+========================  ===================================================================================
+``chroma_bypass``         both bits set over scene, full-width, noise and extreme-chroma frames: raw chroma on
+                          every beat, luma against the model, latency 28 throughout
+``chroma_disabled``       CONTROL = 0x4: every beat passes whole; then 0x5, 0x4 and 0x0 in turn
+``chroma_pix_reset``      a pix reset in mid-line: the next frame passes through and CONTROL still reads 5;
+                          ENABLE alone committed again processes chroma; commits pending across a reset
+``chroma_cfg_reset``      CONTROL reads 0 after a cfg reset; a pending commit is dropped by the reset
+``chroma_pending``        writes to CONTROL while a commit is pending set WRITE_WHILE_PENDING and change neither
+                          bit, in both directions; a write without a commit changes no frame
+``chroma_readback``       nine write and read pairs (0x2 reads 0, 0xFFFFFFFF reads 5); bit 1 written and
+                          committed changes nothing
+``chroma_frames``         eight commits at consecutive frame starts at the minimum gap (5, 1, 5, 4, 5, 0, 1,
+                          5) while beats stream, and commits in mid-frame in both directions
+========================  ===================================================================================
+
+Against the base RTL every new run fails, on a beat's chroma or on the CONTROL read-back, and ``commit``
+fails where it expects bit 2 to read back. Against the patched RTL all twelve entries pass, in the
+simulator and in the sign-off command's bench (chroma-bypass sign-off run 1: throughput 2.000, latency 28
+for every beat). Coverage is 100% of lines and branches, and the mutant scores are 90% of all mutants and
+95% of control mutants, with the base's four survivors. The one drawn mutant in the revision's own logic
+(the CONTROL decode of the working bit inverted) is caught by ``cfg_reset``.
+
+Nine hand mutants of the patched RTL were run against the new list. Eight are caught: the shadow taken from
+the working copy, the working bit kept by a cfg reset, the bit written while a commit is pending, the bypass
+acting without ENABLE, chroma taken 3 clocks early, bit 2 read back in bit 1, bit 2 loaded from bit 1, and
+only Cr bypassed.
+
+Not tested
+~~~~~~~~~~
+
+As with SPLIT_QUADRANT, the pix reset's clear of the CHROMA_BYPASS shadow can't be seen at the ports. The
+same reset clears ENABLE, and only a commit sets ENABLE again, which reloads the bit from the working copy
+in the same clock. The hand mutant that keeps the shadow bit across a pix reset survives for this reason.
+The cfg reset's clear of the working bit is seen only by the read-back, since the same reset clears ENABLE's
+working bit and no frame committed after it can show the difference.
+
 1.25 GHz speed grade
 --------------------
 

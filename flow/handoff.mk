@@ -225,8 +225,11 @@ $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(CHECKS_SIGNOFF)/views/func_model
 		$(HANDOFF_PNR) flow/views_timing.tcl > $(CHECKS_SIGNOFF)/views/timing_$*.log 2>&1 \
 		|| { tail -20 $(CHECKS_SIGNOFF)/views/timing_$*.log; exit 1; }
 
-$(VIEWS)/$(TOP)_func.sdc: $(VIEWS)/$(TOP)_SS.spef $(SDC) flow/views_sdc.tcl
-	DB=$(VIEWS_DB) VIEWS=$(VIEWS) MODE=func SDC=$(SDC) CORNER=SS SPEF=$< $(HANDOFF_PNR) flow/views_sdc.tcl \
+# A revision whose constraints differ only in the views names them in VIEWS_SDC, so that the flow's own
+# stamps, which follow SDC, stay as they are.
+VIEWS_SDC ?= $(SDC)
+$(VIEWS)/$(TOP)_func.sdc: $(VIEWS)/$(TOP)_SS.spef $(VIEWS_SDC) flow/views_sdc.tcl
+	DB=$(VIEWS_DB) VIEWS=$(VIEWS) MODE=func SDC=$(VIEWS_SDC) CORNER=SS SPEF=$< $(HANDOFF_PNR) flow/views_sdc.tcl \
 		> $(CHECKS_SIGNOFF)/views/sdc_func.log 2>&1 || { tail -20 $(CHECKS_SIGNOFF)/views/sdc_func.log; exit 1; }
 
 $(VIEWS)/$(TOP)_shift.sdc: $(VIEWS)/$(TOP)_SS.spef $(SHIFT_SDC) flow/views_sdc.tcl
@@ -293,7 +296,7 @@ ci:
 # Scaled copies of the routed layouts (base, split-quadrant revision, 1.25 GHz grade), the base's congestion
 # map and the ECO's cells, for the README and the run records.
 .PHONY: doc-pictures
-doc-pictures: $(FLOW)/routed.png $(FLOW)/congestion.png build/eco/eco.png
+doc-pictures: $(FLOW)/routed.png $(FLOW)/congestion.png build/eco/eco.png build/chroma/chroma.png
 	convert $(FLOW)/routed.png -resize 800x -colors 64 doc/layout.png
 	convert $(FLOW)/congestion.png -resize 800x -colors 64 runs/congestion.png
 	convert build/eco/eco.png -resize 800x -colors 64 doc/layout_split_quadrant.png
@@ -301,3 +304,6 @@ doc-pictures: $(FLOW)/routed.png $(FLOW)/congestion.png build/eco/eco.png
 	convert build/eco/eco_2.png -resize 400x -colors 64 doc/eco_control_cells.png
 	$(MAKE) --no-print-directory grade-gds
 	convert $(GRADE)/flow/routed.png -resize 800x -colors 64 doc/layout_1250.png
+	convert build/chroma/chroma.png -resize 800x -colors 64 doc/layout_chroma_bypass.png
+	convert build/chroma/chroma_island_14.png -resize 400x -colors 64 doc/chroma_island_14.png
+	convert build/chroma/chroma_island_08.png -resize 400x -colors 64 doc/chroma_island_08.png

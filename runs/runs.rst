@@ -30,13 +30,20 @@ release 1.0, split run 4        2d78285 sign-off    +31.2     0        +5.7     
 release 1.1, base run 9         752b299 sign-off    +31.2     0        +5.6        0         0     9,139      54.0%
 release 1.1, split run 6        752b299 sign-off    +31.2     0        +5.7        0         0     9,143      54.0%
 release 1.1, grade run 4        752b299 sign-off    +14.3     0        +9.0        0         0     9,167      54.0%
+spare cells, base               3ea4c72 route       +16.0     0        +8.9        0         0     9,452      54.1%
+base sign-off run 10            ea8249e sign-off    +25.3     0        +7.5        0         0     9,220      54.1%
+split-quadrant sign-off run 7   ea8249e sign-off    +25.3     0        +7.6        0         0     9,224      54.1%
+chroma-bypass change            ea8249e ECO route   +16.0     0        +8.9        0         0     n/a        n/a
+chroma-bypass sign-off run 1    ea8249e sign-off    +25.3     0        +7.3        0         0     9,220      54.1%
+spare cells, 1.25 GHz grade     ea8249e route       +6.6      0        +8.3        0         0     9,492      54.2%
+1.25 GHz grade sign-off run 5   ea8249e sign-off    +14.7     0        +8.9        0         0     9,261      54.2%
 =============================== ======= =========== ========= ======== =========== ========= ===== ========== ===========
 
 The commit is the one that holds the run's inputs. The SRAM clock and first route runs were made on the
 working tree that became ``3b501f7``, and the first placement on the one recorded in ``222698e``. Each run
 has its record: Outline for 54% routed (both core rows), SRAM clock branch, First routed passes, Power grid
-and bumps for static IR drop, Whole sign-off runs (the sign-off rows), Split-quadrant ECO and 1.25 GHz
-speed grade. The grade's rows time it at 800 ps; its round 1 placed the pins anew and was replaced by round
+and bumps for static IR drop, Whole sign-off runs (the sign-off rows), Split-quadrant ECO, 1.25 GHz
+speed grade, Spare cells and Chroma-bypass change. The grade's rows time it at 800 ps; its round 1 placed the pins anew and was replaced by round
 2, which keeps the base's. The ECO row is the layout's own timing on its own extraction, as in the route
 rows.
 

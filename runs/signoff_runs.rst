@@ -272,3 +272,39 @@ verdict with --release          PASS             PASS             PASS
 
 The release runs took 21 min 14 s (base), 23 min 40 s (revision) and 20 min 53 s (grade). Each report gives
 release true, verdict PASS and no check left out.
+
+Spare cells and the chroma-bypass revision
+------------------------------------------
+
+With the spare cells in the base, every configuration was judged again by a whole run with ``--record``,
+one at a time, on the inputs of commit ``ea8249e``: base run 10, split-quadrant run 7, the chroma-bypass
+revision's first run and grade run 5. The chroma-bypass configuration (``signoff/millpond_shr_chroma.toml``)
+includes its locked limits, which equal the base's, the shared settings and the bumps. Its ``[frozen]``
+table starts from the routed base and keeps ``base_layers``, ``clock_tree``, ``pins`` and ``outline``, its
+netlist is proved against the resynthesized patched RTL, and its crossing entry names the two spare flops.
+No ``[[allow]]`` entry was needed: the structure check reported neither the spares' tied inputs nor their
+unloaded outputs, and equivalence and crossings took the unused spare flops without help::
+
+    SIGNOFF PASS millpond_shr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS millpond_shr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS millpond_shr_chroma: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS millpond_shr_1250: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The record check is not applicable in runs that write the record.
+
+==============================  ===============  ===============  ===============  ===============
+figure                          base, run 10     split, run 7     chroma, run 1    grade, run 5
+==============================  ===============  ===============  ===============  ===============
+setup slack, func SS            +25.3 ps         +25.3 ps         +25.3 ps         +14.7 ps
+hold slack, FF, both modes      +7.5 ps          +7.6 ps          +7.3 ps          +8.9 ps
+latency, every beat             28 clocks        28 clocks        28 clocks        28 clocks
+cells added / moved / removed   n/a              31 / 0 / 0       0 / 0 / 0        n/a
+nets rerouted                   n/a              90               34               n/a
+IR drop, VSS / VDD              1.48 / 1.27%     1.48 / 1.27%     1.48 / 1.27%     1.55 / 1.48%
+power, workload                 115.7 mW         115.8 mW         115.7 mW         122.1 mW
+die area                        58,652 um2       58,652 um2       58,652 um2       58,652 um2
+router, DRC violations          0, 0             0, 0             0, 0             0, 0
+==============================  ===============  ===============  ===============  ===============
+
+The runs took about 23 min (base, beside the chroma-bypass revision's build), 21 min, 19 min and
+18 min.
