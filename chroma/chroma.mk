@@ -141,7 +141,7 @@ chroma-picture: $(CHROMA)/chroma.png
 test-lef-pins:
 	$(call need_file,test-lef-pins,build/views/chroma_bypass/$(TOP).lef)
 	@mkdir -p $(CHROMA_CHECKS)
-	awk '/PIN csr_ack/ {found = 1} found && /RECT/ && !done {sub(/RECT +[0-9.]+/, "RECT 0.5"); done = 1} {print}' \
+	awk '$$0 ~ /PIN csr_ack/ {found = 1} found && $$0 ~ /^ *RECT / && !moved {sub(/RECT +[0-9.]+/, "RECT 0.5"); moved = 1} {print}' \
 		build/views/chroma_bypass/$(TOP).lef > $(CHROMA_CHECKS)/pin_moved.lef
 	@if python3 flow/lef_pins.py build/views/chroma_bypass/$(TOP).lef $(CHROMA_CHECKS)/pin_moved.lef; then \
 		echo "FAIL test-lef-pins: the moved pin was not caught"; exit 1; \
