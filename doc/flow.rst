@@ -283,9 +283,9 @@ figure.
 Cost
 ~~~~
 
-The base has 49 islands: 735 logic spares, 49 tie cells and 23 flops, 807 cells or 1.3% of the roughly
-62,000 placed cells, and 77 um2, 0.14 points of utilization on a 56,370 um2 core (the own floorplan check
-counts them).
+The base has 49 islands: 735 logic spares, 49 tie cells and 23 flops, 807 cells or 1.4% of the routed
+base's 56,832 cells (fill, taps and SRAMs aside), and 77 um2, 0.14 points of utilization on a 56,370 um2
+core (the own floorplan check counts them).
 
 Protection
 ~~~~~~~~~~

@@ -352,6 +352,10 @@ for every beat). Coverage is 100% of lines and branches, and the mutant scores a
 95% of control mutants, with the base's four survivors. The one drawn mutant in the revision's own logic
 (the CONTROL decode of the working bit inverted) is caught by ``cfg_reset``.
 
+Where a revision lacks bit 2, the ``commit`` run covers it: it writes all ones to CONTROL and expects the
+revision's mask back (0x1 in the base and the grade, 0x3 in the split-quadrant revision), so a bit 2 that
+took the write would fail it.
+
 Nine hand mutants of the patched RTL were run against the new list. Eight are caught: the shadow taken from
 the working copy, the working bit kept by a cfg reset, the bit written while a commit is pending, the bypass
 acting without ENABLE, chroma taken 3 clocks early, bit 2 read back in bit 1, bit 2 loaded from bit 1, and

@@ -80,3 +80,8 @@ ci-early 141 s, check-floorplan 0 s, grade-place 102 s, grade-ci-early 140 s, gr
 
 The function step now takes coverage beside the lock, design, bench and mutant checks, and the
 eco-function step runs the split-quadrant revision's bench on its patched copy.
+
+With the chroma-bypass revision's bench and the spare cells in the base's placement, ``bash .ci/run`` on a
+fresh clone of commit ``68a2558`` with an empty HOME passed all ten steps in 4 min 14 s, beside a build of
+the revisions' views: function 164 s, eco-function 111 s, chroma-function 133 s, place 100 s, equiv 38 s,
+ci-early 155 s, check-floorplan 1 s, grade-place 99 s, grade-ci-early 156 s, grade-check-floorplan 1 s.
