@@ -37,6 +37,10 @@ chroma-bypass change            ea8249e ECO route   +16.0     0        +8.9     
 chroma-bypass sign-off run 1    ea8249e sign-off    +25.3     0        +7.3        0         0     9,220      54.1%
 spare cells, 1.25 GHz grade     ea8249e route       +6.6      0        +8.3        0         0     9,492      54.2%
 1.25 GHz grade sign-off run 5   ea8249e sign-off    +14.7     0        +8.9        0         0     9,261      54.2%
+release 1.2, base run 11        9377354 sign-off    +25.3     0        +7.5        0         0     9,220      54.1%
+release 1.2, split run 8        9377354 sign-off    +25.3     0        +7.6        0         0     9,224      54.1%
+release 1.2, chroma run 2       9377354 sign-off    +25.3     0        +7.3        0         0     9,220      54.1%
+release 1.2, grade run 6        9377354 sign-off    +14.7     0        +8.9        0         0     9,261      54.2%
 =============================== ======= =========== ========= ======== =========== ========= ===== ========== ===========
 
 The commit is the one that holds the run's inputs. The SRAM clock and first route runs were made on the

@@ -308,3 +308,41 @@ router, DRC violations          0, 0             0, 0             0, 0          
 
 The runs took about 23 min (base, beside the chroma-bypass revision's build), 21 min, 19 min and
 18 min.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``9377354``. ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of it, its
+build folder empty, rebuilt all four layouts from the committed files and judged each with the release bars
+(base run 11, split-quadrant run 8, chroma-bypass run 2, grade run 6), followed by every own check, in
+81 min 37 s::
+
+    SIGNOFF PASS millpond_shr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS millpond_shr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS eco-equiv: equivalent to the RTL in 23 s
+    PASS eco-corner: build/eco/checks/corner.log
+    SIGNOFF PASS millpond_shr_chroma: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS chroma-equiv: equivalent to the RTL in 59 s
+    SIGNOFF PASS millpond_shr_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS pins: all 205 pins on the same layer and box in build/flow/9_route.def and build/grade_1250/flow/9_route.def
+    PASS signoff: three revisions and the 1.25 GHz grade, the command and every own check
+
+Each report gives release true, verdict PASS and no check left out, and each record check passed against
+the rows that base run 10, split-quadrant run 7, chroma-bypass run 1 and grade run 5 wrote. The four routed
+DEFs are byte for byte those of the development runs. The own checks on every layout passed: Vt, clocks,
+floorplan, scan and spares (with the 12 used spares listed for the chroma-bypass revision), scan shift
+through every chain and the four-state reset run, and the equivalence proofs of both revisions.
+
+==============================  ===============  ===============  ===============  ===============
+figure                          base, run 11     split, run 8     chroma, run 2    grade, run 6
+==============================  ===============  ===============  ===============  ===============
+setup slack, func SS            +25.3 ps         +25.3 ps         +25.3 ps         +14.7 ps
+hold slack, FF, both modes      +7.5 ps          +7.6 ps          +7.3 ps          +8.9 ps
+latency, every beat             28 clocks        28 clocks        28 clocks        28 clocks
+power, workload                 115.7 mW         115.8 mW         115.7 mW         122.1 mW
+record check                    pass             pass             pass             pass
+verdict with --release          PASS             PASS             PASS             PASS
+==============================  ===============  ===============  ===============  ===============
+
+With the release bars in ``make signoff`` itself, the clone's runs are the release runs, so no second pass
+of the four configurations was made.
