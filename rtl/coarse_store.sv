@@ -1,6 +1,7 @@
 // Coarse store: merged rows in pairs 0 and 1, unmerged L1 row in pair 2
 module coarse_store (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic [5:0]       read_enable,
   input  logic [5:0][7:0]  read_address,
   input  logic [5:0]       write_enable,
@@ -18,6 +19,7 @@ module coarse_store (
 
     sram_256x128 u_sram (
       .clk           (clk),
+      .scan_en       (scan_en),
       .read_enable   (read_request),
       .read_address  (read_address[bank]),
       .write_enable  (write_enable[bank]),

@@ -1,6 +1,7 @@
 // Coarsest store: unmerged L2 row at words 0 to 119, L3 row at words 128 to 157
 module coarsest_store (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic [7:0]  read_address,
   input  logic        write_enable,
@@ -17,6 +18,7 @@ module coarsest_store (
 
   sram_256x128 u_sram (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_request),
     .read_address  (read_address),
     .write_enable  (write_enable),

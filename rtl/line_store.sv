@@ -74,6 +74,7 @@ module line_store (
 
     sram_256x128 u_sram (
       .clk           (clk),
+      .scan_en       (scan_en),
       .read_enable   (read_bank[bank]),
       .read_address  (read_word[10:3]),
       .write_enable  (write_bank[bank]),

@@ -530,6 +530,7 @@ module pyramid (
 
   coarse_store u_coarse_store (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (bank_read_enable),
     .read_address  (bank_read_address),
     .write_enable  (bank_write_enable),
@@ -543,6 +544,7 @@ module pyramid (
 
   coarsest_store u_coarsest_store (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (coarsest_read),
     .read_address  (coarsest_read_address),
     .write_enable  (coarsest_write),
