@@ -100,6 +100,53 @@ foreach clock {pix_clk cfg_clk} {
 }
 close $rows
 
+# SRAM clocks behind their gates
+# Every SRAM clock pin must be driven by its own clock gate. The branch aims the SRAMs 40 ps ahead of the
+# registers' mean. An SRAM may lead by up to 40 ps plus the skew target, and may fall behind the mean by
+# half the skew target, as far as a flop of a tree at its bound can. No path joins two SRAMs, so their
+# spread matters only through each lead, and it is held to the width of that window.
+set sram_rows [open $::env(SRAM_ROWS) w]
+lassign [sink_latencies pix_clk] flops srams
+set register_mean 0.0
+foreach flop $flops { set register_mean [expr {$register_mean + [lindex $flop 1] / [llength $flops]}] }
+set lead_low [expr {-$skew_target / 2.0}]
+set lead_high [expr {40.0 + $skew_target}]
+set sram_skew_target [expr {$lead_high - $lead_low}]
+set sram_verdict pass
+set leads {}
+foreach sram $srams {
+    lassign $sram early late name
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"]
+    set driver_cell [get_property [get_property $driver instance] ref_name]
+    if {![string match ICG* $driver_cell]} {
+        puts "FAIL $::env(CORNER) $::env(MODE): $name is driven by $driver_cell, not by a clock gate"
+        set sram_verdict FAIL
+    }
+    set lead [expr {$register_mean - $late}]
+    lappend leads $lead
+    if {$lead < $lead_low || $lead > $lead_high} {
+        puts [format "FAIL %s %s: %s leads the registers by %.1f ps, outside %.0f to %.0f ps" \
+            $::env(CORNER) $::env(MODE) $name $lead $lead_low $lead_high]
+        set sram_verdict FAIL
+    }
+}
+if {[llength $srams] != 15} {
+    puts "FAIL $::env(CORNER) $::env(MODE): [llength $srams] SRAM clock pins on pix_clk, not 15"
+    set sram_verdict FAIL
+    lappend leads 0.0
+}
+set sram_skew [expr {[lindex [lsort -real -index 1 $srams] end 1] - [lindex [lsort -real -index 0 $srams] 0 0]}]
+if {$sram_skew > $sram_skew_target} {
+    puts [format "FAIL %s %s: SRAM clock skew %.1f ps over %.0f ps" $::env(CORNER) $::env(MODE) $sram_skew \
+        $sram_skew_target]
+    set sram_verdict FAIL
+}
+if {$sram_verdict ne "pass"} { incr failures }
+puts $sram_rows [format "%-4s %-6s %5d %8.1f %8.1f %9s %8.1f %6.0f %s" $::env(CORNER) $::env(MODE) \
+    [llength $srams] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] \
+    [format "%.0f..%.0f" $lead_low $lead_high] $sram_skew $sram_skew_target $sram_verdict]
+close $sram_rows
+
 # Every register must hang on one of the two clocks
 set registers [llength [all_registers -clock_pins]]
 if {$sinks != $registers} { error "$sinks of $registers register clock pins are on pix_clk or cfg_clk" }

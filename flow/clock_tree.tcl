@@ -17,17 +17,38 @@ set_wire_rc -clock -layer M5
 set_placement_padding -instances [get_cells u_envelope.*] -left 1 -right 1
 
 # SRAM clocks off the tree
-# The tree builder would give the SRAMs a macro tree of their own, far earlier than the registers. Their
-# clock pins are taken off here and hung on the register tree once it stands.
+# Each SRAM is clocked through its own clock gate (u_macro_gate in its wrapper), which must drive its clock
+# pin alone. The tree builder would give the gates a macro tree of their own, far earlier than the
+# registers, so their clock inputs are taken off here; each gate then takes the place of a pin buffer on the
+# SRAM branch once the tree stands.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
 set srams {}
+set sram_gates [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
-    set clock_pin [$inst findITerm clk]
-    if {[[$clock_pin getNet] getName] ne "pix_clk"} {
-        error "[$inst getName] is clocked from [[$clock_pin getNet] getName], not pix_clk"
+    set clock_net [[$inst findITerm clk] getNet]
+    if {$clock_net eq "NULL"} { error "[$inst getName] has no clock" }
+    set gate [driver_of $clock_net]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "[$inst getName] is clocked from [$clock_net getName], which no clock gate drives"
     }
-    $clock_pin disconnect
+    if {[llength [$clock_net getITerms]] != 2} {
+        error "the clock gate [$gate getName] of [$inst getName] drives more than the SRAM"
+    }
+    set gate_clock [$gate findITerm CLK]
+    if {[[$gate_clock getNet] getName] ne "pix_clk"} {
+        error "the clock gate [$gate getName] is clocked from [[$gate_clock getNet] getName], not pix_clk"
+    }
+    $gate_clock disconnect
+    $clock_net setSigType CLOCK
     lappend srams $inst
+    dict set sram_gates $inst $gate
 }
 
 # Trees
@@ -44,9 +65,13 @@ estimate_parasitics -placement
 
 # SRAM branch
 # The SRAMs get a branch of their own: a trunk buffer beside the root, one buffer for each group of three or
-# four neighbouring SRAMs at the foot of their channels, and one beside each SRAM's clock pin. That pin lies
-# at the top of the macro and loads 25 fF, so it must end a short wire. The trunk joins the clock net (port,
-# root or first level) whose arrival brings the SRAMs closest to 40 ps ahead of the registers' mean.
+# four neighbouring SRAMs at the foot of their channels, and each SRAM's clock gate beside its clock pin, in
+# the place of a pin buffer and with the drive of one: an LVT ICGx8DC rises 0.4 ps later than the LVT
+# BUFx12f that stood there, into 30 fF at SS (the RVT ICGx5p33DC, 18 ps later). That pin lies at the top of the macro and loads 25 fF, so it must end a short
+# wire. The trunk joins the clock net (port, root or first level) whose arrival brings the SRAMs closest to
+# 40 ps ahead of the registers' mean. The gate's enable climbs the channel as data, timed by the gate's own
+# clock-gating check.
+set sram_gate_master ICGx8DC_ASAP7_75t_L
 proc mean_register_arrival {clock} {
     set total 0.0
     set count 0
@@ -55,13 +80,6 @@ proc mean_register_arrival {clock} {
         incr count
     }
     return [expr {$total / $count}]
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
 }
 
 proc output_arrival {inst} {
@@ -107,9 +125,13 @@ foreach size {4 4 3 4} {
         set sram [lindex $entry 0]
         lassign [[$sram findITerm clk] getAvgXY] ok pin_x pin_y
         set side [expr {[$sram getOrient] eq "MY" ? 2.5 : -2.5}]
-        set leaf [clock_buffer sram_clock_leaf_[lsearch -exact $row $entry] BUFx12f_ASAP7_75t_L \
-            $branch [expr {double($pin_x) / $units + $side}] [expr {double($pin_y) / $units - 1.0}]]
-        [$sram findITerm clk] connect $leaf
+        set gate [dict get $sram_gates $sram]
+        if {![$gate swapMaster [[ord::get_db] findMaster $sram_gate_master]]} {
+            error "[$gate getName] could not take $sram_gate_master"
+        }
+        $gate setLocation [expr {round($pin_x + $side * $units)}] [expr {round($pin_y - 1.0 * $units)}]
+        $gate setPlacementStatus PLACED
+        [$gate findITerm CLK] connect $branch
     }
     incr index $size
 }
@@ -203,7 +225,8 @@ report_checks -path_delay min -corner fast -group_path_count 10 -format full_clo
     > $reports/clock_tree_hold.txt
 
 # scan_en tree
-# The port reaches every scan flop and clock gate, and must do so through a buffer tree.
+# The port reaches every scan flop and clock gate, and must do so through a tree of buffers or of inverter
+# pairs, as repair leaves it.
 set scan_buffers 0
 set widest 0
 set nets [list [$block findNet scan_en]]
@@ -213,14 +236,15 @@ while {[llength $nets]} {
     set widest [expr {max($widest, [llength [$net getITerms]])}]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || !([string match BUF* $master] || [string match INV* $master])} continue
         incr scan_buffers
         lappend nets [[$inst findITerm Y] getNet]
     }
 }
-puts "scan_en: $scan_buffers buffers, at most $widest pins on a net"
+puts "scan_en: $scan_buffers buffers and inverters, at most $widest pins on a net"
 set file [open $reports/clock_tree.txt a]
-puts $file "scan_en: $scan_buffers buffers, at most $widest pins on a net"
+puts $file "scan_en: $scan_buffers buffers and inverters, at most $widest pins on a net"
 close $file
 if {$scan_buffers == 0 || $widest > 100} { error "scan_en has no buffer tree" }
 

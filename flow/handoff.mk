@@ -13,7 +13,7 @@ VIEWS ?= build/views/base
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: equiv equiv-synth test-equiv check-vt test-vt-check check-clocks test-clock-check own-checks \
-	test-own-checks views revision-views signoff ci ci-function ci-eco-function ci-chroma-function ci-early
+	test-own-checks test-sram-clock-check views revision-views signoff ci ci-function ci-eco-function ci-chroma-function ci-early
 
 # Final layout
 # The routed database and the merged GDS. Each check and view takes its own variable, so that it can be
@@ -118,7 +118,8 @@ CLOCK_HEADER = printf '%-4s %-6s %-8s %6s %5s %8s %9s %8s %6s %9s %-14s %-10s %s
 # $(call clock_session,RUN,CORNER,MODE,SDC,EDIT) writes RUN.rows, RUN.log and RUN.status
 # Targets of skew and insertion in ps, derived from the period in the Layout flow note
 CLOCK_TARGETS ?= 42 420
-clock_session = CLOCK_TARGETS="$(CLOCK_TARGETS)" DB=$(CLOCK_DB) CORNER=$(2) MODE=$(3) SDC=$(4) ROWS=$(1).rows EDIT=$(5) \
+clock_session = CLOCK_TARGETS="$(CLOCK_TARGETS)" DB=$(CLOCK_DB) CORNER=$(2) MODE=$(3) SDC=$(4) ROWS=$(1).rows \
+	SRAM_ROWS=$(1).srams EDIT=$(5) \
 	$(HANDOFF_PNR) flow/check_clocks.tcl > $(1).log 2>&1; echo $$? > $(1).status
 
 check-clocks: $(CLOCK_DB)
@@ -130,11 +131,15 @@ check-clocks: $(CLOCK_DB)
 	done; done
 	@{ echo "Clock arrivals in ps, targets for skew and insertion"; $(CLOCK_HEADER); \
 		for corner in $(CLOCK_CORNERS); do cat $(CHECKS_SIGNOFF)/clocks/$${corner}_*.rows 2>/dev/null; done; \
+		echo; echo "SRAM clock pins behind their gates: lead on the registers' mean and spread, in ps"; \
+		printf '%-4s %-6s %5s %8s %8s %9s %8s %6s %s\n' corner mode srams lead_min lead_max bounds skew target verdict; \
+		for corner in $(CLOCK_CORNERS); do cat $(CHECKS_SIGNOFF)/clocks/$${corner}_*.srams 2>/dev/null; done; \
 	} > $(CHECKS_SIGNOFF)/clocks.txt
 	@cat $(CHECKS_SIGNOFF)/clocks.txt
 	@failed=0; for corner in $(CLOCK_CORNERS); do for mode in func shift; do \
 		run=$(CHECKS_SIGNOFF)/clocks/$${corner}_$$mode; \
-		if [ "$$(cat $$run.status 2>/dev/null)" != 0 ] || [ "$$(grep -c ' pass$$' $$run.rows 2>/dev/null)" != 2 ]; then \
+		if [ "$$(cat $$run.status 2>/dev/null)" != 0 ] || [ "$$(grep -c ' pass$$' $$run.rows 2>/dev/null)" != 2 ] \
+			|| [ "$$(grep -c ' pass$$' $$run.srams 2>/dev/null)" != 1 ]; then \
 			grep -h '^FAIL\|Error' $$run.log | head -5; failed=$$((failed + 1)); \
 		fi; \
 	done; done; \
@@ -158,6 +163,22 @@ test-clock-check: $(CLOCK_DB)
 		echo "FAIL test-clock-check: the delayed clock pin was not caught, see $$delayed.log"; exit 1; \
 	fi
 
+# Delay cells in front of one SRAM's clock gate must put that SRAM behind the registers and fail the run.
+test-sram-clock-check: $(CLOCK_DB)
+	$(call need_file,test-sram-clock-check,$(CLOCK_DB))
+	@rm -rf $(CHECKS_SIGNOFF)/sram_clock_test && mkdir -p $(CHECKS_SIGNOFF)/sram_clock_test
+	@$(call clock_session,$(CHECKS_SIGNOFF)/sram_clock_test/plain,SS,func,$(SDC),)
+	@$(call clock_session,$(CHECKS_SIGNOFF)/sram_clock_test/delayed,SS,func,$(SDC),tests/cases/sram_clock_delay.tcl)
+	@plain=$(CHECKS_SIGNOFF)/sram_clock_test/plain; delayed=$(CHECKS_SIGNOFF)/sram_clock_test/delayed; \
+	cat $$plain.srams $$delayed.srams 2>/dev/null; \
+	if grep -q ' pass$$' $$plain.srams 2>/dev/null && grep -q ' FAIL$$' $$delayed.srams 2>/dev/null \
+		&& [ "$$(cat $$delayed.status 2>/dev/null)" = 1 ] \
+		&& grep -q '^FAIL SS func: u_envelope.u_line_store.g_bank\[0\].u_sram.u_macro/clk leads' $$delayed.log; then \
+		echo "PASS test-sram-clock-check: the delayed SRAM clock falls outside its lead bound, and the run fails"; \
+	else \
+		echo "FAIL test-sram-clock-check: the delayed SRAM clock was not caught, see $$delayed.log"; exit 1; \
+	fi
+
 # Envelope loop paths
 # Stage 8 of both envelope loops and the D cones of the restart and first-line flags, at SS on a sign-off
 # run's extracted wires. The database is no prerequisite, so that a report never remakes a layout stage.
@@ -175,7 +196,7 @@ loop-paths:
 	@sed -n '1,/^$$/p' $(CHECKS_SIGNOFF)/loop_paths.txt
 
 own-checks: check-vt check-clocks check-floorplan scan-sim xcheck
-test-own-checks: test-equiv test-vt-check test-clock-check test-floorplan-check test-scan-sim test-xcheck
+test-own-checks: test-equiv test-vt-check test-clock-check test-sram-clock-check test-floorplan-check test-scan-sim test-xcheck
 
 # Hand-off views
 # Written from the final database (VIEWS_DB) and GDS (VIEWS_GDS), which must be routed and merged, with a copy
