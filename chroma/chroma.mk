@@ -7,7 +7,7 @@ CHROMA_SDC = constraints/func_chroma.sdc
 CHROMA_LAYOUT_SDC = constraints/flow_chroma.sdc
 CHROMA_SPARES = chroma/spares.txt
 
-.PHONY: chroma chroma-src chroma-synth chroma-model chroma-bench chroma-spare-table
+.PHONY: chroma chroma-src chroma-synth chroma-model chroma-bench chroma-spare-table chroma-spare-check test-chroma-spare-check
 
 # Patched sources
 $(CHROMA)/stamps/src: FORCE
@@ -47,17 +47,55 @@ chroma-bench: chroma-src
 
 # Spares that the change takes
 # chroma/spares.txt names a spare for each role of the change. It is generated from the routed base (the
-# nearest free spare of each type to the logic that it joins) and committed, since the constraints and the
-# sign-off configuration name the same spares.
+# nearest free spare of each type to the logic that it joins) and committed, with the constraints and the
+# crossing entry that name the same spares. Islands are numbered by place, so a rebuilt base can rename
+# them: the revision's layout stops where the committed files and the base's spares disagree.
+CHROMA_SPARE_FILES = $(CHROMA_SPARES) constraints/chroma_spares.sdc signoff/$(TOP)_chroma_spares.toml
+CHROMA_SPARE_ROOT ?= .
+
 chroma-spare-table: $(FLOW)/9_route.odb
-	BASE=$(FLOW) TABLE=$(CHROMA_SPARES).new $(PNR) flow/chroma_spares.tcl > $(CHROMA)/spare_table.log 2>&1 \
+	@rm -rf $(CHROMA)/spare_table && mkdir -p $(CHROMA)/spare_table
+	BASE=$(FLOW) TABLE=$(CHROMA)/spare_table/spares.txt $(PNR) flow/chroma_spares.tcl > $(CHROMA)/spare_table.log 2>&1 \
 		|| { tail -20 $(CHROMA)/spare_table.log; exit 1; }
-	mv -f $(CHROMA_SPARES).new $(CHROMA_SPARES)
+	cp $(CHROMA)/spare_table/spares.txt $(CHROMA_SPARES)
+	$(PYTHON) flow/chroma_spare_files.py $(CHROMA_SPARES) constraints/chroma_spares.sdc signoff/$(TOP)_chroma_spares.toml
+
+# The committed files against the base's spares
+chroma-spare-check: $(FLOW)/9_route.odb
+	@rm -rf $(CHROMA)/spare_check && mkdir -p $(CHROMA)/spare_check
+	@BASE=$(FLOW) TABLE=$(CHROMA)/spare_check/spares.txt $(PNR) flow/chroma_spares.tcl \
+		> $(CHROMA)/spare_check/spare_table.log 2>&1 || { tail -20 $(CHROMA)/spare_check/spare_table.log; exit 1; }
+	@cd $(CHROMA)/spare_check && mkdir -p chroma constraints signoff && cp spares.txt chroma/spares.txt \
+		&& $(PYTHON) $(CURDIR)/flow/chroma_spare_files.py chroma/spares.txt constraints/chroma_spares.sdc \
+		signoff/$(TOP)_chroma_spares.toml
+	@failed=0; for file in $(CHROMA_SPARE_FILES); do \
+		if ! cmp -s $(CHROMA_SPARE_ROOT)/$$file $(CHROMA)/spare_check/$$file; then \
+			echo "$$file differs from the one generated from the base's spares:"; \
+			diff $(CHROMA_SPARE_ROOT)/$$file $(CHROMA)/spare_check/$$file | head -10; failed=1; \
+		fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "PASS chroma-spare-check: the committed spare table, constraints and crossing match the base"; \
+	else echo "FAIL chroma-spare-check: run make chroma-spare-table on this base and commit its files"; exit 1; fi
+
+# A copy of the committed files whose shadow spare is another spare flop must fail the check.
+test-chroma-spare-check: $(FLOW)/9_route.odb
+	@rm -rf $(CHROMA)/spare_damaged && mkdir -p $(CHROMA)/spare_damaged
+	@tar -cf - $(CHROMA_SPARE_FILES) | tar -xf - -C $(CHROMA)/spare_damaged
+	@cd $(CHROMA)/spare_damaged && sed -i 's/^shadow_bit .*/shadow_bit spare_00_pix_flop/' $(CHROMA_SPARES) \
+		&& $(PYTHON) $(CURDIR)/flow/chroma_spare_files.py $(CHROMA_SPARES) constraints/chroma_spares.sdc \
+		signoff/$(TOP)_chroma_spares.toml
+	@if $(MAKE) --no-print-directory chroma-spare-check CHROMA_SPARE_ROOT=$(CHROMA)/spare_damaged \
+		> $(CHROMA)/spare_damaged.log 2>&1; then \
+		echo "FAIL test-chroma-spare-check: the damaged spare table passed, see $(CHROMA)/spare_damaged.log"; exit 1; \
+	elif grep -q '^chroma/spares.txt differs' $(CHROMA)/spare_damaged.log \
+		&& grep -q '^FAIL chroma-spare-check' $(CHROMA)/spare_damaged.log; then \
+		echo "PASS test-chroma-spare-check: a table naming spare_00_pix_flop as the shadow fails the check"; \
+	else echo "FAIL test-chroma-spare-check: no verdict, see $(CHROMA)/spare_damaged.log"; exit 1; fi
 
 # Metal-only change
 # The routed base with its spares and sign-off parasitics goes in; the revision's routed database, DEF, scan
 # listing and GDS come out.
-$(CHROMA)/stamps/layout: FORCE | $(FLOW)/9_route.odb $(CHROMA)/synth.v $(ECO_PARASITICS)/SS.spef
+$(CHROMA)/stamps/layout: FORCE chroma-spare-check | $(FLOW)/9_route.odb $(CHROMA)/synth.v $(ECO_PARASITICS)/SS.spef
 	$(call stamp,$(FLOW)/9_route.def $(FLOW)/scan_chains.txt $(FLOW)/spares.txt $(CHROMA_SPARES) flow/chroma.tcl \
 		flow/libraries.tcl $(CHROMA_LAYOUT_SDC) constraints/chroma_spares.sdc $(LAYOUT_SDC) $(SDC) tools/eco_stage.tcl,$(ECO_PNR_STAGE))
 
@@ -119,7 +157,7 @@ chroma-equiv: $(CHROMA)/9_route.odb $(CHROMA)/synth.v
 	$(call equiv_run,chroma-equiv,$(CHROMA_CHECKS)/equiv,DB=$(CHROMA)/9_route.odb,flow/chroma_equiv_names.tcl)
 	$(call equiv_verdict,chroma-equiv,$(CHROMA_CHECKS)/equiv)
 
-chroma-own-checks: chroma-check-vt chroma-check-clocks chroma-check-route chroma-scan-sim chroma-xcheck chroma-equiv
+chroma-own-checks: chroma-spare-check test-chroma-spare-check chroma-check-vt chroma-check-clocks chroma-check-route chroma-scan-sim chroma-xcheck chroma-equiv
 
 # Hand-off views, with the LEF's pins checked against the base's
 chroma-views: $(CHROMA)/final.gds

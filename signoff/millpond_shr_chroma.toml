@@ -1,4 +1,5 @@
-include = ["signoff/millpond_shr_chroma.limits.toml", "signoff/millpond_shr_common.toml", "signoff/millpond_shr_bumps.toml"]
+include = ["signoff/millpond_shr_chroma.limits.toml", "signoff/millpond_shr_common.toml", "signoff/millpond_shr_bumps.toml",
+    "signoff/millpond_shr_chroma_spares.toml"]
 design = "chroma/design.json"
 
 # Modes: functional at 1.188 GHz with the spare shadow's crossing, then scan shift. The scan ports get 40% of
@@ -38,10 +39,3 @@ max = 28
 figure = "bench_min_latency_cycles"
 min = 28
 max = 28
-
-# CONTROL bit 2 crosses as bit 0 does, from a spare flop to a spare flop
-[[crossing]]
-scheme = "qualified"
-from = ["spare_14_cfg_flop_0"]
-to = ["spare_14_pix_flop"]
-reason = "the working bit is held while a commit is pending, and the shadow loads only at a frame start that sees the synchronized commit request"
