@@ -102,9 +102,9 @@ close $rows
 
 # SRAM clocks behind their gates
 # Every SRAM clock pin must be driven by its own clock gate. The branch aims the SRAMs 40 ps ahead of the
-# registers' mean. An SRAM may lead by up to 40 ps plus the skew target, and may fall behind the mean by
-# half the skew target, as far as a flop of a tree at its bound can. No path joins two SRAMs, so their
-# spread matters only through each lead, and it is held to the width of that window.
+# registers' mean, and the bounds are a guard band on that aim: up to the skew target more lead, and at most
+# half the skew target behind the mean, since the branch's long wires keep their delay at FF while the
+# registers' tree speeds up. The spread is taken on the same late arrivals and held to the window's width.
 set sram_rows [open $::env(SRAM_ROWS) w]
 lassign [sink_latencies pix_clk] flops srams
 set register_mean 0.0
@@ -124,6 +124,7 @@ foreach sram $srams {
     }
     set lead [expr {$register_mean - $late}]
     lappend leads $lead
+    puts [format "%s %s SRAM lead %6.1f ps %s" $::env(CORNER) $::env(MODE) $lead $name]
     if {$lead < $lead_low || $lead > $lead_high} {
         puts [format "FAIL %s %s: %s leads the registers by %.1f ps, outside %.0f to %.0f ps" \
             $::env(CORNER) $::env(MODE) $name $lead $lead_low $lead_high]
@@ -135,7 +136,7 @@ if {[llength $srams] != 15} {
     set sram_verdict FAIL
     lappend leads 0.0
 }
-set sram_skew [expr {[lindex [lsort -real -index 1 $srams] end 1] - [lindex [lsort -real -index 0 $srams] 0 0]}]
+set sram_skew [expr {[lindex [lsort -real -index 1 $srams] end 1] - [lindex [lsort -real -index 1 $srams] 0 1]}]
 if {$sram_skew > $sram_skew_target} {
     puts [format "FAIL %s %s: SRAM clock skew %.1f ps over %.0f ps" $::env(CORNER) $::env(MODE) $sram_skew \
         $sram_skew_target]

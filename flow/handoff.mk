@@ -163,21 +163,29 @@ test-clock-check: $(CLOCK_DB)
 		echo "FAIL test-clock-check: the delayed clock pin was not caught, see $$delayed.log"; exit 1; \
 	fi
 
-# Delay cells in front of one SRAM's clock gate must put that SRAM behind the registers and fail the run.
+# Three damaged copies must each fail the SRAM rows for their own reason: delay cells ahead of one SRAM's
+# gate (behind the registers), that gate taken onto the clock port (too far ahead), and a buffer between an
+# SRAM and its gate.
 test-sram-clock-check: $(CLOCK_DB)
 	$(call need_file,test-sram-clock-check,$(CLOCK_DB))
 	@rm -rf $(CHECKS_SIGNOFF)/sram_clock_test && mkdir -p $(CHECKS_SIGNOFF)/sram_clock_test
 	@$(call clock_session,$(CHECKS_SIGNOFF)/sram_clock_test/plain,SS,func,$(SDC),)
-	@$(call clock_session,$(CHECKS_SIGNOFF)/sram_clock_test/delayed,SS,func,$(SDC),tests/cases/sram_clock_delay.tcl)
-	@plain=$(CHECKS_SIGNOFF)/sram_clock_test/plain; delayed=$(CHECKS_SIGNOFF)/sram_clock_test/delayed; \
-	cat $$plain.srams $$delayed.srams 2>/dev/null; \
-	if grep -q ' pass$$' $$plain.srams 2>/dev/null && grep -q ' FAIL$$' $$delayed.srams 2>/dev/null \
-		&& [ "$$(cat $$delayed.status 2>/dev/null)" = 1 ] \
-		&& grep -q '^FAIL SS func: u_envelope.u_line_store.g_bank\[0\].u_sram.u_macro/clk leads' $$delayed.log; then \
-		echo "PASS test-sram-clock-check: the delayed SRAM clock falls outside its lead bound, and the run fails"; \
-	else \
-		echo "FAIL test-sram-clock-check: the delayed SRAM clock was not caught, see $$delayed.log"; exit 1; \
-	fi
+	@for case in delay early ungated; do \
+		$(call clock_session,$(CHECKS_SIGNOFF)/sram_clock_test/$$case,SS,func,$(SDC),tests/cases/sram_clock_$$case.tcl); \
+	done
+	@run=$(CHECKS_SIGNOFF)/sram_clock_test; cat $$run/plain.srams $$run/delay.srams $$run/early.srams \
+		$$run/ungated.srams 2>/dev/null; failed=0; \
+	grep -q ' pass$$' $$run/plain.srams 2>/dev/null || { echo "the undamaged layout fails"; failed=1; }; \
+	for entry in "delay:leads the registers by -" "early:leads the registers by [1-9][0-9][0-9]" \
+		"ungated:is driven by BUFx12f"; do \
+		case=$${entry%%:*}; message=$${entry#*:}; \
+		if [ "$$(cat $$run/$$case.status 2>/dev/null)" = 1 ] && grep -q ' FAIL$$' $$run/$$case.srams 2>/dev/null \
+			&& grep -q "^FAIL SS func: u_envelope.u_line_store.g_bank\[0\].u_sram.u_macro/clk $$message" $$run/$$case.log; \
+		then echo "$$case: fails as it must ($$message)"; \
+		else echo "$$case: not caught, see $$run/$$case.log"; failed=1; fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "PASS test-sram-clock-check: each damaged SRAM clock fails its bound, and the run fails"; \
+	else echo "FAIL test-sram-clock-check"; exit 1; fi
 
 # Envelope loop paths
 # Stage 8 of both envelope loops and the D cones of the restart and first-line flags, at SS on a sign-off
