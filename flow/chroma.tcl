@@ -218,12 +218,20 @@ foreach iterm [[pin_net $control_working QN] getITerms] {
 if {$control_address eq "" || $control_address ni [list [pin_net $next_gate A1] [pin_net $next_gate A2]]} {
     error "no CONTROL decode shared by bit 0's read term and its load"
 }
+# The hold term is an AND2 ahead of the D gate, or the two-input term of the D gate itself when that is an
+# AO32, as synthesis gives it since the SRAM clock gates went in.
 set access ""
-foreach iterm [[logic_driver [pin_net $read_flop D]] getITerms] {
+set read_gate [logic_driver [pin_net $read_flop D]]
+set terms {}
+if {[string match AO32x* [[$read_gate getMaster] getName]]} { lappend terms [list $read_gate B1 B2] }
+foreach iterm [$read_gate getITerms] {
     if {![$iterm isInputSignal]} continue
     set gate [driver_of [$iterm getNet]]
-    if {$gate eq "" || ![string match AND2* [[$gate getMaster] getName]]} continue
-    foreach pin {A B} other {B A} {
+    if {$gate ne "" && [string match AND2* [[$gate getMaster] getName]]} { lappend terms [list $gate A B] }
+}
+foreach term $terms {
+    lassign $term gate first second
+    foreach pin [list $first $second] other [list $second $first] {
         set source [source_flop [pin_net $gate $pin]]
         if {[lindex $source 0] ne $read_flop} continue
         set inverter [driver_of [pin_net $gate $other]]

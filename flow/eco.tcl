@@ -250,8 +250,12 @@ proc join_chain {flop reference} {
     dict for {chain names} $chains {
         set index [lsearch -exact $names [$reference getName]]
         if {$index < 0} continue
+        set protected ""
         if {$index + 1 < [llength $names]} {
-            set next [[instance [lindex $names [expr {$index + 1}]]] findITerm SI]
+            set following [instance [lindex $names [expr {$index + 1}]]]
+            # A spare flop keeps dont_touch; it is lifted only while its scan input is moved.
+            if {[$following isDoNotTouch]} { set protected $following; $following setDoNotTouch 0 }
+            set next [$following findITerm SI]
             set into [$next getNet]
             $next disconnect
         } else {
@@ -263,6 +267,7 @@ proc join_chain {flop reference} {
         set output [pin_net $flop QN]
         $next connect $output
         touch $output
+        if {$protected ne ""} { $protected setDoNotTouch 1 }
         dict set chains $chain [linsert $names [expr {$index + 1}] [$flop getName]]
         return $chain
     }
