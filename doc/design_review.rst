@@ -121,3 +121,63 @@ C5    low       "31 um by 22.4 um, 12 columns, 7 rows" is ambiguous   Points at 
                 (7 x 22.4 um exceeds the core; corners give 25
                 islands, centres 40).
 ====  ========  ====================================================  ==========================================  ===================================
+
+SRAM clock gating
+-----------------
+
+The plan to gate the SRAMs' clocks was read against the project at release 1.2 before it was written into
+the specification and the Layout flow note (P rows). The plan as written was then read once more (Q rows).
+
+====  ========  ====================================================  ==========================================  ===================================
+id    severity  failing case                                          fix                                         covered by
+====  ========  ====================================================  ==========================================  ===================================
+P1    high      An ``ICGx1`` at the channel foot would drive the      The gate takes the pin buffer's place       The own clock check's SRAM lead at
+                84 um climb and the 25 fF pin, about 40 fF, with a    beside each clock pin, as an LVT            each corner on the routed base and
+                200 ps slew against the 60 ps limit. Ahead of each    ``ICGx8DC`` with the drive of the old       grade (``make check-clocks``),
+                pin buffer it adds 40 to 45 ps at SS, which the       ``BUFx12f``. The Layout flow note derives   shown failing with delay cells
+                branch can't win back, and the SRAM lead falls to     the new lead and the check's bound (-21 to  ahead of one gate
+                about -4 to +30 ps, with more hold cells at the       82 ps).                                     (``make test-sram-clock-check``),
+                line store's channel mouths.                                                                      sign-off hold at FF, and the power
+                                                                                                                  record's hold cells and congestion
+P2    medium    Goals of 80 and 84 mW would pass with two macros      Goals of 74 mW for the base and both        Sign-off's power goal on all four
+                left ungated, since each free-running macro costs     revisions and 78 mW for the grade.          levels, and the power record's
+                about 3 mW.                                                                                       access counts against each gate's
+                                                                                                                  enabled clocks
+P3    medium    The chroma-bypass revision names release 1.2's        ``make chroma-spare-table`` writes the      ``make chroma-spare-check`` ahead of
+                spares in committed files. Islands are numbered by    table, the constraints and the crossing     the revision's layout, shown failing
+                place, so one more island on the rebuilt base would   entry from the rebuilt base, and the        on a table that names another spare
+                shift every index, and the change would stop on a     revision's layout stops where the           (``make test-chroma-spare-check``),
+                name that is no spare, or the crossing bound would    committed files and the base's spares       and the revision's sign-off timing
+                land on an unused spare.                              disagree.                                   and crossings
+P4    low       With a macro gated, ``rd_out`` holds across idle      The holders stay, on area and power         The base's mutant check under the
+                clocks. A mutant that keeps a read-data holder        grounds (specification, section "Power").   locked bench; a survivor of this
+                loading then changes no output, the prover can't      A survivor of this kind is listed in        kind goes into ``tb/pending`` with
+                clear it since the macro is cut out, and the base's   ``tb/pending`` with its case.               its case
+                bench is locked.
+Q1    medium    The lower lead bound (-21 ps) was said to be as far   The bounds are stated as a guard band       Layout flow note, section "SRAM
+                as a flop of a tree at its skew bound can be behind   chosen around the branch's aim, not as      clock gates", and the comment in
+                the mean. Skew is a range, so a flop can be almost    timing limits, which sign-off judges on     ``flow/check_clocks.tcl``
+                the whole range away: on the clock tree stage one     the paths themselves.
+                flop is 20.8 ps ahead of the mean with 31.8 ps of
+                skew at SS.
+Q2    medium    The damaged case (four delay cells, 385 ps behind)    Two more cases, each failing only the SRAM  ``make test-sram-clock-check``:
+                also fails the insertion bound, and no case reaches   rows: the gate taken onto the clock port    delay, early and ungated cases on
+                the upper lead bound or a pin not driven by a gate.   (173 ps ahead) and a buffer between an      the routed base. A gate left at
+                                                                      SRAM and its gate. A gate left at the       ``ICGx1`` is caught by sign-off's
+                                                                      RTL's ``ICGx1`` gives a 432 ps slew, which  clock check, not by the own check
+                                                                      sign-off's clock check fails (60 ps).
+Q3    low       The spread took the latest late arrival against the   The spread is taken on late arrivals, as    ``make check-clocks`` on the routed
+                earliest early one (43.5 ps at SS against a 30.4 ps   the leads are.                              base and grade
+                range of leads), so leads inside the window could
+                fail the spread bound that is said to follow from it.
+Q4    low       The lead table did not match the clock tree stage     The table is taken again from the routed    Layout flow note, section "SRAM
+                that it cited and left out 8 of the 15 SRAMs.         base, every group in it, with release       clock gates"
+                                                                      1.2's routed base beside it.
+Q5    low       The sizing figures disagreed with the Liberty: the    Figures from a timing session on the kit's  Layout flow note and the comment
+                chosen gate rises 2.6 ps after the ``BUFx12f`` (not   Liberty at SS, 40 ps input slew, 30 fF.     in ``flow/clock_tree.tcl``
+                0.4 ps), and ``ICGx1`` gives a 568 ps slew into
+                40 fF (not 200 ps).
+Q6    low       The specification cited a power record that did not  The power record under ``runs/`` holds the  Power record; each SRAM's gated
+                exist, with 57,960 accessed clocks where the script   breakdown before and after and the counts   clock edges equal its accessed
+                gives 57,940.                                         (57,940).                                   clocks on base sign-off run 12
+====  ========  ====================================================  ==========================================  ===================================

@@ -329,13 +329,63 @@ are balanced with the rest, and a gate whose registers hang directly on its outp
 every register has a tree.
 
 The SRAMs are taken off the clock before the tree is built, since the tree builder would give them a tree
-of their own, far ahead of the registers. Afterwards they get a branch of their own: a trunk buffer beside
-the root, one buffer for each group of three or four neighbouring SRAMs at the foot of their channels, and
-one buffer beside each SRAM's clock pin. That pin lies at the top of the macro and loads 25 fF, so it must
-end a short wire. Hung on the stubs of the tree, the 80 um climb to the pin put the SRAMs up to 60 ps
-behind the registers. The trunk takes its input from the clock net (port, root or first level) whose arrival
-brings the SRAMs closest to 40 ps ahead of the registers' mean, so that their inputs need few hold cells.
-``build/flow/reports/sram_clocks.txt`` lists the lead of each SRAM.
+of their own, far ahead of the registers. Each SRAM is clocked through its own clock gate (``u_macro_gate``
+in ``sram_256x128``, specification section "Power"), and it is the gate's clock input that is taken off.
+Afterwards the SRAMs get a branch of their own: a trunk buffer beside the root, one buffer for each group of
+three or four neighbouring SRAMs at the foot of their channels, and each SRAM's gate beside its clock pin.
+That pin lies at the top of the macro and loads 25 fF, so it must end a short wire. Hung on the stubs of
+the tree, the 80 um climb to the pin put the SRAMs up to 60 ps behind the registers. The trunk takes its
+input from the clock net (port, root or first level) whose arrival brings the SRAMs closest to 40 ps ahead
+of the registers' mean, so that their inputs need few hold cells. ``build/flow/reports/sram_clocks.txt``
+lists the lead of each SRAM.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+The gate takes the place of the pin buffer that stood beside each SRAM's clock pin up to release 1.2, with
+the drive of one. The RTL's ``ICGx1`` can't drive the pin: into 30 fF at SS it gives a 432 ps slew (572 ps
+into 40 fF, about what the 84 um climb and the pin load from the channel's foot), against the 60 ps clock
+slew limit. Placed ahead of each pin buffer instead, it would add a stage of about 40 ps at SS, which the
+branch can't win back, since its trunk already takes the port net. So the layout gives each SRAM's gate the
+master ``ICGx8DC_ASAP7_75t_L`` and moves it to the pin buffer's old place. Into 30 fF at SS, from a 40 ps
+input slew, its output rises 2.6 ps after that of the LVT ``BUFx12f`` that it replaces, with a 48 ps
+slew against 38 ps. The RVT ``ICGx5p33DC`` would take 25.6 ps more. The gate's clock pin loads 5.7 fF
+against the buffer's 2.3 fF, on the group buffers' nets.
+
+The enable of each gate is computed by the store's logic in the clock before the edge that it lets through
+and climbs the channel as a data net. The gate's own clock-gating check (setup and hold of ``ENA`` against
+the rising ``CLK``, from the cell's Liberty) times it in both modes and at both corners, with no exception.
+``SE`` is on the ``scan_en`` tree like every other gate's.
+
+The lead of each SRAM on the registers' mean in ps, from the own clock check (``make check-clocks``,
+derates off) on the routed base of sign-off run 12, with release 1.2's routed base (run 11) beside it:
+
+==========================  ============  ============  ============  ============  ============
+SRAMs                       SS, 1.2       SS            TT            FF, 1.2       FF
+==========================  ============  ============  ============  ============  ============
+line store, banks 0 to 3    45.1 to 46.1  38.7 to 39.4  17.1 to 17.8  14.6 to 15.5  4.1 to 4.8
+line store, banks 4 to 7    56.3 to 56.9  48.8 to 49.3  26.7 to 27.3  24.7 to 25.3  13.3 to 13.9
+coarsest, coarse 0 and 1    67.0 to 67.7  62.7 to 63.7  40.2 to 41.2  35.1 to 35.7  26.9 to 28.0
+coarse banks 2 to 5         54.7 to 55.5  46.6 to 47.3  24.5 to 25.2  23.1 to 23.9  11.1 to 11.8
+==========================  ============  ============  ============  ============  ============
+
+The gates cost the SRAMs 4 to 8 ps of lead at SS and 8 to 12 ps at FF, from the 2.6 ps of the cell and
+the larger clock pins on the group nets. The lead shrinks toward the fast corner because the branch's long
+wires keep their delay while the registers' tree, mostly cells, gets faster. The SRAMs' inputs need 50 ps
+of hold, checked at FF, so the smaller lead there shows up as hold cells (power record under ``runs/``),
+and their setup is checked at SS.
+
+The own clock check reads every SRAM clock pin behind its gate at each corner and mode. It fails where a
+pin is not driven by a clock gate, where a lead falls outside -21 to 82 ps, or where the SRAMs' late
+arrivals spread by more than 103 ps. These bounds are a guard band chosen around the branch's aim, not
+timing limits, which sign-off judges on the paths themselves. The aim is 40 ps ahead of the registers'
+mean. An SRAM may lead by up to the tree's skew bound (42 ps) more, and may fall behind the mean by half
+that bound, because at FF the branch's wires keep their delay while the registers' tree speeds up. The
+spread bound is the window's width. The 1.25 GHz grade applies -20 to 80 ps from its 40 ps skew bound.
+``make test-sram-clock-check`` damages one SRAM's clock three ways and sees each fail for its own reason:
+four delay cells ahead of its gate (``tests/cases/sram_clock_delay.tcl``, 368 ps behind the registers),
+the gate taken onto the clock port (``sram_clock_early.tcl``, 173 ps ahead) and a buffer between the SRAM
+and its gate (``sram_clock_ungated.tcl``).
 
 The constraints are then read again with ``clock_tree_built`` set, so the port budgets count from the mean
 clock arrival. Setup is repaired at the slow corner, and hold at the fast corner with a margin of 10 ps,

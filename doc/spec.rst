@@ -213,6 +213,16 @@ every SRAM at most one access in a clock; ``sram_256x128`` asserts this. The
 coarsest SRAM is accessed at most four times per 32 clocks. Every access of a line
 ends within 31 clocks after its last beat, before the next line can start.
 
+Every SRAM sits in the wrapper ``sram_256x128``, which takes a read request and
+a write request, each with its address, and gives the read data. The macro's
+clock passes a clock gate (``u_macro_gate``) that is enabled in exactly the
+clocks whose edge carries a read or a write, and the macro's ``ce_in`` is the
+same signal. The read data leave the macro after the edge of the read and are
+loaded into the wrapper's holder at the next edge, through a second gate
+(``u_holder_gate``) enabled by the registered read request. The holder keeps
+them until the next read, so the stores see them one clock after the read, as
+before the gates, and for as long as they need them (section "Power").
+
 Upsampler
 ---------
 
@@ -430,9 +440,64 @@ Clock gating and scan
 
 Clock gates (``ICGx1_ASAP7_75t_R`` inside ``clock_gate``) sit on the working and
 shadow banks, the line store's write register, the pyramid and the upsampler's
-coarse registers, with ``scan_en`` as their test enable. Ten scan chains are
+coarse registers, the SRAMs and their read-data holders (section "Power"), with
+``scan_en`` as their test enable. The layout gives each SRAM's gate the drive of
+a clock buffer (Layout flow note, section "SRAM clock gates"). Ten scan chains are
 stitched after placement, 0 to 7 on ``pix_clk`` and 8 and 9 on ``cfg_clk``. Scan
 flops (``SDFHx1``) have only QN, so the chains invert.
+
+Power
+-----
+
+Power is the workload's (four 640 x 36 frames, 58,480 clocks at 841.7 ps) with
+the SRAMs' typical view, so every figure here is an estimate. The sign-off
+configuration adds 2.5 mW for every SRAM (2.63 mW in the 1.25 GHz grade) for
+what the macro's view leaves out; that part is 37.5 mW, and no design change
+moves it.
+
+The SRAM's view charges 1.345 pJ on each edge of its clock pin whatever
+``ce_in`` holds: 3.2 mW a macro at 1.188 GHz, 47.9 mW for the fifteen. The
+store schedule (section "Store schedule") gives a line-store bank one read and
+one write in 16 clocks and the coarse SRAMs fewer, so most of those edges carry
+no access. Each SRAM's clock is therefore gated in its wrapper:
+
+=====================  ===================================  ================================
+gate                   enable, computed in the clock before  test enable
+                       the edge that it lets through
+=====================  ===================================  ================================
+``u_macro_gate``       read request or write request         ``scan_en``
+``u_holder_gate``      read request, registered              ``scan_en``
+=====================  ===================================  ================================
+
+Both are the project's ``clock_gate`` (an integrated clock gate with a latch
+that is open while the clock is low). ``scan_en`` opens both in shift mode, so
+that every holder flop shifts; in capture and in functional mode only the
+enables count. The holders stay: they give the stores their fixed one-clock
+return, and a register stage somewhere is needed for it. Moved ahead of the
+macro, it would need the write data delayed as well (128 bits against the
+holder's 128), so it would cost as many flops and gain nothing; gated, the
+holders' 1,568 flops draw clock power only in the clock after a read, about 4% of
+clocks on the workload.
+
+From the access counts of base sign-off run 11 (power record under ``runs/``),
+the estimate is:
+
+=======================================  =========  ==========
+part                                     before     after
+=======================================  =========  ==========
+SRAM clock pins (57,940 of 877,200        47.9 mW    3.2 mW
+SRAM clocks carry an access, 6.6%)
+SRAM read-data holders                    2.1 mW     0.1 mW
+the thirty new gates                      --         0.5 mW
+rest of the block                         28.2 mW    28.2 mW
+configured SRAM power (2.5 mW x 15)       37.5 mW    37.5 mW
+total                                     115.7 mW   69.5 mW
+=======================================  =========  ==========
+
+For the 1.25 GHz grade the same counts give 122.1 mW before and about
+73.4 mW after. Nothing at the ports or in the registers changes: the output
+stream is bit- and clock-identical, with the latency of 28 clocks for every
+beat and two pixels every clock.
 
 Floorplan
 ---------

@@ -75,7 +75,7 @@ clocks) and compared every output in every cycle, with no difference.
   full-resolution envelopes. The pyramid samples beats ``4i``, and the last beat
   of a legal line is never one of them.
 
-``rtl/coarsest_store.sv:16``, the colliding read is no longer dropped.
+``rtl/coarsest_store.sv:17``, the colliding read is no longer dropped.
   Only an illegal raster brings a read and a write of the coarsest SRAM into one
   clock, and the changed read data then feed only that frame, whose content is
   unspecified. Every coarsest word that a legal frame uses is written on its own
@@ -123,6 +123,29 @@ control output after reset (``make xcheck``), the SLVT share and the clock skew
 and insertion at every corner and mode (``make check-vt``, ``make
 check-clocks``) and the floorplan and scan targets (``make check-floorplan``).
 ``make test-own-checks`` shows each of them failing on a damaged input.
+
+SRAM clock gates
+----------------
+
+The SRAM clock gates and the holders' gates (specification, section "Power") change no output, so the
+locked bench runs on them unchanged and passes on the RTL, on the synthesized netlist and on the laid-out
+netlist from three random starts and from all ones (base sign-off run 12, gatesim). The mutant check of
+that run catches the same mutants as release 1.2 and leaves the same four survivors, described above.
+One drawn mutant in the wrapper, a read request stuck at 1 in the macro's access term, is set aside by the
+mutant check's rule for a RAM's idle pins: it clocks the macro on idle clocks and reads a word that no
+holder loads.
+
+Each SRAM gate's enabled clocks were compared with the SRAM's accesses on the workload run. The gated
+clock reaches each SRAM in exactly the clocks with ``ce_in`` high, 57,940 of 877,200 in all (power record
+under ``runs/``).
+
+A hand mutant that ties the holder's gate enable to 1 survives the bench. With the macro gated, ``rd_out``
+changes only at an access, so a holder that loads in every clock differs from the design's only after a
+write that follows a read. In a line-store bank that write is of the same word, nine clocks after its
+read, and the macro's view returns the old word on a write, so the holder keeps its value. In the coarse
+and coarsest stores a write to another word does change such a holder, and the bench shows no output that
+uses the holder before the next read. That was seen in simulation and not proved. No mutant of this kind
+was drawn by the mutant check, so nothing is listed as pending.
 
 Split-quadrant revision
 -----------------------

@@ -1,0 +1,119 @@
+SRAM clock gating
+=================
+
+On the sustained workload the fifteen SRAMs drew most of the block's power, and nearly all of it on their
+clock pins: the SRAM's typical view charges 1.345 pJ on each edge of ``clk`` whatever ``ce_in`` holds, while
+the store schedule gives each SRAM an access in a few percent of the clocks. Release 1.3 gates each SRAM's
+clock and its read-data holder's clock in the wrapper (specification, section "Power") and gives each SRAM
+gate the place of the old pin buffer on the SRAM clock branch (Layout flow note, section "SRAM clock
+gates"). Power rests on the SRAM's typical-only view and on the configured 2.5 mW a macro (2.63 mW in the
+grade), so every figure here is an estimate.
+
+Figures come from release 1.2's sign-off runs (base run 11, split-quadrant run 8, chroma-bypass run 2,
+grade run 6) and from the gated layouts' sign-off runs (base run 12, split-quadrant run 9, chroma-bypass
+run 3, grade run 7), read with ``flow/power_breakdown.py`` from each run's ``power/instances.tsv``,
+``power/macro0.lib``, ``activity/activity.tcl`` and ``report.json``.
+
+Where the power went
+--------------------
+
+==========================================  ==============  ==============  ==============  ==============
+part, mW                                    base, 1.2       base, 1.3       grade, 1.2      grade, 1.3
+==========================================  ==============  ==============  ==============  ==============
+SRAM clock pins                             47.92           3.17            50.44           GRADE_PINS
+SRAM other pins, output nets, leakage       2.14            2.00            2.16            GRADE_OTHER
+SRAM configured power (x 15)                37.50           37.50           39.45           39.45
+clock tree buffers                          5.16            4.42            5.63            GRADE_TREE
+clock gates (all)                           0.02            0.08            0.02            GRADE_GATES
+registers: SRAM read-data holders           2.14            0.14            2.25            GRADE_HOLD
+registers: the rest                         12.03           12.06           15.16           GRADE_REGS
+combinational logic, hold cells, spares     8.75            8.55            9.36            GRADE_COMB
+standard-cell leakage                       0.07            0.06            0.07            GRADE_LEAK
+total (``power_mw``)                        115.74          67.99           122.06          GRADE_TOTAL
+goal                                        none            74              none            78
+==========================================  ==============  ==============  ==============  ==============
+
+The SRAMs' clock pins took 47.9 of the base's 115.7 mW before the gates. The rest of the SRAMs' own figure
+is 0.04 mW on their other pins, 0.17 mW on the read-data nets and 1.93 mW of leakage. The configured
+37.5 mW is added by sign-off to every SRAM and no design change moves it. The read-data holders (1,568
+flops, loaded through a hold multiplexer) were the largest group of registers at 2.1 mW, all of it clock.
+The registers by unit are otherwise unchanged: upsampler 3.1, pixel delay 2.5, position 2.2, envelope 1.7,
+curves 1.4, gain 0.6 and video input 0.5 mW.
+
+Accesses against gated edges
+----------------------------
+
+The accessed clocks are the clocks with ``ce_in`` high on the workload run (four 640 x 36 frames, 58,480
+clocks), and the edges are those that reach each SRAM's clock pin. Before the gates every SRAM saw all
+58,480 edges.
+
+================================  ==========  ===========  ==============
+SRAM                              accessed    edges, 1.2   edges, 1.3
+================================  ==========  ===========  ==============
+line store, each of banks 0-7     5,680       58,480       5,680
+coarse bank 0                     3,044       58,480       3,044
+coarse bank 1                     3,040       58,480       3,040
+coarse bank 2                     2,324       58,480       2,324
+coarse bank 3                     2,320       58,480       2,320
+coarse banks 4 and 5, each        720         58,480       720
+coarsest                          332         58,480       332
+all fifteen                       57,940      877,200      57,940
+================================  ==========  ===========  ==============
+
+Every gate lets through exactly the accessed clocks: 6.6% of the SRAM clock edges remain.
+
+Estimate and measurement
+------------------------
+
+The specification's estimate for the base was 69.5 mW and sign-off measures 67.99 mW. The SRAM clock pins
+and the holders came out as estimated (3.17 and 0.14 mW). The difference is in three places that the
+estimate left out or overstated. The fifteen pin buffers that the gates replaced no longer toggle, so the
+clock tree draws 0.74 mW less. The read data now change only after an access, which takes 0.14 mW off the
+SRAMs' output nets. Combinational logic draws 0.2 mW less, of which the holders' 1,668 hold
+multiplexers, now gone, account for 0.03 mW (the rest was not traced). The thirty new gates draw 0.06 mW,
+where 0.5 mW was allowed.
+
+The four layouts
+----------------
+
+========================  ================  ================  ================  ================
+figure, 1.2 / 1.3         base              split-quadrant    chroma-bypass     1.25 GHz grade
+========================  ================  ================  ================  ================
+setup at SS               +25.3 / +18.8 ps  +25.3 / ECO_SETUP +25.3 / CH_SETUP +14.7 / GR_SETUP
+hold at FF                +7.5 / +7.1 ps    +7.6 / ECO_HOLD   +7.3 / CH_HOLD    +8.9 / GR_HOLD
+hold cells                1,171 / 1,004     ECO_HC            CH_HC             922 / GR_HC
+cells placed              56,832 / 53,441   ECO_CELLS         CH_CELLS          GR_CELLS
+utilization               54.1 / 53.7%      ECO_UTIL          CH_UTIL           GR_UTIL
+power                     115.7 / 68.0 mW   ECO_POWER         CH_POWER          GR_POWER
+IR drop (worst net)       1.48 / 0.83%      ECO_IR            CH_IR             GR_IR
+SLVT share                10.3 / 10.3%      ECO_SLVT          CH_SLVT           GR_SLVT
+pix_clk skew at SS        34.6 / 34.9 ps    ECO_SKEW          CH_SKEW           GR_SKEW
+SRAM lead at SS           45.1-67.7 /       ECO_LEAD          CH_LEAD           GR_LEAD
+                          38.7-63.7 ps
+========================  ================  ================  ================  ================
+
+Setup, hold, cells, utilization, power and IR drop are sign-off's. Hold cells count the ``hold*``
+instances in ``power/instances.tsv``. The SLVT share is ``make check-vt``'s, and the skew and the SRAM lead
+are ``make check-clocks``'s (derates off), all on the same layouts.
+
+Hold cells and congestion
+-------------------------
+
+The gates cost the SRAMs 4 to 8 ps of lead at SS and 8 to 12 ps at FF (Layout flow note, section "SRAM
+clock gates"), so their inputs' hold margin at FF shrank. Hold repair still needed fewer cells than
+before, 378 at the clock tree stage against 449, and 1,004 in all against 1,171. The cause of the drop
+was not traced path by path. Global routing used 8.58% of the resources
+against 8.63%, with no overflow. Its tightest gcell went from 96% at (70.7, 59.3) um, below the line store,
+to 98% at (273.6, 62.7) um, below the coarse store, both short of the channel mouths.
+
+Power also took the IR drop down, from 1.48% to 0.83% of the supply on the worst net, since the drop is
+computed at the measured power.
+
+Open
+----
+
+- Power rests on the SRAM's typical-only view and the configured 2.5 mW a macro (2.63 mW in the grade).
+  A characterised SRAM view can move the figures, in either direction.
+- A hand mutant that keeps the holder's gate enabled (``u_holder_gate`` enable at 1) survives the locked
+  bench, as the design review's finding P4 expects (verification note, section "SRAM clock gates"). No
+  such mutant was drawn by sign-off's mutant check.
