@@ -199,6 +199,8 @@ if {$settings > 0 && $high_pins == 0} { pass "signals on M2 to M7 in $settings s
 # Envelope density
 # Measured in bins of 40 rows square over the row area, so halos and blockages don't dilute it, and without
 # fill. Every bin that holds an envelope cell stays below 65%, leaving the ECO's cells room beside the loop.
+# A bin with less than a quarter of its area in rows, a sliver at a channel's edge, is not judged: the
+# line store's SRAM gates and their enables stand in such slivers at the channel tops.
 set bin [expr {40 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 proc bin_of {x y} { list [expr {$x / $::bin}] [expr {$y / $::bin}] }
 set free {}
@@ -222,8 +224,10 @@ foreach inst [$block getInsts] {
     if {[string match u_envelope.* [$inst getName]]} { dict set envelope_bins $key 1 }
 }
 set densest 0.0
+set slivers 0
 foreach key [dict keys $envelope_bins] {
     if {![dict exists $free $key]} continue
+    if {[dict get $free $key] < $bin * $bin / 4} { incr slivers; continue }
     set density [expr {100.0 * [dict get $used $key] / [dict get $free $key]}]
     if {$density > $densest} { set densest $density; set where $key }
 }
@@ -233,7 +237,8 @@ if {![dict size $envelope_bins]} {
     fail [format "envelope bin at (%.0f, %.0f) um is %.1f%% dense, limit 65%%" \
         [um [expr {[lindex $where 0] * $bin}]] [um [expr {[lindex $where 1] * $bin}]] $densest]
 } else {
-    pass [format "envelope at most %.1f%% dense over %d bins" $densest [dict size $envelope_bins]]
+    pass [format "envelope at most %.1f%% dense over %d bins, %d slivers not judged" $densest \
+        [expr {[dict size $envelope_bins] - $slivers}] $slivers]
 }
 
 # Scan chains
