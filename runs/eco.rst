@@ -104,3 +104,23 @@ and 420 ps of insertion at every corner and mode, every floorplan target met wit
 ... on ``pix_clk`` and 914/914 on ``cfg_clk``, the scan shift through all ten chains (chain 2 inverts, with
 its odd length), the reset X check on the patched RTL, and the own equivalence proof of the routed
 revision against the patched RTL in 28 s.
+
+On the gated base (release 1.3)
+-------------------------------
+
+The base was rebuilt with the SRAM clock gates (power record under ``runs/``), and the ECO ran on it with
+one edit. Its scan step puts each new flop behind its reference flop and moves the next flop's ``SI`` onto
+the new flop's output. On the rebuilt base, the flop after ``control_shadow`` in its chain is a spare flop,
+which keeps ``dont_touch``, and the router refused the disconnect (ODB-0370). The scan step now lifts
+``dont_touch`` on that flop for the reconnection alone and sets it again. No query changed.
+
+Split-quadrant sign-off run 9 (commit ``676a418``, with ``--record``) counts 27 cells added, 0 moved,
+removed or resized, 84 nets rerouted, chains of 1,297 and 918 flops, setup +18.8 ps at SS, hold +7.5 ps at
+FF and 67.99 mW on the workload. Every check passed but the equivalence check, which left one register's
+next state undecided: ``u_upsampler.max_low[0][1][1][16]``, bit 16 of an 8 x 14 product that the base's
+netlist and the patched RTL's netlist build in different ways. The check stops at 50,000 conflicts, and
+``patience = 4`` in a copy of the configuration left that limit as it was. Run on the check's own remaining
+miter (``equiv/abc.rest.aig``), ``yosys-abc`` with ``&fraig -x -C 2000000`` reduces it to nothing, and the
+own equivalence proof of the routed revision against the patched RTL (``make eco-equiv``) passes in 45 s.
+The item stays open in ``signoff/pending`` as a limit of the sign-off command, with the own proof standing
+in.
