@@ -123,7 +123,8 @@ chroma-check-vt: $(CHROMA)/9_route.odb
 	@$(MAKE) --no-print-directory check-vt VT_DB=$(CHROMA)/9_route.odb CHECKS_SIGNOFF=$(CHROMA_CHECKS)
 
 chroma-check-clocks: $(CHROMA)/9_route.odb
-	@$(MAKE) --no-print-directory check-clocks CLOCK_DB=$(CHROMA)/9_route.odb CHECKS_SIGNOFF=$(CHROMA_CHECKS)
+	@$(MAKE) --no-print-directory check-clocks CLOCK_DB=$(CHROMA)/9_route.odb CHECKS_SIGNOFF=$(CHROMA_CHECKS) \
+		SHIFT_SDC=constraints/shift_chroma.sdc
 
 # Floorplan, scan and spare targets, with the spares that the change uses exempt from the tie rule
 chroma-check-route: $(CHROMA)/9_route.odb
@@ -163,7 +164,8 @@ chroma-own-checks: chroma-spare-check test-chroma-spare-check chroma-check-vt ch
 chroma-views: $(CHROMA)/final.gds
 	@$(MAKE) --no-print-directory revision-views VIEWS=build/views/chroma_bypass VIEWS_DB=$(CHROMA)/9_route.odb \
 		VIEWS_GDS=$(CHROMA)/final.gds VIEWS_RTL=$(CHROMA_SRC)/rtl CHECKS_SIGNOFF=$(CHROMA_CHECKS) \
-		VIEWS_SDC=$(CHROMA_SDC) MODEL_SDC_SOURCES="constraints/func.sdc constraints/chroma_spares.sdc"
+		VIEWS_SDC=$(CHROMA_SDC) SHIFT_SDC=constraints/shift_chroma.sdc \
+		MODEL_SDC_SOURCES="constraints/func.sdc constraints/chroma_spares.sdc"
 	@$(MAKE) --no-print-directory revision-views
 	python3 flow/lef_pins.py build/views/base/$(TOP).lef build/views/chroma_bypass/$(TOP).lef
 

@@ -283,9 +283,11 @@ figure.
 Cost
 ~~~~
 
-The base has 49 islands: 735 logic spares, 49 tie cells and 23 flops, 807 cells or 1.4% of the routed
-base's 56,832 cells (fill, taps and SRAMs aside), and 77 um2, 0.14 points of utilization on a 56,370 um2
-core (the own floorplan check counts them).
+The base has 55 islands since release 1.3 (49 before): 825 logic spares, 55 tie cells and 23 flops, 903
+cells or 1.7% of the routed base's 53,441 cells (fill, taps and SRAMs aside), and 85 um2, 0.15 points of
+utilization on a 56,370 um2 core (the own floorplan check counts them). The grid islands stayed at 33,
+and coverage took 14 islands where it took 8, since the gated base places its registers differently. The
+grade has 51 islands (34 grid, 9 coverage).
 
 Protection
 ~~~~~~~~~~

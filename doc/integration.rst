@@ -125,14 +125,14 @@ order.
 Spare cells and metal-only changes
 ----------------------------------
 
-The base carries 49 islands of spare cells over its logic area, listed with their cells and places in
+The base carries 55 islands of spare cells over its logic area, listed with their cells and places in
 ``build/flow/spares.txt`` (Layout flow note, section "Spare cells"). Each island holds 15 logic spares
 (inverters, NAND2, NOR2, AND2, OR2, AO21, AO22, AO32, OA21 and two buffers) and a tie cell that ties all
 their inputs; 16 islands also hold a ``pix_clk`` spare flop and four a ``cfg_clk`` one, 23 flops in all,
 each on an ungated branch of its clock's tree and on a scan chain. Every register has an island within
 40 um. Islands are denser beside the register port, the parameter bank and the output stage. The spares
 are ``dont_touch`` and fixed, so they stand in every revision and in the grade where the base has them
-(the grade has its own 52 islands, placed by the same rules).
+(the grade has its own 51 islands, placed by the same rules).
 
 A change in metal alone is applied to the routed base as ``flow/chroma.tcl`` applies CONTROL bit 2: take
 the spares nearest the logic to be changed from the tie net, reconnect their pins and the pins they join,
@@ -152,6 +152,23 @@ a strap of each net every 10 um). With these bumps the base drops 1.26% (VDD) an
 sign-off run 5, against a limit of 3%. A chip that feeds the block from fewer bumps or from the mesh edge
 must run its own drop analysis.
 
+Power
+-----
+
+On the sustained workload the base draws 68.0 mW at TT (base sign-off run 12), against 115.7 mW in release
+1.2. Each SRAM's clock now passes a clock gate that opens only in the clocks that carry a read or a write,
+and the SRAMs' read-data holders are gated the same way (specification, section "Power"). Nothing at the
+ports or in the registers changed: the pins, the register map, the output stream, the 28-clock latency and
+the LEF pins are those of release 1.2.
+
+A chip's power budget should take for each SRAM the 2.5 mW that the sign-off configuration adds (2.63 mW
+at 1.25 GHz), 0.13 mW of leakage, and 3.2 mW (3.36 mW at 1.25 GHz) times the share of clocks in which it is
+accessed. On the workload that share is 9.7% for each line-store bank, 1.2% to 5.2% for the coarse banks
+and 0.6% for the coarsest SRAM, so a line-store bank draws about 2.9 mW and the fifteen together 42.7 mW.
+The store schedule gives a line-store bank at most one read and one write in 16 clocks (12.5%), which
+bounds it at 3.0 mW. The rest of the block draws 25.3 mW on the same run, 4.5 mW of it in the clock
+tree's buffers and gates.
+
 Timing views and corners
 ------------------------
 
@@ -169,8 +186,8 @@ These figures rest on views that are not characterised, and must be read as esti
 - every path that starts or ends at an SRAM pin, because the SRAM has a typical view only, used at every
   corner with a cell-delay derate of 0.90 early and 1.10 late,
 - the static IR drop, which counts 2.5 mW for every active SRAM,
-- the block's power (115.8 mW on the sustained workload in sign-off run 5 of the base), of which 87.6 mW is
-  the SRAMs' from the same typical view,
+- the block's power (68.0 mW on the sustained workload in base sign-off run 12), of which 42.7 mW is the
+  SRAMs', from the same typical view and the configured 2.5 mW a macro,
 - the SRAMs in the GDS, which are empty abstracts as in every stock ASAP7 block.
 
 1.25 GHz speed grade

@@ -2,7 +2,7 @@ include = ["signoff/millpond_shr_chroma.limits.toml", "signoff/millpond_shr_comm
     "signoff/millpond_shr_chroma_spares.toml"]
 design = "chroma/design.json"
 
-# Modes: functional at 1.188 GHz with the spare shadow's crossing, then scan shift. The scan ports get 40% of
+# Modes: functional at 1.188 GHz, then scan shift, each with the spare shadow's crossing. The scan ports get 40% of
 # the period in functional mode.
 [[mode]]
 name = "func"
@@ -10,7 +10,7 @@ sdc = ["constraints/func_chroma.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift_chroma.sdc"]
 
 [[timing.port]]
 name = "scan_*"
