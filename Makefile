@@ -53,8 +53,9 @@ synth: $(FLOW)/synth.v
 # Each stage reads the database of the one before and writes its own, with a DEF beside it.
 LAYOUT_ENV = BUILD=$(FLOW) NETLIST=$(FLOW)/synth.v SDC=$(LAYOUT_SDC) PIN_TABLE=$(PIN_TABLE)
 
-# The base places its pins; a layout that must keep them names the table of the base's pins here.
-PIN_TABLE ?=
+# Every layout takes its pins from the table of the pins that the base's pin placer gave it up to release
+# 1.2, so that the pins stay put when the netlist changes (the placer follows the netlist).
+PIN_TABLE ?= grade/base_pins.txt
 STAGE_INPUTS_floorplan = $(PIN_TABLE)
 STAGE_INPUTS_spares = flow/spare_plan.tcl
 STAGE_INPUTS_detail_route = flow/spare_list.tcl $(FLOW)/spares.txt

@@ -283,11 +283,10 @@ figure.
 Cost
 ~~~~
 
-The base has 55 islands since release 1.3 (49 before): 825 logic spares, 55 tie cells and 23 flops, 903
-cells or 1.7% of the routed base's 53,441 cells (fill, taps and SRAMs aside), and 85 um2, 0.15 points of
-utilization on a 56,370 um2 core (the own floorplan check counts them). The grid islands stayed at 33,
-and coverage took 14 islands where it took 8, since the gated base places its registers differently. The
-grade has 51 islands (34 grid, 9 coverage).
+The base has 50 islands: 750 logic spares, 50 tie cells and 23 flops, 823 cells or 1.5% of the routed
+base's cells (fill, taps and SRAMs aside), and 78 um2, 0.14 points of utilization on a 56,370 um2 core
+(the own floorplan check counts them). Release 1.2's base had 49 (8 coverage islands where release 1.3 has
+9, since the gated base places its registers differently), and the grade has 51 (34 grid, 9 coverage).
 
 Protection
 ~~~~~~~~~~

@@ -125,7 +125,7 @@ order.
 Spare cells and metal-only changes
 ----------------------------------
 
-The base carries 55 islands of spare cells over its logic area, listed with their cells and places in
+The base carries 50 islands of spare cells over its logic area, listed with their cells and places in
 ``build/flow/spares.txt`` (Layout flow note, section "Spare cells"). Each island holds 15 logic spares
 (inverters, NAND2, NOR2, AND2, OR2, AO21, AO22, AO32, OA21 and two buffers) and a tie cell that ties all
 their inputs; 16 islands also hold a ``pix_clk`` spare flop and four a ``cfg_clk`` one, 23 flops in all,

@@ -74,9 +74,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Pins
-# A layout of the same RTL at another clock keeps the pins of the base: PIN_TABLE then names the table of
-# the base's pins (flow/pin_table.py), and each pin takes its layer and box from it. The pin placer runs
-# only for the base, which has no table.
+# Every layout keeps the base's pins: PIN_TABLE names the table of the pins that the pin placer gave the
+# base up to release 1.2 (flow/pin_table.py), and each pin takes its layer and box from it. The placer
+# below runs only where no table is named, and it follows the netlist, so a changed netlist moves pins.
 if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]

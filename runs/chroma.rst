@@ -140,12 +140,37 @@ revision's constraints (``constraints/func_chroma.sdc`` and ``flow_chroma.sdc``)
 both for ``spare_14_pix_flop/D`` (``constraints/chroma_spares.sdc``), and the sign-off configuration's
 crossing entry names ``spare_14_cfg_flop_0`` and ``spare_14_pix_flop`` (Design review, findings M2 and C1).
 
+On the gated base (release 1.3)
+-------------------------------
+
+The base was rebuilt with the SRAM clock gates and its islands numbered again by place: 55 of them, where
+there were 49. ``make chroma-spare-table`` then wrote a new table, and with it the constraints
+(``constraints/chroma_spares.sdc``) and the crossing entry (``signoff/millpond_shr_chroma_spares.toml``),
+all generated and committed. The working bit is now ``spare_19_cfg_flop_1`` and the shadow
+``spare_16_pix_flop``, with their gates in islands 16, 19 and 20, and the chroma selects in islands 12
+and 15. ``make chroma-spare-check`` runs ahead of the change and stops it where the committed files differ
+from what the base's spares give. On release 1.2's files it listed the changed names and failed, and
+``make test-chroma-spare-check`` shows it failing on a table that names another spare flop as the shadow.
+
+The change needed one edit of its queries. Synthesis of the gated RTL builds ``csr_rdata[2]``'s next state
+as one ``AO32`` whose two-input term is the hold (``Q`` and not accessing), where it had been an ``AND2``
+ahead of the ``D`` gate. The script now looks for the hold term in both places.
+
+Chroma-bypass sign-off run 3 (commit ``676a418``) counted 0 cells added, removed, moved or resized, 31 nets
+rerouted, as the script lists, and 0 changes to the frozen layers, tree, pins and outline. It failed hold
+in shift mode at FF by 2.7 ps, from ``spare_19_cfg_flop_1`` to ``spare_16_pix_flop``: the revision's shift
+mode read only the base's shift constraints, which give the crossing's bound and hold exception to the
+base's shadows by name and not to the spare shadow. Release 1.2 had the same gap and passed by its margin.
+The shift mode now reads ``constraints/shift_chroma.sdc``, the base's with the spare shadow's exceptions,
+as the functional mode does.
+
 Picture
 -------
 
 ``make chroma-picture`` (``flow/chroma_picture.tcl``) draws the revision with the used spares marked, and
-each island that gives one with the rerouted nets alone. Island 14, beside the register port, holds the
-two spare flops, the working bit's hold and next-state gates and the shadow's ``Q``:
+each island that gives one with the rerouted nets alone. On the release 1.3 base, island 16, beside the
+register port, holds the shadow's spare flop, the working bit's hold and next-state gates and the shadow's
+``Q`` (the working bit's flop is in island 19):
 
-.. image:: ../doc/chroma_island_14.png
+.. image:: ../doc/chroma_island_16.png
    :width: 400

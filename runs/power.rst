@@ -109,6 +109,16 @@ to 98% at (273.6, 62.7) um, below the coarse store, both short of the channel mo
 Power also took the IR drop down, from 1.48% to 0.83% of the supply on the worst net, since the drop is
 computed at the measured power.
 
+What failed first
+-----------------
+
+The first gated base placed its own pins, as every base had, and the pin placer follows the netlist: 173 of
+the 205 pins moved from where releases 1.0 to 1.2 had them. The grade's sign-off run, whose pins are held to
+the base's, caught it (``frozen``, pins: 173 changes), and so would a chip that dropped release 1.3 into
+release 1.2's place. The base now takes its pins from the same table as the grade (``PIN_TABLE``, the pins
+of release 1.2), so the pins are those of release 1.2 in all four layouts. Every figure in this record is
+from the base built that way.
+
 Open
 ----
 
