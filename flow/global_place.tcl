@@ -25,10 +25,12 @@ puts "channel blockages: $blockages"
 
 # Envelope padding
 # One site of padding each side keeps the envelope unit's area under 65% dense, with room for the ECO's cells.
+# A target density of 0.58 keeps the bins where the envelope's line registers meet the curves logic under
+# that bound too: at 0.60 the gated base legalized one such bin to 65.8%.
 set envelope [get_cells u_envelope.*]
 set_placement_padding -instances $envelope -left 1 -right 1
 
-global_placement -density 0.60 -timing_driven -routability_driven
+global_placement -density 0.58 -timing_driven -routability_driven
 
 write_db $build/4_global.odb
 write_def $build/4_global.def
