@@ -283,10 +283,11 @@ figure.
 Cost
 ~~~~
 
-The base has 50 islands: 750 logic spares, 50 tie cells and 23 flops, 823 cells or 1.5% of the routed
-base's cells (fill, taps and SRAMs aside), and 78 um2, 0.14 points of utilization on a 56,370 um2 core
-(the own floorplan check counts them). Release 1.2's base had 49 (8 coverage islands where release 1.3 has
-9, since the gated base places its registers differently), and the grade has 51 (34 grid, 9 coverage).
+The base has 52 islands: 780 logic spares, 52 tie cells and 23 flops, 855 cells or 1.6% of the routed
+base's cells (fill, taps and SRAMs aside), and 81 um2, 0.14 points of utilization on a 56,370 um2 core
+(the own floorplan check counts them). Release 1.2's base had 49, with 33 grid and 8 coverage islands
+where release 1.3 has 34 and 10, since the gated base places its registers differently. The grade has 52
+(33 grid, 11 coverage).
 
 Protection
 ~~~~~~~~~~

@@ -335,4 +335,4 @@ doc-pictures: $(FLOW)/routed.png $(FLOW)/congestion.png build/eco/eco.png build/
 	convert $(GRADE)/flow/routed.png -resize 800x -colors 64 doc/layout_1250.png
 	convert build/chroma/chroma.png -resize 800x -colors 64 doc/layout_chroma_bypass.png
 	convert build/chroma/chroma_island_15.png -resize 400x -colors 64 doc/chroma_island_15.png
-	convert build/chroma/chroma_island_10.png -resize 400x -colors 64 doc/chroma_island_10.png
+	convert build/chroma/chroma_island_11.png -resize 400x -colors 64 doc/chroma_island_11.png
