@@ -58,8 +58,9 @@ foreach inst [$block getInsts] {
     if {[string match SDFH* $master] || [string match DFF* $master]} { lappend registers [list $x $y [$inst getName]] }
 }
 
-# A register that global placement left over an SRAM is taken where legalization will put it: the nearest
-# point west, east or south that is clear of every SRAM's keep-out.
+# A register that global placement left over an SRAM can be legalized into the channel on either side or
+# below the SRAM row, so it stands for each of those points (west, east and south, clear of every SRAM's
+# keep-out) and each must be covered. Taking only the nearest left one register 48 um from any island.
 proc inside_macro {x y} {
     foreach macro $::macros {
         lassign $macro xmin ymin xmax ymax
@@ -71,9 +72,8 @@ proc inside_macro {x y} {
 }
 
 proc clear_of_macros {x y} {
-    if {[inside_macro $x $y] eq ""} { return [list $x $y] }
-    set best ""
-    set best_distance 1e12
+    if {[inside_macro $x $y] eq ""} { return [list [list $x $y]] }
+    set points {}
     foreach {dx dy} {-1 0 1 0 0 -1} {
         set px $x
         set py $y
@@ -84,16 +84,21 @@ proc clear_of_macros {x y} {
             if {$dy < 0} { set py [expr {$ymin - $::keep_out - $::row_height}] }
         }
         if {$px < [$::core xMin] || $px > [$::core xMax] || $py < [$::core yMin]} continue
-        set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {$distance < $best_distance} { set best [list $px $py]; set best_distance $distance }
+        lappend points [list $px $py]
     }
-    return $best
+    return $points
 }
 
-set registers [lmap register $registers {
+set points {}
+foreach register $registers {
     lassign $register x y name
-    list {*}[clear_of_macros $x $y] $name
-}]
+    set candidates [clear_of_macros $x $y]
+    set count 0
+    foreach point $candidates {
+        lappend points [list {*}$point [expr {[llength $candidates] > 1 ? "$name ([incr count])" : $name}]]
+    }
+}
+set registers $points
 
 # Cells of an island, as two rows of masters
 proc master {name} {
