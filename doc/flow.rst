@@ -240,9 +240,10 @@ in the SRAM channels, where a row is only 7.9 um long and the packing is centred
    (``m_axis`` flops) taken in thirds from west to east, each at the nearest legal place.
 #. Coverage: while a register lies more than 35 um (Manhattan, cell origin to island centre) from every
    island, an island goes to the legal place nearest that register, on a 2 um search grid. A register
-   that global placement left over an SRAM is taken at the nearest point west, east or south that is
-   clear of the keep-outs, where legalization will put it. The base gets eight coverage islands, the
-   1.25 GHz grade ten.
+   that global placement left over an SRAM can be legalized into the channel on either side or below
+   the SRAM row, so each of the three points west, east and south that are clear of the keep-outs must
+   be covered. Up to release 1.2 only the nearest was taken, and on the gated base legalization put one
+   register in the far channel, 48 um from any island, which the own check failed.
 
 The cells are placed on legal sites in the rows' orientation and set ``FIXED``, so legalization places the
 logic around them and no later step moves them. The distance bound stated for the layout is 40 um: every

@@ -334,5 +334,5 @@ doc-pictures: $(FLOW)/routed.png $(FLOW)/congestion.png build/eco/eco.png build/
 	$(MAKE) --no-print-directory grade-gds
 	convert $(GRADE)/flow/routed.png -resize 800x -colors 64 doc/layout_1250.png
 	convert build/chroma/chroma.png -resize 800x -colors 64 doc/layout_chroma_bypass.png
-	convert build/chroma/chroma_island_15.png -resize 400x -colors 64 doc/chroma_island_15.png
-	convert build/chroma/chroma_island_11.png -resize 400x -colors 64 doc/chroma_island_11.png
+	convert build/chroma/chroma_island_16.png -resize 400x -colors 64 doc/chroma_island_16.png
+	convert build/chroma/chroma_island_12.png -resize 400x -colors 64 doc/chroma_island_12.png
