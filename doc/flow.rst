@@ -243,7 +243,8 @@ in the SRAM channels, where a row is only 7.9 um long and the packing is centred
    that global placement left over an SRAM can be legalized into the channel on either side or below
    the SRAM row, so each of the three points west, east and south that are clear of the keep-outs must
    be covered. Up to release 1.2 only the nearest was taken, and on the gated base legalization put one
-   register in the far channel, 48 um from any island, which the own check failed.
+   register in the far channel, 48 um from any island, which the own check failed. The base gets twelve
+   coverage islands, the 1.25 GHz grade thirteen.
 
 The cells are placed on legal sites in the rows' orientation and set ``FIXED``, so legalization places the
 logic around them and no later step moves them. The distance bound stated for the layout is 40 um: every
@@ -284,11 +285,11 @@ figure.
 Cost
 ~~~~
 
-The base has 52 islands: 780 logic spares, 52 tie cells and 23 flops, 855 cells or 1.6% of the routed
-base's cells (fill, taps and SRAMs aside), and 81 um2, 0.14 points of utilization on a 56,370 um2 core
+The base has 54 islands: 810 logic spares, 54 tie cells and 23 flops, 887 cells or 1.6% of the routed
+base's cells (fill, taps and SRAMs aside), and 84 um2, 0.15 points of utilization on a 56,370 um2 core
 (the own floorplan check counts them). Release 1.2's base had 49, with 33 grid and 8 coverage islands
-where release 1.3 has 34 and 10, since the gated base places its registers differently. The grade has 52
-(33 grid, 11 coverage).
+where release 1.3 has 34 and 12: the gated base places its registers differently, and a register over an
+SRAM is now covered on both sides and below. The grade has 54 too (33 grid, 13 coverage).
 
 Protection
 ~~~~~~~~~~

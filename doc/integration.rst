@@ -125,14 +125,14 @@ order.
 Spare cells and metal-only changes
 ----------------------------------
 
-The base carries 52 islands of spare cells over its logic area, listed with their cells and places in
+The base carries 54 islands of spare cells over its logic area, listed with their cells and places in
 ``build/flow/spares.txt`` (Layout flow note, section "Spare cells"). Each island holds 15 logic spares
 (inverters, NAND2, NOR2, AND2, OR2, AO21, AO22, AO32, OA21 and two buffers) and a tie cell that ties all
 their inputs; 16 islands also hold a ``pix_clk`` spare flop and four a ``cfg_clk`` one, 23 flops in all,
 each on an ungated branch of its clock's tree and on a scan chain. Every register has an island within
 40 um. Islands are denser beside the register port, the parameter bank and the output stage. The spares
 are ``dont_touch`` and fixed, so they stand in every revision and in the grade where the base has them
-(the grade has its own 52 islands, placed by the same rules).
+(the grade has its own 54 islands, placed by the same rules).
 
 A change in metal alone is applied to the routed base as ``flow/chroma.tcl`` applies CONTROL bit 2: take
 the spares nearest the logic to be changed from the tie net, reconnect their pins and the pins they join,
