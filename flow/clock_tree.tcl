@@ -57,9 +57,12 @@ set spare_flops {}
 foreach inst [$block getInsts] {
     if {[string match spare_*_flop* [$inst getName]]} { lappend spare_flops $inst; $inst setDoNotTouch 0 }
 }
+# The builder's skew bound is 60% of the own check's (5% of the pix_clk period): measured at SS on the routed
+# layout the tree comes out about a third over the bound, 40.9 ps from a bound of 30 ps on the gated base.
+set max_skew [expr {0.6 * 0.05 * [get_property [get_clocks pix_clk] period]}]
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -max_skew 30
+    -max_skew $max_skew
 foreach inst $spare_flops { $inst setDoNotTouch 1 }
 estimate_parasitics -placement
 
