@@ -327,7 +327,8 @@ Clock tree
 ----------
 
 ``flow/clock_tree.tcl`` builds the ``pix_clk`` and ``cfg_clk`` trees from their south pins with
-``BUFx8``, ``BUFx12f`` and ``BUFx16f`` cells, a ``BUFx24`` root and a skew bound of 30 ps. Clock wires are
+``BUFx8``, ``BUFx12f`` and ``BUFx16f`` cells, a ``BUFx24`` root and a skew bound for the tree builder of
+60% of the own check's bound (25 ps in the base, 24 ps in the grade; 30 ps up to release 1.2). Clock wires are
 estimated on M5 (19 ohm/um) instead of the platform's mean of 51 ohm/um. Branches behind the clock gates
 are balanced with the rest, and a gate whose registers hang directly on its output gets one buffer, so that
 every register has a tree.
@@ -362,22 +363,24 @@ the rising ``CLK``, from the cell's Liberty) times it in both modes and at both 
 ``SE`` is on the ``scan_en`` tree like every other gate's.
 
 The lead of each SRAM on the registers' mean in ps, from the own clock check (``make check-clocks``,
-derates off) on the routed base of sign-off run 12, with release 1.2's routed base (run 11) beside it:
+derates off) on the routed base of sign-off run 13, with release 1.2's routed base (run 11) beside it:
 
 ==========================  ============  ============  ============  ============  ============
 SRAMs                       SS, 1.2       SS            TT            FF, 1.2       FF
 ==========================  ============  ============  ============  ============  ============
-line store, banks 0 to 3    45.1 to 46.1  38.7 to 39.4  17.1 to 17.8  14.6 to 15.5  4.1 to 4.8
-line store, banks 4 to 7    56.3 to 56.9  48.8 to 49.3  26.7 to 27.3  24.7 to 25.3  13.3 to 13.9
-coarsest, coarse 0 and 1    67.0 to 67.7  62.7 to 63.7  40.2 to 41.2  35.1 to 35.7  26.9 to 28.0
-coarse banks 2 to 5         54.7 to 55.5  46.6 to 47.3  24.5 to 25.2  23.1 to 23.9  11.1 to 11.8
+line store, banks 0 to 3    45.1 to 46.1  45.4 to 46.0  21.5 to 22.1  14.6 to 15.5  7.2 to 7.9
+line store, banks 4 to 7    56.3 to 56.9  54.1 to 54.8  29.8 to 30.5  24.7 to 25.3  15.2 to 15.9
+coarsest, coarse 0 and 1    67.0 to 67.7  76.8 to 77.9  51.9 to 53.0  35.1 to 35.7  37.0 to 38.1
+coarse banks 2 to 5         54.7 to 55.5  59.2 to 59.9  34.7 to 35.4  23.1 to 23.9  19.8 to 20.6
 ==========================  ============  ============  ============  ============  ============
 
-The gates cost the SRAMs 4 to 8 ps of lead at SS and 8 to 12 ps at FF, from the 2.6 ps of the cell and
-the larger clock pins on the group nets. The lead shrinks toward the fast corner because the branch's long
-wires keep their delay while the registers' tree, mostly cells, gets faster. The SRAMs' inputs need 50 ps
-of hold, checked at FF, so the smaller lead there shows up as hold cells (power record under ``runs/``),
-and their setup is checked at SS.
+Against release 1.2 the leads moved by -2 to +10 ps at SS and by -10 to +2 ps at FF. The gate itself adds
+2.6 ps and loads the group nets more. The registers' tree, now built to a tighter skew bound (see below),
+arrives about 50 ps later at SS and 30 ps later at FF, and the SRAMs, whose trunk joins that tree, follow
+it by about as much. The lead shrinks toward the fast corner
+because the branch's long wires keep their delay while the registers' tree, mostly cells, gets faster.
+The SRAMs' inputs need 50 ps of hold, checked at FF, so the smaller lead of the line store's banks there
+shows up as hold cells (power record under ``runs/``), and their setup is checked at SS.
 
 The own clock check reads every SRAM clock pin behind its gate at each corner and mode. It fails where a
 pin is not driven by a clock gate, where a lead falls outside -21 to 82 ps, or where the SRAMs' late
@@ -430,6 +433,15 @@ The bound is tight on the present tree. ``make check-clocks`` at commit ``c526da
 sign-off run 5 gives 39.0 ps of ``pix_clk`` skew at SS, 3 ps under the bound, and 28.4 ps for ``cfg_clk``.
 The split-quadrant ECO hangs its new flops on existing leaves, and ``make eco-check-clocks`` measures the
 skew again on the revised layout.
+
+With the SRAM gates the first base measured 40.9 ps at SS with the builder bound at 30 ps, and the grade
+the same 40.9 ps against its 40 ps bound. The routed tree comes out about a third over the builder's bound
+at SS, so the builder now gets 60% of the own bound. The base then measures 36.4 ps and the grade 36.2 ps
+at SS. The tree builder reports that such a bound leaves it no skew to spend on timing, and it balanced
+the tree, with the registers clocked about 50 ps later at SS than in release 1.2. The first gated base,
+built with the 30 ps bound and placed at a density of 0.60, signed off with +18.8 ps of setup and 1,004
+hold cells; the base as released signs off with +12.9 ps and 1,479 (power record under ``runs/``). The two
+changes were made together, so their shares of that cost were not separated.
 
 For the 1.25 GHz grade the bound is derived again from 800 ps in the same way: 5% gives 40 ps of skew and
 half the period 400 ps of insertion. Flops, uncertainty and a tree at its bound then take at most 185 ps

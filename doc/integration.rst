@@ -155,7 +155,7 @@ must run its own drop analysis.
 Power
 -----
 
-On the sustained workload the base draws 68.0 mW at TT (base sign-off run 12), against 115.7 mW in release
+On the sustained workload the base draws 68.2 mW at TT (base sign-off run 13), against 115.7 mW in release
 1.2. Each SRAM's clock now passes a clock gate that opens only in the clocks that carry a read or a write,
 and the SRAMs' read-data holders are gated the same way (specification, section "Power"). Nothing at the
 ports or in the registers changed: the pins, the register map, the output stream, the 28-clock latency and
@@ -166,7 +166,7 @@ at 1.25 GHz), 0.13 mW of leakage, and 3.2 mW (3.36 mW at 1.25 GHz) times the sha
 accessed. On the workload that share is 9.7% for each line-store bank, 1.2% to 5.2% for the coarse banks
 and 0.6% for the coarsest SRAM, so a line-store bank draws about 2.9 mW and the fifteen together 42.7 mW.
 The store schedule gives a line-store bank at most one read and one write in 16 clocks (12.5%), which
-bounds it at 3.0 mW. The rest of the block draws 25.3 mW on the same run, 4.5 mW of it in the clock
+bounds it at 3.0 mW. The rest of the block draws 25.6 mW on the same run, 4.6 mW of it in the clock
 tree's buffers and gates.
 
 Timing views and corners
@@ -186,7 +186,7 @@ These figures rest on views that are not characterised, and must be read as esti
 - every path that starts or ends at an SRAM pin, because the SRAM has a typical view only, used at every
   corner with a cell-delay derate of 0.90 early and 1.10 late,
 - the static IR drop, which counts 2.5 mW for every active SRAM,
-- the block's power (68.0 mW on the sustained workload in base sign-off run 12), of which 42.7 mW is the
+- the block's power (68.2 mW on the sustained workload in base sign-off run 13), of which 42.7 mW is the
   SRAMs', from the same typical view and the configured 2.5 mW a macro,
 - the SRAMs in the GDS, which are empty abstracts as in every stock ASAP7 block.
 

@@ -129,7 +129,7 @@ SRAM clock gates
 
 The SRAM clock gates and the holders' gates (specification, section "Power") change no output, so the
 locked bench runs on them unchanged and passes on the RTL, on the synthesized netlist and on the laid-out
-netlist from three random starts and from all ones (base sign-off run 12, gatesim). The mutant check of
+netlist from three random starts and from all ones (base sign-off run 13, gatesim). The mutant check of
 that run catches the same mutants as release 1.2 and leaves the same four survivors, described above.
 One drawn mutant in the wrapper, a read request stuck at 1 in the macro's access term, is set aside by the
 mutant check's rule for a RAM's idle pins: it clocks the macro on idle clocks and reads a word that no
