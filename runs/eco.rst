@@ -122,5 +122,8 @@ netlist and the patched RTL's netlist build in different ways. The check stops a
 ``patience = 4`` in a copy of the configuration left that limit as it was. Run on the check's own remaining
 miter (``equiv/abc.rest.aig``), ``yosys-abc`` with ``&fraig -x -C 2000000`` reduces it to nothing, and the
 own equivalence proof of the routed revision against the patched RTL (``make eco-equiv``) passes in 45 s.
-The item stays open in ``signoff/pending`` as a limit of the sign-off command, with the own proof standing
-in.
+The item was listed in ``signoff/pending`` as a limit of the sign-off command, with the own proof standing
+in. The base was then rebuilt twice more (its pins from release 1.2's table, placement at a density of
+0.58 with full coverage of registers over SRAMs, and a tighter skew bound for the tree builder, power
+record under ``runs/``), and on that base the check decided every register: split-quadrant sign-off run 10
+passed equivalence, and the pending row was removed.
