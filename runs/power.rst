@@ -10,8 +10,8 @@ gates"). Power rests on the SRAM's typical-only view and on the configured 2.5 m
 grade), so every figure here is an estimate.
 
 Figures come from release 1.2's sign-off runs (base run 11, split-quadrant run 8, chroma-bypass run 2,
-grade run 6) and from the gated layouts' sign-off runs (base run 12, split-quadrant run 9, chroma-bypass
-run 3, grade run 7), read with ``flow/power_breakdown.py`` from each run's ``power/instances.tsv``,
+grade run 6) and from the gated layouts' sign-off runs (base run 13, split-quadrant run 10, chroma-bypass
+run 4, grade run 8, all with ``--record``), read with ``flow/power_breakdown.py`` from each run's ``power/instances.tsv``,
 ``power/macro0.lib``, ``activity/activity.tcl`` and ``report.json``.
 
 Where the power went
@@ -21,15 +21,15 @@ Where the power went
 part, mW                                    base, 1.2       base, 1.3       grade, 1.2      grade, 1.3
 ==========================================  ==============  ==============  ==============  ==============
 SRAM clock pins                             47.92           3.17            50.44           GRADE_PINS
-SRAM other pins, output nets, leakage       2.14            2.00            2.16            GRADE_OTHER
+SRAM other pins, output nets, leakage       2.14            2.01            2.16            GRADE_OTHER
 SRAM configured power (x 15)                37.50           37.50           39.45           39.45
-clock tree buffers                          5.16            4.42            5.63            GRADE_TREE
+clock tree buffers                          5.16            4.51            5.63            GRADE_TREE
 clock gates (all)                           0.02            0.08            0.02            GRADE_GATES
 registers: SRAM read-data holders           2.14            0.14            2.25            GRADE_HOLD
-registers: the rest                         12.03           12.06           15.16           GRADE_REGS
-combinational logic, hold cells, spares     8.75            8.55            9.36            GRADE_COMB
-standard-cell leakage                       0.07            0.06            0.07            GRADE_LEAK
-total (``power_mw``)                        115.74          67.99           122.06          GRADE_TOTAL
+registers: the rest                         12.03           12.07           15.16           GRADE_REGS
+combinational logic, hold cells, spares     8.75            8.67            9.36            GRADE_COMB
+standard-cell leakage                       0.07            0.07            0.07            GRADE_LEAK
+total (``power_mw``)                        115.74          68.23           122.06          GRADE_TOTAL
 goal                                        none            74              none            78
 ==========================================  ==============  ==============  ==============  ==============
 
@@ -65,13 +65,13 @@ Every gate lets through exactly the accessed clocks: 6.6% of the SRAM clock edge
 Estimate and measurement
 ------------------------
 
-The specification's estimate for the base was 69.5 mW and sign-off measures 67.99 mW. The SRAM clock pins
+The specification's estimate for the base was 69.5 mW and sign-off measures 68.23 mW. The SRAM clock pins
 and the holders came out as estimated (3.17 and 0.14 mW). The difference is in three places that the
-estimate left out or overstated. The fifteen pin buffers that the gates replaced no longer toggle, so the
-clock tree draws 0.74 mW less. The read data now change only after an access, which takes 0.14 mW off the
-SRAMs' output nets. Combinational logic draws 0.2 mW less, of which the holders' 1,668 hold
-multiplexers, now gone, account for 0.03 mW (the rest was not traced). The thirty new gates draw 0.06 mW,
-where 0.5 mW was allowed.
+estimate left out or overstated. The fifteen pin buffers that the gates replaced no longer toggle, and the
+clock tree draws 0.65 mW less. The read data now change only after an access, which takes 0.13 mW off the
+SRAMs' output nets. The thirty new gates draw 0.06 mW, where 0.5 mW was allowed. Combinational logic,
+hold cells and spares draw 0.08 mW less: the holders' 1,668 hold multiplexers are gone (0.03 mW in release
+1.2), and the base has 308 more hold cells.
 
 The four layouts
 ----------------
