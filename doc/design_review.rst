@@ -87,14 +87,15 @@ M2    high      The shadows' crossing bound and hold false path find  The revisi
                 ``*shadow*/D``. A spare used as the new shadow keeps  and add the used spare's ``D`` to both       crossings checks
                 its spare name, so the ``cfg_clk`` to ``pix_clk``     exceptions; its crossing entries name the
                 path into it is timed as synchronous.                 spares as the netlist does.
-M3    medium    With 30 ``pix_clk`` spares the chains become 1,297    16 ``pix_clk`` spares (a multiple of 8) and  The split-quadrant revision's
-                and 1,298, and the split-quadrant ECO's flop makes    7 ``cfg_clk`` spares (an even total), so    floorplan and scan check on the
-                1,299 against 1,297, which the own check rejects.     each domain still differs by one at most    rebuilt base
-                                                                      after that ECO.
-M4    medium    ``dont_touch`` spare flops stop the tree builder;     Logic spares and ties get ``dont_touch`` at  The base's routed spare check (the
-                left free, hold repair may resize them and a routed   insertion; spare flops get it before the    routed stage and the own check)
-                check of unchanged masters fails.                     first repair, lose it only for the tree
-                                                                      builder and get it right after the tree.
+M3    medium    With 30 ``pix_clk`` spares the chains become 1,297    16 ``pix_clk`` spares (a multiple of 8)     The split-quadrant revision's
+                and 1,298, and the split-quadrant ECO's flop makes    and 7 ``cfg_clk`` spares (an even total),   floorplan and scan check on the
+                1,299 against 1,297, which the own check rejects.     so each domain still differs by one at      rebuilt base
+                                                                      most after that ECO.
+M4    medium    ``dont_touch`` spare flops stop the tree builder;     Logic spares and ties get ``dont_touch``    The base's routed spare check (the
+                left free, hold repair may resize them and a routed   at insertion; spare flops get it before     routed stage and the own check)
+                check of unchanged masters fails.                     the first repair, lose it only for the
+                                                                      tree builder and get it right after the
+                                                                      tree.
 M5    medium    "Every spare input tied" fails by construction on a   The check ties only logic spares' inputs    The own spare check on the base and
                 spare flop's clock, scan enable and scan input, and   and the flops' ``D``; a revision names the  on the revision
                 on the revision's used spares.                        spares it uses (``SPARES_USED``).
@@ -131,24 +132,24 @@ the specification and the Layout flow note (P rows). The plan as written was the
 ====  ========  ====================================================  ==========================================  ===================================
 id    severity  failing case                                          fix                                         covered by
 ====  ========  ====================================================  ==========================================  ===================================
-P1    high      An ``ICGx1`` at the channel foot would drive the      The gate takes the pin buffer's place       The own clock check's SRAM lead at
-                84 um climb and the 25 fF pin, about 40 fF, with a    beside each clock pin, as an LVT            each corner on the routed base and
-                200 ps slew against the 60 ps limit. Ahead of each    ``ICGx8DC`` with the drive of the old       grade (``make check-clocks``),
-                pin buffer it adds 40 to 45 ps at SS, which the       ``BUFx12f``. The Layout flow note derives   shown failing with delay cells
-                branch can't win back, and the SRAM lead falls to     the new lead and the check's bound (-21 to  ahead of one gate
-                about -4 to +30 ps, with more hold cells at the       82 ps).                                     (``make test-sram-clock-check``),
-                line store's channel mouths.                                                                      sign-off hold at FF, and the power
-                                                                                                                  record's hold cells and congestion
+P1    high      An ``ICGx1`` at the channel foot would drive the 84   The gate takes the pin buffer's place       The own clock check's SRAM lead at
+                um climb and the 25 fF pin, about 40 fF, with a 200   beside each clock pin, as an LVT            each corner on the routed base and
+                ps slew against the 60 ps limit. Ahead of each pin    ``ICGx8DC`` with the drive of the old       grade (``make check-clocks``),
+                buffer it adds 40 to 45 ps at SS, which the branch    ``BUFx12f``. The Layout flow note derives   shown failing with delay cells
+                can't win back, and the SRAM lead falls to about -4   the new lead and the check's bound (-21 to  ahead of one gate (``make test-
+                to +30 ps, with more hold cells at the line store's   82 ps).                                     sram-clock-check``), sign-off hold
+                channel mouths.                                                                                   at FF, and the power record's hold
+                                                                                                                  cells and congestion
 P2    medium    Goals of 80 and 84 mW would pass with two macros      Goals of 74 mW for the base and both        Sign-off's power goal on all four
                 left ungated, since each free-running macro costs     revisions and 78 mW for the grade.          levels, and the power record's
                 about 3 mW.                                                                                       access counts against each gate's
                                                                                                                   enabled clocks
-P3    medium    The chroma-bypass revision names release 1.2's        ``make chroma-spare-table`` writes the      ``make chroma-spare-check`` ahead of
-                spares in committed files. Islands are numbered by    table, the constraints and the crossing     the revision's layout, shown failing
-                place, so one more island on the rebuilt base would   entry from the rebuilt base, and the        on a table that names another spare
-                shift every index, and the change would stop on a     revision's layout stops where the           (``make test-chroma-spare-check``),
-                name that is no spare, or the crossing bound would    committed files and the base's spares       and the revision's sign-off timing
-                land on an unused spare.                              disagree.                                   and crossings
+P3    medium    The chroma-bypass revision names release 1.2's        ``make chroma-spare-table`` writes the      ``make chroma-spare-check`` ahead
+                spares in committed files. Islands are numbered by    table, the constraints and the crossing     of the revision's layout, shown
+                place, so one more island on the rebuilt base would   entry from the rebuilt base, and the        failing on a table that names
+                shift every index, and the change would stop on a     revision's layout stops where the           another spare (``make test-chroma-
+                name that is no spare, or the crossing bound would    committed files and the base's spares       spare-check``), and the revision's
+                land on an unused spare.                              disagree.                                   sign-off timing and crossings
 P4    low       With a macro gated, ``rd_out`` holds across idle      The holders stay, on area and power         The base's mutant check under the
                 clocks. A mutant that keeps a read-data holder        grounds (specification, section "Power").   locked bench; a survivor of this
                 loading then changes no output, the prover can't      A survivor of this kind is listed in        kind goes into ``tb/pending`` with
@@ -169,15 +170,16 @@ Q2    medium    The damaged case (four delay cells, 385 ps behind)    Two more c
 Q3    low       The spread took the latest late arrival against the   The spread is taken on late arrivals, as    ``make check-clocks`` on the routed
                 earliest early one (43.5 ps at SS against a 30.4 ps   the leads are.                              base and grade
                 range of leads), so leads inside the window could
-                fail the spread bound that is said to follow from it.
+                fail the spread bound that is said to follow from
+                it.
 Q4    low       The lead table did not match the clock tree stage     The table is taken again from the routed    Layout flow note, section "SRAM
                 that it cited and left out 8 of the 15 SRAMs.         base, every group in it, with release       clock gates"
                                                                       1.2's routed base beside it.
-Q5    low       The sizing figures disagreed with the Liberty: the    Figures from a timing session on the kit's  Layout flow note and the comment
-                chosen gate rises 2.6 ps after the ``BUFx12f`` (not   Liberty at SS, 40 ps input slew, 30 fF.     in ``flow/clock_tree.tcl``
+Q5    low       The sizing figures disagreed with the Liberty: the    Figures from a timing session on the kit's  Layout flow note and the comment in
+                chosen gate rises 2.6 ps after the ``BUFx12f`` (not   Liberty at SS, 40 ps input slew, 30 fF.     ``flow/clock_tree.tcl``
                 0.4 ps), and ``ICGx1`` gives a 568 ps slew into
                 40 fF (not 200 ps).
-Q6    low       The specification cited a power record that did not  The power record under ``runs/`` holds the  Power record; each SRAM's gated
+Q6    low       The specification cited a power record that did not   The power record under ``runs/`` holds the  Power record; each SRAM's gated
                 exist, with 57,960 accessed clocks where the script   breakdown before and after and the counts   clock edges equal its accessed
-                gives 57,940.                                         (57,940).                                   clocks on base sign-off run 12
+                gives 57,940.                                         (57,940).                                   clocks on base sign-off run 13
 ====  ========  ====================================================  ==========================================  ===================================

@@ -107,14 +107,14 @@ Scan flops are swapped in and stitched by the layout, ten chains in all. ``scan_
 clocked by ``pix_clk`` and chains 8 and 9 by ``cfg_clk``. Both clocks run at 100 MHz in shift. Every flop
 drives its successor from its inverted output, so a chain with an odd number of flops inverts the pattern.
 
-=====================  =====================  ======================================
-chains                 base and chroma-bypass  split-quadrant revision, flops
-=====================  =====================  ======================================
-0, 1, 3 to 7           1,296 each              1,296 each
-2                      1,296                   1,297 (adds the CONTROL bit 1 shadow)
-8                      917                     918 (adds the CONTROL bit 1 working register)
-9                      917                     917
-=====================  =====================  ======================================
+=====================  =======================  ======================================
+chains                 base and chroma-bypass   split-quadrant revision, flops
+=====================  =======================  ======================================
+0, 1, 3 to 7           1,296 each               1,296 each
+2                      1,296                    1,297 (adds the CONTROL bit 1 shadow)
+8                      917                      918 (adds the CONTROL bit 1 working register)
+9                      917                      917
+=====================  =======================  ======================================
 
 The counts include the 23 spare flops. The chroma-bypass revision uses two of them in place and keeps the
 base's chains.

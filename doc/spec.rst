@@ -461,13 +461,13 @@ store schedule (section "Store schedule") gives a line-store bank one read and
 one write in 16 clocks and the coarse SRAMs fewer, so most of those edges carry
 no access. Each SRAM's clock is therefore gated in its wrapper:
 
-=====================  ===================================  ================================
-gate                   enable, computed in the clock before  test enable
+=====================  ======================================  ================================
+gate                   enable, computed in the clock before    test enable
                        the edge that it lets through
-=====================  ===================================  ================================
-``u_macro_gate``       read request or write request         ``scan_en``
-``u_holder_gate``      read request, registered              ``scan_en``
-=====================  ===================================  ================================
+=====================  ======================================  ================================
+``u_macro_gate``       read request or write request           ``scan_en``
+``u_holder_gate``      read request, registered                ``scan_en``
+=====================  ======================================  ================================
 
 Both are the project's ``clock_gate`` (an integrated clock gate with a latch
 that is open while the clock is low). ``scan_en`` opens both in shift mode, so

@@ -17,22 +17,22 @@ base (``flow/chroma_spares.tcl``): for each role, the nearest free spare of the 
 joins, and for the chroma selects, the AND2 and NAND2 of the island nearest each group of output registers.
 The constraints and the sign-off configuration name the same two spare flops, so the table is committed.
 
-==============  =======================  ==========  ======  ========  ==============================================
-role            spare                    type        island  distance  joins
-==============  =======================  ==========  ======  ========  ==============================================
-working bit     ``spare_14_cfg_flop_0``  ``SDFHx1``  14      2.3 um    write path of ``control_working``
-its Q           ``spare_15_INVx2_0``     ``INVx2``   15      7.0 um    the spare flop's ``QN``
-hold term       ``spare_14_AND2x2_2``    ``AND2x2``  14      2.6 um    not loading, not clearing
-next state      ``spare_14_AO32x1``      ``AO32x1``  14      1.0 um    the two load terms, ``csr_wdata[2]``
-shadow bit      ``spare_14_pix_flop``    ``SDFHx1``  14      0.6 um    beside ``control_shadow``
-its Q           ``spare_14_INVx2_1``     ``INVx2``   14      10.8 um   the spare flop's ``QN``
-next state      ``spare_15_AO32x1``      ``AO32x1``  15      8.1 um    ``control_shadow``'s load, hold and reset terms
-read-back       ``spare_11_AO32x1``      ``AO32x1``  11      16.4 um   ``csr_rdata[2]``, access and CONTROL decode
-select          ``spare_09_AND2x2_0``    ``AND2x2``  09      7.2 um    ``tdata[32:24]`` output gates
-select, low     ``spare_09_NAND2x1_0``   ``NAND2x1`` 09      6.1 um    the same
-select          ``spare_08_AND2x2_0``    ``AND2x2``  08      5.7 um    ``tdata[47:33]`` output gates
-select, low     ``spare_08_NAND2x1_0``   ``NAND2x1`` 08      6.8 um    the same
-==============  =======================  ==========  ======  ========  ==============================================
+==============  =======================  ===========  ======  ========  ==============================================
+role            spare                    type         island  distance  joins
+==============  =======================  ===========  ======  ========  ==============================================
+working bit     ``spare_14_cfg_flop_0``  ``SDFHx1``   14      2.3 um    write path of ``control_working``
+its Q           ``spare_15_INVx2_0``     ``INVx2``    15      7.0 um    the spare flop's ``QN``
+hold term       ``spare_14_AND2x2_2``    ``AND2x2``   14      2.6 um    not loading, not clearing
+next state      ``spare_14_AO32x1``      ``AO32x1``   14      1.0 um    the two load terms, ``csr_wdata[2]``
+shadow bit      ``spare_14_pix_flop``    ``SDFHx1``   14      0.6 um    beside ``control_shadow``
+its Q           ``spare_14_INVx2_1``     ``INVx2``    14      10.8 um   the spare flop's ``QN``
+next state      ``spare_15_AO32x1``      ``AO32x1``   15      8.1 um    ``control_shadow``'s load, hold and reset terms
+read-back       ``spare_11_AO32x1``      ``AO32x1``   11      16.4 um   ``csr_rdata[2]``, access and CONTROL decode
+select          ``spare_09_AND2x2_0``    ``AND2x2``   09      7.2 um    ``tdata[32:24]`` output gates
+select, low     ``spare_09_NAND2x1_0``   ``NAND2x1``  09      6.1 um    the same
+select          ``spare_08_AND2x2_0``    ``AND2x2``   08      5.7 um    ``tdata[47:33]`` output gates
+select, low     ``spare_08_NAND2x1_0``   ``NAND2x1``  08      6.8 um    the same
+==============  =======================  ===========  ======  ========  ==============================================
 
 The distance is from the spare to the nearest cell that is not a spare on any of its nets
 (``build/chroma/reports/spares_used.txt``). Islands 11, 14 and 15 are the register port's, 08 and 09 lie
@@ -143,26 +143,31 @@ crossing entry names ``spare_14_cfg_flop_0`` and ``spare_14_pix_flop`` (Design r
 On the gated base (release 1.3)
 -------------------------------
 
-The base was rebuilt with the SRAM clock gates and its islands numbered again by place: 55 of them, where
-there were 49. ``make chroma-spare-table`` then wrote a new table, and with it the constraints
-(``constraints/chroma_spares.sdc``) and the crossing entry (``signoff/millpond_shr_chroma_spares.toml``),
-all generated and committed. The working bit is now ``spare_19_cfg_flop_1`` and the shadow
-``spare_16_pix_flop``, with their gates in islands 16, 19 and 20, and the chroma selects in islands 12
-and 15. ``make chroma-spare-check`` runs ahead of the change and stops it where the committed files differ
-from what the base's spares give. On release 1.2's files it listed the changed names and failed, and
-``make test-chroma-spare-check`` shows it failing on a table that names another spare flop as the shadow.
+The base was rebuilt with the SRAM clock gates (power record under ``runs/``), and its islands, numbered by
+place, changed with it: 54 now, where there were 49. ``make chroma-spare-table`` writes the table from the
+routed base and, from the table, the constraints (``constraints/chroma_spares.sdc``) and the crossing entry
+(``signoff/millpond_shr_chroma_spares.toml``), all committed. On the released base the working bit is
+``spare_16_cfg_flop_1`` and the shadow ``spare_16_pix_flop``, with their gates in islands 15 to 17 and the
+chroma selects in islands 09 and 12. ``make chroma-spare-check`` runs ahead of the change and stops it where
+the committed files differ from what the base's spares give. It failed on release 1.2's files against the
+first gated base, listing the changed names, and ``make test-chroma-spare-check`` shows it failing on a
+table that names another spare flop as the shadow.
 
 The change needed one edit of its queries. Synthesis of the gated RTL builds ``csr_rdata[2]``'s next state
 as one ``AO32`` whose two-input term is the hold (``Q`` and not accessing), where it had been an ``AND2``
 ahead of the ``D`` gate. The script now looks for the hold term in both places.
 
-Chroma-bypass sign-off run 3 (commit ``676a418``) counted 0 cells added, removed, moved or resized, 31 nets
-rerouted, as the script lists, and 0 changes to the frozen layers, tree, pins and outline. It failed hold
-in shift mode at FF by 2.7 ps, from ``spare_19_cfg_flop_1`` to ``spare_16_pix_flop``: the revision's shift
-mode read only the base's shift constraints, which give the crossing's bound and hold exception to the
-base's shadows by name and not to the spare shadow. Release 1.2 had the same gap and passed by its margin.
-The shift mode now reads ``constraints/shift_chroma.sdc``, the base's with the spare shadow's exceptions,
-as the functional mode does.
+Chroma-bypass sign-off run 3, on the first gated base, failed hold in shift mode at FF by 2.7 ps, from the
+working spare flop to the shadow spare flop. The revision's shift mode read only the base's shift
+constraints, which give the crossing's bound and hold exception to the base's shadows by name and not to
+the spare shadow. Release 1.2 had the same gap and passed by its margin. The shift mode now reads
+``constraints/shift_chroma.sdc``, the base's with the spare shadow's exceptions, as the functional mode
+does.
+
+Chroma-bypass sign-off run 4 (on the inputs of commit ``9601b0f``, with ``--record``) passed: 0 cells added, removed, moved
+or resized, 31 nets rerouted, as the script lists (the 34 of release 1.2 are not seen again), 0 changes to
+the frozen layers, tree, pins and outline, setup +12.9 ps at SS, hold +8.9 ps at FF and 68.23 mW on the
+workload. The own checks pass on its layout, the equivalence proof in 31 s.
 
 Picture
 -------

@@ -126,4 +126,7 @@ The item was listed in ``signoff/pending`` as a limit of the sign-off command, w
 in. The base was then rebuilt twice more (its pins from release 1.2's table, placement at a density of
 0.58 with full coverage of registers over SRAMs, and a tighter skew bound for the tree builder, power
 record under ``runs/``), and on that base the check decided every register: split-quadrant sign-off run 10
-passed equivalence, and the pending row was removed.
+passed equivalence, and the pending row was removed. Run 10 (on the inputs of commit ``9601b0f``, with ``--record``) counts
+31 cells added, 0 moved, removed or resized, 88 nets rerouted, chains of 1,297 and 918 flops, setup
++12.9 ps at SS, hold +8.9 ps at FF and 68.24 mW. The own checks pass on its layout, the equivalence proof
+in 78 s and the frame across both seams among them.
