@@ -70,10 +70,10 @@ estimate_parasitics -placement
 # The SRAMs get a branch of their own: a trunk buffer beside the root, one buffer for each group of three or
 # four neighbouring SRAMs at the foot of their channels, and each SRAM's clock gate beside its clock pin, in
 # the place of a pin buffer and with the drive of one: into 30 fF at SS an LVT ICGx8DC rises 2.6 ps later
-# than the LVT BUFx12f that stood there, and the RVT ICGx5p33DC 25.6 ps later. That pin lies at the top of the macro and loads 25 fF, so it must end a short
-# wire. The trunk joins the clock net (port, root or first level) whose arrival brings the SRAMs closest to
-# 40 ps ahead of the registers' mean. The gate's enable climbs the channel as data, timed by the gate's own
-# clock-gating check.
+# than the LVT BUFx12f that stood there, and the RVT ICGx5p33DC 25.6 ps later. That pin lies at the top of
+# the macro and loads 25 fF, so it must end a short wire. The trunk joins the clock net (port, root or first
+# level) whose arrival brings the SRAMs closest to 40 ps ahead of the registers' mean. The gate's enable
+# climbs the channel as data, timed by the gate's own clock-gating check.
 set sram_gate_master ICGx8DC_ASAP7_75t_L
 proc mean_register_arrival {clock} {
     set total 0.0
