@@ -59,9 +59,11 @@ Clocks and resets
 -----------------
 
 ``pix_clk`` (1.188 GHz, 841.7 ps) and ``cfg_clk`` (100 MHz) are asynchronous to each other. The port
-budgets of the interface document are taken from the mean clock arrival at the registers, which sign-off
-run 5 of the base put at 222 ps (SS), 166 ps (TT) and 134 ps (FF) for ``pix_clk`` and 169, 124 and 99 ps
-for ``cfg_clk``. A chip clock tree that balances to these arrivals sees the same budgets. The block's own
+budgets of the interface document are taken from the mean clock arrival at the registers, which base
+sign-off run 13 puts at 271 ps (SS), 202 ps (TT) and 163 ps (FF) for ``pix_clk`` and 184, 135 and 107 ps
+for ``cfg_clk``. A chip clock tree that balances to these arrivals sees the same budgets. Release 1.3's
+tree is balanced more tightly than release 1.2's, which had 222, 166 and 134 ps for ``pix_clk`` and 169,
+124 and 99 ps for ``cfg_clk``, so a chip that took release 1.2's arrivals must take these instead. The block's own
 skew and insertion delay per corner are in the README's targets table.
 
 ``pix_rst_n`` and ``cfg_rst_n`` are asserted asynchronously, active low, and must last at least four cycles
@@ -148,8 +150,8 @@ Supply
 The static IR drop result assumes supply bumps on three rows (y = 28, 78 and 128 um). Each rail has a bump
 every 50 um along a row, VDD at x = 15 + 50k um (eight a row) and VSS at x = 40 + 50k um (seven a row), 45
 bumps in all. A bump is a 16 um pad on M9 that ties to the two M9 straps of its net under it (the mesh has
-a strap of each net every 10 um). With these bumps the base drops 1.26% (VDD) and 1.48% (VSS) of 0.7 V in
-sign-off run 5, against a limit of 3%. A chip that feeds the block from fewer bumps or from the mesh edge
+a strap of each net every 10 um). With these bumps the base drops 0.80% (VDD) and 0.72% (VSS) of 0.7 V in
+sign-off run 13 at its gated power (1.26% and 1.48% in run 5, before the SRAM gates), against a limit of 3%. A chip that feeds the block from fewer bumps or from the mesh edge
 must run its own drop analysis.
 
 Power
@@ -175,7 +177,7 @@ Timing views and corners
 Sign-off times SS, TT and FF of the ASAP7 libraries in both modes (``func`` and ``shift``), with one set of
 RC rules for all three corners. In ``func`` ``scan_en`` and ``scan_mode`` are held at 0 by case analysis.
 The setup uncertainty is 25 ps and the hold uncertainty 8 ps. In a flat chip timing run, hold inside the
-block can read a few picoseconds worse than in the block alone, and the block's hold margin is 5.6 ps at
+block can read a few picoseconds worse than in the block alone, and the block's hold margin is 8.9 ps at
 FF, so the chip should time the block flat or from these views with that in mind.
 
 Estimates
@@ -200,23 +202,22 @@ so either layout drops into the same place. Only the base revision has a grade: 
 0 and ignores writes. The cell placement, clock tree and chain order are its own, so its views, and not
 the base's, must be used with it; ``build/grade_1250/flow/scan_chains.txt`` lists its chains.
 
-The mean clock arrival at the registers, from grade sign-off run 2, to which the port budgets count:
+The mean clock arrival at the registers, from grade sign-off run 8, to which the port budgets count:
 
 =======  ====================  ====================
 corner   ``pix_clk``           ``cfg_clk``
 =======  ====================  ====================
-SS       225 ps (base 222)     177 ps (base 169)
-TT       168 ps (base 166)     130 ps (base 124)
-FF       136 ps (base 134)     103 ps (base 99)
+SS       242 ps (base 271)     183 ps (base 184)
+TT       182 ps (base 202)     134 ps (base 135)
+FF       148 ps (base 163)     106 ps (base 107)
 =======  ====================  ====================
 
 The grade's views (``build/views/grade_1250``) are written as the base's are, each corner's timing model in
 a session of its own, from the grade's constraints with ``pix_clk`` at 800 ps. Sign-off gives the grade
-+14.3 ps of setup at SS and +9.0 ps of hold at FF in both modes, so the hold margin that a flat chip run
-may eat into is larger than the base's 5.6 ps.
++13.8 ps of setup at SS and +8.3 ps of hold at FF in both modes (grade sign-off run 8).
 
-Power on the sustained workload is 121.9 mW (base 115.8 mW), of which the SRAMs take 92.0 mW and leakage
-2.0 mW at TT. The static IR drop counts 2.63 mW for every active SRAM (2.5 mW scaled to the clock) and is
-1.36% on VDD and 1.43% on VSS with the same bumps. These figures are estimates for the same reasons as the
-base's (Estimates). The own clock targets are 40 ps of skew and 400 ps of insertion at 800 ps; the grade's
-``pix_clk`` skew at SS is 39.5 ps.
+Power on the sustained workload is 72.2 mW (base 68.2 mW, goal 78 mW), of which the SRAMs take 44.8 mW and
+leakage 2.0 mW at TT. The static IR drop counts 2.63 mW for every active SRAM (2.5 mW scaled to the clock)
+and is 0.82% on VDD and 0.77% on VSS with the same bumps. These figures are estimates for the same reasons
+as the base's (Estimates). The own clock targets are 40 ps of skew and 400 ps of insertion at 800 ps; the
+grade's ``pix_clk`` skew at SS is 36.2 ps.

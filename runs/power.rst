@@ -20,16 +20,16 @@ Where the power went
 ==========================================  ==============  ==============  ==============  ==============
 part, mW                                    base, 1.2       base, 1.3       grade, 1.2      grade, 1.3
 ==========================================  ==============  ==============  ==============  ==============
-SRAM clock pins                             47.92           3.17            50.44           GRADE_PINS
-SRAM other pins, output nets, leakage       2.14            2.01            2.16            GRADE_OTHER
+SRAM clock pins                             47.92           3.17            50.44           3.31
+SRAM other pins, output nets, leakage       2.14            2.01            2.16            2.02
 SRAM configured power (x 15)                37.50           37.50           39.45           39.45
-clock tree buffers                          5.16            4.51            5.63            GRADE_TREE
-clock gates (all)                           0.02            0.08            0.02            GRADE_GATES
-registers: SRAM read-data holders           2.14            0.14            2.25            GRADE_HOLD
-registers: the rest                         12.03           12.07           15.16           GRADE_REGS
-combinational logic, hold cells, spares     8.75            8.67            9.36            GRADE_COMB
-standard-cell leakage                       0.07            0.07            0.07            GRADE_LEAK
-total (``power_mw``)                        115.74          68.23           122.06          GRADE_TOTAL
+clock tree buffers                          5.16            4.51            5.63            5.01
+clock gates (all)                           0.02            0.08            0.02            0.08
+registers: SRAM read-data holders           2.14            0.14            2.25            0.15
+registers: the rest                         12.03           12.07           12.68           12.66
+combinational logic, hold cells, spares     8.75            8.67            9.36            9.40
+standard-cell leakage                       0.07            0.07            0.07            0.07
+total (``power_mw``)                        115.74          68.23           122.06          72.16
 goal                                        none            74              none            78
 ==========================================  ==============  ==============  ==============  ==============
 
@@ -71,7 +71,8 @@ estimate left out or overstated. The fifteen pin buffers that the gates replaced
 clock tree draws 0.65 mW less. The read data now change only after an access, which takes 0.13 mW off the
 SRAMs' output nets. The thirty new gates draw 0.06 mW, where 0.5 mW was allowed. Combinational logic,
 hold cells and spares draw 0.08 mW less: the holders' 1,668 hold multiplexers are gone (0.03 mW in release
-1.2), and the base has 308 more hold cells.
+1.2), and the base has 308 more hold cells. The grade was estimated at 73.4 mW and measures 72.16 mW, for the same
+reasons.
 
 The four layouts
 ----------------
@@ -79,17 +80,17 @@ The four layouts
 ========================  ================  ================  ================  ================
 figure, 1.2 / 1.3         base              split-quadrant    chroma-bypass     1.25 GHz grade
 ========================  ================  ================  ================  ================
-setup at SS               +25.3 / +18.8 ps  +25.3 / ECO_SETUP +25.3 / CH_SETUP +14.7 / GR_SETUP
-hold at FF                +7.5 / +7.1 ps    +7.6 / ECO_HOLD   +7.3 / CH_HOLD    +8.9 / GR_HOLD
-hold cells                1,171 / 1,004     ECO_HC            CH_HC             922 / GR_HC
-cells placed              56,832 / 53,441   ECO_CELLS         CH_CELLS          GR_CELLS
-utilization               54.1 / 53.7%      ECO_UTIL          CH_UTIL           GR_UTIL
-power                     115.7 / 68.0 mW   ECO_POWER         CH_POWER          GR_POWER
-IR drop (worst net)       1.48 / 0.83%      ECO_IR            CH_IR             GR_IR
-SLVT share                10.3 / 10.3%      ECO_SLVT          CH_SLVT           GR_SLVT
-pix_clk skew at SS        34.6 / 34.9 ps    ECO_SKEW          CH_SKEW           GR_SKEW
-SRAM lead at SS           45.1-67.7 /       ECO_LEAD          CH_LEAD           GR_LEAD
-                          38.7-63.7 ps
+setup at SS               +25.3 / +12.9 ps  +25.3 / +12.9 ps  +25.3 / +12.9 ps  +14.7 / +13.8 ps
+hold at FF                +7.5 / +8.9 ps    +7.6 / +8.9 ps    +7.3 / +8.9 ps    +8.9 / +8.3 ps
+hold cells                1,171 / 1,479     1,171 / 1,479     1,171 / 1,479     922 / 1,738
+cells placed              56,832 / 54,275   56,863 / 54,306   56,832 / 54,275   57,174 / 56,017
+utilization               54.1 / 53.8%      54.1 / 53.8%      54.1 / 53.8%      54.2 / 54.1%
+power                     115.7 / 68.2 mW   115.7 / 68.2 mW   115.7 / 68.2 mW   122.1 / 72.2 mW
+IR drop (worst net)       1.48 / 0.80%      1.48 / 0.80%      1.48 / 0.80%      1.55 / 0.82%
+SLVT share                10.3 / 12.2%      10.3 / 12.2%      10.3 / 12.2%      10.9 / 10.4%
+pix_clk skew at SS        34.6 / 36.4 ps    34.6 / 36.4 ps    34.6 / 36.4 ps    36.7 / 36.2 ps
+SRAM lead at SS           45.1-67.7 /       45.1-67.7 /       45.1-67.7 /       42.9-63.1 /
+                          45.4-77.9 ps      45.4-77.9 ps      45.4-77.9 ps      20.7-42.9 ps
 ========================  ================  ================  ================  ================
 
 Setup, hold, cells, utilization, power and IR drop are sign-off's. Hold cells count the ``hold*``
@@ -99,15 +100,15 @@ are ``make check-clocks``'s (derates off), all on the same layouts.
 Hold cells and congestion
 -------------------------
 
-The gates cost the SRAMs 4 to 8 ps of lead at SS and 8 to 12 ps at FF (Layout flow note, section "SRAM
-clock gates"), so their inputs' hold margin at FF shrank. Hold repair still needed fewer cells than
-before, 378 at the clock tree stage against 449, and 1,004 in all against 1,171. The cause of the drop
-was not traced path by path. Global routing used 8.58% of the resources
-against 8.63%, with no overflow. Its tightest gcell went from 96% at (70.7, 59.3) um, below the line store,
-to 98% at (273.6, 62.7) um, below the coarse store, both short of the channel mouths.
-
-Power also took the IR drop down, from 1.48% to 0.83% of the supply on the worst net, since the drop is
-computed at the measured power.
+Hold repair took 542 cells at the clock tree stage (449 in release 1.2) and 1,479 in all (1,171). The
+gates cost the line store's SRAMs 7 to 10 ps of lead at FF, where their inputs' 50 ps of hold is checked
+(Layout flow note, section "SRAM clock gates"), and the tree builder's tighter skew bound balanced the
+registers' tree. The first gated base, with the old bound and placement density, needed 1,004. The grade
+took 1,738 hold cells where release 1.2's took 922, the largest cost of this release. Global
+routing used 9.18% of the resources against 8.63%, with no overflow. Its tightest gcell went from 96% at
+(70.7, 59.3) um, below the line store, to 91% at (332.9, 148.2) um, at the top of a coarse store channel.
+In the grade it went from 91% to 94%, both below the line store. Power also took the IR drop down, from
+1.48% to 0.80% of the supply on the worst net, since the drop is computed at the measured power.
 
 What failed first
 -----------------

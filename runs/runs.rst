@@ -41,6 +41,11 @@ release 1.2, base run 11        9377354 sign-off    +25.3     0        +7.5     
 release 1.2, split run 8        9377354 sign-off    +25.3     0        +7.6        0         0     9,224      54.1%
 release 1.2, chroma run 2       9377354 sign-off    +25.3     0        +7.3        0         0     9,220      54.1%
 release 1.2, grade run 6        9377354 sign-off    +14.7     0        +8.9        0         0     9,261      54.2%
+SRAM gates, base run 12         676a418 sign-off    +18.8     0        +7.1        0         0     8,957      53.7%
+SRAM gates, base run 13         9601b0f sign-off    +12.9     0        +8.9        0         0     9,019      53.8%
+SRAM gates, split run 10        9601b0f sign-off    +12.9     0        +8.9        0         0     9,022      53.8%
+SRAM gates, chroma run 4        9601b0f sign-off    +12.9     0        +8.9        0         0     9,019      53.8%
+SRAM gates, grade run 8         9601b0f sign-off    +13.8     0        +8.3        0         0     9,185      54.1%
 =============================== ======= =========== ========= ======== =========== ========= ===== ========== ===========
 
 The commit is the one that holds the run's inputs. The SRAM clock and first route runs were made on the

@@ -4,74 +4,74 @@ millpond_shr,bench_latency_cycles,28
 millpond_shr,bench_pixels_per_clock,2
 millpond_shr,bench_workload_end_ns,49068
 millpond_shr,bench_workload_start_ns,4470
-millpond_shr,cell_area_um2,9220.49
+millpond_shr,cell_area_um2,9018.62
 millpond_shr,core_area_um2,56369.8
 millpond_shr,die_area_um2,58652.2
 millpond_shr,excepted_endpoints,7148
 millpond_shr,exceptions,24
-millpond_shr,hold_slack_ns,0.007507
+millpond_shr,hold_slack_ns,0.008914
 millpond_shr,latency_spread_cycles,0
 millpond_shr,max_delays_ns,10.8417
 millpond_shr,period_ns,0.8417
-millpond_shr,power_mw,115.741
-millpond_shr,setup_slack_ns,0.025282
-millpond_shr,synth_cells,50770
-millpond_shr,timed_endpoints,52699
-millpond_shr,wire_length_um,450013
+millpond_shr,power_mw,68.2317
+millpond_shr,setup_slack_ns,0.012857
+millpond_shr,synth_cells,47405
+millpond_shr,timed_endpoints,52759
+millpond_shr,wire_length_um,478196
 millpond_shr_1250,bench_cycles,58773
 millpond_shr_1250,bench_latency_cycles,28
 millpond_shr_1250,bench_pixels_per_clock,2
 millpond_shr_1250,bench_workload_end_ns,46843
 millpond_shr_1250,bench_workload_start_ns,4470
-millpond_shr_1250,cell_area_um2,9261.35
+millpond_shr_1250,cell_area_um2,9185.31
 millpond_shr_1250,core_area_um2,56369.8
 millpond_shr_1250,die_area_um2,58652.2
 millpond_shr_1250,excepted_endpoints,7148
 millpond_shr_1250,exceptions,24
-millpond_shr_1250,hold_slack_ns,0.00894
+millpond_shr_1250,hold_slack_ns,0.00825
 millpond_shr_1250,latency_spread_cycles,0
 millpond_shr_1250,max_delays_ns,11.6417
 millpond_shr_1250,period_ns,0.8
-millpond_shr_1250,power_mw,122.061
-millpond_shr_1250,setup_slack_ns,0.014708
-millpond_shr_1250,synth_cells,51275
-millpond_shr_1250,timed_endpoints,52699
-millpond_shr_1250,wire_length_um,461571
+millpond_shr_1250,power_mw,72.1576
+millpond_shr_1250,setup_slack_ns,0.013793
+millpond_shr_1250,synth_cells,48779
+millpond_shr_1250,timed_endpoints,52759
+millpond_shr_1250,wire_length_um,462690
 millpond_shr_chroma,bench_cycles,58480
 millpond_shr_chroma,bench_latency_cycles,28
 millpond_shr_chroma,bench_pixels_per_clock,2
 millpond_shr_chroma,bench_workload_end_ns,49068
 millpond_shr_chroma,bench_workload_start_ns,4470
-millpond_shr_chroma,cell_area_um2,9220.49
+millpond_shr_chroma,cell_area_um2,9018.62
 millpond_shr_chroma,core_area_um2,56369.8
 millpond_shr_chroma,die_area_um2,58652.2
-millpond_shr_chroma,excepted_endpoints,7150
+millpond_shr_chroma,excepted_endpoints,7152
 millpond_shr_chroma,exceptions,26
-millpond_shr_chroma,hold_slack_ns,0.007275
+millpond_shr_chroma,hold_slack_ns,0.008914
 millpond_shr_chroma,latency_spread_cycles,0
 millpond_shr_chroma,max_delays_ns,10.8417
 millpond_shr_chroma,period_ns,0.8417
-millpond_shr_chroma,power_mw,115.741
-millpond_shr_chroma,setup_slack_ns,0.025282
-millpond_shr_chroma,synth_cells,50508
-millpond_shr_chroma,timed_endpoints,52703
-millpond_shr_chroma,wire_length_um,450310
+millpond_shr_chroma,power_mw,68.232
+millpond_shr_chroma,setup_slack_ns,0.012857
+millpond_shr_chroma,synth_cells,47330
+millpond_shr_chroma,timed_endpoints,52763
+millpond_shr_chroma,wire_length_um,478536
 millpond_shr_eco,bench_cycles,58480
 millpond_shr_eco,bench_latency_cycles,28
 millpond_shr_eco,bench_pixels_per_clock,2
 millpond_shr_eco,bench_workload_end_ns,49068
 millpond_shr_eco,bench_workload_start_ns,4470
-millpond_shr_eco,cell_area_um2,9223.85
+millpond_shr_eco,cell_area_um2,9022.06
 millpond_shr_eco,core_area_um2,56369.8
 millpond_shr_eco,die_area_um2,58652.2
 millpond_shr_eco,excepted_endpoints,7152
 millpond_shr_eco,exceptions,24
-millpond_shr_eco,hold_slack_ns,0.00761
+millpond_shr_eco,hold_slack_ns,0.008914
 millpond_shr_eco,latency_spread_cycles,0
 millpond_shr_eco,max_delays_ns,10.8417
 millpond_shr_eco,period_ns,0.8417
-millpond_shr_eco,power_mw,115.747
-millpond_shr_eco,setup_slack_ns,0.025282
-millpond_shr_eco,synth_cells,50572
-millpond_shr_eco,timed_endpoints,52707
-millpond_shr_eco,wire_length_um,451419
+millpond_shr_eco,power_mw,68.2358
+millpond_shr_eco,setup_slack_ns,0.012857
+millpond_shr_eco,synth_cells,47527
+millpond_shr_eco,timed_endpoints,52767
+millpond_shr_eco,wire_length_um,478700

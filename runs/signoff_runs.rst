@@ -346,3 +346,38 @@ verdict with --release          PASS             PASS             PASS          
 
 With the release bars in ``make signoff`` itself, the clone's runs are the release runs, so no second pass
 of the four configurations was made.
+
+SRAM clock gating
+-----------------
+
+With the SRAM clock gates, every configuration was judged again by whole runs with ``--record``, one at a
+time. The first gated base (base run 12) passed every check but ``record``, whose figures had moved, and
+its revisions showed what the rebuilt base still lacked: split-quadrant run 9 left one product bit
+undecided in equivalence, chroma-bypass run 3 missed hold in shift mode by 2.7 ps on the spare shadow,
+whose shift constraints lacked its crossing exceptions, and grade run 7 found 173 of the base's 205 pins
+moved. The own checks then failed the base on one envelope bin (65.8%) and on a register 48 um from an
+island, and the grade on its pix_clk skew (40.9 ps against 40 ps). Each fix is in the power record, the
+split-quadrant record and the chroma-bypass record under ``runs/``. Three base runs were stopped when the
+base changed under them and are not counted.
+
+The final runs, on the inputs of commit ``9601b0f``: base run 13, split-quadrant run 10, chroma-bypass run
+4 and grade run 8::
+
+    SIGNOFF PASS millpond_shr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS millpond_shr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS millpond_shr_chroma: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS millpond_shr_1250: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+==============================  ===============  ===============  ===============  ===============
+figure                          base, run 13     split, run 10    chroma, run 4    grade, run 8
+==============================  ===============  ===============  ===============  ===============
+setup slack, func SS            +12.9 ps         +12.9 ps         +12.9 ps         +13.8 ps
+hold slack, FF, both modes      +8.9 ps          +8.9 ps          +8.9 ps          +8.3 ps
+latency, every beat             28 clocks        28 clocks        28 clocks        28 clocks
+cells added / moved / removed   n/a              31 / 0 / 0       0 / 0 / 0        n/a
+nets rerouted                   n/a              88               31               n/a
+IR drop, VDD / VSS              0.80 / 0.72%     0.80 / 0.72%     0.82 / 0.77%
+power, workload (goal)          68.2 mW (74)     68.2 mW (74)     68.2 mW (74)     72.2 mW (78)
+die area                        58,652 um2       58,652 um2       58,652 um2       58,652 um2
+router, DRC violations          0, 0             0, 0             0, 0             0, 0
+==============================  ===============  ===============  ===============  ===============
