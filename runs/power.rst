@@ -11,8 +11,8 @@ grade), so every figure here is an estimate.
 
 Figures come from release 1.2's sign-off runs (base run 11, split-quadrant run 8, chroma-bypass run 2,
 grade run 6) and from the gated layouts' sign-off runs (base run 13, split-quadrant run 10, chroma-bypass
-run 4, grade run 8, all with ``--record``), read with ``flow/power_breakdown.py`` from each run's ``power/instances.tsv``,
-``power/macro0.lib``, ``activity/activity.tcl`` and ``report.json``.
+run 4, grade run 8, all with ``--record``), read with ``flow/power_breakdown.py`` from each run's
+``power/instances.tsv``, ``power/macro0.lib``, ``activity/activity.tcl`` and ``report.json``.
 
 Where the power went
 --------------------
@@ -60,7 +60,9 @@ coarsest                          332         58,480       332
 all fifteen                       57,940      877,200      57,940
 ================================  ==========  ===========  ==============
 
-Every gate lets through exactly the accessed clocks: 6.6% of the SRAM clock edges remain.
+Every gate lets through exactly the accessed clocks: 6.6% of the SRAM clock edges remain. The grade's
+workload run (58,773 clocks at 800 ps) makes the same 57,940 accesses, and its gates pass the same
+57,940 edges of 881,595.
 
 Estimate and measurement
 ------------------------
@@ -71,8 +73,8 @@ estimate left out or overstated. The fifteen pin buffers that the gates replaced
 clock tree draws 0.65 mW less. The read data now change only after an access, which takes 0.13 mW off the
 SRAMs' output nets. The thirty new gates draw 0.06 mW, where 0.5 mW was allowed. Combinational logic,
 hold cells and spares draw 0.08 mW less: the holders' 1,668 hold multiplexers are gone (0.03 mW in release
-1.2), and the base has 308 more hold cells. The grade was estimated at 73.4 mW and measures 72.16 mW, for the same
-reasons.
+1.2), and the base has 308 more hold cells. The grade was estimated at 73.4 mW and measures 72.16 mW,
+for the same reasons.
 
 The four layouts
 ----------------
