@@ -46,6 +46,10 @@ SRAM gates, base run 13         9601b0f sign-off    +12.9     0        +8.9     
 SRAM gates, split run 10        9601b0f sign-off    +12.9     0        +8.9        0         0     9,022      53.8%
 SRAM gates, chroma run 4        9601b0f sign-off    +12.9     0        +8.9        0         0     9,019      53.8%
 SRAM gates, grade run 8         9601b0f sign-off    +13.8     0        +8.3        0         0     9,185      54.1%
+release 1.3, base run 14        c2aa162 sign-off    +12.9     0        +8.9        0         0     9,019      53.8%
+release 1.3, split run 11       c2aa162 sign-off    +12.9     0        +8.9        0         0     9,022      53.8%
+release 1.3, chroma run 5       c2aa162 sign-off    +12.9     0        +8.9        0         0     9,019      53.8%
+release 1.3, grade run 9        c2aa162 sign-off    +13.8     0        +8.3        0         0     9,185      54.1%
 =============================== ======= =========== ========= ======== =========== ========= ===== ========== ===========
 
 The commit is the one that holds the run's inputs. The SRAM clock and first route runs were made on the

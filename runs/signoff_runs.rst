@@ -381,3 +381,34 @@ power, workload (goal)          68.2 mW (74)     68.2 mW (74)     68.2 mW (74)  
 die area                        58,652 um2       58,652 um2       58,652 um2       58,652 um2
 router, DRC violations          0, 0             0, 0             0, 0             0, 0
 ==============================  ===============  ===============  ===============  ===============
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``c2aa162``. On a fresh clone of it beside the project (``/work/release13``, its
+``build`` a new empty folder), ``make signoff SIGNOFF_FLAGS=--release`` rebuilt the base and both revisions
+from the committed files, judged each with the release bars and ran their own checks, in 69 min 40 s. The
+runs are base run 14, split-quadrant run 11 and chroma-bypass run 5::
+
+    SIGNOFF PASS millpond_shr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS millpond_shr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS millpond_shr_chroma: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each record check passed against the rows that the development runs wrote (base run 13, split-quadrant run
+10, chroma-bypass run 4), and the three routed DEFs are byte for byte those of the development runs. The
+own checks on the three layouts passed: Vt, clocks with the SRAM leads, floorplan and spares (with the 12
+used spares listed and the spare table checked against the base), scan shift through every chain, the
+four-state reset run, both equivalence proofs and the frame across both seams.
+
+The grade's layout then stopped in its routed stage on a full disk (``No space left on device`` while
+writing the database), so its sign-off run and own checks in that ``make signoff`` failed with it. Older
+release builds were removed from the disk to make room, and in the same clone ``make grade-gds``, ``signoff run
+signoff/millpond_shr_1250.toml --release`` (grade run 9) and the grade's own checks ran again, in
+21 min 21 s::
+
+    SIGNOFF PASS millpond_shr_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its record check passed against grade run 8's rows, its routed DEF is byte for byte that of run 8, and
+its own checks passed: Vt, clocks with the SRAM leads, floorplan and spares, scan shift, the four-state
+reset run and the pins against the base's. No pending item was listed. CI (``bash .ci/run``) on a fresh clone of commit ``8e031ed``,
+with an empty HOME and the release run beside it, passed all ten steps in 4 min 15 s.
