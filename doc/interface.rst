@@ -176,3 +176,23 @@ raster error request high across a cfg reset        acknowledged without setting
 two raster error events during one handshake        the second is sent after the first, the flag is set
                                                     (it is one flag, so one is indistinguishable from two)
 ==================================================  ===========================================================
+
+4K derivative
+-------------
+
+The 4K derivative (level ``millpond_shr_4k``) is the block for 3840 x 2160 video
+at 240 frames/s on the same 1.188 GHz ``pix_clk``. Two values differ from the
+base:
+
+===============  ============  ==============
+item             base          4K derivative
+===============  ============  ==============
+ID register      0x4D505348    0x4D50344B
+raster limit     7680 pixels   3840 pixels
+===============  ============  ==============
+
+A line longer than 3840 pixels is a raster error in the derivative: it sets
+STATUS.RASTER_ERROR, and its beats still leave 28 clocks later. Everything else
+is the base's: the ports and their timing, the register map (CONTROL bits 1 and
+2 read 0 and ignore writes), the commit, the resets and the latency. The
+MILLPOND-SHR specification (section "4K derivative") describes the stores inside.

@@ -538,3 +538,163 @@ supply bumps, port budgets and 28-clock latency; only the layout differs. It
 carries two pixels every clock at the higher rate. There is no split-quadrant
 revision and no chroma-bypass revision of the grade, so in it CONTROL bits 1
 and 2 read 0 and ignore writes, as in the base.
+
+4K derivative
+-------------
+
+The 4K derivative is for a 4K high-frame-rate camera: 3840 x 2160 at 240
+frames/s in a total raster of 4400 x 2250. That is 2,376 Mpixel/s, the rate of
+8K60, so the derivative runs at the same 1.188 GHz with two pixels a clock and
+keeps the ports, clocks, registers, modes and 28-clock latency of the base. A line is
+at most 3840 pixels (1920 beats), and in the 4K raster 280 idle clocks follow
+it. Every row store is half as deep as in the base, so the derivative carries
+eight SRAMs instead of fifteen. Its outline is given in the Layout flow note.
+
+The derivative is the level ``millpond_shr_4k``, with exactly the base's ports.
+It holds the base RTL with two parameters set: ``LINE_PIXELS`` (7680 in the
+base, 3840 here) is the longest line, from which the line-store banks, the
+coarse store layout and the raster limit follow, and ``BLOCK_ID`` (0x4D505348 in
+the base, 0x4D50344B here) is the value of the ID register. As in the base,
+CONTROL bits 1 and 2 read 0 and ignore writes. The reference model takes the
+same limit as the second argument of its constructor, ``new(COARSE_TAPS, 3840)``,
+which is 7680 when left out. Everything that this section does not name is as
+in the base.
+
+Stores
+~~~~~~
+
+The words keep their layouts (sections "Line store", "Coarse store" and
+"Coarsest store"). Only the number of SRAMs and the mapping of words to them
+change:
+
+==============  =======================================  =======================================
+store           base                                     4K derivative
+==============  =======================================  =======================================
+line store      8 banks, word ``w`` in bank ``w mod 8``  4 banks, word ``w`` in bank ``w mod 4``
+                at address ``w div 8``                   at address ``w div 4``
+coarse store    3 pairs, even words in the first SRAM    3 SRAMs, one a row, word ``m`` at
+                and odd words in the second, word ``m``  address ``m``
+                at address ``m div 2``
+coarsest store  1 SRAM, L2 at words 0 to 119, L3 at      1 SRAM, L2 at words 0 to 59, L3 at
+                words 128 to 157                         words 128 to 142
+SRAMs           15                                       8
+==============  =======================================  =======================================
+
+On a legal raster every store fills at most 240 words of an SRAM. In the coarse
+store, merged row ``j`` goes to SRAM ``j mod 2`` and the unmerged L1 row to SRAM 2.
+The pyramid and the upsampler address the coarse store as in the base, each pair
+as an even and an odd bank at address ``m div 2``. The coarse store serves both
+banks of a pair from one SRAM and takes the address's low bit from the bank that
+makes the request.
+
+Store schedule
+~~~~~~~~~~~~~~
+
+Clocks here count from the clock in which beat 0 of the line reaches the
+upsampler (stage 2), so beat ``b`` is there in clock ``b``. A request stands at the
+SRAM in the clock given, and the macro acts on the edge that ends it. L1 sample
+``i`` (pixel ``8i``) reaches the pyramid in clock ``4i + 6``. The phase is the clock
+mod 8, and mod 32 for the coarsest SRAM:
+
+=====================  =================================================  ===============  ==========
+SRAM                   access                                             clock            phase
+=====================  =================================================  ===============  ==========
+line store bank ``k``  read of word ``w`` (``k = w mod 4``), lines 1      ``2w - 1``       ``2k - 1``
+                       and later
+line store bank ``k``  write of word ``w``                                ``2w + 8``       ``2k``
+coarse row             upsampler read of word ``m``, lines 1 and          ``8m - 7``       1
+                       later
+coarse row             gap read of word 0 for the next line               ``NX / 2 + 19``  3
+coarse row             pyramid write of word ``m`` of row ``j``, line     ``8m + 22``      6
+                       ``8j``
+L1 row                 read of word ``m``, lines ``8j`` with ``j >= 1``   ``8m + 7``       7
+L1 row                 write of word ``m``, lines ``8j``                  ``8m + 16``      0
+coarsest               L3 read, ``i`` a multiple of 16, lines ``8j``      ``4i + 7``       7
+                       with ``j >= 1``
+coarsest               L2 read, ``i`` a multiple of 8, lines ``8j`` with  ``4i + 8``       8
+                       ``j >= 1``
+coarsest               L3 write, ``i mod 32 = 16``, L3 rows               ``4i + 17``      17
+coarsest               L2 write, ``i mod 8 = 4``, L2 rows                 ``4i + 15``      31
+coarsest               L2 flush of a last word with one sample,           ``NX / 2 + 7``
+                       L2 rows
+coarsest               L3 flush of a last word with one sample,           ``NX / 2 + 8``
+                       L3 rows
+=====================  =================================================  ===============  ==========
+
+So a line-store bank sees word ``w + 4`` eight clocks after word ``w`` (16 in the
+base), still with its reads on odd phases and its writes on even ones, nine
+clocks after the read. A coarse row SRAM takes, in every 8 clocks, the
+upsampler's read at phase 1 and, on lines ``8j``, the pyramid's write at phase 6.
+On line ``8j`` the row written is ``j`` and the row read in the same SRAM is
+``j - 2``, and word ``m`` is read 29 clocks before it is overwritten. On lines 1 to
+8 both upsampler reads go to row 0, which makes one read. The L1 SRAM takes one
+read and one write in 8 clocks, and the coarsest SRAM keeps the base's schedule,
+at most four accesses in 32 clocks. No SRAM sees two accesses in a clock, and
+``sram_256x128`` asserts it. The last access of a line is the gap read, 20 clocks
+after its last beat, and the next line's first access (the line-store read of
+its word 0) comes at least 32 clocks after that beat.
+
+Read-data holders
+~~~~~~~~~~~~~~~~~
+
+A word that an SRAM reads in clock ``r`` stays in the wrapper's holder from clock
+``r + 2`` to the clock after the SRAM's next read. With half as many SRAMs the
+next read comes sooner, so every reader has to be within the shorter lifetime:
+
+==================  ==========  ==========================  ==============================  ========================
+SRAM                read        word held                   reader                          reads in clock
+==================  ==========  ==========================  ==============================  ========================
+line store bank     ``2w - 1``  ``2w + 1`` to ``2w + 8``    return register, even and odd   ``2w + 1``, ``2w + 2``
+                                                            pair
+L1 row              ``8m + 7``  ``8m + 9`` to ``8m + 16``   previous-row register, samples  ``8m + 9``, ``8m + 13``
+                                                            ``2m`` and ``2m + 1``
+coarse row          ``8m - 7``  ``8m - 5`` to ``8m + 2``    window luma and envelopes,      ``8m - 4``, ``8m``
+                                                            samples ``2m`` and ``2m + 1``
+coarse row, word 0  gap read    to clock 2                  start entries of group 0        0
+coarsest, L3 word   ``4i + 7``  ``4i + 9``                  L3 previous-row register        ``4i + 9``
+coarsest, L2 word   ``4i + 8``  ``4i + 10`` to ``4i + 40``  L2 previous-row register,       ``4i + 10``, ``4i + 26``
+                                at least                    L1 samples ``i`` and ``i + 4``
+==================  ==========  ==========================  ==============================  ========================
+
+The base upsampler takes a sample's luma at ``group_start`` but its envelopes
+four clocks later (``envelope_load[4]``), which would need the coarse word until
+clock ``8m + 4``. In the derivative that is two clocks too late. On a 3840-pixel
+frame, for example on line 9 and beats 8 to 11, the newest tap (sample 3, word 1)
+would get the ``Cmax`` and ``Cmin`` of sample 5, and on beat 0 of every line the
+start entries would load samples 2 and 3. The derivative's upsampler therefore
+registers the envelopes of each row's newest sample at ``group_start``, together
+with the luma, and on a line's first group those of the start sample as well
+(two rows of 64 bits, 128 flops behind two clock gates). At ``envelope_load[4]``
+the window takes its envelopes from these registers. The base loads them from
+the holders as before.
+
+First rows of a frame
+~~~~~~~~~~~~~~~~~~~~~
+
+As in the base, every word that a line reads was written earlier in the same
+frame, so no output of a frame depends on a word of an earlier one, whatever
+length the earlier lines had:
+
+- line 0 reads no SRAM;
+- line ``y`` reads the line-store words that line ``y - 1`` wrote;
+- lines 1 to 8 read merged row 0 in SRAM 0, written on line 0, and line 8 writes
+  row 1 into SRAM 1;
+- from line 9 on, rows ``c - 1`` and ``c`` were written on lines ``8c - 8`` and ``8c``,
+  and the gap read after a line finds word 0 written, 5 clocks after the
+  pyramid's last write;
+- the L1 and coarsest SRAMs are written on line 0 and read from line 8 on.
+
+Lines longer than 3840 pixels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A line longer than 3840 pixels breaks the raster rules like any other broken
+line. It raises a raster error event, which sets STATUS.RASTER_ERROR, and its
+pixels leave with the fixed latency, their content unspecified until the next
+``tuser``. The stores keep the schedule above, so no SRAM sees two accesses in a
+clock, but the addresses run past 239. A 3872-pixel line reaches address 241 of
+the line-store banks, the coarse row SRAMs and the L1 SRAM, and words 60 (L2) and
+143 (L3) of the coarsest SRAM. Longer lines wrap within the 8-bit address (from
+4096 pixels on, line-store word ``w`` goes to address ``(w div 4) mod 256`` and
+coarse word ``m`` to ``m mod 256``), so every address stays within the macro's 256
+words. This does no harm, because a frame reads only words that it has written
+itself (section "First rows of a frame").

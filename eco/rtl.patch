@@ -1,7 +1,7 @@
 diff --git a/rtl/envelope.sv b/rtl/envelope.sv
 --- a/rtl/envelope.sv
 +++ b/rtl/envelope.sv
-@@ -11,6 +11,7 @@ module envelope (
+@@ -13,6 +13,7 @@ module envelope #(
    input  logic        beat_valid,
    input  logic [11:0] beat_index,
    input  logic [12:0] line_index,
@@ -9,7 +9,7 @@ diff --git a/rtl/envelope.sv b/rtl/envelope.sv
    input  logic [11:0] luma_even,
    input  logic [11:0] luma_odd,
    input  logic [7:0]  decay_h,
-@@ -56,12 +57,18 @@ module envelope (
+@@ -58,12 +59,18 @@ module envelope #(
    end
  
    // restart terms
@@ -33,15 +33,15 @@ diff --git a/rtl/envelope.sv b/rtl/envelope.sv
 diff --git a/rtl/millpond_shr.sv b/rtl/millpond_shr.sv
 --- a/rtl/millpond_shr.sv
 +++ b/rtl/millpond_shr.sv
-@@ -62,6 +62,7 @@ module millpond_shr #(
+@@ -69,6 +69,7 @@ module millpond_shr #(
    logic        raster_error;
    logic        shadow_load;
    logic        enable;
 +  logic        split_quadrant;
  
-   register_port u_regport (
-     .cfg_clk        (cfg_clk),
-@@ -82,7 +83,8 @@ module millpond_shr #(
+   register_port #(
+     .BLOCK_ID (BLOCK_ID)
+@@ -91,7 +92,8 @@ module millpond_shr #(
      .frame_start    (frame_start),
      .raster_error   (raster_error),
      .shadow_load    (shadow_load),
@@ -51,7 +51,7 @@ diff --git a/rtl/millpond_shr.sv b/rtl/millpond_shr.sv
    );
  
    logic [3:0][7:0] decay_h;
-@@ -160,6 +162,7 @@ module millpond_shr #(
+@@ -173,6 +175,7 @@ module millpond_shr #(
      .beat_valid     (beat_valid),
      .beat_index     (beat_index),
      .line_index     (line_index),
@@ -62,7 +62,7 @@ diff --git a/rtl/millpond_shr.sv b/rtl/millpond_shr.sv
 diff --git a/rtl/register_port.sv b/rtl/register_port.sv
 --- a/rtl/register_port.sv
 +++ b/rtl/register_port.sv
-@@ -25,7 +25,8 @@ module register_port (
+@@ -27,7 +27,8 @@ module register_port #(
    input  logic        frame_start,
    input  logic        raster_error,
    output logic        shadow_load,
@@ -71,8 +71,8 @@ diff --git a/rtl/register_port.sv b/rtl/register_port.sv
 +  output logic        split_quadrant
  );
  
-   localparam logic [31:0] BLOCK_ID = 32'h4D50_5348;
-@@ -90,14 +91,17 @@ module register_port (
+   localparam logic [7:0] ID_ADDRESS = 8'h00;
+@@ -90,14 +91,17 @@ module register_port #(
    assign cfg_write_data = csr_wdata;
    assign write_while_pending = write & shadowed & commit_pending;
  
@@ -91,7 +91,7 @@ diff --git a/rtl/register_port.sv b/rtl/register_port.sv
      end
    end
  
-@@ -147,18 +151,22 @@ module register_port (
+@@ -147,18 +151,22 @@ module register_port #(
      .q     (commit_acknowledge_cfg)
    );
  
@@ -115,7 +115,7 @@ diff --git a/rtl/register_port.sv b/rtl/register_port.sv
  
    // raster error, pix side
    logic error_request;
-@@ -239,7 +247,7 @@ module register_port (
+@@ -239,7 +247,7 @@ module register_port #(
      if (access) begin
        case (csr_addr)
          ID_ADDRESS:      csr_rdata <= BLOCK_ID;

@@ -43,6 +43,7 @@ package millpond_model_pkg;
 
   class millpond_model;
     int coarse_taps;
+    int line_limit;
     millpond_config cfg;
 
     // frame state
@@ -71,10 +72,14 @@ package millpond_model_pkg;
     // position of every pixel of the latest line
     int position_trace[];
 
-    function new(int coarse_taps = 4);
+    // The longest legal line is 7680 pixels in the base and 3840 in the 4K derivative.
+    function new(int coarse_taps = 4, int line_limit = MAX_LINE_PIXELS);
       if (coarse_taps != 2 && coarse_taps != 4 && coarse_taps != 6)
         $error("millpond_model: COARSE_TAPS %0d is not 2, 4 or 6", coarse_taps);
+      if (line_limit <= 0 || line_limit % 32 != 0 || line_limit > MAX_LINE_PIXELS)
+        $error("millpond_model: line limit %0d is not a multiple of 32 up to %0d", line_limit, MAX_LINE_PIXELS);
       this.coarse_taps = coarse_taps;
+      this.line_limit = line_limit;
       cfg = new();
       frame_open = 1'b0;
     endfunction
@@ -387,7 +392,7 @@ package millpond_model_pkg;
     endfunction
 
     function bit legal_length(int pixels);
-      if (pixels == 0 || pixels % 32 != 0 || pixels > MAX_LINE_PIXELS)
+      if (pixels == 0 || pixels % 32 != 0 || pixels > line_limit)
         return 1'b0;
       return line_index == 0 || pixels == line_pixels;
     endfunction

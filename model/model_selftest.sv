@@ -678,6 +678,46 @@ module model_selftest;
       run_frame("frame, pass-through", cfg, 4, 2, 64, 24);
     endfunction
 
+    // Line limit, 7680 pixels by default and 3840 in the 4K derivative. The test draws from a seed of its
+    // own and puts the shared one back, so that every other test keeps its cases.
+    function void test_line_limit();
+      millpond_model base = new(4);
+      millpond_model derivative = new(4, 3840);
+      bit [31:0] shared_state = random_state;
+      millpond_config cfg;
+      int luma[];
+      int chroma[];
+      logic [47:0] expected[];
+      int positions[];
+      int divided;
+      beat_queue beats_in;
+      beat_queue beats_out;
+      int mismatches = 0;
+
+      random_state = 32'h3840_0F00;
+      cfg = random_config();
+      base.start_frame(cfg);
+      derivative.start_frame(cfg);
+      check(base.line_limit == 7680 && derivative.line_limit == 3840, "line limits 7680 and 3840");
+      check(base.legal_length(7680) && !base.legal_length(7712), "7680-pixel limit");
+      check(derivative.legal_length(3840) && !derivative.legal_length(3872) && !derivative.legal_length(7680),
+            "3840-pixel limit");
+
+      make_frame(2, 3840, 17, luma, chroma);
+      frame_reference(cfg, 4, 3840, 17, luma, chroma, expected, positions, divided);
+      for (int y = 0; y < 17; y++) begin
+        frame_line(luma, chroma, 3840, y, beats_in);
+        derivative.process_line(beats_in, beats_out);
+        check(beats_out.size() == 1920, $sformatf("3840-pixel line %0d has %0d beats", y, beats_out.size()));
+        foreach (beats_out[b])
+          if (beats_out[b] !== expected[y * 1920 + b])
+            mismatches++;
+      end
+      check(mismatches == 0, $sformatf("3840 x 17 frame: %0d beats differ from the frame reference", mismatches));
+      random_state = shared_state;
+      report("line limit", "7680 by default, 3840 set, a 3840 x 17 frame equals the frame reference");
+    endfunction
+
     // Flat frames at black and white with the largest decays, state must stay at the sample
     function void test_flat(int level);
       millpond_model model = new(4);
@@ -860,6 +900,7 @@ module model_selftest;
       test_reciprocal();
       test_zero_denominator();
       test_curves();
+      test_line_limit();
       test_flat(0);
       test_flat(4095);
       test_line_seam(1'b1);

@@ -4,7 +4,9 @@
 // stage 8, where the line store also takes them back for the next line. The
 // min envelope is the max envelope of complemented values, so both loops are
 // one module.
-module envelope (
+module envelope #(
+  parameter int LINE_PIXELS = 7680
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
@@ -71,7 +73,9 @@ module envelope (
 
   assign read_enable = beat_valid & ~beat_index[0] & (line_index != '0);
 
-  line_store u_line_store (
+  line_store #(
+    .LINE_PIXELS (LINE_PIXELS)
+  ) u_line_store (
     .clk               (clk),
     .reset             (reset),
     .scan_en           (scan_en),

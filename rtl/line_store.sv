@@ -1,9 +1,12 @@
-// Previous line's envelopes in eight SRAMs, word w in bank w mod 8 at address
-// w div 8. A word is read on its even beat and the two pixel pairs return on
-// that beat and the next, four clocks after the request. The write gathers both
-// pairs of a word and lands nine clocks after its read, on an odd clock, so a
-// bank never sees a read and a write together on a legal raster.
-module line_store (
+// Previous line's envelopes, four pixels to a word, in one SRAM for every 960 pixels
+// of the longest line. Word w is in bank w mod BANKS at address w div BANKS. A word
+// is read on its even beat and the two pixel pairs return on that beat and the
+// next, four clocks after the request. The write gathers both pairs of a word and
+// lands nine clocks after its read, on an odd clock, so a bank never sees a read
+// and a write together on a legal raster.
+module line_store #(
+  parameter int LINE_PIXELS = 7680
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
@@ -16,6 +19,9 @@ module line_store (
   input  logic [63:0] write_pair
 );
 
+  localparam int BANKS = LINE_PIXELS / 960;
+  localparam int BANK_BITS = $clog2(BANKS);
+
   // write word, even pair then odd pair
   logic         write_even_pair;
   logic         write_odd_pair;
@@ -24,7 +30,7 @@ module line_store (
   logic [63:0]  even_pair;
   logic [63:0]  odd_pair;
   logic [7:0]   write_address;
-  logic [7:0]   write_bank;
+  logic [BANKS-1:0] write_bank;
 
   assign write_even_pair = write_valid & ~write_beat_index[0];
   assign write_odd_pair = write_valid & write_beat_index[0];
@@ -49,34 +55,34 @@ module line_store (
 
   always_ff @(posedge odd_pair_clk) begin
     odd_pair <= write_pair;
-    write_address <= write_beat_index[11:4];
+    write_address <= write_beat_index[BANK_BITS + 1 +: 8];
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_bank <= '0;
     end else begin
-      for (int bank = 0; bank < 8; bank++) begin
-        write_bank[bank] <= write_odd_pair & (write_beat_index[3:1] == 3'(bank));
+      for (int bank = 0; bank < BANKS; bank++) begin
+        write_bank[bank] <= write_odd_pair & (write_beat_index[BANK_BITS:1] == BANK_BITS'(bank));
       end
     end
   end
 
   // banks
-  logic [7:0]  read_bank;
-  logic [63:0] bank_pair [16];
+  logic [BANKS-1:0] read_bank;
+  logic [63:0]      bank_pair [2 * BANKS];
 
-  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic [127:0] read_data;
 
     // A write wins over a read of the same bank, which only an illegal raster can ask for.
-    assign read_bank[bank] = read_enable & (read_word[2:0] == 3'(bank)) & ~write_bank[bank];
+    assign read_bank[bank] = read_enable & (read_word[BANK_BITS-1:0] == BANK_BITS'(bank)) & ~write_bank[bank];
 
     sram_256x128 u_sram (
       .clk           (clk),
       .scan_en       (scan_en),
       .read_enable   (read_bank[bank]),
-      .read_address  (read_word[10:3]),
+      .read_address  (read_word[BANK_BITS +: 8]),
       .write_enable  (write_bank[bank]),
       .write_address (write_address),
       .write_data    ({odd_pair, even_pair}),
@@ -91,7 +97,7 @@ module line_store (
   logic [63:0] selected_pair;
 
   always_ff @(posedge clk) begin
-    selected_pair <= bank_pair[select_beat_index];
+    selected_pair <= bank_pair[select_beat_index[BANK_BITS:0]];
     previous_pair <= selected_pair;
   end
 

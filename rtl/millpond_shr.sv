@@ -1,6 +1,8 @@
 // MILLPOND-SHR shadow and highlight recovery, top level
 module millpond_shr #(
-  parameter int COARSE_TAPS = millpond_pkg::COARSE_TAPS_PLANNED
+  parameter int          COARSE_TAPS = millpond_pkg::COARSE_TAPS_PLANNED,
+  parameter int          LINE_PIXELS = 7680,
+  parameter logic [31:0] BLOCK_ID = 32'h4D50_5348
 ) (
   input  logic        pix_clk,
   input  logic        pix_rst_n,
@@ -29,6 +31,11 @@ module millpond_shr #(
   input  logic [9:0]  scan_in,
   output logic [9:0]  scan_out
 );
+
+  // Only the base's stores and the 4K derivative's are laid out and verified.
+  if (LINE_PIXELS != 7680 && LINE_PIXELS != 3840) begin : g_line_pixels_check
+    $error("millpond_shr: LINE_PIXELS is %0d, not 7680 or 3840", LINE_PIXELS);
+  end
 
   // Chains are stitched after placement.
   assign scan_out = '0;
@@ -63,7 +70,9 @@ module millpond_shr #(
   logic        shadow_load;
   logic        enable;
 
-  register_port u_regport (
+  register_port #(
+    .BLOCK_ID (BLOCK_ID)
+  ) u_regport (
     .cfg_clk        (cfg_clk),
     .cfg_reset      (cfg_reset),
     .csr_req        (csr_req),
@@ -120,7 +129,9 @@ module millpond_shr #(
   logic [47:0] pixel_data;
   logic [9:0]  last_column;
 
-  video_input u_video_input (
+  video_input #(
+    .LINE_PIXELS (LINE_PIXELS)
+  ) u_video_input (
     .clk              (pix_clk),
     .reset            (pix_reset),
     .s_axis_tvalid    (s_axis_tvalid),
@@ -153,7 +164,9 @@ module millpond_shr #(
   logic [15:0] env_min_odd;
   logic [11:0] env_luma_even;
 
-  envelope u_envelope (
+  envelope #(
+    .LINE_PIXELS (LINE_PIXELS)
+  ) u_envelope (
     .clk            (pix_clk),
     .reset          (pix_reset),
     .scan_en        (scan_en),
@@ -179,7 +192,9 @@ module millpond_shr #(
   logic [7:0]       row_read_address;
   logic [3:0][87:0] row_read_data;
 
-  pyramid u_pyramid (
+  pyramid #(
+    .LINE_PIXELS (LINE_PIXELS)
+  ) u_pyramid (
     .clk              (pix_clk),
     .reset            (pix_reset),
     .scan_en          (scan_en),
@@ -205,7 +220,8 @@ module millpond_shr #(
   logic [1:0][13:0] weight;
 
   upsampler #(
-    .COARSE_TAPS (COARSE_TAPS)
+    .COARSE_TAPS (COARSE_TAPS),
+    .LINE_PIXELS (LINE_PIXELS)
   ) u_upsampler (
     .clk              (pix_clk),
     .reset            (pix_reset),

@@ -4,7 +4,9 @@
 // step, the horizontal step and the merge, each step loading its own gated register group.
 // Every store access sits on a fixed tick of a sample, so the schedule follows env_beat_index
 // and does not depend on the envelope unit's latency.
-module pyramid (
+module pyramid #(
+  parameter int LINE_PIXELS = 7680
+) (
   input  logic             clk,
   input  logic             reset,
   input  logic             scan_en,
@@ -528,7 +530,9 @@ module pyramid (
   assign bank_write_data = {{2{24'd0, l1_word}}, {4{merged_word}}};
   assign row_read_data = bank_read_data[3:0];
 
-  coarse_store u_coarse_store (
+  coarse_store #(
+    .LINE_PIXELS (LINE_PIXELS)
+  ) u_coarse_store (
     .clk           (clk),
     .scan_en       (scan_en),
     .read_enable   (bank_read_enable),

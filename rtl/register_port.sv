@@ -3,7 +3,9 @@
 // working banks over a broadcast bus. The commit request and its acknowledge are
 // levels through two-flop synchronizers, and a raster error is a request level
 // held until its synchronized acknowledge returns.
-module register_port (
+module register_port #(
+  parameter logic [31:0] BLOCK_ID = 32'h4D50_5348
+) (
   input  logic        cfg_clk,
   input  logic        cfg_reset,
 
@@ -27,8 +29,6 @@ module register_port (
   output logic        shadow_load,
   output logic        enable
 );
-
-  localparam logic [31:0] BLOCK_ID = 32'h4D50_5348;
 
   localparam logic [7:0] ID_ADDRESS = 8'h00;
   localparam logic [7:0] CONTROL_ADDRESS = 8'h01;

@@ -5,7 +5,8 @@
 // weighted by its spatial phase and by the luma similarity table, and the weighted envelopes
 // are summed over stages 3 to 10.
 module upsampler #(
-  parameter int COARSE_TAPS = 4
+  parameter int COARSE_TAPS = 4,
+  parameter int LINE_PIXELS = 7680
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -210,10 +211,52 @@ module upsampler #(
     end
   end
 
-  always_comb begin
-    for (int row = 0; row < 2; row++) begin
-      envelope_source[row] = coarse_sample(row_read_data, row_pair_held[row], source_held[1], source_held[0])[31:0];
-      envelope_start[row] = coarse_sample(row_read_data, row_pair_held[row], 1'b0, 1'b0)[31:0];
+  if (LINE_PIXELS > 3840) begin : g_envelope_read
+    always_comb begin
+      for (int row = 0; row < 2; row++) begin
+        envelope_source[row] = coarse_sample(row_read_data, row_pair_held[row], source_held[1], source_held[0])[31:0];
+        envelope_start[row] = coarse_sample(row_read_data, row_pair_held[row], 1'b0, 1'b0)[31:0];
+      end
+    end
+  end else begin : g_envelope_capture
+    // A row in one SRAM is read every eight clocks, so the holder has moved on to the next word
+    // by envelope_load[4]. The envelopes are taken at group_start with the luma and held.
+    logic        source_clk;
+    logic        start_clk;
+    logic [31:0] captured_source [2];
+    logic [31:0] captured_start [2];
+
+    clock_gate u_gate_source (
+      .clk         (clk),
+      .enable      (group_start),
+      .test_enable (scan_en),
+      .gated_clk   (source_clk)
+    );
+
+    clock_gate u_gate_start (
+      .clk         (clk),
+      .enable      (group_start & first_group),
+      .test_enable (scan_en),
+      .gated_clk   (start_clk)
+    );
+
+    always_ff @(posedge source_clk) begin
+      for (int row = 0; row < 2; row++) begin
+        captured_source[row] <= window_source[row][31:0];
+      end
+    end
+
+    always_ff @(posedge start_clk) begin
+      for (int row = 0; row < 2; row++) begin
+        captured_start[row] <= window_start[row][31:0];
+      end
+    end
+
+    always_comb begin
+      for (int row = 0; row < 2; row++) begin
+        envelope_source[row] = captured_source[row];
+        envelope_start[row] = captured_start[row];
+      end
     end
   end
 

@@ -5,7 +5,9 @@
 // line, that breaks a raster rule raises at most one error event a line.
 module video_input
   import millpond_pkg::BEAT_INDEX_BITS, millpond_pkg::LINE_INDEX_BITS;
-(
+#(
+  parameter int LINE_PIXELS = 7680
+) (
   input  logic        clk,
   input  logic        reset,
 
@@ -33,7 +35,7 @@ module video_input
 );
 
   localparam int MIN_IDLE_CLOCKS = 32;
-  localparam logic [11:0] MAX_LINE_BEATS = 12'd3840;
+  localparam logic [11:0] MAX_LINE_BEATS = 12'(LINE_PIXELS / 2);
 
   // input register, stage 0
   logic        input_valid;
