@@ -13,7 +13,7 @@ SHIFT_SDC := constraints/shift.sdc
 LAYOUT_SDC := constraints/flow.sdc
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth floorplan place cts route gds report picture check-floorplan check-route test-floorplan-check early clean-flow FORCE
+.PHONY: all synth floorplan place cts global-route route gds report picture check-floorplan check-route test-floorplan-check early clean-flow FORCE
 all: report
 
 # A stage that fails leaves no database that looks up to date
@@ -51,7 +51,7 @@ synth: $(FLOW)/synth.v
 
 # Layout stages
 # Each stage reads the database of the one before and writes its own, with a DEF beside it.
-LAYOUT_ENV = BUILD=$(FLOW) NETLIST=$(FLOW)/synth.v SDC=$(LAYOUT_SDC) PIN_TABLE=$(PIN_TABLE)
+LAYOUT_ENV = BUILD=$(FLOW) NETLIST=$(FLOW)/synth.v SDC=$(LAYOUT_SDC) PIN_TABLE=$(PIN_TABLE) LEVEL=$(TOP)
 
 # Every layout takes its pins from the table of the pins that the base's pin placer gave it up to release
 # 1.2, so that the pins stay put when the netlist changes (the placer follows the netlist).
@@ -64,7 +64,7 @@ STAGE_INPUTS_detail_route = flow/spare_list.tcl $(FLOW)/spares.txt
 # A stage's further inputs, if any, stand in STAGE_INPUTS_<stage>.
 define layout_stage
 $(FLOW)/stamps/$(1): FORCE | $(2)
-	$$(call stamp,$(2) flow/$(1).tcl flow/libraries.tcl $(SDC) $(LAYOUT_SDC) tools/stage.tcl $(STAGE_INPUTS_$(1)),$$($(or $(4),PNR_STAGE)))
+	$$(call stamp,$(2) flow/$(1).tcl flow/libraries.tcl flow/levels.tcl $(SDC) $(LAYOUT_SDC) tools/stage.tcl $(STAGE_INPUTS_$(1)),$$($(or $(4),PNR_STAGE)))
 
 $(FLOW)/$(3).odb: $(FLOW)/stamps/$(1)
 	STAGE=flow/$(1).tcl $(LAYOUT_ENV) $$($(or $(4),PNR_STAGE)) > $(FLOW)/$(1).log 2>&1 || { tail -20 $(FLOW)/$(1).log; exit 1; }
@@ -84,6 +84,7 @@ $(eval $(call layout_stage,detail_route,$(FLOW)/8_grt.odb,9_route,PNR_ROUTE_STAG
 floorplan: $(FLOW)/3_scan.odb
 place: $(FLOW)/6_place.odb $(FLOW)/placed.png
 cts: $(FLOW)/7_cts.odb
+global-route: $(FLOW)/8_grt.odb
 route: $(FLOW)/9_route.odb
 
 # GDS of the routed block, with pictures of its layout and of the routing congestion
@@ -108,7 +109,7 @@ gds: $(FLOW)/final.gds $(FLOW)/routed.png
 
 # Timing, cells by unit and congestion
 $(FLOW)/stamps/report: FORCE | $(FLOW)/6_place.odb
-	$(call stamp,$(FLOW)/6_place.odb flow/report.tcl flow/libraries.tcl $(SDC) $(LAYOUT_SDC) tools/stage.tcl,$(PNR_STAGE))
+	$(call stamp,$(FLOW)/6_place.odb flow/report.tcl flow/libraries.tcl flow/levels.tcl $(SDC) $(LAYOUT_SDC) tools/stage.tcl,$(PNR_STAGE))
 
 $(FLOW)/reports/timing.txt: $(FLOW)/stamps/report
 	STAGE=flow/report.tcl $(LAYOUT_ENV) $(PNR_STAGE) > $(FLOW)/report.log 2>&1 || { tail -20 $(FLOW)/report.log; exit 1; }
@@ -152,3 +153,4 @@ FORCE:
 include eco/eco.mk
 include grade/grade.mk
 include chroma/chroma.mk
+include 4k/flow.mk

@@ -482,6 +482,90 @@ copy of the constraints. Synthesis reads the grade's constraints; every layout s
 so the base's stamps and databases are never touched. The rounds, the plan and their figures are in the
 1.25 GHz speed grade record under ``runs/``.
 
+4K derivative
+-------------
+
+The 4K derivative (``millpond_shr_4k``) is the base's RTL at a 3840-pixel line, with eight SRAMs, laid out
+by the same scripts on an outline of its own. ``flow/levels.tcl`` holds what differs by level: the planned
+core, the SRAMs of each store, the channel count, the SRAM clock groups, the side pin spacing and whether the
+outputs may use the east edge's full height. The floorplan takes the level from the make variable ``TOP``;
+every later stage and check finds it as the database's top block. The derivative's top level holds the
+base's as ``u_core``, so the scripts name units through a prefix from the same table. ``4k/flow.mk`` gives
+each target a ``4k-`` twin (``make 4k-place``, ``4k-gds``, ``4k-check-clocks``) that builds in
+``build/4k``.
+
+Outline
+~~~~~~~
+
+The trial synthesis of the derivative gave 46,167 cells (11,538 registers), against the plan's estimate of
+46,000 and the base's 47,420. Its first placement, on the largest core that the plan allows (308.29 x
+123.12 um), came to 51.9% with 8,482 um2 of cells. The base's cells grew by 3.1% from placement to the
+routed layout (8,974 to 9,250 um2), so the derivative's outline is taken for 8,743 um2 of routed cells:
+
+.. code-block:: text
+
+   macros = 8 x 16.72 x 84 = 11,236 um2
+   core   = (8,743 + 11,236) / 0.54 = 36,998 um2
+   height = 123.12 um (456 rows, 57 steps of 2.16 um), width = 36,998 / 123.12 = 300.5 um
+
+======================== ==================
+item                     size
+======================== ==================
+core                     300.51 x 123.12 um
+die                      304.83 x 127.44 um
+SRAM row                 193.76 x 84.00 um
+logic strip below it     193.76 x 39.12 um
+east part                106.75 x 123.12 um
+======================== ==================
+
+The die is 38,848 um2 against the limit of 40,000 um2, and the aspect is 2.44. A core of 120.96 um (2.53)
+would be as close to the planned 2.5, but it leaves the strip under the SRAMs 2.2 um shallower, and that strip
+carries the envelope unit, whose bins are the tightest of the block.
+
+SRAM row and regions
+~~~~~~~~~~~~~~~~~~~~
+
+The row follows the data flow from west to east: the line store's banks 0 to 3 as two mirrored pairs, the
+coarsest store's SRAM with a channel of its own, then the coarse store's row 0 and 1 SRAMs as a pair and row
+2's SRAM alone, R0, with its own channel. A store's odd SRAM keeps R0 and a channel to its west, as the
+coarsest store's does in the base, so the coarse store ends next to the east part and no script names an
+instance.
+
+.. code-block:: text
+
+   8 x 16.72 + 5 x 12 = 193.76 um of 300.51 um
+
+No placement region is set. The video input, the envelope unit and the pyramid settle in the strip under
+the line store and the coarse store that they feed, and the upsampler, position, curves and gain fill the
+east part at full height beside the video outputs. The channels keep their soft blockages.
+
+Pins
+~~~~
+
+The west edge under the SRAM row is 37.1 um long (from the core's foot to 2 um under the SRAMs), too short
+for the 51 video inputs at the base's 0.864 um (43.2 um). The derivative places its side pins on every
+twelfth M4 track (0.576 um), so the inputs need 28.8 um. The outputs may use the east edge's full height,
+since no SRAM stands there. The south edge is as in the base, with ``pix_clk`` at its middle and the scan
+pins at the quarter points of their stripes. The pin placer places the derivative's pins, since it has no
+earlier release whose pins it must keep. The floorplan check holds the inputs to the west edge under the
+SRAMs, the outputs to the east edge and the side pins to the level's spacing.
+
+Clock tree and bounds
+~~~~~~~~~~~~~~~~~~~~~
+
+The bounds are derived as for the base, from the same 841.7 ps period: 42 ps of skew (5%), 420 ps of
+insertion (half the period), and SRAM leads of -21 to 82 ps (half the skew bound behind the registers' mean
+to the aim of 40 ps plus the skew bound ahead of it) with a spread of 103 ps. The SRAM branch has two
+groups of four: the line store's banks, and the coarsest and coarse store SRAMs. Each SRAM's gate takes
+the ``ICGx8DC`` beside its clock pin, as in the base.
+
+Bumps
+~~~~~
+
+``make 4k-bumps`` writes the derivative's bumps from its floorplan with ``signoff/supply_bumps.py``, on the
+base's 50 um grid from y = 28 um. The die is 127.44 um high, so the rows at y = 28 and 78 um fit and the
+third row (128 um) falls outside it. ``make bumps`` writes the base's file, which is unchanged.
+
 Running it
 ----------
 

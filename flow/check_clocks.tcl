@@ -1,5 +1,6 @@
 # Skew and insertion delay of pix_clk and cfg_clk in one corner (CORNER) and mode (MODE, SDC)
 read_db $::env(DB)
+source [file join [file dirname [info script]] levels.tcl]
 source [file join [file dirname [info script]] corner_libraries.tcl]
 set block [ord::get_db_block]
 
@@ -131,8 +132,9 @@ foreach sram $srams {
         set sram_verdict FAIL
     }
 }
-if {[llength $srams] != 15} {
-    puts "FAIL $::env(CORNER) $::env(MODE): [llength $srams] SRAM clock pins on pix_clk, not 15"
+set sram_count [tcl::mathop::+ {*}[dict values [dict get $level_settings srams]]]
+if {[llength $srams] != $sram_count} {
+    puts "FAIL $::env(CORNER) $::env(MODE): [llength $srams] SRAM clock pins on pix_clk, not $sram_count"
     set sram_verdict FAIL
     lappend leads 0.0
 }

@@ -9,14 +9,17 @@ set failures {}
 proc fail {text} { lappend ::failures $text; puts "FAIL $text" }
 proc pass {text} { puts "pass $text" }
 proc um {value} { expr {double($value) / $::units} }
+source [file join [file dirname [info script]] levels.tcl]
 
 # Outline
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set aspect [expr {$core_width / $core_height}]
-if {abs($core_width - 372.8) > 1.0 || abs($core_height - 151.2) > 1.0} {
-    fail [format "core is %.2f x %.2f um, planned 372.8 x 151.2" $core_width $core_height]
+set planned_width [dict get $level_settings core_width]
+set planned_height [dict get $level_settings core_height]
+if {abs($core_width - $planned_width) > 1.0 || abs($core_height - $planned_height) > 1.0} {
+    fail [format "core is %.2f x %.2f um, planned %.2f x %.2f" $core_width $core_height $planned_width $planned_height]
 } elseif {$aspect < 2.4 || $aspect > 2.6} {
     fail [format "core aspect %.2f, planned 2.5" $aspect]
 } else {
@@ -58,9 +61,9 @@ if {$expected < 53.0 || $expected > 55.0} {
 
 # SRAM row
 set expected {}
-foreach bank {0 1 2 3 4 5 6 7} { lappend expected "line_store $bank" }
-lappend expected "coarsest_store 0"
-foreach bank {0 1 2 3 4 5} { lappend expected "coarse_store $bank" }
+dict for {store count} [dict get $level_settings srams] {
+    for {set bank 0} {$bank < $count} {incr bank} { lappend expected "$store $bank" }
+}
 set row {}
 foreach inst $macros {
     set name [$inst getName]
@@ -75,7 +78,7 @@ set order [lmap entry $row { lindex $entry 1 }]
 if {$order ne $expected} {
     fail "SRAMs west to east are {[join $order {, }]}"
 } else {
-    pass "15 SRAMs in store order west to east"
+    pass "[llength $expected] SRAMs in store order west to east"
 }
 set core_top [$core yMax]
 set tops_flush 1
@@ -118,10 +121,11 @@ for {set index 1} {$index < [llength $row]} {incr index} {
     if {$gap > 13.0} { fail [format "gap of %.2f um before %s" $gap [lindex $row $index 1]]; set facing 0 }
     if {$gap > 1.0} { incr channels }
 }
-if {$facing && $channels == 8} {
+set planned_channels [dict get $level_settings channels]
+if {$facing && $channels == $planned_channels} {
     pass "every SRAM pin edge faces a 12 um channel, pairs abut on their blank edges"
 } elseif {$facing} {
-    fail "$channels channels between SRAMs, 8 planned"
+    fail "$channels channels between SRAMs, $planned_channels planned"
 }
 
 # Keep-outs
@@ -157,6 +161,8 @@ foreach bterm [$block getBTerms] {
     set edge [lindex [lsort -integer -stride 2 -index 1 $edges] 0]
     if {[string match s_axis_* $name]} {
         set side [expr {$edge eq "west" && $y < $strip_top ? "ok" : "west edge below the SRAMs"}]
+    } elseif {[string match m_axis_* $name] && [dict get $level_settings east_pins] eq "full"} {
+        set side [expr {$edge eq "east" ? "ok" : "east edge"}]
     } elseif {[string match m_axis_* $name]} {
         set side [expr {$edge eq "east" && $y < $strip_top ? "ok" : "east edge below the SRAMs"}]
     } else {
@@ -169,6 +175,41 @@ foreach bterm [$block getBTerms] {
     }
 }
 if {$misplaced == 0} { pass "ports on their planned edges, pix_clk at the south middle" }
+
+# Side pin spacing
+# Video pins on the west and east edges sit at least the level's pin spacing apart. The south edge is left
+# out: the fixed clock and scan pins are placed first, and the placer may put its own pins on the next track.
+set spacing [expr {round([dict get $level_settings pin_spacing] * $units)}]
+set along {west {} east {}}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set placed [$bterm getFirstPinLocation]
+    if {[lindex $placed 0] == 0} continue
+    lassign [lrange $placed 1 2] x y
+    set edges [list west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+                   south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+    set edge [lindex [lsort -integer -stride 2 -index 1 $edges] 0]
+    if {$edge in {west east}} { dict lappend along $edge [list $y [$bterm getName]] }
+}
+set crowded 0
+dict for {edge pins} $along {
+    set pins [lsort -integer -index 0 $pins]
+    for {set index 1} {$index < [llength $pins]} {incr index} {
+        set gap [expr {[lindex $pins $index 0] - [lindex $pins [expr {$index - 1}] 0]}]
+        if {$gap < $spacing} {
+            if {$crowded < 5} {
+                fail [format "ports %s and %s on the %s edge are %.3f um apart, under %.3f um" \
+                    [lindex $pins [expr {$index - 1}] 1] [lindex $pins $index 1] $edge [um $gap] [um $spacing]]
+            }
+            incr crowded
+        }
+    }
+}
+if {$crowded == 0} {
+    pass [format "west and east pins at least %.3f um apart" [um $spacing]]
+} elseif {$crowded > 5} {
+    fail "$crowded pin pairs closer than [um $spacing] um"
+}
 
 # Routing layers
 # Signals stop at M7 in every stage's settings and in the pins; M8 and M9 carry only the supply.
@@ -199,8 +240,9 @@ if {$settings > 0 && $high_pins == 0} { pass "signals on M2 to M7 in $settings s
 # Envelope density
 # Measured in bins of 40 rows square over the row area, so halos and blockages don't dilute it, and without
 # fill. Every bin that holds an envelope cell stays below 65%, leaving the ECO's cells room beside the loop.
-# A bin with less than a quarter of its area in rows, a sliver at a channel's edge, is not judged: the
-# line store's SRAM gates and their enables stand in such slivers at the channel tops.
+# A bin with less than a quarter of its area in rows (a sliver at a channel's edge or at the foot of the SRAM
+# row) is judged together with the neighbour that has the most rows. Alone it would read far too dense from a
+# few cells, since the line store's SRAM gates and their enables stand in such slivers at the channel tops.
 set bin [expr {40 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 proc bin_of {x y} { list [expr {$x / $::bin}] [expr {$y / $::bin}] }
 set free {}
@@ -221,13 +263,36 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     set key [bin_of $x $y]
     dict set used $key [expr {([dict exists $used $key] ? [dict get $used $key] : 0) + [$master getWidth] * [$master getHeight]}]
-    if {[string match u_envelope.* [$inst getName]]} { dict set envelope_bins $key 1 }
+    if {[string match ${unit_prefix}u_envelope.* [$inst getName]]} { dict set envelope_bins $key 1 }
+}
+set merged 0
+foreach key [lsort [dict keys $free]] {
+    if {![dict exists $free $key] || [dict get $free $key] >= $bin * $bin / 4} continue
+    lassign $key column row
+    set into ""
+    foreach neighbour [list [list [expr {$column - 1}] $row] [list [expr {$column + 1}] $row] \
+                           [list $column [expr {$row - 1}]] [list $column [expr {$row + 1}]]] {
+        if {![dict exists $free $neighbour]} continue
+        if {$into eq "" || [dict get $free $neighbour] > [dict get $free $into]} { set into $neighbour }
+    }
+    if {$into eq ""} continue
+    dict set free $into [expr {[dict get $free $into] + [dict get $free $key]}]
+    if {[dict exists $used $key]} {
+        dict set used $into [expr {([dict exists $used $into] ? [dict get $used $into] : 0) + [dict get $used $key]}]
+    }
+    if {[dict exists $envelope_bins $key]} { dict set envelope_bins $into 1 }
+    dict unset free $key
+    dict unset used $key
+    dict unset envelope_bins $key
+    incr merged
 }
 set densest 0.0
 set slivers 0
+set judged 0
 foreach key [dict keys $envelope_bins] {
     if {![dict exists $free $key]} continue
     if {[dict get $free $key] < $bin * $bin / 4} { incr slivers; continue }
+    incr judged
     set density [expr {100.0 * [dict get $used $key] / [dict get $free $key]}]
     if {$density > $densest} { set densest $density; set where $key }
 }
@@ -237,8 +302,8 @@ if {![dict size $envelope_bins]} {
     fail [format "envelope bin at (%.0f, %.0f) um is %.1f%% dense, limit 65%%" \
         [um [expr {[lindex $where 0] * $bin}]] [um [expr {[lindex $where 1] * $bin}]] $densest]
 } else {
-    pass [format "envelope at most %.1f%% dense over %d bins, %d slivers not judged" $densest \
-        [expr {[dict size $envelope_bins] - $slivers}] $slivers]
+    pass [format "envelope at most %.1f%% dense over %d bins, %d slivers merged into a neighbour, %d left alone" \
+        $densest $judged $merged $slivers]
 }
 
 # Scan chains

@@ -40,6 +40,25 @@ grade_chain() {
 }
 grade_chain &
 
+# The 4K derivative's bench, placement, early run and floorplan check, on cores of its own
+fourk_after_place=(4k-ci-early 4k-check-floorplan)
+fourk_chain() {
+    run_step 4k-place FLOW_CPUS=0-3 4k-place
+    if [ "$(cut -d' ' -f1 "$LOGS/4k-place.result")" = 0 ]; then
+        for target in "${fourk_after_place[@]}"; do
+            run_step "$target" FLOW_CPUS=0-3 "$target" &
+        done
+        wait
+    else
+        for target in "${fourk_after_place[@]}"; do
+            echo "FAIL $target, not run since 4k-place failed"
+            echo "1 0" > "$LOGS/$target.result"
+        done
+    fi
+}
+run_step 4k-function ci-4k-function &
+fourk_chain &
+
 run_step place place
 
 # Steps on the placed database
@@ -63,7 +82,8 @@ wait
 passed=0
 failed=0
 printf '%-22s %-6s %8s\n' step result seconds
-for name in function eco-function chroma-function place "${after_place[@]}" grade-place "${grade_after_place[@]}"; do
+for name in function eco-function chroma-function 4k-function place "${after_place[@]}" grade-place \
+        "${grade_after_place[@]}" 4k-place "${fourk_after_place[@]}"; do
     if [ -s "$LOGS/$name.result" ]; then
         read status seconds < "$LOGS/$name.result"
     else

@@ -5,6 +5,7 @@ file mkdir $reports
 read_db $build/6_place.odb
 set fast_corner 1
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] levels.tcl]
 read_sdc $::env(SDC)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
@@ -14,7 +15,7 @@ set units [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer M5
 
 # The envelope unit keeps its padding through legalization.
-set_placement_padding -instances [get_cells u_envelope.*] -left 1 -right 1
+set_placement_padding -instances [get_cells ${unit_prefix}u_envelope.*] -left 1 -right 1
 
 # SRAM clocks off the tree
 # Each SRAM is clocked through its own clock gate (u_macro_gate in its wrapper), which must drive its clock
@@ -118,8 +119,11 @@ lassign [$root_buffer getLocation] root_x root_y
 set foot [expr {double([[[lindex $srams 0] getBBox] yMin]) / $units - 3.0}]
 set trunk [clock_buffer sram_clock_trunk BUFx24_ASAP7_75t_L $root_net [expr {double($root_x) / $units}] $foot]
 set row [lsort -integer -index 1 [lmap sram $srams { list $sram [lindex [[$sram findITerm clk] getAvgXY] 1] }]]
+if {[tcl::mathop::+ {*}[dict get $level_settings sram_groups]] != [llength $srams]} {
+    error "SRAM clock groups [dict get $level_settings sram_groups] do not cover [llength $srams] SRAMs"
+}
 set index 0
-foreach size {4 4 3 4} {
+foreach size [dict get $level_settings sram_groups] {
     set group [lrange $row $index [expr {$index + $size - 1}]]
     set middle 0.0
     foreach entry $group { set middle [expr {$middle + [lindex $entry 1] / double($units) / $size}] }

@@ -2,11 +2,12 @@
 set build $::env(BUILD)
 read_db $build/5_stitch.odb
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] levels.tcl]
 read_sdc $::env(SDC)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The envelope unit keeps its padding through legalization.
-set_placement_padding -instances [get_cells u_envelope.*] -left 1 -right 1
+set_placement_padding -instances [get_cells ${unit_prefix}u_envelope.*] -left 1 -right 1
 
 # Spare flops
 # They are dont_touch from the first repair on. Only the tree builder, which stops on a dont_touch flop, lifts it.

@@ -6,7 +6,7 @@ if {[info exists ::env(DB)]} {
 } else {
     source [file join [file dirname [info script]] corner_libraries.tcl]
     read_verilog $::env(SYNTH)
-    link_design millpond_shr
+    link_design [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "millpond_shr"}]
 }
 set block [ord::get_db_block]
 

@@ -6,17 +6,18 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 read_lef $platform/lef/fakeram_256x128.lef
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] levels.tcl]
 
 read_verilog $::env(NETLIST)
-link_design millpond_shr
+link_design $level
 read_sdc $::env(SDC)
 
 # Outline
 # Sizes snap to the site (0.054 um) and to eight rows, which puts an SRAM flush with the top on its pin tracks.
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {round(372.8 / $site_width) * $site_width}]
-set core_height [expr {round(151.2 / $row_height / 8) * 8 * $row_height}]
+set core_width [expr {round([dict get $level_settings core_width] / $site_width) * $site_width}]
+set core_height [expr {round([dict get $level_settings core_height] / $row_height / 8) * 8 * $row_height}]
 set margin [expr {8 * $row_height}]
 set core_left $margin
 set core_bottom $margin
@@ -30,7 +31,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # SRAM row
 # Found by master and name. Each pair faces one channel, the west SRAM mirrored so its pins (west edge in the
-# LEF) turn east. The coarsest SRAM keeps R0 and gets a channel of its own on its west side.
+# LEF) turn east. A store's odd SRAM (the coarsest, and the derivative's last coarse row) keeps R0 and gets a
+# channel of its own on its west side.
 set channel 12.0
 set sram_width 16.72
 set sram_height 84.0
@@ -46,8 +48,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank
     dict lappend stores $store [list $bank $name]
 }
-set expected {line_store 8 coarsest_store 1 coarse_store 6}
-dict for {store count} $expected {
+dict for {store count} [dict get $level_settings srams] {
     if {[llength [dict get $stores $store]] != $count} {
         error "found [llength [dict get $stores $store]] SRAMs of $store, expected $count"
     }
@@ -56,13 +57,13 @@ dict for {store count} $expected {
 set x $core_left
 foreach store {line_store coarsest_store coarse_store} {
     set banks [lsort -integer -index 0 [dict get $stores $store]]
-    if {[llength $banks] == 1} {
-        set x [expr {$x + $channel}]
-        place_macro -macro_name [lindex $banks 0 1] -location [list $x $sram_bottom] -orientation R0
-        set x [expr {$x + $sram_width}]
-        continue
-    }
     foreach {west east} $banks {
+        if {$east eq ""} {
+            set x [expr {$x + $channel}]
+            place_macro -macro_name [lindex $west 1] -location [list $x $sram_bottom] -orientation R0
+            set x [expr {$x + $sram_width}]
+            continue
+        }
         place_macro -macro_name [lindex $west 1] -location [list $x $sram_bottom] -orientation MY
         set x [expr {$x + $sram_width + $channel}]
         place_macro -macro_name [lindex $east 1] -location [list $x $sram_bottom] -orientation R0
@@ -101,11 +102,16 @@ if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
 } else {
     # Pins
     # Video runs west to east through the logic strip under the SRAM row; the rest sits on the south edge.
+    # Where the SRAM row ends short of the east edge, the outputs take the east edge's full height.
     set strip_top [expr {$sram_bottom - 2.0}]
     set video_in {s_axis_tvalid s_axis_tdata[*] s_axis_tuser s_axis_tlast}
     set video_out {m_axis_tvalid m_axis_tdata[*] m_axis_tuser m_axis_tlast}
     set_io_pin_constraint -pin_names [get_ports $video_in] -region "left:$core_bottom-$strip_top"
-    set_io_pin_constraint -pin_names [get_ports $video_out] -region "right:$core_bottom-$strip_top"
+    if {[dict get $level_settings east_pins] eq "full"} {
+        set_io_pin_constraint -pin_names [get_ports $video_out] -region "right:$core_bottom-$core_top"
+    } else {
+        set_io_pin_constraint -pin_names [get_ports $video_out] -region "right:$core_bottom-$strip_top"
+    }
     set south [get_ports {csr_* pix_rst_n cfg_clk cfg_rst_n scan_en scan_mode}]
     set_io_pin_constraint -pin_names $south -region bottom:*
     set die_middle [expr {($core_right + $margin) / 2.0}]
@@ -128,7 +134,9 @@ if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
                 -pin_size {0.024 0.084} -force_to_die_boundary
         }
     }
-    place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.864
+    # The derivative's west edge under the SRAM row is too short for 51 inputs at the base's 0.864 um, so its
+    # pins sit on every twelfth M4 track (0.576 um) instead of every eighteenth.
+    place_pins -hor_layers M4 -ver_layers M5 -min_distance [dict get $level_settings pin_spacing]
 }
 
 # Tap cells

@@ -2,6 +2,7 @@
 set build $::env(BUILD)
 read_db $build/3_scan.odb
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] levels.tcl]
 read_sdc $::env(SDC)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
@@ -27,7 +28,7 @@ puts "channel blockages: $blockages"
 # One site of padding each side keeps the envelope unit's area under 65% dense, with room for the ECO's cells.
 # A target density of 0.58 keeps the bins where the envelope's line registers meet the curves logic under
 # that bound too: at 0.60 the gated base legalized one such bin to 65.8%.
-set envelope [get_cells u_envelope.*]
+set envelope [get_cells ${unit_prefix}u_envelope.*]
 set_placement_padding -instances $envelope -left 1 -right 1
 
 global_placement -density 0.58 -timing_driven -routability_driven

@@ -66,7 +66,7 @@ equiv: $(FLOW)/6_place.odb
 	$(call equiv_verdict,equiv,$(CHECKS_SIGNOFF)/equiv_place)
 
 equiv-synth: $(FLOW)/synth.v
-	$(call equiv_run,equiv-synth,$(CHECKS_SIGNOFF)/equiv_synth,SYNTH=$(FLOW)/synth.v,)
+	$(call equiv_run,equiv-synth,$(CHECKS_SIGNOFF)/equiv_synth,SYNTH=$(FLOW)/synth.v LEVEL=$(TOP),)
 	$(call equiv_verdict,equiv-synth,$(CHECKS_SIGNOFF)/equiv_synth)
 
 # One gate of the placed netlist changed must be found unequal (status 1), not merely unproved.
@@ -265,41 +265,70 @@ $(VIEWS)/$(TOP)_shift.sdc: $(VIEWS)/$(TOP)_SS.spef $(SHIFT_SDC) flow/views_sdc.t
 	DB=$(VIEWS_DB) VIEWS=$(VIEWS) MODE=shift SDC=$(SHIFT_SDC) CORNER=SS SPEF=$< $(HANDOFF_PNR) flow/views_sdc.tcl \
 		> $(CHECKS_SIGNOFF)/views/sdc_shift.log 2>&1 || { tail -20 $(CHECKS_SIGNOFF)/views/sdc_shift.log; exit 1; }
 
+# Supply bumps
+# Sign-off's IR drop analysis feeds each level from bumps on a fixed 50 um grid over its die.
+# signoff/supply_bumps.py writes them from the floorplan into the level's include (make bumps, make 4k-bumps).
+.PHONY: bumps
+bumps: $(FLOW)/1_floorplan.odb
+	python3 signoff/supply_bumps.py $(FLOW)/1_floorplan.def signoff/$(TOP)_bumps.toml
+
 # Sign-off
-# Three revisions and the 1.25 GHz grade: the base is built through GDS and judged, then the split-quadrant
-# ECO and the chroma-bypass change run on the rebuilt base with the base run's parasitics, and each revision
-# is judged; last the grade is laid out and judged. The command and the own checks all run, even after a
-# failure, and the run fails if any of them failed. SIGNOFF_FLAGS=--release applies the release bars.
+# Three revisions, the 1.25 GHz grade and the 4K derivative. The grade and the derivative are laid out beside
+# the base, each on cores of its own. The runs then follow one at a time: the base, the split-quadrant ECO and
+# the chroma-bypass change on the base with the base run's parasitics, the grade and the derivative, each with
+# its own checks. The command and the own checks all run, even after a failure, and make signoff fails if any
+# of them failed. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
-signoff: gds
-	@mkdir -p $(CHECKS_SIGNOFF) && rm -f $(CHECKS_SIGNOFF)/signoff_failed
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) 2>&1 | tee $(CHECKS_SIGNOFF)/signoff.log
+SIGNOFF_FAILED = $(CHECKS_SIGNOFF)/signoff_failed
+GRADE_CPUS ?= 0-3
+FOURK_CPUS ?= 10-13
+
+# $(call signoff_run,CONFIGURATION,LOG,WHAT)
+define signoff_run
+	signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) --out build/signoff/$(1) 2>&1 | tee $(CHECKS_SIGNOFF)/$(2)
 	@# SIGNOFF OPEN and PARTIAL exit 0 as well, so only the verdict line counts.
-	@tail -1 $(CHECKS_SIGNOFF)/signoff.log | grep -q '^SIGNOFF PASS' \
-		|| echo "base sign-off run" >> $(CHECKS_SIGNOFF)/signoff_failed
-	$(MAKE) --no-print-directory -k check-vt check-clocks check-route scan-sim xcheck \
-		|| echo "base own checks" >> $(CHECKS_SIGNOFF)/signoff_failed
-	$(MAKE) --no-print-directory eco eco-picture || echo "ECO" >> $(CHECKS_SIGNOFF)/signoff_failed
-	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco 2>&1 | tee $(CHECKS_SIGNOFF)/signoff_eco.log
-	@tail -1 $(CHECKS_SIGNOFF)/signoff_eco.log | grep -q '^SIGNOFF PASS' \
-		|| echo "split-quadrant sign-off run" >> $(CHECKS_SIGNOFF)/signoff_failed
-	$(MAKE) --no-print-directory -k eco-own-checks || echo "split-quadrant own checks" >> $(CHECKS_SIGNOFF)/signoff_failed
-	$(MAKE) --no-print-directory chroma chroma-picture || echo "chroma-bypass change" >> $(CHECKS_SIGNOFF)/signoff_failed
-	signoff run signoff/$(TOP)_chroma.toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_chroma 2>&1 \
-		| tee $(CHECKS_SIGNOFF)/signoff_chroma.log
-	@tail -1 $(CHECKS_SIGNOFF)/signoff_chroma.log | grep -q '^SIGNOFF PASS' \
-		|| echo "chroma-bypass sign-off run" >> $(CHECKS_SIGNOFF)/signoff_failed
-	$(MAKE) --no-print-directory -k chroma-own-checks || echo "chroma-bypass own checks" >> $(CHECKS_SIGNOFF)/signoff_failed
-	$(MAKE) --no-print-directory grade-gds || echo "1.25 GHz grade layout" >> $(CHECKS_SIGNOFF)/signoff_failed
-	signoff run signoff/$(TOP)_1250.toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_1250 2>&1 | tee $(CHECKS_SIGNOFF)/signoff_1250.log
-	@tail -1 $(CHECKS_SIGNOFF)/signoff_1250.log | grep -q '^SIGNOFF PASS' \
-		|| echo "1.25 GHz grade sign-off run" >> $(CHECKS_SIGNOFF)/signoff_failed
-	$(MAKE) --no-print-directory -k grade-check-vt grade-check-clocks grade-check-route grade-scan-sim grade-xcheck \
-		check-grade-pins || echo "1.25 GHz grade own checks" >> $(CHECKS_SIGNOFF)/signoff_failed
-	@if [ -s $(CHECKS_SIGNOFF)/signoff_failed ]; then \
-		echo "FAIL signoff: $$(paste -sd, $(CHECKS_SIGNOFF)/signoff_failed)"; exit 1; \
+	@tail -1 $(CHECKS_SIGNOFF)/$(2) | grep -q '^SIGNOFF PASS' || echo "$(3) sign-off run" >> $(SIGNOFF_FAILED)
+endef
+
+.PHONY: signoff signoff-base signoff-eco signoff-chroma signoff-grade signoff-4k signoff-grade-layout signoff-4k-layout
+signoff:
+	@mkdir -p $(CHECKS_SIGNOFF) && rm -f $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -j3 signoff-4k
+	@if [ -s $(SIGNOFF_FAILED) ]; then \
+		echo "FAIL signoff: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; \
 	fi
-	@echo "PASS signoff: three revisions and the 1.25 GHz grade, the command and every own check"
+	@echo "PASS signoff: three revisions, the 1.25 GHz grade and the 4K derivative, the command and every own check"
+
+signoff-grade-layout:
+	$(MAKE) --no-print-directory -j1 FLOW_CPUS=$(GRADE_CPUS) grade-gds || echo "1.25 GHz grade layout" >> $(SIGNOFF_FAILED)
+
+signoff-4k-layout:
+	$(MAKE) --no-print-directory -j1 FLOW_CPUS=$(FOURK_CPUS) 4k-gds || echo "4K derivative layout" >> $(SIGNOFF_FAILED)
+
+signoff-base: gds
+	$(call signoff_run,$(TOP),signoff.log,base)
+	$(MAKE) --no-print-directory -j1 -k check-vt check-clocks check-route scan-sim xcheck \
+		|| echo "base own checks" >> $(SIGNOFF_FAILED)
+
+signoff-eco: signoff-base
+	$(MAKE) --no-print-directory -j1 eco eco-picture || echo "ECO" >> $(SIGNOFF_FAILED)
+	$(call signoff_run,$(TOP)_eco,signoff_eco.log,split-quadrant)
+	$(MAKE) --no-print-directory -j1 -k eco-own-checks || echo "split-quadrant own checks" >> $(SIGNOFF_FAILED)
+
+signoff-chroma: signoff-eco
+	$(MAKE) --no-print-directory -j1 chroma chroma-picture || echo "chroma-bypass change" >> $(SIGNOFF_FAILED)
+	$(call signoff_run,$(TOP)_chroma,signoff_chroma.log,chroma-bypass)
+	$(MAKE) --no-print-directory -j1 -k chroma-own-checks || echo "chroma-bypass own checks" >> $(SIGNOFF_FAILED)
+
+signoff-grade: signoff-chroma signoff-grade-layout
+	$(call signoff_run,$(TOP)_1250,signoff_1250.log,1.25 GHz grade)
+	$(MAKE) --no-print-directory -j1 -k grade-check-vt grade-check-clocks grade-check-route grade-scan-sim grade-xcheck \
+		check-grade-pins || echo "1.25 GHz grade own checks" >> $(SIGNOFF_FAILED)
+
+signoff-4k: signoff-grade signoff-4k-layout
+	$(call signoff_run,$(TOP)_4k,signoff_4k.log,4K derivative)
+	$(MAKE) --no-print-directory -j1 -k 4k-check-vt 4k-check-clocks 4k-check-route 4k-scan-sim 4k-xcheck \
+		|| echo "4K derivative own checks" >> $(SIGNOFF_FAILED)
 
 # Continuous integration
 # The function checks and the flow run side by side. Once placed, the proof, the early sign-off run and
@@ -312,6 +341,9 @@ ci-eco-function: eco-src
 
 ci-chroma-function: chroma-src
 	signoff run signoff/$(TOP)_chroma.toml --only design,bench --out build/ci_chroma_function
+
+ci-4k-function: 4k-src
+	signoff run signoff/$(TOP)_4k.toml --only design,bench --out build/ci_4k_function
 
 CI_EARLY_OUT ?= build/ci_early
 ci-early:

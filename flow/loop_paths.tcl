@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] libraries.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)
+source [file join [file dirname [info script]] levels.tcl]
 
 # Endpoint groups
 # The flags are registered in front of the loop, so their D cones are the only paths that the seam decode
@@ -16,7 +17,8 @@ set groups {
     "restart D cone"          {u_envelope.restart$_DFF_P_/D}
     "first_line D cone"       {u_envelope.first_line$_DFF_P_/D}
 }
-set flag_outputs [get_pins {u_envelope.restart$_DFF_P_/QN u_envelope.first_line$_DFF_P_/QN}]
+set groups [dict map {label pattern} $groups { string cat $unit_prefix $pattern }]
+set flag_outputs [get_pins [lmap pin {u_envelope.restart$_DFF_P_/QN u_envelope.first_line$_DFF_P_/QN} { string cat $unit_prefix $pin }]]
 
 set report [open $::env(REPORT) w]
 puts $report [format "%-24s %5s %9s  %s" group pins slack_ps "worst endpoint"]

@@ -4,6 +4,7 @@ set reports $build/reports
 file mkdir $reports
 read_db $build/6_place.odb
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] levels.tcl]
 read_sdc $::env(SDC)
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
@@ -28,7 +29,9 @@ set total 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
-    set unit [lindex [split [$inst getName] .] 0]
+    set name [$inst getName]
+    if {$unit_prefix ne "" && [string match $unit_prefix* $name]} { set name [string range $name [string length $unit_prefix] end] }
+    set unit [lindex [split $name .] 0]
     if {![string match u_* $unit]} { set unit top }
     dict incr counts $unit
     if {![dict exists $areas $unit]} { dict set areas $unit 0.0 }

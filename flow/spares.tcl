@@ -2,6 +2,7 @@
 set build $::env(BUILD)
 read_db $build/4_global.odb
 source [file join [file dirname [info script]] spare_plan.tcl]
+source [file join [file dirname [info script]] levels.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -54,7 +55,7 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     set key [list [expr {$x / $bin}] [expr {$y / $bin}]]
     if {![[$inst getMaster] isBlock]} { dict incr bin_used $key [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}] }
-    if {[string match u_envelope.* [$inst getName]]} { dict set envelope_bins $key 1 }
+    if {[string match ${::unit_prefix}u_envelope.* [$inst getName]]} { dict set envelope_bins $key 1 }
     if {[string match SDFH* $master] || [string match DFF* $master]} { lappend registers [list $x $y [$inst getName]] }
 }
 
@@ -246,12 +247,12 @@ proc unit_cells {pattern} {
     return $found
 }
 
-lassign [centroid [unit_cells u_regport.*]] x y
+lassign [centroid [unit_cells ${unit_prefix}u_regport.*]] x y
 foreach offset {0 -8 8} { add_near register_port [expr {$x + [dbu $offset]}] $y }
-lassign [centroid [unit_cells u_parameter_bank.*]] x y
+lassign [centroid [unit_cells ${unit_prefix}u_parameter_bank.*]] x y
 foreach offset {-4 4} { add_near parameter_bank [expr {$x + [dbu $offset]}] $y }
 set outputs {}
-foreach inst [unit_cells u_gain.m_axis_*] {
+foreach inst [unit_cells ${unit_prefix}u_gain.m_axis_*] {
     if {[string match SDFH* [[$inst getMaster] getName]]} { lappend outputs $inst }
 }
 set outputs [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }}} $outputs]

@@ -1,4 +1,4 @@
-include = ["signoff/millpond_shr_chroma.limits.toml", "signoff/millpond_shr_common.toml", "signoff/millpond_shr_bumps.toml",
+include = ["signoff/millpond_shr_chroma.limits.toml", "signoff/millpond_shr_common.toml", "signoff/millpond_shr_crossings.toml", "signoff/millpond_shr_bumps.toml",
     "signoff/millpond_shr_chroma_spares.toml"]
 design = "chroma/design.json"
 

@@ -1,5 +1,6 @@
-# Settings that every configuration shares: the SRAM, scan, port budgets and crossings. Each configuration
-# names its own modes, functional first, since the speed grade reads its own functional constraints.
+# Settings that every configuration shares: the SRAM, scan and port budgets. Each configuration names its own
+# modes, functional first, since the speed grade reads its own functional constraints, and each top level
+# its own crossings, since the names carry its hierarchy.
 
 # Macros
 
@@ -43,28 +44,3 @@ name = "csr_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
-
-# Crossings between pix_clk and cfg_clk
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regport.commit_acknowledge", "u_regport.commit_request", "u_regport.error_acknowledge", "u_regport.error_request"]
-reason = "commit and raster error handshakes; each request is a level held until its synchronized acknowledge returns"
-
-[[crossing]]
-scheme = "reset"
-from = ["pix_rst_n"]
-to = ["u_pix_reset_sync.first_stage"]
-reason = "pixel reset pin, asserted asynchronously"
-
-[[crossing]]
-scheme = "reset"
-from = ["cfg_rst_n"]
-to = ["u_cfg_reset_sync.first_stage"]
-reason = "register port reset pin, asserted asynchronously"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regport.control_working", "u_parameter_bank.g_sim_table[*].word_working", "u_parameter_bank.sim_shift_working", "u_parameter_bank.g_decay[*].level_working", "u_curves.u_curve_bank.g_curve[*].g_knot[*].knot_working"]
-to = ["u_regport.control_shadow", "u_parameter_bank.sim_table_shadow", "u_parameter_bank.sim_shift_shadow", "u_parameter_bank.decay_shadow", "u_curves.u_curve_bank.g_curve[*].curve_shadow"]
-reason = "working registers are held while a commit is pending, and the shadows load only at a frame start that sees the synchronized commit request"

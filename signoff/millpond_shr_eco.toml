@@ -1,4 +1,4 @@
-include = ["signoff/millpond_shr_eco.limits.toml", "signoff/millpond_shr_common.toml", "signoff/millpond_shr_bumps.toml"]
+include = ["signoff/millpond_shr_eco.limits.toml", "signoff/millpond_shr_common.toml", "signoff/millpond_shr_crossings.toml", "signoff/millpond_shr_bumps.toml"]
 design = "eco/design.json"
 
 # Modes: functional at 1.188 GHz, then scan shift. The scan ports get 40% of the period in functional mode.

@@ -3,6 +3,9 @@
 FLOW ?= build/flow
 CHECKS = build/checks
 
+# The scan and reset benches take the derivative's top level and ID with -DLEVEL_4K.
+TEST_DEFINES ?=
+
 .PHONY: scan-sim test-scan-sim xcheck test-xcheck
 
 # Verdict of a testbench run
@@ -49,13 +52,13 @@ $(CHECKS)/scan_cut.v: $(wildcard $(SCAN_DB) $(SCAN_CHAINS)) tests/scan_netlist.t
 scan-sim: $(CHECKS)/scan.v
 	@test -s $(SCAN_DB) || { echo "FAIL scan-sim: no scanned database $(SCAN_DB)"; exit 1; }
 	@test -s $(SCAN_CHAINS) || { echo "FAIL scan-sim: no chain listing $(SCAN_CHAINS)"; exit 1; }
-	@$(call check_sim,scan_shift_tb,$< tests/scan_shift_tb.sv,$(CELL_MODELS),$(SCAN_LENGTHS)) \
+	@$(call check_sim,scan_shift_tb,$< tests/scan_shift_tb.sv,$(CELL_MODELS),$(SCAN_LENGTHS) $(TEST_DEFINES)) \
 		> $(CHECKS)/scan_sim.log 2>&1; $(call sim_verdict,scan-sim,$(CHECKS)/scan_sim.log)
 
 # The shift must fail the cut chain alone
 test-scan-sim: $(CHECKS)/scan_cut.v
 	@test -s $(SCAN_DB) || { echo "FAIL test-scan-sim: no scanned database $(SCAN_DB)"; exit 1; }
-	@$(call check_sim,scan_shift_tb,$< tests/scan_shift_tb.sv,$(CELL_MODELS),$(SCAN_LENGTHS)) \
+	@$(call check_sim,scan_shift_tb,$< tests/scan_shift_tb.sv,$(CELL_MODELS),$(SCAN_LENGTHS) $(TEST_DEFINES)) \
 		> $(CHECKS)/scan_cut_sim.log 2>&1; status=$$?; log=$(CHECKS)/scan_cut_sim.log; \
 	grep -h '^\(pass\|PASS\|FAIL\)' $$log; \
 	if [ $$status -ne 0 ] && grep -q '^FAIL chain 3:' $$log && grep -q '^FAIL scan shift: 1 of 10' $$log \
@@ -66,18 +69,17 @@ test-scan-sim: $(CHECKS)/scan_cut.v
 	fi
 
 # Control outputs after reset
-XCHECK_SOURCES = $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f) tb/models/fakeram_256x128.v \
-	tb/models/ICGx1_ASAP7_75t_R.v tests/xcheck_tb.sv
+XCHECK_SOURCES = $(RTL_FILES) tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v tests/xcheck_tb.sv
 
 xcheck:
 	@mkdir -p $(CHECKS)
-	@$(call check_sim,xcheck_tb,$(XCHECK_SOURCES),,) > $(CHECKS)/xcheck.log 2>&1; \
+	@$(call check_sim,xcheck_tb,$(XCHECK_SOURCES),,$(TEST_DEFINES)) > $(CHECKS)/xcheck.log 2>&1; \
 	$(call sim_verdict,xcheck,$(CHECKS)/xcheck.log)
 
 # Without the pix reset the video controls must be seen unknown
 test-xcheck:
 	@mkdir -p $(CHECKS)
-	@$(call check_sim,xcheck_tb,$(XCHECK_SOURCES),,+no_pix_reset) > $(CHECKS)/xcheck_no_reset.log 2>&1; \
+	@$(call check_sim,xcheck_tb,$(XCHECK_SOURCES),,+no_pix_reset $(TEST_DEFINES)) > $(CHECKS)/xcheck_no_reset.log 2>&1; \
 	status=$$?; log=$(CHECKS)/xcheck_no_reset.log; grep -h '^\(PASS\|FAIL\)' $$log; \
 	if [ $$status -ne 0 ] && grep -q 'ERROR unknown video control' $$log && grep -q '^FAIL xcheck' $$log; then \
 		echo "PASS test-xcheck: unknown video controls caught without the pix reset"; \

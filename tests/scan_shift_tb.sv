@@ -19,7 +19,11 @@ module scan_shift_tb;
   wire         csr_ack;
   wire  [31:0] csr_rdata;
 
+`ifdef LEVEL_4K
+  millpond_shr_4k dut (
+`else
   millpond_shr dut (
+`endif
     .pix_clk       (pix_clk),
     .pix_rst_n     (1'b1),
     .cfg_clk       (cfg_clk),

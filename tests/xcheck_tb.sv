@@ -11,6 +11,13 @@ module xcheck_tb;
   localparam int BEATS = 16;
   localparam int GAP = 40;
 
+  // Level under test
+`ifdef LEVEL_4K
+  localparam logic [31:0] EXPECTED_ID = 32'h4D50_344B;
+`else
+  localparam logic [31:0] EXPECTED_ID = 32'h4D50_5348;
+`endif
+
   initial $timeformat(-9, 3, " ns", 0);
 
   logic pix_clk = 1'b0;
@@ -41,7 +48,11 @@ module xcheck_tb;
   logic [9:0]  scan_in;
   logic [9:0]  scan_out;
 
+`ifdef LEVEL_4K
+  millpond_shr_4k dut (
+`else
   millpond_shr dut (
+`endif
     .pix_clk       (pix_clk),
     .pix_rst_n     (pix_rst_n),
     .cfg_clk       (cfg_clk),
@@ -139,7 +150,7 @@ module xcheck_tb;
     access(1'b1, 8'h01, 32'h1, read_data);
     access(1'b1, 8'h02, 32'h1, read_data);
     access(1'b0, 8'h00, 32'h0, read_data);
-    if (read_data !== 32'h4D50_5348) begin
+    if (read_data !== EXPECTED_ID) begin
       $display("[%t] ERROR ID read %h", $realtime, read_data);
       failures++;
     end

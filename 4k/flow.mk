@@ -1,0 +1,28 @@
+# 4K derivative: the base's RTL at a 3840-pixel line, laid out on an outline of its own
+# Every target of the base is reached as 4k-TARGET (make 4k-place, 4k-gds, 4k-check-clocks, 4k-views), with
+# the derivative's top level, file list, build folder and pins. The base's folders are not touched.
+
+FOURK = build/4k
+FOURK_TOP = millpond_shr_4k
+FOURK_RTL = $(RTL_FILES) rtl/$(FOURK_TOP).sv
+FOURK_VARS = TOP=$(FOURK_TOP) FLOW=$(FOURK)/flow CHECKS=$(FOURK)/checks CHECKS_SIGNOFF=$(FOURK)/checks_signoff \
+	FILE_LIST=$(FOURK)/files.f RTL_FILES="$(FOURK_RTL)" VIEWS=build/views/4k VIEWS_RTL=$(FOURK)/views_rtl \
+	SIGNOFF_CONFIG=signoff/$(FOURK_TOP).toml EARLY_OUT=$(FOURK)/signoff_early CI_EARLY_OUT=build/ci_4k_early \
+	CLOCK_TARGETS="42 420" TEST_DEFINES=-DLEVEL_4K LOOP_SPEF=build/signoff/$(FOURK_TOP)/parasitics/SS.spef PIN_TABLE=
+
+.PHONY: 4k-signoff-run 4k-files
+4k-%: FORCE | $(FOURK)/files.f
+	$(MAKE) --no-print-directory $(FOURK_VARS) $*
+
+# File list
+# The base's list with the derivative's top level last, rewritten only when its text changes.
+$(FOURK)/files.f: FORCE
+	@mkdir -p $(@D)
+	@{ cat rtl/files.f; echo rtl/$(FOURK_TOP).sv; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+4k-files: $(FOURK)/files.f
+
+# The derivative's sign-off run, into a folder of its own
+4k-signoff-run:
+	signoff run signoff/$(FOURK_TOP).toml --out build/signoff/$(FOURK_TOP)
