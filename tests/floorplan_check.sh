@@ -63,6 +63,26 @@ for entry in "${spare_cases[@]}"; do
     fi
 done
 
+# Envelope density: a crowded channel-edge bin of more than a quarter bin of rows is no sliver
+name=floorplan_sliver
+message='envelope bin at (162, 140) um is [0-9.]*% dense, limit 65%'
+if ! $PNR "tests/cases/$name.tcl" > "$BUILD/tests/$name.log" 2>&1; then
+    echo "FAIL: could not write the $name copy, see $BUILD/tests/$name.log"
+    failed=$((failed + 1))
+elif DB="$BUILD/tests/$name.odb" $PNR flow/check_floorplan.tcl > "$BUILD/tests/check_$name.log" 2>&1; then
+    echo "FAIL: the $name copy passed the floorplan check"
+    failed=$((failed + 1))
+elif grep -q "^FAIL $message" "$BUILD/tests/check_placed.log"; then
+    echo "FAIL: the placed design already gives '$message'"
+    failed=$((failed + 1))
+elif grep -q "^FAIL $message" "$BUILD/tests/check_$name.log"; then
+    echo "pass: $name caught: $(grep "^FAIL $message" "$BUILD/tests/check_$name.log")"
+    passed=$((passed + 1))
+else
+    echo "FAIL: the $name copy failed without '$message'"
+    failed=$((failed + 1))
+fi
+
 if [ $placed -ne 0 ]; then
     echo "note: the placed design itself fails the check:"
     grep '^FAIL' "$BUILD/tests/check_placed.log" | sed 's/^/    /'
