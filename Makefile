@@ -153,4 +153,5 @@ FORCE:
 include eco/eco.mk
 include grade/grade.mk
 include chroma/chroma.mk
+include 4k/bench.mk
 include 4k/flow.mk
