@@ -327,7 +327,7 @@ signoff-grade: signoff-chroma signoff-grade-layout
 
 signoff-4k: signoff-grade signoff-4k-layout
 	$(call signoff_run,$(TOP)_4k,signoff_4k.log,4K derivative)
-	$(MAKE) --no-print-directory -j1 -k 4k-check-vt 4k-check-clocks 4k-check-route 4k-scan-sim 4k-xcheck \
+	$(MAKE) --no-print-directory -j1 -k 4k-check-vt 4k-check-clocks 4k-check-route 4k-scan-sim 4k-xcheck 4k-frame \
 		|| echo "4K derivative own checks" >> $(SIGNOFF_FAILED)
 
 # Continuous integration
