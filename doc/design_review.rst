@@ -183,3 +183,70 @@ Q6    low       The specification cited a power record that did not   The power 
                 exist, with 57,960 accessed clocks where the script   breakdown before and after and the counts   clock edges equal its accessed
                 gives 57,940.                                         (57,940).                                   clocks on base sign-off run 13
 ====  ========  ====================================================  ==========================================  ===================================
+
+4K derivative
+-------------
+
+The derivative's plan was reviewed before the specification was written (D rows). The plan as written in
+the specification, the interface document and the Layout flow note was then read by a reviewer who had no
+part in it, against the RTL and the model, with an access trace of every SRAM (E rows).
+
+====  ========  ====================================================  ==========================================  ===================================
+id    severity  failing case                                          fix                                         covered by
+====  ========  ====================================================  ==========================================  ===================================
+D1    high      With one SRAM a coarse row, word m is read every 8    In the derivative only, the upsampler       The derivative's bench (the base's
+                clocks, so its holder reloads with word m + 1 two     registers the newest sample's envelopes,    runs and ``+test=store_words`` at
+                clocks after the read, while the upsampler takes a    and on a line's first group the start       3840 pixels) against the model.
+                sample's envelopes four clocks after its luma         sample's, at ``group_start`` (128 gated     With the capture switched off the
+                (``envelope_load[4]``), nine clocks after the read.   flops). The specification states the        3840-pixel frames fail from line 1.
+                On a 3840-pixel frame, line 9, beats 8 to 11, the     holder's lifetime for every reader.
+                newest tap (sample 3, word 1) gets sample 5's Cmax
+                and Cmin, and on beat 0 the start entries load
+                samples 2 and 3.
+D2    medium    A core of 308.29 x 123.12 um leaves 37.1 um of west   Side pins on every twelfth M4 track (0.576  ``make 4k-check-floorplan`` at
+                edge under the SRAM row, and 51 video inputs at the   um, 28.8 um for the inputs), outputs over   placement in CI; sign-off's port
+                base's 0.864 um need 43.2 um. The floorplan check     the east edge's full height, and a          budgets on the derivative
+                also held the east pins below the SRAM foot,          floorplan check that follows the level's
+                although the east part is free to full height.        pin regions and spacing. The 380 ps input
+                                                                      budget is timed with the pins as placed.
+D3    low       "No SRAM address beyond a bank's 240 words is ever    The claim is dropped. The specification     ``+test=long_line`` with
+                presented" is false: a 3872-pixel line reads and      states what a long line reaches (within     ``sram_256x128``'s assertion, the
+                writes line-store addresses 240 and 241 of every      the macro's 256 words, wrapping in the      next frame against the model
+                bank, the pyramid writes coarse words 240 and 241,    8-bit address) and that the next legal
+                and scan shift presents any address.                  frame reads none of it.
+E1    low       With ``COARSE_TAPS`` of 2 at 3840 pixels the          The RTL refuses to elaborate 2 taps with a  The elaboration check in
+                upsampler takes sample 2m + 1 (word m) at clock 8m +  3840-pixel line, and the specification      ``millpond_shr``, seen to stop a
+                4, after the holder has moved on to word m + 1. A     says so.                                    2-tap build at 3840 pixels
+                2-tap copy of the derivative failed 15,012 checks,
+                the first on line 1, beat 4.
+E2    low       "No SRAM sees two accesses in a clock, and            The specification says that the assertion   The bench's beat-by-beat comparison
+                sram_256x128 asserts it" describes a check that       holds by construction and that a collision  on every run; the moved gap read
+                can't fail: each store drops a read that meets a      on a legal raster shows as a lost read,     failed 31 checks on line 1
+                write before the wrapper, and the derivative's        which the testbench sees as a wrong
+                coarse store joins a pair's requests. A gap read      output.
+                moved onto the pyramid's last write lost its read
+                with no assertion message.
+E3    low       "A frame reads only words that it has written         The argument rests on the next legal        ``+test=long_line`` (the next legal
+                itself" is false for the frame that holds a long      frame, which reads only its own words; the  frame against the model)
+                line: a 3872-pixel line 3 after a 3840-pixel line 2   long line's frame is unspecified anyway.
+                reads line-store addresses 240 and 241, which no
+                line of it wrote.
+E4    medium    The port budgets count from the mean clock arrival    The integration notes give the              Integration notes, section "4K
+                at the registers, but only the base's and the         derivative's mean arrivals at each corner   derivative"
+                grade's arrivals were given. The derivative's tree    from its sign-off run.
+                is its own: its mean arrival at the clock tree stage
+                is 236.9 ps against the base's 311.7 ps.
+E5    low       The Layout flow note said that a 120.96 um core       Reworded. The reason for 123.12 um, the     Layout flow note
+                (aspect 2.53) would be as close to 2.5 as the chosen  deeper strip under the SRAMs, stands.
+                2.44. It is closer.
+E6    low       The Layout flow note called the L1 row's SRAM "row    Named as the L1 row's SRAM (SRAM 2).        Layout flow note
+                2's SRAM", but merged row 2 is in SRAM 0 and SRAM 2
+                holds the L1 row.
+====  ========  ====================================================  ==========================================  ===================================
+
+The same reading found the store schedule, the holder lifetimes and the first rows of a frame matching the
+RTL on every run of the bench and at eight line widths. It left four questions without a failing case. The
+base's growth from placement to routing was not sourced in the Layout flow note and is now cited. The drop
+with the derivative's two bump rows, and the hold path from an SRAM written in the clock after a read into
+its holder, are judged by sign-off on the derivative. The specification now says that the counts of SRAMs
+and accesses outside its derivative section are the base's.

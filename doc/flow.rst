@@ -500,7 +500,7 @@ Outline
 The trial synthesis of the derivative gave 46,167 cells (11,538 registers), against the plan's estimate of
 46,000 and the base's 47,420. Its first placement, on the largest core that the plan allows (308.29 x
 123.12 um), came to 51.9% with 8,482 um2 of cells. The base's cells grew by 3.1% from placement to the
-routed layout (8,974 to 9,250 um2), so the derivative's outline is taken for 8,743 um2 of routed cells:
+routed layout of release 1.3 (8,974 to 9,250 um2 by the own floorplan check), so the derivative's outline is taken for 8,743 um2 of routed cells:
 
 .. code-block:: text
 
@@ -518,16 +518,16 @@ logic strip below it     193.76 x 39.12 um
 east part                106.75 x 123.12 um
 ======================== ==================
 
-The die is 38,848 um2 against the limit of 40,000 um2, and the aspect is 2.44. A core of 120.96 um (2.53)
-would be as close to the planned 2.5, but it leaves the strip under the SRAMs 2.2 um shallower, and that strip
-carries the envelope unit, whose bins are the tightest of the block.
+The die is 38,848 um2 against the limit of 40,000 um2, and the aspect is 2.44. A core of 120.96 um would
+give 2.53, a little closer to the planned 2.5, but it leaves the strip under the SRAMs 2.2 um shallower, and
+that strip carries the envelope unit, whose bins are the tightest of the block.
 
 SRAM row and regions
 ~~~~~~~~~~~~~~~~~~~~
 
 The row follows the data flow from west to east: the line store's banks 0 to 3 as two mirrored pairs, the
-coarsest store's SRAM with a channel of its own, then the coarse store's row 0 and 1 SRAMs as a pair and row
-2's SRAM alone, R0, with its own channel. A store's odd SRAM keeps R0 and a channel to its west, as the
+coarsest store's SRAM with a channel of its own, then the coarse store's two merged-row SRAMs (SRAMs 0 and
+1) as a pair and its L1 row's SRAM (SRAM 2) alone, R0, with its own channel. A store's odd SRAM keeps R0 and a channel to its west, as the
 coarsest store's does in the base, so the coarse store ends next to the east part and no script names an
 instance.
 

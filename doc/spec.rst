@@ -558,7 +558,10 @@ the base, 0x4D50344B here) is the value of the ID register. As in the base,
 CONTROL bits 1 and 2 read 0 and ignore writes. The reference model takes the
 same limit as the second argument of its constructor, ``new(COARSE_TAPS, 3840)``,
 which is 7680 when left out. Everything that this section does not name is as
-in the base.
+in the base. Counts of SRAMs and accesses elsewhere in this document (fifteen
+SRAMs, a line-store bank every 16 clocks, the power figures) are the base's; the
+derivative's are given here, and its power in the Layout flow note and the
+integration notes.
 
 Stores
 ~~~~~~
@@ -629,8 +632,13 @@ On line ``8j`` the row written is ``j`` and the row read in the same SRAM is
 ``j - 2``, and word ``m`` is read 29 clocks before it is overwritten. On lines 1 to
 8 both upsampler reads go to row 0, which makes one read. The L1 SRAM takes one
 read and one write in 8 clocks, and the coarsest SRAM keeps the base's schedule,
-at most four accesses in 32 clocks. No SRAM sees two accesses in a clock, and
-``sram_256x128`` asserts it. The last access of a line is the gap read, 20 clocks
+at most four accesses in 32 clocks. No SRAM sees two accesses in a clock on a
+legal raster. Each store drops a read that meets a write of the same SRAM (and in
+the derivative's coarse store the two banks of a pair share one SRAM), so
+``sram_256x128``'s assertion of one access a clock holds by construction and can't
+see a collision in the schedule. A collision on a legal raster would instead lose
+a read and show as a wrong output, which the testbench compares with the model on
+every beat. The last access of a line is the gap read, 20 clocks
 after its last beat, and the next line's first access (the line-store read of
 its word 0) comes at least 32 clocks after that beat.
 
@@ -668,6 +676,11 @@ with the luma, and on a line's first group those of the start sample as well
 the window takes its envelopes from these registers. The base loads them from
 the holders as before.
 
+The capture covers the derivative's ``COARSE_TAPS`` of 4 (and 6). With 2 taps the
+upsampler takes sample ``2m + 1`` (word ``m``) at ``group_start`` in clock ``8m + 4``,
+after the holder has moved on to word ``m + 1``, so the RTL refuses to elaborate
+2 taps with a 3840-pixel line.
+
 First rows of a frame
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -696,5 +709,8 @@ the line-store banks, the coarse row SRAMs and the L1 SRAM, and words 60 (L2) an
 143 (L3) of the coarsest SRAM. Longer lines wrap within the 8-bit address (from
 4096 pixels on, line-store word ``w`` goes to address ``(w div 4) mod 256`` and
 coarse word ``m`` to ``m mod 256``), so every address stays within the macro's 256
-words. This does no harm, because a frame reads only words that it has written
-itself (section "First rows of a frame").
+words. The frame that holds the long line may read words that no line of it
+wrote (a 3872-pixel line after a 3840-pixel one reads line-store addresses 240 and
+241), but its output is unspecified anyway. This does no harm, because the next
+legal frame reads only words that it has written itself (section "First rows of a
+frame").

@@ -403,3 +403,60 @@ run 2, commit ``3ee31e0``): every run passes, throughput is 2.000 pixels a clock
 with the same four survivors as the base. The gate-level simulation, the equivalence proof against the
 RTL and the own scan shift and four-state reset runs were made on the grade's own netlist and pass. The
 frame across both seams belongs to the split-quadrant revision and has no counterpart in the grade.
+
+4K derivative
+-------------
+
+The derivative is the base's RTL with ``LINE_PIXELS`` at 3840, under its own top level
+``millpond_shr_4k``. The model takes the same limit as a constructor argument, so one model serves both
+levels, and its self-test adds a case that checks both limits and runs a 3840 x 17 frame against the frame
+reference. The derivative's bench is the base's with ``4k/tb.patch``, applied by ``make 4k-src`` to a copy
+under ``build/4k/src``, and the locked bench in ``tb/`` is unchanged. The patch sets the raster limit to
+3840 pixels, the ID to 0x4D50344B and the device to ``millpond_shr_4k``, and lets one run take a list of
+tests. The base's runs are kept, with ``wide`` at 3840 x 10. The ``raster`` run keeps its 7712-pixel line,
+which is still illegal.
+
+========================  ===================================================================================
+run                       checks
+========================  ===================================================================================
+``workload``              three frames of 3840 x 16 at the 4K raster's 280-clock line gap, a commit in frame
+                          2: throughput 2.000 pixels a clock, latency 28 for every beat, activity for power
+``store_words``           frames of 3840 x 33, 3840 x 17 and 3840 x 11 (scene, fine detail, noise), with
+                          small decays, so that every word of every line-store bank and every coarse row word
+                          is written and read, against the model beat by beat
+``long_line``             3872-pixel lines on lines 3 and 8, a 4128-pixel line, a 7680-pixel first line and
+                          a frame of 3872-pixel lines: RASTER_ERROR set, every beat out 28 clocks later, the
+                          next 3840-pixel frame matching the model, the flag cleared
+``min_gap``               3840-pixel lines at the 32-clock gap, across frame starts too
+``mid_line_resets``       pix resets at beat 900 of line 2 and beat 1400 of line 8, and two cfg resets in
+                          mid-line (one drops a pending commit, one with a COMMIT waiting through it),
+                          recovery frames against the model
+``block_id``              ID reads 0x4D50344B after writes, with a commit pending and after both resets
+========================  ===================================================================================
+
+The twelve entries of ``4k/design.json`` pass in the sign-off command's bench, 13.8 s of simulation against
+its 40 s budget. ``make 4k-frame`` runs a whole 3840 x 2160 frame (4.8 million clocks) in the simulator in
+about 8 s and passes; it runs in ``make signoff``, not in the sign-off bench, whose budget it exceeds.
+``sram_256x128`` asserts one access a clock on every run, and a run fails on any ``$error``.
+
+Coverage is 100% of lines and branches. The mutant scores are 100% of all mutants (30 of 30, one more
+proved equivalent) and 95% of control mutants (19 of 20). A mutant that made the commit acknowledge's
+synchronizer reset to 1 survived the first list, and the COMMIT waiting through a cfg reset in mid-line was
+added for it. The survivor holds bit 2 of the upsampler's ``gap_count`` at 0, which moves the read of word 0
+between lines from clock NX/2 + 19 to NX/2 + 11. On a legal raster that word is written at clock 22 of the
+line, before either read, and no other access of that SRAM falls between them, so the holder gives the
+same word. Its case is worked out in ``4k/pending``.
+
+Six hand mutants of the derivative's own logic, each changing the output on a legal or an overlong raster,
+are caught: the raster limit raised to 3872 (by the frame of 3872-pixel lines alone), the line store's top
+write and read address bit, the coarse store's low and high address bit, and a wrong ID. With the
+upsampler's envelope capture switched off, the 3840-pixel frames fail from line 1 on (design review,
+finding D1).
+
+Not tested
+~~~~~~~~~~
+
+The line store shows at the outputs only from line 10 of a frame, because line 9 gives the new coarse row
+zero weight, so the recovery frames are 11 lines long. The coarsest store's L3 words beyond the first few
+are read at full width only by ``make 4k-frame``, not by the sign-off bench. The own scan shift and
+four-state reset benches run on the derivative with ``-DLEVEL_4K``, which selects its top level and ID.

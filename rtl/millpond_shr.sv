@@ -37,6 +37,11 @@ module millpond_shr #(
     $error("millpond_shr: LINE_PIXELS is %0d, not 7680 or 3840", LINE_PIXELS);
   end
 
+  // With one SRAM a coarse row, 2 taps would read a word after its holder has moved on.
+  if (LINE_PIXELS == 3840 && COARSE_TAPS == 2) begin : g_taps_check
+    $error("millpond_shr: 2 coarse taps need lines of 7680 pixels");
+  end
+
   // Chains are stitched after placement.
   assign scan_out = '0;
 
