@@ -6,7 +6,7 @@ FOURK = build/4k
 FOURK_TOP = millpond_shr_4k
 FOURK_RTL = $(RTL_FILES) rtl/$(FOURK_TOP).sv
 FOURK_VARS = TOP=$(FOURK_TOP) FLOW=$(FOURK)/flow CHECKS=$(FOURK)/checks CHECKS_SIGNOFF=$(FOURK)/checks_signoff \
-	FILE_LIST=$(FOURK)/files.f RTL_FILES="$(FOURK_RTL)" VIEWS=build/views/4k VIEWS_RTL=$(FOURK)/views_rtl \
+	FILE_LIST=$(FOURK)/files.f RTL_FILES="$(FOURK_RTL)" VIEWS=build/views/4k VIEWS_RTL=$(FOURK)/src/rtl \
 	SIGNOFF_CONFIG=signoff/$(FOURK_TOP).toml EARLY_OUT=$(FOURK)/signoff_early CI_EARLY_OUT=build/ci_4k_early \
 	CLOCK_TARGETS="42 420" TEST_DEFINES=-DLEVEL_4K LOOP_SPEF=build/signoff/$(FOURK_TOP)/parasitics/SS.spef PIN_TABLE=
 

@@ -208,7 +208,7 @@ test-own-checks: test-equiv test-vt-check test-clock-check test-sram-clock-check
 
 # Hand-off views
 # Written from the final database (VIEWS_DB) and GDS (VIEWS_GDS), which must be routed and merged, with a copy
-# of the revision's RTL (VIEWS_RTL). make views writes both revisions.
+# of the revision's RTL (VIEWS_RTL). make views writes every revision, the grade and the 4K derivative.
 VIEWS_DB ?= $(FINAL_DB)
 VIEWS_GDS ?= $(FINAL_GDS)
 VIEWS_RTL ?= rtl
@@ -218,7 +218,7 @@ VIEW_FILES = $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
 	$(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
 
-views: revision-views eco-views chroma-views grade-revision-views
+views: revision-views eco-views chroma-views grade-revision-views 4k-src 4k-revision-views
 
 revision-views: $(VIEW_FILES) $(VIEWS)/rtl/files.f
 	@ls -l $(VIEW_FILES) $(VIEWS)/rtl/files.f
@@ -273,15 +273,13 @@ bumps: $(FLOW)/1_floorplan.odb
 	python3 signoff/supply_bumps.py $(FLOW)/1_floorplan.def signoff/$(TOP)_bumps.toml
 
 # Sign-off
-# Three revisions, the 1.25 GHz grade and the 4K derivative. The grade and the derivative are laid out beside
-# the base, each on cores of its own. The runs then follow one at a time: the base, the split-quadrant ECO and
-# the chroma-bypass change on the base with the base run's parasitics, the grade and the derivative, each with
-# its own checks. The command and the own checks all run, even after a failure, and make signoff fails if any
-# of them failed. SIGNOFF_FLAGS=--release applies the release bars.
+# Three revisions, the 1.25 GHz grade and the 4K derivative, one run at a time: the base is built through GDS
+# and judged, then the split-quadrant ECO and the chroma-bypass change run on the rebuilt base with the base
+# run's parasitics, and each revision is judged; then the grade and the derivative are laid out and judged.
+# The command and the own checks all run, even after a failure, and the run fails if any of them failed.
+# SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED = $(CHECKS_SIGNOFF)/signoff_failed
-GRADE_CPUS ?= 0-3
-FOURK_CPUS ?= 10-13
 
 # $(call signoff_run,CONFIGURATION,LOG,WHAT)
 define signoff_run
@@ -290,45 +288,29 @@ define signoff_run
 	@tail -1 $(CHECKS_SIGNOFF)/$(2) | grep -q '^SIGNOFF PASS' || echo "$(3) sign-off run" >> $(SIGNOFF_FAILED)
 endef
 
-.PHONY: signoff signoff-base signoff-eco signoff-chroma signoff-grade signoff-4k signoff-grade-layout signoff-4k-layout
-signoff:
+signoff: gds
 	@mkdir -p $(CHECKS_SIGNOFF) && rm -f $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -j3 signoff-4k
+	$(call signoff_run,$(TOP),signoff.log,base)
+	$(MAKE) --no-print-directory -k check-vt check-clocks check-route scan-sim xcheck \
+		|| echo "base own checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco eco-picture || echo "ECO" >> $(SIGNOFF_FAILED)
+	$(call signoff_run,$(TOP)_eco,signoff_eco.log,split-quadrant)
+	$(MAKE) --no-print-directory -k eco-own-checks || echo "split-quadrant own checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory chroma chroma-picture || echo "chroma-bypass change" >> $(SIGNOFF_FAILED)
+	$(call signoff_run,$(TOP)_chroma,signoff_chroma.log,chroma-bypass)
+	$(MAKE) --no-print-directory -k chroma-own-checks || echo "chroma-bypass own checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory grade-gds || echo "1.25 GHz grade layout" >> $(SIGNOFF_FAILED)
+	$(call signoff_run,$(TOP)_1250,signoff_1250.log,1.25 GHz grade)
+	$(MAKE) --no-print-directory -k grade-check-vt grade-check-clocks grade-check-route grade-scan-sim grade-xcheck \
+		check-grade-pins || echo "1.25 GHz grade own checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory 4k-gds || echo "4K derivative layout" >> $(SIGNOFF_FAILED)
+	$(call signoff_run,$(TOP)_4k,signoff_4k.log,4K derivative)
+	$(MAKE) --no-print-directory -k 4k-check-vt 4k-check-clocks 4k-check-route 4k-scan-sim 4k-xcheck 4k-frame \
+		|| echo "4K derivative own checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then \
 		echo "FAIL signoff: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; \
 	fi
 	@echo "PASS signoff: three revisions, the 1.25 GHz grade and the 4K derivative, the command and every own check"
-
-signoff-grade-layout:
-	$(MAKE) --no-print-directory -j1 FLOW_CPUS=$(GRADE_CPUS) grade-gds || echo "1.25 GHz grade layout" >> $(SIGNOFF_FAILED)
-
-signoff-4k-layout:
-	$(MAKE) --no-print-directory -j1 FLOW_CPUS=$(FOURK_CPUS) 4k-gds || echo "4K derivative layout" >> $(SIGNOFF_FAILED)
-
-signoff-base: gds
-	$(call signoff_run,$(TOP),signoff.log,base)
-	$(MAKE) --no-print-directory -j1 -k check-vt check-clocks check-route scan-sim xcheck \
-		|| echo "base own checks" >> $(SIGNOFF_FAILED)
-
-signoff-eco: signoff-base
-	$(MAKE) --no-print-directory -j1 eco eco-picture || echo "ECO" >> $(SIGNOFF_FAILED)
-	$(call signoff_run,$(TOP)_eco,signoff_eco.log,split-quadrant)
-	$(MAKE) --no-print-directory -j1 -k eco-own-checks || echo "split-quadrant own checks" >> $(SIGNOFF_FAILED)
-
-signoff-chroma: signoff-eco
-	$(MAKE) --no-print-directory -j1 chroma chroma-picture || echo "chroma-bypass change" >> $(SIGNOFF_FAILED)
-	$(call signoff_run,$(TOP)_chroma,signoff_chroma.log,chroma-bypass)
-	$(MAKE) --no-print-directory -j1 -k chroma-own-checks || echo "chroma-bypass own checks" >> $(SIGNOFF_FAILED)
-
-signoff-grade: signoff-chroma signoff-grade-layout
-	$(call signoff_run,$(TOP)_1250,signoff_1250.log,1.25 GHz grade)
-	$(MAKE) --no-print-directory -j1 -k grade-check-vt grade-check-clocks grade-check-route grade-scan-sim grade-xcheck \
-		check-grade-pins || echo "1.25 GHz grade own checks" >> $(SIGNOFF_FAILED)
-
-signoff-4k: signoff-grade signoff-4k-layout
-	$(call signoff_run,$(TOP)_4k,signoff_4k.log,4K derivative)
-	$(MAKE) --no-print-directory -j1 -k 4k-check-vt 4k-check-clocks 4k-check-route 4k-scan-sim 4k-xcheck 4k-frame \
-		|| echo "4K derivative own checks" >> $(SIGNOFF_FAILED)
 
 # Continuous integration
 # The function checks and the flow run side by side. Once placed, the proof, the early sign-off run and
