@@ -46,7 +46,7 @@ define equiv_run
 	@$(call equiv_reference,$(2)/in/ref.v,$(EQUIV_LIBERTY),scan_out,$(EQUIV_SOURCES)) > $(2)/reference.log 2>&1 \
 		|| { tail -20 $(2)/reference.log; echo "FAIL $(1): no reference, see $(2)/reference.log"; exit 1; }
 	@cp -r $(EQUIV_STAGES) $(2)/in/stages
-	@sed "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach file,$(realpath $(EQUIV_LIBERTY)),'$(file)'))|" \
+	@sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach file,$(realpath $(EQUIV_LIBERTY)),'$(file)'))|" -e "s|@TOP@|$(TOP)|" \
 		tools/equiv_job.yaml > $(2)/job.yaml
 	@start=$$(date +%s); ($(call equiv_prove,$(2))) > $(2)/prove.log 2>&1; \
 		echo "$$? $$(( $$(date +%s) - start ))" > $(2)/status
