@@ -2,7 +2,8 @@ MILLPOND-SHR integration notes
 ==============================
 
 MILLPOND-SHR is a hard block of 377.14 x 155.52 um, delivered in three revisions with the same outline,
-pins, supply bumps and timing targets, and the base revision also in a 1.25 GHz speed grade (last section).
+pins, supply bumps and timing targets, and the base revision also in a 1.25 GHz speed grade. A 4K derivative
+with eight SRAMs has an outline and pins of its own (last two sections).
 The base revision is the block as specified. The split-quadrant revision adds CONTROL.SPLIT_QUADRANT, which
 restarts the full-resolution envelopes at column 3840 and line 2160 for 4x4K square-division output. It was
 made from the routed base by a layout ECO, so its pins, SRAM places and clock tree are those of the base.
@@ -17,8 +18,9 @@ Deliverables
 ------------
 
 ``make views`` writes each revision's views, the base under ``build/views/base``, the revisions under
-``build/views/split_quadrant`` and ``build/views/chroma_bypass``, and the 1.25 GHz grade under
-``build/views/grade_1250``. The chroma-bypass LEF's pins are checked equal to the base's
+``build/views/split_quadrant`` and ``build/views/chroma_bypass``, the 1.25 GHz grade under
+``build/views/grade_1250`` and the 4K derivative under ``build/views/4k`` (its files named
+``millpond_shr_4k``). The chroma-bypass LEF's pins are checked equal to the base's
 (``flow/lef_pins.py``):
 
 =========================================  ===================================================================
@@ -221,3 +223,50 @@ leakage 2.0 mW at TT. The static IR drop counts 2.63 mW for every active SRAM (2
 and is 0.82% on VDD and 0.77% on VSS with the same bumps. These figures are estimates for the same reasons
 as the base's (Estimates). The own clock targets are 40 ps of skew and 400 ps of insertion at 800 ps; the
 grade's ``pix_clk`` skew at SS is 36.2 ps.
+
+4K derivative
+-------------
+
+The 4K derivative (``millpond_shr_4k``) is a block of its own for a 4K camera head at 240 frames/s, with
+the base's function on lines of at most 3840 pixels. It has the base's ports, clocks, modes, register map,
+port budgets, 28-clock latency and layer use, and differs in these:
+
+==============================  ==========================================  ==========================================
+item                            base                                        4K derivative
+==============================  ==========================================  ==========================================
+longest line                    7680 pixels                                 3840 pixels (RASTER_ERROR above it)
+ID register                     0x4D505348                                  0x4D50344B
+SRAMs                           15 ``fakeram_256x128``                      8 ``fakeram_256x128``
+die                             377.14 x 155.52 um                          304.83 x 127.44 um (38,848 um2)
+core                            372.82 x 151.20 um                          300.51 x 123.12 um
+``s_axis_*`` pins               west edge, below the SRAM row, 0.864 um     west edge, y = 2.5 to 38.7 um, 0.576 um
+``m_axis_*`` pins               east edge, below the SRAM row               east edge, y = 8.2 to 112.5 um
+supply bump rows                y = 28, 78 and 128 um                       y = 28 and 78 um
+views                           ``build/views/base``                        ``build/views/4k``
+==============================  ==========================================  ==========================================
+
+The SRAM row stands along the north edge of the west part, 193.76 um long, and the east part is free to
+full height. The south edge carries ``pix_clk`` at its middle (x = 152.4 um), the scan pins at the quarter
+points of their stripes and the register port, as in the base. The derivative's pins were placed by the pin
+placer for its own floorplan, so its LEF must be used, not the base's. In the top level the base sits as
+``u_core``, so every instance path in the netlist, the SPEF and the scan listing
+(``build/4k/flow/scan_chains.txt``) starts with ``u_core.``.
+
+The mean clock arrival at the registers, from 4K sign-off run 1, to which the port budgets count:
+
+=======  ====================  ====================
+corner   ``pix_clk``           ``cfg_clk``
+=======  ====================  ====================
+SS       208 ps (base 271)     197 ps (base 184)
+TT       155 ps (base 202)     144 ps (base 135)
+FF       125 ps (base 163)     115 ps (base 107)
+=======  ====================  ====================
+
+Sign-off gives the derivative +25.9 ps of setup at SS and +6.7 ps of hold at FF in both modes. Power on the
+sustained workload (3840-pixel lines at the 4K raster's 280-clock line gap) is 49.2 mW at TT against a goal
+of 53 mW. The eight SRAMs take 24.2 mW of it: the configured 2.5 mW each, 0.13 mW of leakage each, and
+3.2 mW times the share of clocks in which each is accessed. A line-store bank is accessed in 20.1% of the
+clocks on the workload, since a bank is asked for a word every 8 clocks, and draws about 3.3 mW; the store
+schedule bounds it at one read and one write in 8 clocks (25%), 3.4 mW. The rest of the block draws 25.0
+mW, 4.1 mW of it in the clock tree's buffers. The static IR drop is 1.02% on VDD and 0.80% on VSS with the
+two bump rows, against 3%. These figures are estimates for the same reasons as the base's (Estimates).

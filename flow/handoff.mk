@@ -336,8 +336,9 @@ ci:
 	@MAKE="$(MAKE)" PLACED=$(FLOW)/6_place.odb LOGS=build/ci_logs flow/ci_steps.sh
 
 # Committed pictures
-# Scaled copies of the routed layouts (base, split-quadrant revision, 1.25 GHz grade), the base's congestion
-# map and the ECO's cells, for the README and the run records.
+# Scaled copies of the routed layouts (base, split-quadrant revision, 1.25 GHz grade, 4K derivative), the
+# congestion maps of the base and the derivative, the derivative's placement and the ECO's cells, for the
+# README and the run records.
 .PHONY: doc-pictures
 doc-pictures: $(FLOW)/routed.png $(FLOW)/congestion.png build/eco/eco.png build/chroma/chroma.png
 	convert $(FLOW)/routed.png -resize 800x -colors 64 doc/layout.png
@@ -350,3 +351,7 @@ doc-pictures: $(FLOW)/routed.png $(FLOW)/congestion.png build/eco/eco.png build/
 	convert build/chroma/chroma.png -resize 800x -colors 64 doc/layout_chroma_bypass.png
 	convert build/chroma/chroma_island_16.png -resize 400x -colors 64 doc/chroma_island_16.png
 	convert build/chroma/chroma_island_12.png -resize 400x -colors 64 doc/chroma_island_12.png
+	$(MAKE) --no-print-directory 4k-gds 4k-place
+	convert $(FOURK)/flow/routed.png -resize 800x -colors 64 doc/layout_4k.png
+	convert $(FOURK)/flow/placed.png -resize 800x -colors 64 runs/placed_4k.png
+	convert $(FOURK)/flow/congestion.png -resize 800x -colors 64 runs/congestion_4k.png

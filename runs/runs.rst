@@ -50,6 +50,11 @@ release 1.3, base run 14        c2aa162 sign-off    +12.9     0        +8.9     
 release 1.3, split run 11       c2aa162 sign-off    +12.9     0        +8.9        0         0     9,022      53.8%
 release 1.3, chroma run 5       c2aa162 sign-off    +12.9     0        +8.9        0         0     9,019      53.8%
 release 1.3, grade run 9        c2aa162 sign-off    +13.8     0        +8.3        0         0     9,185      54.1%
+4K, core 308.29                 690d020 placement   +9.5      0        +21.6       n/a       n/a   8,482      51.9%
+4K, core 300.51                 a9d4628 placement   +9.8      0        +12.3       n/a       n/a   8,477      53.3%
+4K, core 300.51                 a9d4628 global rte  +11.8     0        +8.9        0         n/a   n/a        n/a
+4K, core 300.51                 a9d4628 route       n/a       n/a      n/a         0         0     8,709      53.9%
+4K run 1                        01e6032 sign-off    +25.9     0        +6.7        0         0     8,547      53.9%
 =============================== ======= =========== ========= ======== =========== ========= ===== ========== ===========
 
 The commit is the one that holds the run's inputs. The SRAM clock and first route runs were made on the

@@ -37,6 +37,25 @@ millpond_shr_1250,setup_slack_ns,0.013793
 millpond_shr_1250,synth_cells,48779
 millpond_shr_1250,timed_endpoints,52759
 millpond_shr_1250,wire_length_um,462690
+millpond_shr_4k,bench_cycles,111152
+millpond_shr_4k,bench_latency_cycles,28
+millpond_shr_4k,bench_pixels_per_clock,2
+millpond_shr_4k,bench_workload_end_ns,93415
+millpond_shr_4k,bench_workload_start_ns,4470
+millpond_shr_4k,cell_area_um2,8546.87
+millpond_shr_4k,core_area_um2,36998.8
+millpond_shr_4k,die_area_um2,38847.5
+millpond_shr_4k,excepted_endpoints,7148
+millpond_shr_4k,exceptions,24
+millpond_shr_4k,hold_slack_ns,0.006682
+millpond_shr_4k,latency_spread_cycles,0
+millpond_shr_4k,max_delays_ns,10.8417
+millpond_shr_4k,period_ns,0.8417
+millpond_shr_4k,power_mw,49.2434
+millpond_shr_4k,setup_slack_ns,0.025934
+millpond_shr_4k,synth_cells,46159
+millpond_shr_4k,timed_endpoints,48527
+millpond_shr_4k,wire_length_um,360114
 millpond_shr_chroma,bench_cycles,58480
 millpond_shr_chroma,bench_latency_cycles,28
 millpond_shr_chroma,bench_pixels_per_clock,2

@@ -412,3 +412,34 @@ Its record check passed against grade run 8's rows, its routed DEF is byte for b
 its own checks passed: Vt, clocks with the SRAM leads, floorplan and spares, scan shift, the four-state
 reset run and the pins against the base's. No pending item was listed. CI (``bash .ci/run``) on a fresh clone of commit ``8e031ed``,
 with an empty HOME and the release run beside it, passed all ten steps in 4 min 15 s.
+
+4K derivative run 1
+-------------------
+
+The derivative's configuration (``signoff/millpond_shr_4k.toml``) includes its locked limits, the shared
+settings, its own crossings (the names carry the top level's ``u_core``) and its own supply bumps, written
+from its floorplan. Run 1, with ``--record``, judged the layout built from the inputs of commit
+``01e6032`` and passed in about 17 minutes::
+
+    SIGNOFF PASS millpond_shr_4k: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Two partial runs on the same layout had passed before it (``--only slack,electrical,clocks,placement,macros,
+routing`` and ``--only logic,timing,layout,decks``). The rtl check notes, as on the base, that 1,449 of
+35,842 compare points (the curves' products) rest on 20,000 random cycles rather than a proof; the
+equivalence check and the own proof (``make 4k-equiv``, 29 s) prove the netlist.
+
+==============================  ===============
+figure                          4K run 1
+==============================  ===============
+setup slack, func SS            +25.9 ps
+hold slack, FF, both modes      +6.7 ps
+latency, every beat             28 clocks
+throughput                      2.000 pixels a clock
+IR drop, VDD / VSS              1.02 / 0.80%
+power, workload (goal)          49.2 mW (53)
+die area (limit)                38,848 um2 (40,000)
+coverage, lines / branches      100% / 100%
+mutants, all / control          100% / 95%
+router, DRC violations          0, 0
+==============================  ===============
+
