@@ -58,6 +58,11 @@ The whole sign-off run with ``--record`` (4K run 1, on the inputs of commit ``01
 
     SIGNOFF PASS millpond_shr_4k: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The video inputs, on every twelfth M4 track (0.576 um apart) on the short west edge, meet their 380 ps
+budget with the pins as placed. The worst input path (``s_axis_tdata[35]`` into the input register) keeps
++175.5 ps of setup at SS, against +146.2 ps in the base, and the worst input hold is +15.9 ps at FF (base
++13.8 ps). The worst output keeps +245.1 ps of its 340 ps budget (base +187.1 ps).
+
 =======  =======  ==============  ==============  ===================
 corner   clock    skew (ps)       insertion (ps)  SRAM lead (ps)
 =======  =======  ==============  ==============  ===================
