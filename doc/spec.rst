@@ -560,8 +560,8 @@ same limit as the second argument of its constructor, ``new(COARSE_TAPS, 3840)``
 which is 7680 when left out. Everything that this section does not name is as
 in the base. Counts of SRAMs and accesses elsewhere in this document (fifteen
 SRAMs, a line-store bank every 16 clocks, the power figures) are the base's; the
-derivative's are given here, and its power in the Layout flow note and the
-integration notes.
+derivative's are given here, its outline in the Layout flow note and its power
+in the integration notes (section "4K derivative").
 
 Stores
 ~~~~~~
@@ -684,9 +684,9 @@ after the holder has moved on to word ``m + 1``, so the RTL refuses to elaborate
 First rows of a frame
 ~~~~~~~~~~~~~~~~~~~~~
 
-As in the base, every word that a line reads was written earlier in the same
-frame, so no output of a frame depends on a word of an earlier one, whatever
-length the earlier lines had:
+In a legal frame, as in the base, every word that a line reads was written
+earlier in the same frame, so no output of the frame depends on a word of an
+earlier one, whatever length the earlier frames' lines had:
 
 - line 0 reads no SRAM;
 - line ``y`` reads the line-store words that line ``y - 1`` wrote;

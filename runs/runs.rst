@@ -55,6 +55,11 @@ release 1.3, grade run 9        c2aa162 sign-off    +13.8     0        +8.3     
 4K, core 300.51                 a9d4628 global rte  +11.8     0        +8.9        0         n/a   n/a        n/a
 4K, core 300.51                 a9d4628 route       n/a       n/a      n/a         0         0     8,709      53.9%
 4K run 1                        01e6032 sign-off    +25.9     0        +6.7        0         0     8,547      53.9%
+release 1.4, base run 15        2c0b92e sign-off    +12.9     0        +8.9        0         0     9,019      53.8%
+release 1.4, split run 12       2c0b92e sign-off    +12.9     0        +8.9        0         0     9,022      53.8%
+release 1.4, chroma run 6       2c0b92e sign-off    +12.9     0        +8.9        0         0     9,019      53.8%
+release 1.4, grade run 10       2c0b92e sign-off    +13.8     0        +8.3        0         0     9,185      54.1%
+release 1.4, 4K run 2           2c0b92e sign-off    +25.9     0        +6.7        0         0     8,547      53.9%
 =============================== ======= =========== ========= ======== =========== ========= ===== ========== ===========
 
 The commit is the one that holds the run's inputs. The SRAM clock and first route runs were made on the
@@ -103,3 +108,10 @@ With the chroma-bypass revision's bench and the spare cells in the base's placem
 fresh clone of commit ``68a2558`` with an empty HOME passed all ten steps in 4 min 14 s, beside a build of
 the revisions' views: function 164 s, eco-function 111 s, chroma-function 133 s, place 100 s, equiv 38 s,
 ci-early 155 s, check-floorplan 1 s, grade-place 99 s, grade-ci-early 156 s, grade-check-floorplan 1 s.
+
+With the 4K derivative's bench, placement, early run and floorplan and scan check added (its flow on cores
+0 to 3, beside the base's and the grade's), ``bash .ci/run`` on a fresh clone of commit ``a36e1ea`` with an
+empty HOME passed all fourteen steps in 4 min 34 s, the machine otherwise idle: function 185 s,
+eco-function 121 s, chroma-function 153 s, 4k-function 112 s, place 113 s, equiv 39 s, ci-early 161 s,
+check-floorplan 2 s, grade-place 114 s, grade-ci-early 158 s, grade-check-floorplan 2 s, 4k-place 97 s,
+4k-ci-early 172 s, 4k-check-floorplan 2 s.

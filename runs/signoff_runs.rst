@@ -443,3 +443,26 @@ mutants, all / control          100% / 95%
 router, DRC violations          0, 0
 ==============================  ===============
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ``2c0b92e``. On a fresh clone of it beside the project, its ``build`` a new empty
+folder with 60 GB free on the disk, ``make signoff SIGNOFF_FLAGS=--release`` built the base, the
+split-quadrant ECO, the chroma-bypass change, the 1.25 GHz grade and the 4K derivative from the committed
+files, judged each with the release bars and ran every layout's own checks, in one pass of 2 h 8 min 56 s.
+The runs are base run 15, split-quadrant run 12, chroma-bypass run 6, grade run 10 and 4K run 2::
+
+    SIGNOFF PASS millpond_shr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS millpond_shr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS millpond_shr_chroma: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS millpond_shr_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS millpond_shr_4k: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS signoff: three revisions, the 1.25 GHz grade and the 4K derivative, the command and every own check
+
+Each record check passed against the rows of the development runs (base run 13, split-quadrant run 10,
+chroma-bypass run 4, grade run 8, 4K run 1), and the five routed DEFs are byte for byte those of the
+development runs. The own checks passed on all five layouts: Vt, clocks with the SRAM leads, floorplan and
+spares, scan shift through every chain, the four-state reset run, both revisions' equivalence proofs, the
+frame across both seams, the chroma-bypass spare table, the grade's pins against the base's and the whole
+3840 x 2160 frame of the derivative. The build took 19 GB of disk. No pending item was listed.
+
