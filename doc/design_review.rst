@@ -188,8 +188,8 @@ Q6    low       The specification cited a power record that did not   The power 
 -------------
 
 The derivative's plan was reviewed before the specification was written (D rows). The plan as written in
-the specification, the interface document and the Layout flow note was then read by a reviewer who had no
-part in it, against the RTL and the model, with an access trace of every SRAM (E rows).
+the specification, the interface document and the Layout flow note was then read once more, apart from the
+work that wrote it, against the RTL and the model, with an access trace of every SRAM (E rows).
 
 ====  ========  ====================================================  ==========================================  ===================================
 id    severity  failing case                                          fix                                         covered by
