@@ -132,12 +132,12 @@ eco-corner: eco-src
 		echo "FAIL eco-corner: status $$status, see $$log"; exit 1; \
 	fi
 
-# With the line seam moved to line 2161 in a scratch copy of the patched RTL, the corner frame must fail.
+# With the line seam moved one line down (to 2161 at the base's line) in a scratch copy of the patched RTL, the corner frame must fail.
 .PHONY: test-eco-corner
 test-eco-corner: eco-src
 	@rm -rf $(ECO)/corner_test && mkdir -p $(ECO)/corner_test && cp -r $(ECO_SRC)/* $(ECO)/corner_test/
-	@sed -i "s/13'd2160/13'd2161/" $(ECO)/corner_test/rtl/envelope.sv
-	@grep -q "13'd2161" $(ECO)/corner_test/rtl/envelope.sv || { echo "FAIL test-eco-corner: seam not moved"; exit 1; }
+	@sed -i 's#= LINE_PIXELS \* 9 / 32;#= LINE_PIXELS * 9 / 32 + 1;#' $(ECO)/corner_test/rtl/envelope.sv
+	@grep -q '= LINE_PIXELS \* 9 / 32 + 1;' $(ECO)/corner_test/rtl/envelope.sv || { echo "FAIL test-eco-corner: seam not moved"; exit 1; }
 	@sed -i 's#$(ECO_SRC)/#$(ECO)/corner_test/#' $(ECO)/corner_test/*/files.f
 	@mkdir -p $(ECO_CHECKS)
 	@$(call check_sim,millpond_tb,-f $(ECO)/corner_test/tb/files.f,,+test=split_corner +period_ns=0.8417) \

@@ -9,15 +9,19 @@ diff --git a/rtl/envelope.sv b/rtl/envelope.sv
    input  logic [11:0] luma_even,
    input  logic [11:0] luma_odd,
    input  logic [7:0]  decay_h,
-@@ -58,12 +59,18 @@ module envelope #(
+@@ -58,12 +59,22 @@ module envelope #(
    end
  
    // restart terms
-+  // With split-quadrant delivery the envelopes also restart at column 3840
-+  // (beat 1920) and on line 2160. The shadow holds still while a frame's beats
-+  // pass, since the frame gap is longer than the pixel path.
-+  localparam logic [11:0] SEAM_BEAT = 12'd1920;
-+  localparam logic [12:0] SEAM_LINE = 13'd2160;
++  // With split-quadrant delivery the envelopes also restart at the middle
++  // column, beat LINE_PIXELS / 4, and on line LINE_PIXELS * 9 / 32: column 3840
++  // (beat 1920) and line 2160 at the longest line of 7680 pixels, column 1920
++  // (beat 960) and line 1080 at 3840. The shadow holds still while a frame's
++  // beats pass, since the frame gap is longer than the pixel path.
++  localparam int SEAM_BEAT_INDEX = LINE_PIXELS / 4;
++  localparam int SEAM_LINE_INDEX = LINE_PIXELS * 9 / 32;
++  localparam logic [11:0] SEAM_BEAT = SEAM_BEAT_INDEX[11:0];
++  localparam logic [12:0] SEAM_LINE = SEAM_LINE_INDEX[12:0];
 +
    logic first_line;
    logic restart;
@@ -33,7 +37,7 @@ diff --git a/rtl/envelope.sv b/rtl/envelope.sv
 diff --git a/rtl/millpond_shr.sv b/rtl/millpond_shr.sv
 --- a/rtl/millpond_shr.sv
 +++ b/rtl/millpond_shr.sv
-@@ -69,6 +69,7 @@ module millpond_shr #(
+@@ -74,6 +74,7 @@ module millpond_shr #(
    logic        raster_error;
    logic        shadow_load;
    logic        enable;
@@ -41,7 +45,7 @@ diff --git a/rtl/millpond_shr.sv b/rtl/millpond_shr.sv
  
    register_port #(
      .BLOCK_ID (BLOCK_ID)
-@@ -91,7 +92,8 @@ module millpond_shr #(
+@@ -96,7 +97,8 @@ module millpond_shr #(
      .frame_start    (frame_start),
      .raster_error   (raster_error),
      .shadow_load    (shadow_load),
@@ -51,7 +55,7 @@ diff --git a/rtl/millpond_shr.sv b/rtl/millpond_shr.sv
    );
  
    logic [3:0][7:0] decay_h;
-@@ -173,6 +175,7 @@ module millpond_shr #(
+@@ -178,6 +180,7 @@ module millpond_shr #(
      .beat_valid     (beat_valid),
      .beat_index     (beat_index),
      .line_index     (line_index),
