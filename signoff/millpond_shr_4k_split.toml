@@ -1,0 +1,34 @@
+include = ["signoff/millpond_shr_4k_split.limits.toml", "signoff/millpond_shr_common.toml", "signoff/millpond_shr_4k_crossings.toml",
+    "signoff/millpond_shr_4k_bumps.toml"]
+design = "4k_split/design.json"
+
+# Modes: functional at 1.188 GHz, then scan shift. The scan ports get 40% of the period in functional mode.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3367]
+output_ns = [0.0, 0.3367]
+
+# The revision's netlist is proved against the resynthesized patched RTL.
+[files]
+synth = "build/4k_split/synth.v"
+def = "build/4k_split/9_route.def"
+gds = "build/4k_split/final.gds"
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+min = 28
+max = 28
+
+[[goal]]
+figure = "bench_min_latency_cycles"
+min = 28
+max = 28
