@@ -1,37 +1,10 @@
 # Spares for the chroma-bypass change: the nearest free spare of each type to the logic it joins
 set base $::env(BASE)
 read_db $base/9_route.odb
-source [file join [file dirname [info script]] spare_list.tcl]
+source [file join [file dirname [info script]] spare_change.tcl]
 set block [ord::get_db_block]
 set listing [read_spare_list $base/spares.txt]
 set taken {}
-
-proc instance {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} { error "no instance $name" }
-    return $inst
-}
-
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# Nearest untaken spare whose name matches, to a point
-proc nearest {pattern point} {
-    global listing taken
-    lassign $point x y
-    set best ""
-    set best_distance 1e12
-    dict for {name spare} [dict get $listing spares] {
-        if {![string match $pattern $name] || [dict exists $taken $name]} continue
-        set distance [expr {abs([dict get $spare x] - $x) + abs([dict get $spare y] - $y)}]
-        if {$distance < $best_distance} { set best $name; set best_distance $distance }
-    }
-    if {$best eq ""} { error "no free spare matches $pattern" }
-    dict set taken $best 1
-    return $best
-}
 
 set working [centre [instance {u_regport.control_working$_DFFE_PP_}]]
 set shadow [centre [instance {u_regport.control_shadow$_DFFE_PP_}]]
