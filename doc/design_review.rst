@@ -250,3 +250,51 @@ base's growth from placement to routing was not sourced in the Layout flow note 
 with the derivative's two bump rows, and the hold path from an SRAM written in the clock after a read into
 its holder, are judged by sign-off on the derivative. The specification now says that the counts of SRAMs
 and accesses outside its derivative section are the base's.
+
+4K square-division revision
+---------------------------
+
+The plan for the derivative's square-division revision was reviewed against the project at release 1.4
+(S rows).
+
+====  ========  ====================================================  ==========================================  ===================================
+id    severity  failing case                                          fix                                         covered by
+====  ========  ====================================================  ==========================================  ===================================
+S1    high      The revision's frozen start would be the DEF that     A digest of the release 1.4 derivative      The digest comparison ahead of the
+                make signoff rebuilds, as the chroma-bypass           (instances with master, place and           change in make signoff (make
+                configuration does. A pin table made an input of the  orientation, fill and clock tree included,  4k-split-start-check), shown
+                derivative's floorplan makes the pins by hand         pins, outline) is committed, and the        failing on a copy with one filler
+                instead of the pin placer, so every stage reruns; if  revision's build stops where the rebuilt    moved (make test-4k-split-start-
+                the rebuilt derivative differs from release 1.4 in    derivative differs. The pin table is an     check)
+                one cell, filler or via, the frozen check compares    integration view, taken by the
+                the revision with the new layout and passes, and      derivative's build only if the rebuild
+                signed-off metal no longer fits the made base         still matches the digest.
+                layers. Any later edit of a flow script shared
+                through the table of levels does the same.
+S2    medium    The compares read stage bits from QN. Beat 960 needs  Counts corrected from the netlist: the      The change's before and after
+                bits 6 to 9 in one polarity and eight in the other,   line seam taps the decode's AND4 of bits 6  report of both D cones at the slow
+                line 1080 bits 3, 4, 5 and 10 and nine others. With   to 9. A query lists free spares by island   corner, and sign-off setup, slew
+                the shadow and the OR into the old D the cones have   with distances to restart, first_line, the  and capacitance on the revision
+                14 and 15 inputs, 13 and 14 two-input cells, at       stage flops and the shadow spare; islands
+                least 33 logic spares, not 6 to 12 a compare. One     are chosen from it, each cone is budgeted
+                island falls one reduction short of either compare,   from its measured slack (+470.6 and +507.8
+                so at least three islands serve the flags, and the    ps), and two spare BUFx4f repeat the
+                spare rules bound only the nearest. The base's        shadow's net.
+                restart D cone went from +376.2 to +214.8 ps with
+                its new cells beside the flop, so the budget for
+                hops is about 215 ps, not the period.
+S3    medium    One RTL patch serves both levels only for the RTL.    The revision has its own folder and make    Unchanged results of the base
+                The base's model patch holds the seams as package     fragment, naming the base's RTL patch and   revision's model, bench and corner
+                constants (3840, 2160), so the derivative's model     carrying its own model and bench patches    test (and its test), and of the
+                would expect no column seam and a line seam at 2160.  written against the derivative's copy. The  derivative's bench; the revision's
+                The base's and the derivative's bench patches         seams are chosen in the envelope from       model self-test, bench and whole
+                rewrite the same dispatch hunk, the base's split      LINE_PIXELS (a quarter in beats, 9/32 in    frame (make 4k-split-frame)
+                runs use 3872-pixel lines (raster errors on the       lines), and the model derives them the
+                derivative), and both patch folders apply every       same way. The whole split frame runs as a
+                patch in them, so a new patch there changes a         make target beside the derivative's whole
+                released revision. The base's corner test edits a     frame.
+                seam constant that a seam set from the top would
+                defeat. A whole 3840 x 2160 frame takes 4.8 million
+                clocks.
+====  ========  ====================================================  ==========================================  ===================================
+

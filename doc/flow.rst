@@ -566,6 +566,88 @@ Bumps
 base's 50 um grid from y = 28 um. The die is 127.44 um high, so the rows at y = 28 and 78 um fit and the
 third row (128 um) falls outside it. ``make bumps`` writes the base's file, which is unchanged.
 
+4K square-division revision
+---------------------------
+
+The square-division revision of the derivative (``millpond_shr_4k_split``) is made from the derivative's
+routed layout of release 1.4 in metal and vias alone, as the chroma-bypass revision is made from the base.
+Every cell keeps its master, place and orientation, fill included, and the clock tree, pins and outline
+stay as they are. The change takes 30 logic spares, two spare buffers and two spare flops of the
+derivative's 40 islands.
+
+Spares by group
+~~~~~~~~~~~~~~~
+
+``make 4k-split-spare-table`` runs ``flow/split_spares.tcl`` on the routed derivative and writes the spare
+table ``4k_split/spares.txt``, one role and one spare a line. Each gate is the nearest free spare of its
+function: the register-port gates are taken nearest to the register bit that they copy, as for the
+chroma-bypass change, and a compare's gates nearest to a point that moves from the decoded stage flops
+(first level) to the flag (last gate), so the tree runs towards the flop. ``flow/spare_query.tcl``
+(``make 4k-split-spare-query``) lists the free spares of each island with their distances to ``restart``,
+``first_line``, the stage flops and the shadow's spare, and the chosen islands are the nearest ones in that
+list:
+
+==========================  ==========================================  ===================================
+group                       spares                                      islands (distance)
+==========================  ==========================================  ===================================
+working bit (``cfg_clk``)   spare flop, ``AO32``, ``AND2``, ``INV``     27 (flop), 21 (gates), beside
+                                                                        ``control_working``
+shadow (``pix_clk``)        spare flop, ``AO32``, ``INV``               27 (flop, 14.6 um from the CONTROL
+                                                                        shadow), 22 (gates)
+read-back of bit 1          ``AO32`` into ``csr_rdata[1]``'s D          26
+shadow's net                two ``BUFx4f``                              13 and 9, at a third and two thirds
+                                                                        of the way to the compares
+column seam (``restart``)   ``NOR2``, two ``INV``, nine AND terms,      3 (15.2 um from ``restart``, 9.5 um
+                            the final ``AO32``                          from the stage flops), 2 and 6
+line seam (``first_line``)  ``NOR2``, two ``INV``, seven AND terms,     4 (14.4 um from the stage flops)
+                            the final ``AO32``                          and 2 (14.9 um from ``first_line``)
+==========================  ==========================================  ===================================
+
+A compare ands the shadow with every stage bit in the polarity that the seam needs and ors the product into
+the flag's old D, which is the zero decode. The stage flops drive only ``QN``, so a bit that must be 0 is a
+true term as it stands; of the bits that must be 1, the first pair goes through the island's ``NOR2`` and
+the others through inverters. Beat 960 needs bits 6 to 9 at 1 and the other eight at 0; line 1080 needs
+bits 3, 4, 5 and 10 at 1 and nine at 0. An island holds three ``AND2`` but one ``NOR2``, so the AND terms
+also use the island's ``AO21``, ``AO22`` and ``OA21`` as two-input ANDs: the inputs that a term leaves
+unused stay on the island's tie-low cell, which makes ``A1 A2 + 0`` and ``(A1 + 0) B``. The last gate is an
+``AO32``, ``A1 A2 S + D D``, so the shadow joins at the last stage and the old decode passes through
+one gate.
+
+The line seam's zero decode already ands bits 6 to 9 in one ``AND4``, all of which must be 0 at line
+1080, so that gate's output is tapped as one term in place of four bits. No partial term of the column
+seam's decode can be tapped, because each of its ``AND4`` and ``AND5`` gates reads bit 6 or 7, which must
+be 1 at beat 960. The query finds the taps in the netlist, so the counts follow from it: the column seam
+takes 13 spares (11 terms and the shadow into 9 ANDs and the ``AO32``, with the ``NOR2`` and two
+inverters) and the line seam 11.
+
+Budgets
+~~~~~~~
+
+The budget of each D cone comes from measured slack, not from the period. On the derivative's own sign-off
+parasitics of the release 1.4 layout, ``restart``'s D has +470.6 ps at the slow corner (the zero decode,
+three gates from ``beat_stage[6][4]``) and ``first_line``'s D +507.8 ps, with +41.5 and +46.4 ps of hold
+at the fast corner. In the base, ``restart``'s D cone went from +376.2 to +214.8 ps with its ECO cells
+beside the flop, so we keep each new cone at +214.8 ps or more: the seam terms, the hops between islands
+and the shadow's run may spend 256 ps on ``restart`` and 293 ps on ``first_line``. The shadow's net is
+the long one, about 180 um from island 27 to the compares, and two spare ``BUFx4f`` repeat it. The shadow
+holds still while a frame's beats pass, but its path to the flags is timed as a single-cycle path all
+the same, with no exception.
+
+Constraints and checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The revision's SDC wraps the derivative's and adds the shadow's spare flop to the shadows' crossing bound
+and hold exception (design review M2); the sign-off configuration's crossing entry names the working and
+shadow spares. Both are generated from the spare table by ``flow/split_spare_files.py``, and the revision's
+build stops where the committed files and the derivative's spares disagree (``make 4k-split-spare-check``),
+as the chroma-bypass change's does. The spare check takes the table as its list of used spares. The spare
+flops are on the chains already, so the chains keep their lengths.
+
+The change is ``flow/split.tcl``. It shares the chroma-bypass change's steps (``flow/spare_change.tcl``):
+the working bit, the shadow and the read-back, the reroute of the changed nets only, the spare check and
+the record. The compares' terms and tree are in ``flow/split_seams.tcl``, which the spare table's script
+reads too, so both build the same tree.
+
 Running it
 ----------
 

@@ -121,12 +121,14 @@ address      name             access  S    reset                 fields
 0xB8 - 0xD8  CHROMA_COMPRESS  RW      yes  0x400                 [11:0] knot 0 to 32
 ===========  ===============  ======  ===  ====================  ========================================================
 
-CONTROL.SPLIT_QUADRANT exists in the split-quadrant revision only. Set and
-committed, it makes the full-resolution envelopes restart at column 3840 and
-line 2160 from the next frame start on (specification, section "Split-quadrant
-revision"); clear, the block behaves exactly as the base revision. A pix reset
-clears it in the shadow with ENABLE. In the base revision bit 1 ignores writes
-and reads 0.
+CONTROL.SPLIT_QUADRANT exists in the split-quadrant revision and in the 4K
+derivative's square-division revision only. Set and committed, it makes the
+full-resolution envelopes restart at column 3840 and line 2160 (column 1920 and
+line 1080 in the 4K square-division revision) from the next frame start on
+(specification, sections "Split-quadrant revision" and "4K square-division
+revision"); clear, the block behaves exactly as the base revision or the
+derivative. A pix reset clears it in the shadow with ENABLE. In the base
+revision and the 4K derivative bit 1 ignores writes and reads 0.
 
 CONTROL.CHROMA_BYPASS exists in the chroma-bypass revision only. It is written
 and read back with CONTROL and loaded into its shadow by the same commit as
@@ -196,3 +198,8 @@ STATUS.RASTER_ERROR, and its beats still leave 28 clocks later. Everything else
 is the base's: the ports and their timing, the register map (CONTROL bits 1 and
 2 read 0 and ignore writes), the commit, the resets and the latency. The
 MILLPOND-SHR specification (section "4K derivative") describes the stores inside.
+
+The derivative's square-division revision, ``millpond_shr_4k_split``, has the
+derivative's ports, pins, outline, ID and timing, and adds CONTROL bit 1,
+SPLIT_QUADRANT, with its seams at column 1920 and line 1080. It is made from the
+derivative's release 1.4 layout in metal alone.

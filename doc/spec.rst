@@ -714,3 +714,42 @@ wrote (a 3872-pixel line after a 3840-pixel one reads line-store addresses 240 a
 241), but its output is unspecified anyway. This does no harm, because the next
 legal frame reads only words that it has written itself (section "First rows of a
 frame").
+
+4K square-division revision
+---------------------------
+
+Quad-link 3G-SDI routers take a 4K picture as four 1920 x 1080 quadrants, so
+the 4K derivative also comes as a square-division revision,
+``millpond_shr_4k_split``. It is to the derivative what the split-quadrant
+revision is to the base: CONTROL bit 1 becomes SPLIT_QUADRANT, and with the
+frame's shadowed bit set the full-resolution envelopes also restart at column
+1920 (the even pixel of beat 960) and on line 1080. The bit is written with
+CONTROL, read back in bit 1, loaded into its shadow by the same commit as
+ENABLE, and cleared in the shadow by a pix reset and in its working copy by a
+cfg reset, all exactly as in the split-quadrant revision (section
+"Split-quadrant revision"). A write to CONTROL in mid-frame therefore takes
+effect at the next frame start. The ID stays 0x4D50344B, so software finds the
+feature by writing bit 1 and reading it back, as on the base.
+
+The seams follow from the longest line. The column seam is at beat
+``LINE_PIXELS / 4`` and the line seam on line ``LINE_PIXELS * 9 / 32``:
+
+==============================  ================  =========
+``LINE_PIXELS``                 column seam       line seam
+==============================  ================  =========
+7680 (split-quadrant revision)  3840 (beat 1920)  2160
+3840 (this revision)            1920 (beat 960)   1080
+==============================  ================  =========
+
+Both are chosen in the envelope unit from the parameter, and the same two
+registered flags (``restart`` and ``first_line``) carry them, so the envelope
+loop gains no gate and the coarse levels are unchanged. With the bit clear
+every output is bit- and clock-identical to the derivative's, and a frame at
+most 1920 pixels wide or 1080 lines tall sees no seam. Latency stays 28
+clocks. The reference model derives the seams from its line limit in the same
+way.
+
+The revision is made from the derivative's routed layout of release 1.4 in
+metal and vias alone, from the derivative's own spare cells, so it drops in for
+the derivative with the same cells, clock tree, pins and outline (Layout flow
+note, section "4K square-division revision").
