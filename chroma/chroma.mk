@@ -155,7 +155,7 @@ chroma-scan-sim: $(CHROMA)/9_route.odb
 chroma-equiv: EQUIV_STAGES = $(CHROMA)/synth_stages
 chroma-equiv: EQUIV_SOURCES = $(CHROMA_RTL_FILES)
 chroma-equiv: $(CHROMA)/9_route.odb $(CHROMA)/synth.v
-	$(call equiv_run,chroma-equiv,$(CHROMA_CHECKS)/equiv,DB=$(CHROMA)/9_route.odb,flow/chroma_equiv_names.tcl)
+	$(call equiv_run,chroma-equiv,$(CHROMA_CHECKS)/equiv,DB=$(CHROMA)/9_route.odb,flow/spare_equiv_names.tcl)
 	$(call equiv_verdict,chroma-equiv,$(CHROMA_CHECKS)/equiv)
 
 chroma-own-checks: chroma-spare-check test-chroma-spare-check chroma-check-vt chroma-check-clocks chroma-check-route chroma-scan-sim chroma-xcheck chroma-equiv

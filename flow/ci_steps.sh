@@ -15,7 +15,7 @@ run_step() {
     if [ $status -eq 0 ]; then echo "pass $name"; else echo "FAIL $name, see $LOGS/$name.log"; fi
 }
 
-# Function checks of the three revisions beside the flow
+# Function checks of the three revisions beside the flow (the square-division revision's with the 4K steps)
 run_step function ci-function &
 run_step eco-function ci-eco-function &
 run_step chroma-function ci-chroma-function &
@@ -57,6 +57,7 @@ fourk_chain() {
     fi
 }
 run_step 4k-function ci-4k-function &
+run_step 4k-split-function ci-4k-split-function &
 fourk_chain &
 
 run_step place place
@@ -82,7 +83,7 @@ wait
 passed=0
 failed=0
 printf '%-22s %-6s %8s\n' step result seconds
-for name in function eco-function chroma-function 4k-function place "${after_place[@]}" grade-place \
+for name in function eco-function chroma-function 4k-function 4k-split-function place "${after_place[@]}" grade-place \
         "${grade_after_place[@]}" 4k-place "${fourk_after_place[@]}"; do
     if [ -s "$LOGS/$name.result" ]; then
         read status seconds < "$LOGS/$name.result"

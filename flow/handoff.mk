@@ -13,7 +13,8 @@ VIEWS ?= build/views/base
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: equiv equiv-synth test-equiv check-vt test-vt-check check-clocks test-clock-check own-checks \
-	test-own-checks test-sram-clock-check views revision-views signoff ci ci-function ci-eco-function ci-chroma-function ci-early
+	test-own-checks test-sram-clock-check views revision-views signoff ci ci-function ci-eco-function ci-chroma-function ci-early \
+	ci-4k-function ci-4k-split-function
 
 # Final layout
 # The routed database and the merged GDS. Each check and view takes its own variable, so that it can be
@@ -218,7 +219,7 @@ VIEW_FILES = $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
 	$(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
 
-views: revision-views eco-views chroma-views grade-revision-views 4k-src 4k-revision-views
+views: revision-views eco-views chroma-views grade-revision-views 4k-src 4k-revision-views 4k-split-views
 
 revision-views: $(VIEW_FILES) $(VIEWS)/rtl/files.f
 	@ls -l $(VIEW_FILES) $(VIEWS)/rtl/files.f
@@ -273,9 +274,11 @@ bumps: $(FLOW)/1_floorplan.odb
 	python3 signoff/supply_bumps.py $(FLOW)/1_floorplan.def signoff/$(TOP)_bumps.toml
 
 # Sign-off
-# Three revisions, the 1.25 GHz grade and the 4K derivative, one run at a time: the base is built through GDS
-# and judged, then the split-quadrant ECO and the chroma-bypass change run on the rebuilt base with the base
-# run's parasitics, and each revision is judged; then the grade and the derivative are laid out and judged.
+# Three revisions, the 1.25 GHz grade, the 4K derivative and its square-division revision, one run at a time:
+# the base is built through GDS and judged, then the split-quadrant ECO and the chroma-bypass change run on the
+# rebuilt base with the base run's parasitics, and each revision is judged; then the grade and the derivative
+# are laid out and judged, and the square-division change runs on the derivative, once the rebuilt derivative
+# is seen to match the release 1.4 digest, with the derivative run's parasitics.
 # The command and the own checks all run, even after a failure, and the run fails if any of them failed.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
@@ -307,10 +310,14 @@ signoff: gds
 	$(call signoff_run,$(TOP)_4k,signoff_4k.log,4K derivative)
 	$(MAKE) --no-print-directory -k 4k-check-vt 4k-check-clocks 4k-check-route 4k-scan-sim 4k-xcheck 4k-frame \
 		|| echo "4K derivative own checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory 4k-split-src 4k-split 4k-split-picture || echo "4K square-division change" >> $(SIGNOFF_FAILED)
+	$(call signoff_run,$(TOP)_4k_split,signoff_4k_split.log,4K square-division)
+	$(MAKE) --no-print-directory -k 4k-split-own-checks test-4k-split-start-check 4k-split-frame \
+		|| echo "4K square-division own checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then \
 		echo "FAIL signoff: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; \
 	fi
-	@echo "PASS signoff: three revisions, the 1.25 GHz grade and the 4K derivative, the command and every own check"
+	@echo "PASS signoff: three revisions, the 1.25 GHz grade, the 4K derivative and its square-division revision, the command and every own check"
 
 # Continuous integration
 # The function checks and the flow run side by side. Once placed, the proof, the early sign-off run and
@@ -326,6 +333,9 @@ ci-chroma-function: chroma-src
 
 ci-4k-function: 4k-src
 	signoff run signoff/$(TOP)_4k.toml --only design,bench --out build/ci_4k_function
+
+ci-4k-split-function: 4k-split-src
+	signoff run signoff/$(TOP)_4k_split.toml --only design,bench --out build/ci_4k_split_function
 
 CI_EARLY_OUT ?= build/ci_early
 ci-early:

@@ -132,7 +132,7 @@ takes its ``D`` straight from the ``AO32``, and its hold from ``csr_wdata[2]`` s
 
 The own equivalence proof (``make chroma-equiv``) first ended with no answer after 1,005 s: eqcheck found
 no partner for the two spare flops under their spare names and could not relate 527 registers. The proof
-copy of the netlist now gives the two flops the RTL's register names (``flow/chroma_equiv_names.tcl``), and
+copy of the netlist now gives the two flops the RTL's register names (``flow/spare_equiv_names.tcl``), and
 the proof passes in 82 s. Sign-off's own equivalence pairs the registers without help.
 
 The constraints of the base find the shadows' crossing bound and hold exception as ``*shadow*/D``. The

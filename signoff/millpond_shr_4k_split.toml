@@ -1,15 +1,16 @@
 include = ["signoff/millpond_shr_4k_split.limits.toml", "signoff/millpond_shr_common.toml", "signoff/millpond_shr_4k_crossings.toml",
-    "signoff/millpond_shr_4k_bumps.toml"]
+    "signoff/millpond_shr_4k_bumps.toml", "signoff/millpond_shr_4k_split_spares.toml"]
 design = "4k_split/design.json"
 
-# Modes: functional at 1.188 GHz, then scan shift. The scan ports get 40% of the period in functional mode.
+# Modes: functional at 1.188 GHz, then scan shift, each with the spare shadow's crossing. The scan ports get 40%
+# of the period in functional mode.
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func_4k_split.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift_4k_split.sdc"]
 
 [[timing.port]]
 name = "scan_*"
@@ -22,6 +23,13 @@ output_ns = [0.0, 0.3367]
 synth = "build/4k_split/synth.v"
 def = "build/4k_split/9_route.def"
 gds = "build/4k_split/final.gds"
+
+# The derivative's routed layout of release 1.4 is the start. The build compares the rebuilt derivative with
+# the committed digest of release 1.4 before the change runs. The change is in metal and vias alone: the same
+# cells in the same places, fill included, the same clock tree, pins and outline.
+[frozen]
+start = "build/4k/flow/9_route.def"
+keep = ["base_layers", "clock_tree", "pins", "outline"]
 
 [[goal]]
 figure = "bench_max_latency_cycles"
