@@ -255,7 +255,10 @@ and accesses outside its derivative section are the base's.
 ---------------------------
 
 The plan for the derivative's square-division revision was reviewed against the project at release 1.4
-(S rows).
+(S rows). The plan as written in the specification, the interface document and the Layout flow note was
+then read, apart from the work that wrote it and before the change script existed, against the patched RTL,
+the routed derivative's netlist, the spare query and the spare table, with a trial wiring of every role on
+the routed database (T rows).
 
 ====  ========  ====================================================  ==========================================  ===================================
 id    severity  failing case                                          fix                                         covered by
@@ -298,3 +301,56 @@ S3    medium    One RTL patch serves both levels only for the RTL.    The revisi
                 clocks.
 ====  ========  ====================================================  ==========================================  ===================================
 
+====  ========  ====================================================  ==========================================  ===================================
+id    severity  failing case                                          fix                                         covered by
+====  ========  ====================================================  ==========================================  ===================================
+T1    high      The shared read-back step stops on the derivative's   The step takes the CONTROL decode from the  The change's run on the routed
+                netlist with "no CONTROL decode shared by bit 0's     working bit's load term when the chroma-    derivative (read-back wired into
+                read term and its load": bit 0's read term there is   bypass path finds none, after checking      csr_rdata[1]), the bench's read-
+                an AOI21 that reads control_working's QN directly,    that its cone reads only csr_addr, and      back of bit 1 with ID and STATUS,
+                with no inverter and NAND2 to follow. Past that,      accepts the AO332's two-input term as the   and the revision's equivalence
+                csr_rdata[1]'s next state is one AO332 whose two-     hold. Any other shape still stops the       proof
+                input term is the hold (Q and the inverted access),   change. The Layout flow note says so.
+                neither the AO32 nor the AND2 that the step looks
+                for.
+T2    medium    The sign-off configuration as first committed ran     Functional, shift and layout constraints    Sign-off timing and crossings on
+                the derivative's own constraints and crossings, so    of the revision wrap the derivative's with  the revision; make test-4k-split-
+                the path from the working bit's spare to the          the shadow spare's bound and hold           spare-check
+                shadow's spare was timed as a synchronous path:       exception, and a crossing entry names both
+                -287.0 ps at the slow corner on placement estimates,  spares, all generated from the spare table
+                the case of rows M2 and C1.                           and checked against the derivative's
+                                                                      spares.
+T3    medium    The configuration had no [frozen] table and the       The configuration keeps base layers, clock  make 4k-split-start-check and make
+                release 1.4 digest did not exist, so a revision that  tree, pins and outline against the          test-4k-split-start-check; sign-
+                moved or resized a cell would have passed.            derivative, and the build compares the      off's frozen check
+                                                                      rebuilt derivative with the committed
+                                                                      digest before the change runs.
+T4    medium    The proof's renaming of the spare flops read the      The renaming script takes the spare table   make 4k-split-equiv
+                chroma-bypass table and gave unprefixed names, so     and the register prefix from the make
+                the prover could not pair the revision's spare flops  fragment of each revision.
+                with u_core.u_regport.split_working and
+                split_shadow.
+T5    low       The specification said that a frame at most 1920      Stated per seam, as in the split-quadrant   The bench's narrow frame across the
+                pixels wide or 1080 lines tall sees no seam. A 1920   revision.                                   line seam, against the model
+                x 2160 frame still restarts on line 1080, and a 3840
+                x 1080 frame at beat 960.
+T6    low       The specification said that the model derives the     The revision's model patch derives both     The revision's model self-test and
+                seams from its line limit, and the Layout flow note   seams from the line limit, and the targets  make 4k-split-frame
+                named make targets and files that did not exist yet.  and files are in the revision's make
+                                                                      fragments.
+T7    low       The Layout flow note said that the column seam's      Reworded, with the routed slack of both D   The change's before and after
+                tree runs towards the flop, but it runs from island   cones after the change in the run record.   report of both D cones
+                3 out to islands 6 and 2 and back to island 3 for
+                its last gate.
+T8    low       The interface document said metal alone where the     Reworded.                                   The documents
+                specification and the Layout flow note say metal and
+                vias, and the specification's mid-frame write left
+                out COMMIT.
+====  ========  ====================================================  ==========================================  ===================================
+
+The same reading found right: the seams' bit sets and polarities on the 12-bit beat and 13-bit line stage
+buses, the tied complex gates as two-input ANDs, the tapped ``AND4`` (bits 6 to 9 of ``line_stage[4]``), the
+gate counts (13 and 11) and the islands against the table, both spare flops on ungated clock nets, the
+shadow's clear and load copied from ``control_shadow``, and the quoted slacks on the sign-off parasitics. In
+its trial wiring on placement estimates the shadow's path to ``restart`` had +428.0 ps and the column seam's
+worst path +376.5 ps.

@@ -582,7 +582,9 @@ Spares by group
 table ``4k_split/spares.txt``, one role and one spare a line. Each gate is the nearest free spare of its
 function: the register-port gates are taken nearest to the register bit that they copy, as for the
 chroma-bypass change, and a compare's gates nearest to a point that moves from the decoded stage flops
-(first level) to the flag (last gate), so the tree runs towards the flop. ``flow/spare_query.tcl``
+(first level) to the flag (last gate). Once island 3 is used up, the column seam's third level takes island
+2, 27.9 um from ``restart``, and one term island 6, so that tree runs out to the west and comes back to
+island 3 for its last gate. ``flow/spare_query.tcl``
 (``make 4k-split-spare-query``) lists the free spares of each island with their distances to ``restart``,
 ``first_line``, the stage flops and the shadow's spare, and the chosen islands are the nearest ones in that
 list:
@@ -646,7 +648,12 @@ flops are on the chains already, so the chains keep their lengths.
 The change is ``flow/split.tcl``. It shares the chroma-bypass change's steps (``flow/spare_change.tcl``):
 the working bit, the shadow and the read-back, the reroute of the changed nets only, the spare check and
 the record. The compares' terms and tree are in ``flow/split_seams.tcl``, which the spare table's script
-reads too, so both build the same tree.
+reads too, so both build the same tree. The read-back step finds its terms by query, and the derivative's
+netlist builds them differently from the base's: bit 0's read term reads ``control_working``'s ``QN``
+straight into an ``AOI21``, so the CONTROL decode is taken from the working bit's load term after checking
+that its cone reads only ``csr_addr``, and ``csr_rdata[1]``'s next state is one ``AO332`` whose two-input
+term is the hold (``Q`` and the inverted access). The step accepts these shapes by name and refuses any
+other.
 
 Running it
 ----------

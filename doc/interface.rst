@@ -202,4 +202,4 @@ MILLPOND-SHR specification (section "4K derivative") describes the stores inside
 The derivative's square-division revision, ``millpond_shr_4k_split``, has the
 derivative's ports, pins, outline, ID and timing, and adds CONTROL bit 1,
 SPLIT_QUADRANT, with its seams at column 1920 and line 1080. It is made from the
-derivative's release 1.4 layout in metal alone.
+derivative's release 1.4 layout in metal and vias alone.

@@ -727,8 +727,8 @@ frame's shadowed bit set the full-resolution envelopes also restart at column
 CONTROL, read back in bit 1, loaded into its shadow by the same commit as
 ENABLE, and cleared in the shadow by a pix reset and in its working copy by a
 cfg reset, all exactly as in the split-quadrant revision (section
-"Split-quadrant revision"). A write to CONTROL in mid-frame therefore takes
-effect at the next frame start. The ID stays 0x4D50344B, so software finds the
+"Split-quadrant revision"). A write to CONTROL in mid-frame, committed with
+COMMIT, therefore takes effect at the next frame start. The ID stays 0x4D50344B, so software finds the
 feature by writing bit 1 and reading it back, as on the base.
 
 The seams follow from the longest line. The column seam is at beat
@@ -744,8 +744,10 @@ The seams follow from the longest line. The column seam is at beat
 Both are chosen in the envelope unit from the parameter, and the same two
 registered flags (``restart`` and ``first_line``) carry them, so the envelope
 loop gains no gate and the coarse levels are unchanged. With the bit clear
-every output is bit- and clock-identical to the derivative's, and a frame at
-most 1920 pixels wide or 1080 lines tall sees no seam. Latency stays 28
+every output is bit- and clock-identical to the derivative's. Each seam acts
+only inside the frame: a frame at most 1920 pixels wide has no column seam, a
+frame at most 1080 lines tall has no line seam, and a frame within both sees
+none (a 1920 x 2160 frame still restarts on line 1080). Latency stays 28
 clocks. The reference model derives the seams from its line limit in the same
 way.
 

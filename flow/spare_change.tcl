@@ -61,6 +61,21 @@ proc port_signal {name} {
     return [pin_net [[lindex $loads 0] getInst] Y]
 }
 
+# Ports and registers that a net's combinational cone reads
+proc cone_leaves {net {depth 0}} {
+    if {$depth > 12} { return [list deep] }
+    set driver [driver_of $net]
+    if {$driver eq ""} { return [lmap bterm [$net getBTerms] {$bterm getName}] }
+    if {[[$driver getMaster] isSequential]} { return [list [$driver getName]] }
+    set leaves {}
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend leaves {*}[cone_leaves [$iterm getNet] [expr {$depth + 1}]]
+        }
+    }
+    return $leaves
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -242,15 +257,27 @@ proc read_back {prefix bit working_q name} {
             }
         }
     }
+    # Where bit 0's read term reads QN straight into a complex gate, the decode is the load term's input
+    # whose cone reads nothing but the address port.
+    if {$control_address eq ""} {
+        foreach pin {A1 A2} {
+            set net [pin_net $next_gate $pin]
+            set leaves [lsort -unique [cone_leaves $net]]
+            if {[llength $leaves] && [llength [lsearch -all -inline -not -glob $leaves {csr_addr\[*\]}]] == 0} {
+                set control_address $net
+            }
+        }
+    }
     if {$control_address eq "" || $control_address ni [list [pin_net $next_gate A1] [pin_net $next_gate A2]]} {
         error "no CONTROL decode shared by bit 0's read term and its load"
     }
     # The hold term is an AND2 ahead of the D gate, or the two-input term of the D gate itself when that is
-    # an AO32, as synthesis gives it since the SRAM clock gates went in.
+    # an AO32 (the base since the SRAM clock gates went in) or an AO332 (the derivative).
     set access ""
     set read_gate [logic_driver [pin_net $read_flop D]]
     set terms {}
     if {[string match AO32x* [[$read_gate getMaster] getName]]} { lappend terms [list $read_gate B1 B2] }
+    if {[string match AO332x* [[$read_gate getMaster] getName]]} { lappend terms [list $read_gate C1 C2] }
     foreach iterm [$read_gate getITerms] {
         if {![$iterm isInputSignal]} continue
         set gate [driver_of [$iterm getNet]]
@@ -323,8 +350,9 @@ proc record_spares {reports name} {
                 if {$distance < $nearest} { set nearest $distance; set joined [$neighbour getName] }
             }
         }
-        puts $summary [format "%s %s %s %s %.1f %s" $role $spare [[$inst getMaster] getName] $island \
-            [expr {double($nearest) / $units}] $joined]
+        # A gate inside a compare joins only other spares.
+        set distance [expr {$joined eq "" ? "-" : [format %.1f [expr {double($nearest) / $units}]]}]
+        puts $summary [format "%s %s %s %s %s %s" $role $spare [[$inst getMaster] getName] $island $distance $joined]
     }
     close $summary
     set file [open $reports/${name}_nets.txt w]
