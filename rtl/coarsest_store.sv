@@ -16,6 +16,21 @@ module coarsest_store (
   // A write and a read can only meet on an illegal raster, and then the read is dropped.
   assign read_request = read_enable & ~write_enable;
 
+`ifndef SYNTHESIS
+  // Collisions are judged on legal frames only, from the first frame start after the last raster error. The
+  // input's raster tracking is reached by an upward name, so the store elaborates only inside millpond_shr.
+  logic raster_broken;
+
+  always_ff @(posedge clk) begin
+    raster_broken <= u_video_input.error_event | (raster_broken & ~u_video_input.frame_start);
+  end
+
+  always_ff @(posedge clk) begin
+    assert (!(read_enable === 1'b1 && write_enable === 1'b1 && raster_broken !== 1'b1))
+      else $error("coarsest_store: read and write of SRAM 0 meet on line %0d", u_video_input.pixel_line_index);
+  end
+`endif
+
   sram_256x128 u_sram (
     .clk           (clk),
     .scan_en       (scan_en),

@@ -78,6 +78,22 @@ module line_store #(
     // A write wins over a read of the same bank, which only an illegal raster can ask for.
     assign read_bank[bank] = read_enable & (read_word[BANK_BITS-1:0] == BANK_BITS'(bank)) & ~write_bank[bank];
 
+`ifndef SYNTHESIS
+    // Collisions are judged on legal frames only, from the first frame start after the last raster error. The
+    // input's raster tracking is reached by an upward name, so the store elaborates only inside millpond_shr.
+    logic raster_broken;
+
+    always_ff @(posedge clk) begin
+      raster_broken <= u_video_input.error_event | (raster_broken & ~u_video_input.frame_start);
+    end
+
+    always_ff @(posedge clk) begin
+      assert (!(read_enable === 1'b1 && read_word[BANK_BITS-1:0] === BANK_BITS'(bank) && write_bank[bank] === 1'b1
+                && raster_broken !== 1'b1))
+        else $error("line_store: read and write of bank %0d meet on line %0d", bank, u_video_input.pixel_line_index);
+    end
+`endif
+
     sram_256x128 u_sram (
       .clk           (clk),
       .scan_en       (scan_en),
