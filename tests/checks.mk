@@ -95,3 +95,30 @@ model:
 	status=$$?; grep -h '^MODEL' $(CHECKS)/model.log; \
 	if [ $$status -eq 0 ] && grep -q '^MODEL PASS' $(CHECKS)/model.log; then echo "PASS model"; \
 	else echo "FAIL model: status $$status, see $(CHECKS)/model.log"; exit 1; fi
+
+# Store collision assertions
+# A scratch copy of the sources whose gap read of a coarse row's word 0 meets the pyramid's last write to that
+# SRAM must stop on the coarse store's assertion. The gap read comes in clock NX / 2 + 1 + GAP_READ_DELAY. In
+# the base a line's last word is odd and goes to the pair's other SRAM, so the read moves onto the last even
+# word, in clock NX / 2 + 6. The derivative keeps a row in one SRAM, and its read moves onto the row's last
+# word, in clock NX / 2 + 14.
+STORE_TEST_FROM ?=
+STORE_TEST_GAP_DELAY ?= 5
+STORE_TEST = $(CHECKS)/store_test
+
+.PHONY: test-store-assertion
+test-store-assertion: $(STORE_TEST_FROM)rtl/files.f
+	@rm -rf $(STORE_TEST) && mkdir -p $(STORE_TEST)
+	@cp -r $(STORE_TEST_FROM)rtl $(STORE_TEST_FROM)model $(STORE_TEST_FROM)tb $(STORE_TEST)/
+	@sed -i "s#GAP_READ_DELAY = 5'd18;#GAP_READ_DELAY = 5'd$(STORE_TEST_GAP_DELAY);#" $(STORE_TEST)/rtl/upsampler.sv
+	@grep -q "GAP_READ_DELAY = 5'd$(STORE_TEST_GAP_DELAY);" $(STORE_TEST)/rtl/upsampler.sv \
+		|| { echo "FAIL test-store-assertion: gap read not moved"; exit 1; }
+	@sed -i -E 's#^(-f +)?$(STORE_TEST_FROM)(rtl|model|tb)/#\1$(STORE_TEST)/\2/#' $(STORE_TEST)/*/files.f
+	@$(call check_sim,millpond_tb,-f $(STORE_TEST)/tb/files.f,,+test=workload +period_ns=0.8417) \
+		> $(STORE_TEST).log 2>&1; status=$$?; log=$(STORE_TEST).log; \
+	grep -h -m2 'read and write' $$log; grep -h 'checks passed\|first failure\|^BENCH' $$log; \
+	if [ $$status -ne 0 ] && grep -q 'coarse_store: read and write of SRAM [0-9]* meet on line' $$log; then \
+		echo "PASS test-store-assertion: the moved gap read stops on the coarse store's assertion"; \
+	else \
+		echo "FAIL test-store-assertion: status $$status, no assertion on the moved gap read, see $$log"; exit 1; \
+	fi
