@@ -209,9 +209,18 @@ An L1 sample arrives every four clocks on line ``8j``. Per word of two samples
 (8 clocks) pair 2 takes one read and one write, the pair of row ``j`` one write,
 and each of pairs 0 and 1 one upsampler read, which goes to the SRAM of that
 word's parity. Each access has a fixed beat phase, and the RTL's schedule gives
-every SRAM at most one access in a clock; ``sram_256x128`` asserts this. The
-coarsest SRAM is accessed at most four times per 32 clocks. Every access of a line
-ends within 31 clocks after its last beat, before the next line can start.
+every SRAM at most one access in a clock. The coarsest SRAM is accessed at most
+four times per 32 clocks. Every access of a line ends within 31 clocks after its
+last beat, before the next line can start.
+
+Each store asserts this schedule where it resolves its requests. The line store,
+the coarse store and the coarsest store drop a read that meets a write of the same
+SRAM in one clock, and at that point each raises an assertion error that names the
+store, the SRAM and the line. The check is made in every frame that has had no
+raster error, because an illegal raster can make the accesses meet and the
+content is then unspecified until the next frame start. The read is dropped before
+the wrapper, so ``sram_256x128``'s own assertion of one request a clock can't see
+such a collision. None of these assertions is synthesized.
 
 Every SRAM sits in the wrapper ``sram_256x128``, which takes a read request and
 a write request, each with its address, and gives the read data. The macro's
@@ -633,14 +642,12 @@ On line ``8j`` the row written is ``j`` and the row read in the same SRAM is
 8 both upsampler reads go to row 0, which makes one read. The L1 SRAM takes one
 read and one write in 8 clocks, and the coarsest SRAM keeps the base's schedule,
 at most four accesses in 32 clocks. No SRAM sees two accesses in a clock on a
-legal raster. Each store drops a read that meets a write of the same SRAM (and in
-the derivative's coarse store the two banks of a pair share one SRAM), so
-``sram_256x128``'s assertion of one access a clock holds by construction and can't
-see a collision in the schedule. A collision on a legal raster would instead lose
-a read and show as a wrong output, which the testbench compares with the model on
-every beat. The last access of a line is the gap read, 20 clocks
-after its last beat, and the next line's first access (the line-store read of
-its word 0) comes at least 32 clocks after that beat.
+legal raster. The coarse store joins the requests of a pair's two banks into
+requests of their one SRAM before it drops a read that meets a write, so its
+assertion (as in the base) judges each SRAM's joined requests. The last access of
+a line is the gap read, 20 clocks after its last beat, and the next line's first
+access (the line-store read of its word 0) comes at least 32 clocks after that
+beat.
 
 Read-data holders
 ~~~~~~~~~~~~~~~~~

@@ -113,6 +113,59 @@ that STATUS is cleared can't happen, because the register port takes one
 transfer at a time, so that row only states the rule. The RTL gives the event
 priority over the clear in both cases.
 
+Store assertions
+----------------
+
+Besides the bench's own checks, the RTL holds assertions that end a run with
+``$error``. They are not synthesized:
+
+==================  ===================================  =================================
+module              where                                fires when
+==================  ===================================  =================================
+``sram_256x128``    each SRAM's wrapper                  read and write requested in one
+                                                         clock
+``line_store``      each bank, where a read that meets   a read of the bank meets its write
+                    the write is dropped
+``coarse_store``    each SRAM, where a read that meets   a read of the SRAM meets a write
+                    a write is dropped                   (in the derivative, the joined
+                                                         requests of the pair's banks)
+``coarsest_store``  its SRAM, where a read that meets    a read meets a write
+                    a write is dropped
+==================  ===================================  =================================
+
+A store message names the store, the SRAM and the line at the upsampler, for
+example ``coarse_store: read and write of SRAM 0 meet on line 0``. Because each
+store drops the read before the wrapper, the wrapper's assertion can't fail on a
+collision in the schedule, and the store assertions are the ones that see it.
+
+The store assertions judge only frames without a raster error. From an error
+event to the next frame start they stay quiet, because an illegal raster can make
+the accesses meet. ``+test=raster`` does this in the coarsest store on line 8, and
+the derivative's ``raster,long_line`` run does it in all three stores. Without
+that condition both runs fail on the assertions.
+
+Every run of both bench lists passes with the assertions in place (commit
+``1cdb7a3``), in the sign-off command's bench (7.2 s of simulation for the base and
+14.9 s for the derivative) and in the simulator, and no store message appears in
+any log. So does ``make 4k-frame``.
+
+``make test-store-assertion`` shows them failing. It copies the sources to
+``build/checks/store_test``, moves the gap read of a coarse row's word 0 onto the
+pyramid's last write to the same SRAM by changing the upsampler's
+``GAP_READ_DELAY`` from 18, and runs ``+test=workload`` in the simulator. It passes
+only if the run fails with the coarse store's message. In the base a line's last
+coarse word is odd and goes to the pair's other SRAM, so the read moves onto the
+last even word. The derivative keeps a row in one SRAM, and ``make
+4k-test-store-assertion`` moves the read onto the row's last write, as in the
+design review (finding E2):
+
+==========  =========  ===============  ========  ===============================
+level       delay      gap read clock   messages  checks failed
+==========  =========  ===============  ========  ===============================
+base        5          ``NX / 2 + 6``   20        38, the first on line 1, beat 0
+derivative  13         ``NX / 2 + 14``  6         29, the first on line 1, beat 0
+==========  =========  ===============  ========  ===============================
+
 Other checks
 ------------
 
@@ -122,7 +175,8 @@ laid-out netlist (``make scan-sim``), a four-state run that finds no unknown
 control output after reset (``make xcheck``), the SLVT share and the clock skew
 and insertion at every corner and mode (``make check-vt``, ``make
 check-clocks``) and the floorplan and scan targets (``make check-floorplan``).
-``make test-own-checks`` shows each of them failing on a damaged input.
+``make test-own-checks`` shows each of them failing on a damaged input, and
+``make test-store-assertion`` does the same for the store assertions.
 
 SRAM clock gates
 ----------------
@@ -437,7 +491,8 @@ run                       checks
 The twelve entries of ``4k/design.json`` pass in the sign-off command's bench, 13.8 s of simulation against
 its 40 s budget. ``make 4k-frame`` runs a whole 3840 x 2160 frame (4.8 million clocks) in the simulator in
 about 8 s and passes; it runs in ``make signoff``, not in the sign-off bench, whose budget it exceeds.
-``sram_256x128`` asserts one access a clock on every run, and a run fails on any ``$error``.
+The wrapper's and the stores' assertions (section Store assertions) act on every run, and a run fails on any
+``$error``.
 
 Coverage is 100% of lines and branches. The mutant scores are 100% of all mutants (30 of 30, one more
 proved equivalent) and 95% of control mutants (19 of 20). A mutant that made the commit acknowledge's
