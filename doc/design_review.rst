@@ -219,12 +219,12 @@ E1    low       With ``COARSE_TAPS`` of 2 at 3840 pixels the          The RTL re
                 4, after the holder has moved on to word m + 1. A     says so.                                    2-tap build at 3840 pixels
                 2-tap copy of the derivative failed 15,012 checks,
                 the first on line 1, beat 4.
-E2    low       "No SRAM sees two accesses in a clock, and            The specification says that the assertion   The bench's beat-by-beat comparison
-                sram_256x128 asserts it" describes a check that       holds by construction and that a collision  on every run; the moved gap read
-                can't fail: each store drops a read that meets a      on a legal raster shows as a lost read,     failed 31 checks on line 1
-                write before the wrapper, and the derivative's        which the testbench sees as a wrong
-                coarse store joins a pair's requests. A gap read      output.
-                moved onto the pyramid's last write lost its read
+E2    low       "No SRAM sees two accesses in a clock, and            Each store (line, coarse and coarsest)      The store assertions on every run;
+                sram_256x128 asserts it" describes a check that       asserts, where it resolves a read that      make test-store-assertion and make
+                can't fail: each store drops a read that meets a      meets a write of the same SRAM, that this   4k-test-store-assertion, where the
+                write before the wrapper, and the derivative's        never happens on a frame without a raster   moved gap read stops on the coarse
+                coarse store joins a pair's requests. A gap read      error. The assertion is not synthesized,    store's assertion
+                moved onto the pyramid's last write lost its read     and every netlist is unchanged.
                 with no assertion message.
 E3    low       "A frame reads only words that it has written         The argument rests on the next legal        ``+test=long_line`` (the next legal
                 itself" is false for the frame that holds a long      frame, which reads only its own words; the  frame against the model)
