@@ -5,10 +5,19 @@
 FOURK = build/4k
 FOURK_TOP = millpond_shr_4k
 FOURK_RTL = $(RTL_FILES) rtl/$(FOURK_TOP).sv
-FOURK_VARS = TOP=$(FOURK_TOP) FLOW=$(FOURK)/flow CHECKS=$(FOURK)/checks CHECKS_SIGNOFF=$(FOURK)/checks_signoff \
+FOURK_VARS = TOP=$(FOURK_TOP) FLOW=$(FOURK_FLOW) CHECKS=$(FOURK)/checks CHECKS_SIGNOFF=$(FOURK)/checks_signoff \
 	FILE_LIST=$(FOURK)/files.f RTL_FILES="$(FOURK_RTL)" VIEWS=build/views/4k VIEWS_RTL=$(FOURK)/src/rtl \
 	SIGNOFF_CONFIG=signoff/$(FOURK_TOP).toml EARLY_OUT=$(FOURK)/signoff_early CI_EARLY_OUT=build/ci_4k_early \
-	CLOCK_TARGETS="42 420" TEST_DEFINES=-DLEVEL_4K LOOP_SPEF=build/signoff/$(FOURK_TOP)/parasitics/SS.spef PIN_TABLE=
+	CLOCK_TARGETS="42 420" TEST_DEFINES=-DLEVEL_4K LOOP_SPEF=build/signoff/$(FOURK_TOP)/parasitics/SS.spef PIN_TABLE=$(FOURK_PIN_TABLE)
+
+# Trial builds
+# A trial can name its own folder and pin table on the command line (make 4k-gds FLOW=build/4k_trial/flow
+# PIN_TABLE=4k/pins.txt). Only the make started by hand takes them from there. A sub-make inherits its
+# parent's command line (a grade- target's FLOW, for one), and the derivative must then still build in
+# build/4k with the pin placer.
+fourk_given = $(and $(filter 0,$(MAKELEVEL)),$(filter command line,$(origin $(1))))
+FOURK_FLOW = $(if $(call fourk_given,FLOW),$(FLOW),$(FOURK)/flow)
+FOURK_PIN_TABLE = $(if $(call fourk_given,PIN_TABLE),$(PIN_TABLE))
 
 .PHONY: 4k-signoff-run 4k-files
 4k-%: FORCE | $(FOURK)/files.f
