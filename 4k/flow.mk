@@ -19,7 +19,7 @@ fourk_given = $(and $(filter 0,$(MAKELEVEL)),$(filter command line,$(origin $(1)
 FOURK_FLOW = $(if $(call fourk_given,FLOW),$(FLOW),$(FOURK)/flow)
 FOURK_PIN_TABLE = $(if $(call fourk_given,PIN_TABLE),$(PIN_TABLE))
 
-.PHONY: 4k-signoff-run 4k-files
+.PHONY: 4k-signoff-run 4k-files 4k-pin-table
 4k-%: FORCE | $(FOURK)/files.f
 	$(MAKE) --no-print-directory $(FOURK_VARS) $*
 
@@ -35,3 +35,11 @@ $(FOURK)/files.f: FORCE
 # The derivative's sign-off run, into a folder of its own
 4k-signoff-run:
 	signoff run signoff/$(FOURK_TOP).toml --out build/signoff/$(FOURK_TOP)
+
+# Pin table
+# The pins that the pin placer gave the routed derivative of release 1.4, as an integration view. The build
+# keeps the placer: a trial from this table routed to the same layout, but with pix_clk and the scan pins
+# PLACED where the placer leaves them FIXED, since the table holds no placement status.
+4k-pin-table:
+	$(call need_file,4k-pin-table,$(FOURK)/flow/9_route.def)
+	$(PYTHON) flow/pin_table.py table $(FOURK)/flow/9_route.def > 4k/pins.txt
