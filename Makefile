@@ -137,8 +137,9 @@ check-route: $(FLOW)/9_route.odb
 	DB=$(FLOW)/9_route.odb $(LAYOUT_ENV) $(PNR) flow/check_floorplan.tcl
 
 # The check must pass the placed design and fail a damaged copy
+FLOORPLAN_TESTS ?= tests/floorplan_check.sh
 test-floorplan-check: $(FLOW)/6_place.odb
-	BUILD=$(FLOW) PNR="$(PNR)" tests/floorplan_check.sh
+	BUILD=$(FLOW) PNR="$(PNR)" $(FLOORPLAN_TESTS)
 
 # Constraints and taps on the placed design
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml

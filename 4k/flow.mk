@@ -8,7 +8,8 @@ FOURK_RTL = $(RTL_FILES) rtl/$(FOURK_TOP).sv
 FOURK_VARS = TOP=$(FOURK_TOP) FLOW=$(FOURK_FLOW) CHECKS=$(FOURK)/checks CHECKS_SIGNOFF=$(FOURK)/checks_signoff \
 	FILE_LIST=$(FOURK)/files.f RTL_FILES="$(FOURK_RTL)" VIEWS=build/views/4k VIEWS_RTL=$(FOURK)/src/rtl \
 	SIGNOFF_CONFIG=signoff/$(FOURK_TOP).toml EARLY_OUT=$(FOURK)/signoff_early CI_EARLY_OUT=build/ci_4k_early \
-	CLOCK_TARGETS="42 420" TEST_DEFINES=-DLEVEL_4K LOOP_SPEF=build/signoff/$(FOURK_TOP)/parasitics/SS.spef PIN_TABLE=$(FOURK_PIN_TABLE)
+	CLOCK_TARGETS="42 420" TEST_DEFINES=-DLEVEL_4K LOOP_SPEF=build/signoff/$(FOURK_TOP)/parasitics/SS.spef PIN_TABLE=$(FOURK_PIN_TABLE) \
+	FLOORPLAN_TESTS=tests/floorplan_check_4k.sh
 
 # Trial builds
 # A trial can name its own folder and pin table on the command line (make 4k-gds FLOW=build/4k_trial/flow
