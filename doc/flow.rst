@@ -550,6 +550,46 @@ pins at the quarter points of their stripes. The pin placer places the derivativ
 earlier release whose pins it must keep. The floorplan check holds the inputs to the west edge under the
 SRAMs, the outputs to the east edge and the side pins to the level's spacing.
 
+The pins of the routed derivative of release 1.4 are kept as a table for integration, ``4k/pins.txt``,
+which ``make 4k-pin-table`` writes with ``flow/pin_table.py``. The table leaves out the supply pins,
+because the floorplan that reads a table has none yet. The build keeps the pin placer all the same. A
+trial build from the table (``make 4k-gds FLOW=build/4k_pintrial/flow PIN_TABLE=4k/pins.txt``) gave the
+release's cells, nets, wires and pin boxes, but ``pix_clk`` and the 20 scan pins came out ``PLACED`` where
+the placer leaves them ``FIXED``, since the table holds no placement status. Those 21 pins are the only
+difference from the release's digest (see below), and the routed DEFs differ in those 21 lines alone.
+``FLOW`` and ``PIN_TABLE`` reach the derivative's targets only from the command line of the make that is
+started by hand. A sub-make inherits its parent's command line, and it must still build the derivative in
+``build/4k`` with the placer.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+Four rules of the floorplan check come from the derivative's entry in the table of levels, and ``make
+4k-test-floorplan-check`` (``tests/floorplan_check_4k.sh``) sees each of them fail on a damaged copy of the
+placed layout:
+
+=========================  ============================================  =================================================
+rule                       damaged copy (``tests/cases/``)               message
+=========================  ============================================  =================================================
+side pins 0.576 um apart   ``pin_spacing_4k.tcl``, the two lowest west   ``ports s_axis_tdata[28] and s_axis_tdata[24] on
+                           pins 0.528 um apart                           the west edge are 0.528 um apart, under 0.576 um``
+outputs at full height     ``east_outputs_4k.tcl``, ``m_axis_tvalid``    ``port m_axis_tvalid at (200.024, 127.14) belongs
+                           on the north edge                             on the east edge``
+lone SRAM's own channel    ``sram_channel_4k.tcl``, coarse store SRAM 2  ``coarse_store 2 (R0) faces a channel of 8.00 um``
+                           moved 4 um west
+unit prefix ``u_core``     ``envelope_dense_4k.tcl``, the envelope's     ``envelope bin at (43, 11) um is 85.2% dense,
+                           busiest bin filled to 85% with its own cells  limit 65%``
+=========================  ============================================  =================================================
+
+The placed layout must pass. Its lowest west pins stand 0.576 um apart and three of its outputs lie above
+the SRAM row's foot, which the base's settings would fail, so its pass shows the derivative's spacing and
+east edge at work. The unit prefix can't be damaged in a copy, since the level table gives it by the top
+level's name. The closest case crowds a bin with cells of ``u_core.u_envelope``, which the density rule
+finds only through the prefix. Without the prefix the placed layout itself would fail with "no cell of
+u_envelope is placed". The script also runs the base's cases that name no base instance (a mirrored line
+store bank, an input on the south edge, a spare removed and a spare input left floating), 11 checks in
+all. The sliver case and the gated spare flop name the base's instances and run on the base only.
+
 Clock tree and bounds
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -565,6 +605,46 @@ Bumps
 ``make 4k-bumps`` writes the derivative's bumps from its floorplan with ``signoff/supply_bumps.py``, on the
 base's 50 um grid from y = 28 um. The die is 127.44 um high, so the rows at y = 28 and 78 um fit and the
 third row (128 um) falls outside it. ``make bumps`` writes the base's file, which is unchanged.
+
+4K square-division revision start
+---------------------------------
+
+The square-division revision (``millpond_shr_4k_split``) is made in metal and vias alone from the
+derivative's spares, so it must start from the derivative's layout as made. The scripts can rebuild that
+layout, but a rebuild that differed in one cell, filler or via would give the revision's frozen check a
+wrong reference, against which it could pass wrongly. The made layout is therefore kept as a digest,
+``4k_split/derivative.digest``, which ``flow/layout_digest.py`` writes from a routed DEF. It has one
+sorted line per object:
+
+==========================  ====================================================================
+line                        holds
+==========================  ====================================================================
+``design``, ``units``,      the top level, the DEF units, the die and every row
+``die``, ``row``
+``via``                     each via definition
+``pin``                     each pin shape, with layer, box, placement status, point and orientation
+``inst``                    each instance (fill, taps, spares and the clock tree included), with
+                            master, placement status, origin and orientation
+``net``                     each net's pin and wire counts, and a hash of its sorted connections
+                            and wires
+``special``                 each supply net's shape count and hash on each layer
+==========================  ====================================================================
+
+A moved filler names the filler and a moved via names its net. The first line names the DEF, the second
+gives the DEF's sha256, so that the digest can be held against the release run's DEF, and the last gives
+the sha256 of every object line. The committed digest holds 634,268 objects, 575,443 of them instances.
+
+``make 4k-split-digest`` writes the digest, and is meant to be run on the release layout alone. ``make
+4k-split-start-check`` compares the present ``build/4k/flow/9_route.def`` with the digest and fails on any
+difference, naming the first objects that differ. ``make test-4k-split-start-check`` moves one filler by a
+site in a copy of the DEF, and passes only if the check fails naming that filler alone:
+
+.. code-block:: text
+
+   inst FILLER_0_10: 'inst FILLER_0_10 FILLER_ASAP7_75t_L PLACED 2700 2160 N' in the digest,
+       'inst FILLER_0_10 FILLER_ASAP7_75t_L PLACED 2754 2160 N' in the layout
+   FAIL layout digest: 1 of 634268 objects of build/4k/checks/split_start/filler_moved.def differ from
+       4k_split/derivative.digest, first inst FILLER_0_10
 
 Running it
 ----------

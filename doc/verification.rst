@@ -124,6 +124,21 @@ and insertion at every corner and mode (``make check-vt``, ``make
 check-clocks``) and the floorplan and scan targets (``make check-floorplan``).
 ``make test-own-checks`` shows each of them failing on a damaged input.
 
+The 4K derivative and its square-division revision add two such tests, both
+described in the Layout flow note:
+
+==================================  ==============================================================
+test                                damaged inputs that must fail
+==================================  ==============================================================
+``make 4k-test-floorplan-check``    four copies of the derivative's placed layout, one for each
+                                    rule that only the derivative uses (side pins 0.576 um apart,
+                                    outputs over the east edge's full height, the lone coarse
+                                    SRAM's own channel, envelope cells under ``u_core``), and four
+                                    of the base's cases, while the placed layout passes (11 checks)
+``make test-4k-split-start-check``  a copy of the derivative's routed DEF with one filler moved by
+                                    a site, which the revision's start check must name
+==================================  ==============================================================
+
 SRAM clock gates
 ----------------
 
