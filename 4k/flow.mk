@@ -5,13 +5,22 @@
 FOURK = build/4k
 FOURK_TOP = millpond_shr_4k
 FOURK_RTL = $(RTL_FILES) rtl/$(FOURK_TOP).sv
-FOURK_VARS = TOP=$(FOURK_TOP) FLOW=$(FOURK)/flow CHECKS=$(FOURK)/checks CHECKS_SIGNOFF=$(FOURK)/checks_signoff \
+FOURK_VARS = TOP=$(FOURK_TOP) FLOW=$(FOURK_FLOW) CHECKS=$(FOURK)/checks CHECKS_SIGNOFF=$(FOURK)/checks_signoff \
 	FILE_LIST=$(FOURK)/files.f RTL_FILES="$(FOURK_RTL)" VIEWS=build/views/4k VIEWS_RTL=$(FOURK)/src/rtl \
 	SIGNOFF_CONFIG=signoff/$(FOURK_TOP).toml EARLY_OUT=$(FOURK)/signoff_early CI_EARLY_OUT=build/ci_4k_early \
-	CLOCK_TARGETS="42 420" TEST_DEFINES=-DLEVEL_4K LOOP_SPEF=build/signoff/$(FOURK_TOP)/parasitics/SS.spef PIN_TABLE= \
-	STORE_TEST_FROM=$(FOURK_SRC)/ STORE_TEST_GAP_DELAY=13
+	CLOCK_TARGETS="42 420" TEST_DEFINES=-DLEVEL_4K LOOP_SPEF=build/signoff/$(FOURK_TOP)/parasitics/SS.spef PIN_TABLE=$(FOURK_PIN_TABLE) \
+	STORE_TEST_FROM=$(FOURK_SRC)/ STORE_TEST_GAP_DELAY=13 FLOORPLAN_TESTS=tests/floorplan_check_4k.sh
 
-.PHONY: 4k-signoff-run 4k-files
+# Trial builds
+# A trial can name its own folder and pin table on the command line (make 4k-gds FLOW=build/4k_trial/flow
+# PIN_TABLE=4k/pins.txt). Only the make started by hand takes them from there. A sub-make inherits its
+# parent's command line (a grade- target's FLOW, for one), and the derivative must then still build in
+# build/4k with the pin placer.
+fourk_given = $(and $(filter 0,$(MAKELEVEL)),$(filter command line,$(origin $(1))))
+FOURK_FLOW = $(if $(call fourk_given,FLOW),$(FLOW),$(FOURK)/flow)
+FOURK_PIN_TABLE = $(if $(call fourk_given,PIN_TABLE),$(PIN_TABLE))
+
+.PHONY: 4k-signoff-run 4k-files 4k-pin-table
 4k-%: FORCE | $(FOURK)/files.f
 	$(MAKE) --no-print-directory $(FOURK_VARS) $*
 
@@ -27,3 +36,11 @@ $(FOURK)/files.f: FORCE
 # The derivative's sign-off run, into a folder of its own
 4k-signoff-run:
 	signoff run signoff/$(FOURK_TOP).toml --out build/signoff/$(FOURK_TOP)
+
+# Pin table
+# The pins that the pin placer gave the routed derivative of release 1.4, as an integration view. The build
+# keeps the placer: a trial from this table routed to the same layout, but with pix_clk and the scan pins
+# PLACED where the placer leaves them FIXED, since the table holds no placement status.
+4k-pin-table:
+	$(call need_file,4k-pin-table,$(FOURK)/flow/9_route.def)
+	$(PYTHON) flow/pin_table.py table $(FOURK)/flow/9_route.def > 4k/pins.txt

@@ -3,7 +3,7 @@
 # database, DEF, scan listing and GDS come out in build/4k_split.
 
 FOURK_SPLIT = build/4k_split
-FOURK_FLOW = build/4k/flow
+FOURK_SPLIT_BASE = build/4k/flow
 FOURK_SPLIT_SPARES = 4k_split/spares.txt
 FOURK_SPLIT_SDC = constraints/func_4k_split.sdc
 FOURK_SPLIT_SHIFT_SDC = constraints/shift_4k_split.sdc
@@ -18,14 +18,14 @@ FOURK_SPLIT_RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(FOURK_SPLIT)/src/r
 	4k-split-xcheck 4k-split-equiv 4k-split-own-checks 4k-split-views 4k-split-picture
 
 # The derivative's sign-off parasitics
-$(FOURK_SPLIT_PARASITICS)/SS.spef: | $(FOURK_FLOW)/9_route.odb
+$(FOURK_SPLIT_PARASITICS)/SS.spef: | $(FOURK_SPLIT_BASE)/9_route.odb
 	signoff run signoff/millpond_shr_4k.toml --only slack --out build/signoff/millpond_shr_4k
 
 # Spare query
 # Free spares by island, with their distances to the flags, the stage flops and the shadow's spare.
-4k-split-spare-query: $(FOURK_FLOW)/9_route.odb
+4k-split-spare-query: $(FOURK_SPLIT_BASE)/9_route.odb
 	@mkdir -p $(FOURK_SPLIT)
-	BASE=$(FOURK_FLOW) CORE=u_core QUERY=$(FOURK_SPLIT)/spare_query.txt $(PNR) flow/spare_query.tcl \
+	BASE=$(FOURK_SPLIT_BASE) CORE=u_core QUERY=$(FOURK_SPLIT)/spare_query.txt $(PNR) flow/spare_query.tcl \
 		> $(FOURK_SPLIT)/spare_query.log 2>&1 || { tail -20 $(FOURK_SPLIT)/spare_query.log; exit 1; }
 	@cat $(FOURK_SPLIT)/spare_query.txt
 
@@ -35,9 +35,9 @@ $(FOURK_SPLIT_PARASITICS)/SS.spef: | $(FOURK_FLOW)/9_route.odb
 # files and the derivative's spares disagree.
 FOURK_SPLIT_SPARE_FILES = $(FOURK_SPLIT_SPARES) constraints/split_spares.sdc signoff/millpond_shr_4k_split_spares.toml
 FOURK_SPLIT_SPARE_ROOT ?= .
-fourk_split_table = BASE=$(FOURK_FLOW) LINE_PIXELS=$(FOURK_SPLIT_LINE) TABLE=$(1) $(PNR) flow/split_spares.tcl
+fourk_split_table = BASE=$(FOURK_SPLIT_BASE) LINE_PIXELS=$(FOURK_SPLIT_LINE) TABLE=$(1) $(PNR) flow/split_spares.tcl
 
-4k-split-spare-table: $(FOURK_FLOW)/9_route.odb
+4k-split-spare-table: $(FOURK_SPLIT_BASE)/9_route.odb
 	@rm -rf $(FOURK_SPLIT)/spare_table && mkdir -p $(FOURK_SPLIT)/spare_table
 	$(call fourk_split_table,$(FOURK_SPLIT)/spare_table/spares.txt) > $(FOURK_SPLIT)/spare_table.log 2>&1 \
 		|| { tail -20 $(FOURK_SPLIT)/spare_table.log; exit 1; }
@@ -45,7 +45,7 @@ fourk_split_table = BASE=$(FOURK_FLOW) LINE_PIXELS=$(FOURK_SPLIT_LINE) TABLE=$(1
 	$(PYTHON) flow/split_spare_files.py $(FOURK_SPLIT_SPARES) constraints/split_spares.sdc \
 		signoff/millpond_shr_4k_split_spares.toml
 
-4k-split-spare-check: $(FOURK_FLOW)/9_route.odb
+4k-split-spare-check: $(FOURK_SPLIT_BASE)/9_route.odb
 	@rm -rf $(FOURK_SPLIT)/spare_check && mkdir -p $(FOURK_SPLIT)/spare_check
 	@$(call fourk_split_table,$(FOURK_SPLIT)/spare_check/spares.txt) > $(FOURK_SPLIT)/spare_check/spare_table.log 2>&1 \
 		|| { tail -20 $(FOURK_SPLIT)/spare_check/spare_table.log; exit 1; }
@@ -62,7 +62,7 @@ fourk_split_table = BASE=$(FOURK_FLOW) LINE_PIXELS=$(FOURK_SPLIT_LINE) TABLE=$(1
 	else echo "FAIL 4k-split-spare-check: run make 4k-split-spare-table on this derivative and commit its files"; exit 1; fi
 
 # A copy of the committed files whose column seam takes another island's AO32 must fail the check.
-test-4k-split-spare-check: $(FOURK_FLOW)/9_route.odb
+test-4k-split-spare-check: $(FOURK_SPLIT_BASE)/9_route.odb
 	@rm -rf $(FOURK_SPLIT)/spare_damaged && mkdir -p $(FOURK_SPLIT)/spare_damaged
 	@tar -cf - $(FOURK_SPLIT_SPARE_FILES) | tar -xf - -C $(FOURK_SPLIT)/spare_damaged
 	@cd $(FOURK_SPLIT)/spare_damaged && sed -i 's/^beat_seam .*/beat_seam spare_05_AO32x1/' $(FOURK_SPLIT_SPARES)
@@ -75,15 +75,15 @@ test-4k-split-spare-check: $(FOURK_FLOW)/9_route.odb
 	else echo "FAIL test-4k-split-spare-check: no verdict, see $(FOURK_SPLIT)/spare_damaged.log"; exit 1; fi
 
 # Metal-only change
-$(FOURK_SPLIT)/stamps/layout: FORCE 4k-split-start-check 4k-split-spare-check | $(FOURK_FLOW)/9_route.odb \
+$(FOURK_SPLIT)/stamps/layout: FORCE 4k-split-start-check 4k-split-spare-check | $(FOURK_SPLIT_BASE)/9_route.odb \
 		$(FOURK_SPLIT)/synth.v $(FOURK_SPLIT_PARASITICS)/SS.spef
-	$(call stamp,$(FOURK_FLOW)/9_route.def $(FOURK_FLOW)/scan_chains.txt $(FOURK_FLOW)/spares.txt $(FOURK_SPLIT_SPARES) \
+	$(call stamp,$(FOURK_SPLIT_BASE)/9_route.def $(FOURK_SPLIT_BASE)/scan_chains.txt $(FOURK_SPLIT_BASE)/spares.txt $(FOURK_SPLIT_SPARES) \
 		flow/split.tcl flow/split_seams.tcl flow/spare_change.tcl flow/spare_list.tcl flow/libraries.tcl \
 		$(FOURK_SPLIT_LAYOUT_SDC) constraints/split_spares.sdc $(LAYOUT_SDC) $(SDC) tools/eco_stage.tcl,$(ECO_PNR_STAGE))
 
 $(FOURK_SPLIT)/9_route.odb: $(FOURK_SPLIT)/stamps/layout
 	@mkdir -p $(FOURK_SPLIT)/reports
-	STAGE=flow/split.tcl BASE=$(FOURK_FLOW) BUILD=$(FOURK_SPLIT) SDC=$(FOURK_SPLIT_LAYOUT_SDC) \
+	STAGE=flow/split.tcl BASE=$(FOURK_SPLIT_BASE) BUILD=$(FOURK_SPLIT) SDC=$(FOURK_SPLIT_LAYOUT_SDC) \
 		PARASITICS=$(FOURK_SPLIT_PARASITICS) SPARES=$(FOURK_SPLIT_SPARES) LINE_PIXELS=$(FOURK_SPLIT_LINE) \
 		$(ECO_PNR_STAGE) > $(FOURK_SPLIT)/split.log 2>&1 || { tail -20 $(FOURK_SPLIT)/split.log; exit 1; }
 
@@ -109,14 +109,14 @@ FOURK_SPLIT_VARS = $(FOURK_VARS) CHECKS=$(FOURK_SPLIT_CHECKS) CHECKS_SIGNOFF=$(F
 		SHIFT_SDC=$(FOURK_SPLIT_SHIFT_SDC) check-clocks
 
 4k-split-check-route: $(FOURK_SPLIT)/9_route.odb
-	DB=$(FOURK_SPLIT)/9_route.odb BUILD=$(FOURK_SPLIT) SPARE_LIST=$(FOURK_FLOW)/spares.txt \
+	DB=$(FOURK_SPLIT)/9_route.odb BUILD=$(FOURK_SPLIT) SPARE_LIST=$(FOURK_SPLIT_BASE)/spares.txt \
 		SPARES_USED=$(FOURK_SPLIT_SPARES) NETLIST=$(FOURK_SPLIT)/synth.v SDC=$(FOURK_SPLIT_LAYOUT_SDC) \
 		LEVEL=millpond_shr_4k $(PNR) flow/check_floorplan.tcl
 
 # Without the use list the same layout must fail the tie rule on the used spares
 test-4k-split-check-route: $(FOURK_SPLIT)/9_route.odb
 	@mkdir -p $(FOURK_SPLIT_CHECKS)
-	@DB=$(FOURK_SPLIT)/9_route.odb BUILD=$(FOURK_SPLIT) SPARE_LIST=$(FOURK_FLOW)/spares.txt SPARES_USED= \
+	@DB=$(FOURK_SPLIT)/9_route.odb BUILD=$(FOURK_SPLIT) SPARE_LIST=$(FOURK_SPLIT_BASE)/spares.txt SPARES_USED= \
 		NETLIST=$(FOURK_SPLIT)/synth.v SDC=$(FOURK_SPLIT_LAYOUT_SDC) LEVEL=millpond_shr_4k $(PNR) \
 		flow/check_floorplan.tcl > $(FOURK_SPLIT_CHECKS)/check_unlisted.log 2>&1; \
 	status=$$?; log=$(FOURK_SPLIT_CHECKS)/check_unlisted.log; grep -h '^FAIL' $$log | head -5; \
@@ -128,7 +128,7 @@ test-4k-split-check-route: $(FOURK_SPLIT)/9_route.odb
 
 4k-split-scan-sim: $(FOURK_SPLIT)/9_route.odb
 	@$(MAKE) --no-print-directory $(FOURK_SPLIT_VARS) SCAN_DB=$(FOURK_SPLIT)/9_route.odb \
-		SCAN_CHAINS=$(FOURK_FLOW)/scan_chains.txt scan-sim
+		SCAN_CHAINS=$(FOURK_SPLIT_BASE)/scan_chains.txt scan-sim
 
 4k-split-xcheck: 4k-split-src
 	@$(MAKE) --no-print-directory $(FOURK_SPLIT_VARS) xcheck \
