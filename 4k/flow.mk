@@ -11,14 +11,16 @@ FOURK_VARS = TOP=$(FOURK_TOP) FLOW=$(FOURK_FLOW) CHECKS=$(FOURK)/checks CHECKS_S
 	CLOCK_TARGETS="42 420" TEST_DEFINES=-DLEVEL_4K LOOP_SPEF=build/signoff/$(FOURK_TOP)/parasitics/SS.spef PIN_TABLE=$(FOURK_PIN_TABLE) \
 	STORE_TEST_FROM=$(FOURK_SRC)/ STORE_TEST_GAP_DELAY=13 FLOORPLAN_TESTS=tests/floorplan_check_4k.sh
 
-# Trial builds
+# Pins and trial builds
+# The derivative's pins come from 4k/pins.txt, the table of its release 1.4 layout, with each pin's status;
+# built from it the derivative matches the release 1.4 digest object for object (make 4k-split-start-check).
 # A trial can name its own folder and pin table on the command line (make 4k-gds FLOW=build/4k_trial/flow
-# PIN_TABLE=4k/pins.txt). Only the make started by hand takes them from there. A sub-make inherits its
-# parent's command line (a grade- target's FLOW, for one), and the derivative must then still build in
-# build/4k with the pin placer.
+# PIN_TABLE=, which runs the pin placer). Only the make started by hand takes them from there. A sub-make
+# inherits its parent's command line (a grade- target's FLOW, for one), and the derivative must then still
+# build in build/4k from its table.
 fourk_given = $(and $(filter 0,$(MAKELEVEL)),$(filter command line,$(origin $(1))))
 FOURK_FLOW = $(if $(call fourk_given,FLOW),$(FLOW),$(FOURK)/flow)
-FOURK_PIN_TABLE = $(if $(call fourk_given,PIN_TABLE),$(PIN_TABLE))
+FOURK_PIN_TABLE = $(if $(call fourk_given,PIN_TABLE),$(PIN_TABLE),4k/pins.txt)
 
 .PHONY: 4k-signoff-run 4k-files 4k-pin-table
 4k-%: FORCE | $(FOURK)/files.f
@@ -38,9 +40,8 @@ $(FOURK)/files.f: FORCE
 	signoff run signoff/$(FOURK_TOP).toml --out build/signoff/$(FOURK_TOP)
 
 # Pin table
-# The pins that the pin placer gave the routed derivative of release 1.4, as an integration view. The build
-# keeps the placer: a trial from this table routed to the same layout, but with pix_clk and the scan pins
-# PLACED where the placer leaves them FIXED, since the table holds no placement status.
+# The pins that the pin placer gave the routed derivative of release 1.4, with their status, as an
+# integration view and as the derivative's pins. Written once from the release layout: the build reads it.
 4k-pin-table:
 	$(call need_file,4k-pin-table,$(FOURK)/flow/9_route.def)
 	$(PYTHON) flow/pin_table.py table $(FOURK)/flow/9_route.def > 4k/pins.txt

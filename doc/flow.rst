@@ -546,20 +546,22 @@ The west edge under the SRAM row is 37.1 um long (from the core's foot to 2 um u
 for the 51 video inputs at the base's 0.864 um (43.2 um). The derivative places its side pins on every
 twelfth M4 track (0.576 um), so the inputs need 28.8 um. The outputs may use the east edge's full height,
 since no SRAM stands there. The south edge is as in the base, with ``pix_clk`` at its middle and the scan
-pins at the quarter points of their stripes. The pin placer places the derivative's pins, since it has no
-earlier release whose pins it must keep. The floorplan check holds the inputs to the west edge under the
-SRAMs, the outputs to the east edge and the side pins to the level's spacing.
+pins at the quarter points of their stripes. Up to release 1.4 the pin placer placed the derivative's
+pins. The floorplan check holds the inputs to the west edge under the SRAMs, the outputs to the east edge
+and the side pins to the level's spacing.
 
-The pins of the routed derivative of release 1.4 are kept as a table for integration, ``4k/pins.txt``,
-which ``make 4k-pin-table`` writes with ``flow/pin_table.py``. The table leaves out the supply pins,
-because the floorplan that reads a table has none yet. The build keeps the pin placer all the same. A
-trial build from the table (``make 4k-gds FLOW=build/4k_pintrial/flow PIN_TABLE=4k/pins.txt``) gave the
-release's cells, nets, wires and pin boxes, but ``pix_clk`` and the 20 scan pins came out ``PLACED`` where
-the placer leaves them ``FIXED``, since the table holds no placement status. Those 21 pins are the only
-difference from the release's digest (see below), and the routed DEFs differ in those 21 lines alone.
-``FLOW`` and ``PIN_TABLE`` reach the derivative's targets only from the command line of the make that is
-started by hand. A sub-make inherits its parent's command line, and it must still build the derivative in
-``build/4k`` with the placer.
+Since the derivative's base layers are taken as made, its pins are kept as a table, ``4k/pins.txt``, which
+``make 4k-pin-table`` wrote with ``flow/pin_table.py`` from the routed derivative of release 1.4. It serves
+as an integration view and as the derivative's pins. The table leaves out the supply pins, because the
+floorplan that reads a table has none yet, and marks ``FIXED`` the 21 pins that the floorplan placed
+by hand (``pix_clk`` and the 20 scan pins), which a floorplan from the table then fixes too. The derivative's
+build takes the table only because a build from it matches the release 1.4 digest object for object
+(``make 4k-gds FLOW=build/4k_pintrial/flow PIN_TABLE=4k/pins.txt``, then ``flow/layout_digest.py
+compare``). A first trial, from a table without the status, differed in the status of those 21 pins
+alone (``PLACED`` where the release has them ``FIXED``), so the status column was added. ``FLOW`` and
+``PIN_TABLE`` reach the derivative's targets only from the command line of the make that is started by
+hand (``PIN_TABLE=`` runs the placer). A sub-make inherits its parent's command line, and it must still
+build the derivative in ``build/4k`` from its table.
 
 Floorplan check
 ~~~~~~~~~~~~~~~

@@ -76,8 +76,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Pins
 # Every layout keeps the base's pins: PIN_TABLE names the table of the pins that the pin placer gave the
-# base up to release 1.2 (flow/pin_table.py), and each pin takes its layer and box from it. The placer
-# below runs only where no table is named, and it follows the netlist, so a changed netlist moves pins.
+# base up to release 1.2 (flow/pin_table.py), and each pin takes its layer and box from it, and its status
+# where the table says FIXED (FIRM in the database). The placer below runs only where no table is named, and it follows the
+# netlist, so a changed netlist moves pins.
 if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
@@ -85,14 +86,14 @@ if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
     set placed 0
     foreach line [split [read [open $::env(PIN_TABLE)]] \n] {
         if {[string trim $line] eq "" || [string match "#*" $line]} continue
-        lassign $line name layer_name x1 y1 x2 y2
+        lassign $line name layer_name x1 y1 x2 y2 status
         set bterm [$block findBTerm $name]
         set layer [$tech findLayer $layer_name]
         if {$bterm eq "NULL" || $layer eq "NULL"} { error "pin table: no port or layer for '$line'" }
         if {[llength [$bterm getBPins]]} { error "pin table: $name is listed twice" }
         set bpin [odb::dbBPin_create $bterm]
         odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
-        $bpin setPlacementStatus PLACED
+        $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : "PLACED"}]
         incr placed
     }
     foreach bterm [$block getBTerms] {

@@ -306,7 +306,7 @@ signoff: gds
 	$(call signoff_run,$(TOP)_1250,signoff_1250.log,1.25 GHz grade)
 	$(MAKE) --no-print-directory -k grade-check-vt grade-check-clocks grade-check-route grade-scan-sim grade-xcheck \
 		check-grade-pins || echo "1.25 GHz grade own checks" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory 4k-src 4k-gds || echo "4K derivative layout" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory 4k-src 4k-gds 4k-split-start-check || echo "4K derivative layout" >> $(SIGNOFF_FAILED)
 	$(call signoff_run,$(TOP)_4k,signoff_4k.log,4K derivative)
 	$(MAKE) --no-print-directory -k 4k-check-vt 4k-check-clocks 4k-check-route 4k-scan-sim 4k-xcheck 4k-frame \
 		|| echo "4K derivative own checks" >> $(SIGNOFF_FAILED)
