@@ -155,3 +155,4 @@ include grade/grade.mk
 include chroma/chroma.mk
 include 4k/bench.mk
 include 4k/flow.mk
+include 4k_split/split.mk
