@@ -87,7 +87,7 @@ test-4k-split-seam: 4k-split-src
 		sed -i 's#$(SPLIT_SRC)/#'$$scratch'/#' $$scratch/*/files.f; \
 		$(call check_sim,millpond_tb,-f $$scratch/tb/files.f,,+test=$$test +period_ns=0.8417) > $$log 2>&1; status=$$?; \
 		if grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log; then \
-			echo "PASS test-4k-split-seam: the $$seam seam moved fails $$test (status $$status, $$(grep -c ERROR $$log) errors shown)"; \
+			echo "PASS test-4k-split-seam: the $$seam seam moved fails $$test ($$(grep -h 'checks passed' $$log), status $$status)"; \
 		else \
 			echo "FAIL test-4k-split-seam: status $$status, the moved $$seam seam was not caught, see $$log"; exit 1; \
 		fi; \
