@@ -158,3 +158,4 @@ include 4k/bench.mk
 include 4k/flow.mk
 include 4k_split/layout.mk
 include 4k_split/start.mk
+include 4k_split/split.mk
