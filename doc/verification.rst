@@ -530,3 +530,63 @@ The line store shows at the outputs only from line 10 of a frame, because line 9
 zero weight, so the recovery frames are 11 lines long. The coarsest store's L3 words beyond the first few
 are read at full width only by ``make 4k-frame``, not by the sign-off bench. The own scan shift and
 four-state reset benches run on the derivative with ``-DLEVEL_4K``, which selects its top level and ID.
+
+4K square-division revision
+---------------------------
+
+The revision's sources are the derivative's copy with the base's RTL patch and the revision's own model and
+testbench patches (``4k_split/``), applied by ``make 4k-split-src`` to ``build/4k_split/src``. The base's and
+the derivative's patch folders are not touched, and the locked bench in ``tb/`` is unchanged.
+
+The patched model takes SPLIT_QUADRANT from CONTROL bit 1 and works out its seams from its line limit, the
+column at half the limit and the line at 9/32 of it. Its self-test checks the seams at limits of 7680, 3840
+and 1024 pixels, compares the patched model with the unpatched one (the same beats with the bit clear or
+with the seams outside the frame, different beats across a seam), and runs frames across the seams against
+the frame reference at 3840 and at 7680 pixels. It passes with 329,705 checks. A model with the line seam
+moved by 8 lines fails 11 of them.
+
+The patched bench reads CONTROL through a mask of 0x3 and carries bit 1 into the model, and a twin model
+with the bit inverted counts the beats that the bit changes, so that each run is seen to test it. The
+revision's list is the derivative's twelve entries with these runs added:
+
+======================  ====================================================================================
+run                     checks
+======================  ====================================================================================
+``split_columns``       1952 x 18, 2048 x 17 and 3840 x 9 across the column seam, 1920 x 10 with the seam
+                        outside, and the same frames again with the bit clear
+``split_lines``         32 x 1096 frames (narrow, across the line seam) with commits on lines 1020 and 1070
+                        that wait for the next frame, and 32 x 1080 with the seam outside
+``split_control``       the bit toggled and committed in mid-frame, pass-through, a write while a commit is
+                        pending, commits pending across a pix reset
+``split_resets``        a pix reset at beat 1000 of a line (past the seam), a cfg reset in mid-frame, and a
+                        cfg reset that drops a pending commit which would clear the bit
+``split_small``         frames inside both seams with the bit set, four of them random: no beat changes
+``split_readback``      bit 1 and the ID read back, bit 2 ignored
+``split_workload``      three 3840 x 16 frames at the 280-clock line gap with the bit set
+======================  ====================================================================================
+
+All entries pass in the sign-off command's bench (24.2 s of simulation against its 40 s budget), at 2.000
+pixels a clock with every beat 28 clocks late. ``make 4k-split-frame`` runs a whole 3840 x 2160 frame with
+the bit set against the model, beside the derivative's whole frame in ``make signoff``, and passes; with the
+bit inverted 3,095,726 of its beats would differ. ``make test-4k-split-seam`` moves each seam in a scratch
+copy of the patched RTL: the column seam one beat later fails 9,330 checks and the line seam one line later
+fails 135.
+
+Coverage is 100% of lines (706) and branches (218). The mutant scores are 100% of all mutants (30 of 30,
+one more proved equivalent) and 95% of control mutants (19 of 20). The survivor is the derivative's: bit 2
+of the upsampler's ``gap_count`` held at 0, which moves the read of word 0 between lines within the same
+clock slot of its SRAM and never changes an output on a legal raster. SPLIT_QUADRANT moves no store access,
+so the case is the derivative's, worked out in ``4k_split/pending``. The mutant passes every run of the
+revision's list, its whole frame and the derivative's.
+
+Hand mutants of the new logic are caught: the column restart without the bit (``split_columns`` and
+``split_control``), the line restart without the bit (``split_lines``), a cfg reset that keeps the working
+bit (``split_resets``), the read-back bits swapped, and bit 1 loaded from write bit 0. A model that skips
+the column restart on line 1080 alone fails the whole frame in 1,037,111 checks.
+
+Not tested
+~~~~~~~~~~
+
+As in the base's split-quadrant revision, a pix reset that keeps the bit's shadow survives: the same reset
+clears ENABLE, so the output passes through, and the next commit reloads the bit from its working copy.
+The whole frame runs only with the seams at their own place; moved seams are tried on short frames.

@@ -365,3 +365,7 @@ doc-pictures: $(FLOW)/routed.png $(FLOW)/congestion.png build/eco/eco.png build/
 	convert $(FOURK)/flow/routed.png -resize 800x -colors 64 doc/layout_4k.png
 	convert $(FOURK)/flow/placed.png -resize 800x -colors 64 runs/placed_4k.png
 	convert $(FOURK)/flow/congestion.png -resize 800x -colors 64 runs/congestion_4k.png
+	$(MAKE) --no-print-directory 4k-split-picture
+	convert build/4k_split/split.png -resize 800x -colors 64 doc/layout_4k_split.png
+	convert build/4k_split/split_island_03.png -resize 400x -colors 64 doc/split_island_03.png
+	convert build/4k_split/split_island_27.png -resize 400x -colors 64 doc/split_island_27.png
