@@ -15,7 +15,7 @@ FOURK_SPLIT_RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(FOURK_SPLIT)/src/r
 
 .PHONY: 4k-split 4k-split-spare-query 4k-split-spare-table 4k-split-spare-check test-4k-split-spare-check \
 	4k-split-check-vt 4k-split-check-clocks 4k-split-check-route test-4k-split-check-route 4k-split-scan-sim \
-	4k-split-xcheck 4k-split-equiv 4k-split-own-checks 4k-split-views 4k-split-picture
+	4k-split-xcheck 4k-split-equiv 4k-split-own-checks 4k-split-views 4k-split-picture 4k-split-cones
 
 # The derivative's sign-off parasitics
 $(FOURK_SPLIT_PARASITICS)/SS.spef: | $(FOURK_SPLIT_BASE)/9_route.odb
@@ -144,6 +144,16 @@ fourk-split-equiv-run: EQUIV_SOURCES = $(FOURK_SPLIT_RTL_FILES)
 fourk-split-equiv-run:
 	$(call equiv_run,4k-split-equiv,$(FOURK_SPLIT_CHECKS)/equiv,DB=$(FOURK_SPLIT)/9_route.odb SPARE_TABLE=$(FOURK_SPLIT_SPARES) SPARE_PREFIX=u_core.u_regport.split,flow/spare_equiv_names.tcl)
 	$(call equiv_verdict,4k-split-equiv,$(FOURK_SPLIT_CHECKS)/equiv)
+
+# D cones of the flags and the paths through the used spares, on the revision's sign-off parasitics
+4k-split-cones:
+	$(call need_file,4k-split-cones,$(FOURK_SPLIT)/9_route.odb)
+	$(call need_file,4k-split-cones,build/signoff/millpond_shr_4k_split/parasitics/SS.spef)
+	@mkdir -p $(FOURK_SPLIT)/reports
+	DB=$(FOURK_SPLIT)/9_route.odb SDC=$(FOURK_SPLIT_LAYOUT_SDC) PARASITICS=build/signoff/millpond_shr_4k_split/parasitics \
+		SPARES=$(FOURK_SPLIT_SPARES) REPORT=$(FOURK_SPLIT)/reports/cones.txt $(HANDOFF_PNR) flow/split_cones.tcl \
+		> $(FOURK_SPLIT)/cones.log 2>&1 || { tail -20 $(FOURK_SPLIT)/cones.log; exit 1; }
+	@grep -A4 '^Endpoint ' $(FOURK_SPLIT)/reports/cones.txt | grep 'MET\|VIOLATED' | head -12
 
 4k-split-own-checks: 4k-split-spare-check test-4k-split-spare-check 4k-split-check-vt 4k-split-check-clocks \
 	4k-split-check-route 4k-split-scan-sim 4k-split-xcheck 4k-split-equiv

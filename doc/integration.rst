@@ -248,7 +248,9 @@ views                           ``build/views/base``                        ``bu
 The SRAM row stands along the north edge of the west part, 193.76 um long, and the east part is free to
 full height. The south edge carries ``pix_clk`` at its middle (x = 152.4 um), the scan pins at the quarter
 points of their stripes and the register port, as in the base. The derivative's pins were placed by the pin
-placer for its own floorplan, so its LEF must be used, not the base's. In the top level the base sits as
+placer for its own floorplan, so its LEF must be used, not the base's. They are kept as a table,
+``4k/pins.txt`` (pin, layer, box in 1/1000 um, and ``FIXED`` where the pin is fixed), from which the
+derivative is now built. In the top level the base sits as
 ``u_core``, so every instance path in the netlist, the SPEF and the scan listing
 (``build/4k/flow/scan_chains.txt``) starts with ``u_core.``.
 
@@ -270,3 +272,22 @@ clocks on the workload, since a bank is asked for a word every 8 clocks, and dra
 schedule bounds it at one read and one write in 8 clocks (25%), 3.4 mW. The rest of the block draws 25.0
 mW, 4.1 mW of it in the clock tree's buffers. The static IR drop is 1.02% on VDD and 0.80% on VSS with the
 two bump rows, against 3%. These figures are estimates for the same reasons as the base's (Estimates).
+
+4K square-division revision
+---------------------------
+
+The square-division revision (``millpond_shr_4k_split``) drops in for the derivative. It has the
+derivative's cells in the same places, fill included, and the same clock tree, pins, outline, ID, port
+budgets and latency, so the derivative's LEF, pin table and bump plan serve it unchanged
+(``build/views/4k_split`` holds its own views, and ``make 4k-split-views`` checks its LEF's pins against
+the derivative's). It adds CONTROL bit 1, SPLIT_QUADRANT: with the bit set and committed, the
+full-resolution envelopes restart at column 1920 and line 1080 from the next frame start on, for quad-link
+3G-SDI square-division output. With the bit clear the revision behaves exactly as the derivative, and
+software finds the feature by writing bit 1 and reading it back.
+
+The change is made in metal and vias alone, from 34 of the derivative's spare cells, and the derivative's
+scan listing holds for it. Sign-off gives +26.0 ps of setup at SS and +6.7 ps of hold at FF, 49.2 mW on
+the sustained workload, and 1.02% of static IR drop on VDD (revision sign-off run 1), the derivative's
+figures. Two spare flops stand at the top level as ``spare_27_cfg_flop_0`` (the working bit) and
+``spare_27_pix_flop`` (the shadow); the revision's constraints give the shadow's D the crossing bound and
+hold exception of the other shadows (``constraints/split_spares.sdc``).

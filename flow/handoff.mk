@@ -312,7 +312,7 @@ signoff: gds
 		|| echo "4K derivative own checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory 4k-split-src 4k-split 4k-split-picture || echo "4K square-division change" >> $(SIGNOFF_FAILED)
 	$(call signoff_run,$(TOP)_4k_split,signoff_4k_split.log,4K square-division)
-	$(MAKE) --no-print-directory -k 4k-split-own-checks test-4k-split-start-check 4k-split-frame \
+	$(MAKE) --no-print-directory -k 4k-split-own-checks test-4k-split-start-check 4k-split-frame 4k-split-cones \
 		|| echo "4K square-division own checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then \
 		echo "FAIL signoff: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; \
