@@ -21,11 +21,12 @@ all: report
 
 # Content stamps
 # A stage reruns only when the text of one of its inputs, or its command, changes. Each stamp file is
-# rewritten only then, so its date moves with content alone.
+# rewritten only then, so its date moves with content alone. CI runs several makes on one placed database at
+# once, so each writes its own temporary file and the rename is atomic.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.$$$$.new; { echo '$(2)'; sha256sum $(1); } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 # RTL file list

@@ -27,11 +27,12 @@ FOURK_PIN_TABLE = $(if $(call fourk_given,PIN_TABLE),$(PIN_TABLE),4k/pins.txt)
 	$(MAKE) --no-print-directory $(FOURK_VARS) $*
 
 # File list
-# The base's list with the derivative's top level last, rewritten only when its text changes.
+# The base's list with the derivative's top level last, rewritten only when its text changes. CI runs several
+# derivative targets at once, so each writes its own temporary file and the rename is atomic.
 $(FOURK)/files.f: FORCE
 	@mkdir -p $(@D)
-	@{ cat rtl/files.f; echo rtl/$(FOURK_TOP).sv; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.$$$$.new; { cat rtl/files.f; echo rtl/$(FOURK_TOP).sv; } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 4k-files: $(FOURK)/files.f
 

@@ -56,6 +56,25 @@ millpond_shr_4k,setup_slack_ns,0.025934
 millpond_shr_4k,synth_cells,46159
 millpond_shr_4k,timed_endpoints,48527
 millpond_shr_4k,wire_length_um,360114
+millpond_shr_4k_split,bench_cycles,111152
+millpond_shr_4k_split,bench_latency_cycles,28
+millpond_shr_4k_split,bench_pixels_per_clock,2
+millpond_shr_4k_split,bench_workload_end_ns,93415
+millpond_shr_4k_split,bench_workload_start_ns,4470
+millpond_shr_4k_split,cell_area_um2,8546.87
+millpond_shr_4k_split,core_area_um2,36998.8
+millpond_shr_4k_split,die_area_um2,38847.5
+millpond_shr_4k_split,excepted_endpoints,7152
+millpond_shr_4k_split,exceptions,26
+millpond_shr_4k_split,hold_slack_ns,0.006682
+millpond_shr_4k_split,latency_spread_cycles,0
+millpond_shr_4k_split,max_delays_ns,10.8417
+millpond_shr_4k_split,period_ns,0.8417
+millpond_shr_4k_split,power_mw,49.2474
+millpond_shr_4k_split,setup_slack_ns,0.026004
+millpond_shr_4k_split,synth_cells,45910
+millpond_shr_4k_split,timed_endpoints,48531
+millpond_shr_4k_split,wire_length_um,361518
 millpond_shr_chroma,bench_cycles,58480
 millpond_shr_chroma,bench_latency_cycles,28
 millpond_shr_chroma,bench_pixels_per_clock,2
