@@ -60,13 +60,16 @@ release 1.4, split run 12       2c0b92e sign-off    +12.9     0        +8.9     
 release 1.4, chroma run 6       2c0b92e sign-off    +12.9     0        +8.9        0         0     9,019      53.8%
 release 1.4, grade run 10       2c0b92e sign-off    +13.8     0        +8.3        0         0     9,185      54.1%
 release 1.4, 4K run 2           2c0b92e sign-off    +25.9     0        +6.7        0         0     8,547      53.9%
+4K split change                 cf35f1c ECO route   +19.9     0        +6.7        0         0     n/a        n/a
+4K split sign-off run 1         cf35f1c sign-off    +26.0     0        +6.7        0         0     8,547      53.9%
+4K split sign-off run 2         cf35f1c sign-off    +26.0     0        +6.7        0         0     8,547      53.9%
 =============================== ======= =========== ========= ======== =========== ========= ===== ========== ===========
 
 The commit is the one that holds the run's inputs. The SRAM clock and first route runs were made on the
 working tree that became ``3b501f7``, and the first placement on the one recorded in ``222698e``. Each run
 has its record: Outline for 54% routed (both core rows), SRAM clock branch, First routed passes, Power grid
 and bumps for static IR drop, Whole sign-off runs (the sign-off rows), Split-quadrant ECO, 1.25 GHz
-speed grade, Spare cells and Chroma-bypass change. The grade's rows time it at 800 ps; its round 1 placed the pins anew and was replaced by round
+speed grade, Spare cells, Chroma-bypass change, 4K derivative and 4K square-division change. The grade's rows time it at 800 ps; its round 1 placed the pins anew and was replaced by round
 2, which keeps the base's. The ECO row is the layout's own timing on its own extraction, as in the route
 rows.
 

@@ -466,3 +466,30 @@ spares, scan shift through every chain, the four-state reset run, both revisions
 frame across both seams, the chroma-bypass spare table, the grade's pins against the base's and the whole
 3840 x 2160 frame of the derivative. The build took 19 GB of disk. No pending item was listed.
 
+4K square-division runs 1 and 2
+-------------------------------
+
+The revision's configuration (``signoff/millpond_shr_4k_split.toml``) includes its own locked limits, the
+derivative's crossings and bumps, and the crossing entry of its spare flops, and keeps base layers, clock
+tree, pins and outline against the routed derivative (``[frozen]``), which the build first compares with
+the release 1.4 digest. Run 1, on the change of commit ``cf35f1c``, passed every check but the record,
+which has no row for a new configuration until a run with ``--record``; its report gave 0 cells added,
+removed, resized or moved and 79 rerouted nets. Run 2 (``--record``, its row committed in ``51a156b``) on the same
+layout passed in about 27 min beside a CI run::
+
+    SIGNOFF PASS millpond_shr_4k_split: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+==============================  ===============
+figure                          4K split run 2
+==============================  ===============
+setup slack, func SS            +26.0 ps
+hold slack, FF, both modes      +6.7 ps
+latency, every beat             28 clocks
+throughput                      2.000 pixels a clock
+IR drop, VDD                    1.02%
+power, workload (goal)          49.2 mW (53)
+die area (limit)                38,848 um2 (40,000)
+coverage, lines / branches      100% / 100%
+mutants, all / control          100% / 95%
+router, DRC violations          0, 0
+==============================  ===============
