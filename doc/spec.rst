@@ -564,7 +564,8 @@ It holds the base RTL with two parameters set: ``LINE_PIXELS`` (7680 in the
 base, 3840 here) is the longest line, from which the line-store banks, the
 coarse store layout and the raster limit follow, and ``BLOCK_ID`` (0x4D505348 in
 the base, 0x4D50344B here) is the value of the ID register. As in the base,
-CONTROL bits 1 and 2 read 0 and ignore writes. The reference model takes the
+CONTROL bits 1 and 2 read 0 and ignore writes (for the square-division
+revision's bit 1 see section "4K square-division revision"). The reference model takes the
 same limit as the second argument of its constructor, ``new(COARSE_TAPS, 3840)``,
 which is 7680 when left out. Everything that this section does not name is as
 in the base. Counts of SRAMs and accesses elsewhere in this document (fifteen
