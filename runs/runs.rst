@@ -118,3 +118,12 @@ empty HOME passed all fourteen steps in 4 min 34 s, the machine otherwise idle: 
 eco-function 121 s, chroma-function 153 s, 4k-function 112 s, place 113 s, equiv 39 s, ci-early 161 s,
 check-floorplan 2 s, grade-place 114 s, grade-ci-early 158 s, grade-check-floorplan 2 s, 4k-place 97 s,
 4k-ci-early 172 s, 4k-check-floorplan 2 s.
+
+With the 4K square-division revision's bench added, ``bash .ci/run`` on a fresh clone of commit ``51a156b``
+with an empty HOME passed all fifteen steps in 5 min 24 s, beside a build of the revision's views: function
+227 s, eco-function 143 s, chroma-function 181 s, 4k-function 133 s, 4k-split-function 231 s, place 135 s,
+equiv 43 s, ci-early 189 s, check-floorplan 1 s, grade-place 133 s, grade-ci-early 190 s,
+grade-check-floorplan 2 s, 4k-place 131 s, 4k-ci-early 184 s, 4k-check-floorplan 2 s. The run before it, on
+a clone of ``4f83fd9``, failed 4k-check-floorplan in 0 s: it and 4k-ci-early, started side by side, wrote
+the derivative's file list through one temporary file, and one rename found it gone. Each writer now takes
+a temporary file of its own, for the file list and for every content stamp.
