@@ -140,3 +140,8 @@ The derivative has no split-quadrant or chroma-bypass revision, so its spare isl
 but no change uses them. The own floorplan check's damaged cases run on the base only, since they name the
 base's instances. The pin placer placed the derivative's pins, and no table holds them yet for a later
 revision. The frame across both seams belongs to the split-quadrant revision and has no counterpart here.
+
+Since release 1.4 the derivative's square-division revision uses 34 of its spares (4K square-division
+change), the floorplan check's derivative-only rules have damaged cases on its placed layout (``make
+4k-test-floorplan-check``), and its pins are held in ``4k/pins.txt``, from which it is built to the same
+layout (Layout flow note, section "4K derivative").
