@@ -614,7 +614,7 @@ third row (128 um) falls outside it. ``make bumps`` writes the base's file, whic
 The square-division revision of the derivative (``millpond_shr_4k_split``) is made from the derivative's
 routed layout of release 1.4 in metal and vias alone, as the chroma-bypass revision is made from the base.
 Every cell keeps its master, place and orientation, fill included, and the clock tree, pins and outline
-stay as they are. The change takes 30 logic spares, two spare buffers and two spare flops of the
+stay as they are. The change takes 32 logic spares (two of them buffers) and two spare flops of the
 derivative's 40 islands.
 
 Spares by group

@@ -130,8 +130,8 @@ has a hold buffer in front of ``control_working``'s ``D``, which the first base 
 passes over buffers and delay cells to the first logic gate, for every flop it reads. The spare bit then
 takes its ``D`` straight from the ``AO32``, and its hold from ``csr_wdata[2]`` still meets by 19.6 ps.
 
-The own equivalence proof (``make chroma-equiv``) first ended with no answer after 1,005 s: eqcheck found
-no partner for the two spare flops under their spare names and could not relate 527 registers. The proof
+The own equivalence proof (``make chroma-equiv``) first ended with no answer after 1,005 s: the checker
+found no partner for the two spare flops under their spare names and could not relate 527 registers. The proof
 copy of the netlist now gives the two flops the RTL's register names (``flow/spare_equiv_names.tcl``), and
 the proof passes in 82 s. Sign-off's own equivalence pairs the registers without help.
 
