@@ -63,6 +63,12 @@ release 1.4, 4K run 2           2c0b92e sign-off    +25.9     0        +6.7     
 4K split change                 cf35f1c ECO route   +19.9     0        +6.7        0         0     n/a        n/a
 4K split sign-off run 1         cf35f1c sign-off    +26.0     0        +6.7        0         0     8,547      53.9%
 4K split sign-off run 2         cf35f1c sign-off    +26.0     0        +6.7        0         0     8,547      53.9%
+release 1.5, base run 16        7952e54 sign-off    +12.9     0        +8.9        0         0     9,019      53.8%
+release 1.5, split run 13       7952e54 sign-off    +12.9     0        +8.9        0         0     9,022      53.8%
+release 1.5, chroma run 7       7952e54 sign-off    +12.9     0        +8.9        0         0     9,019      53.8%
+release 1.5, grade run 11       7952e54 sign-off    +13.8     0        +8.3        0         0     9,185      54.1%
+release 1.5, 4K run 3           7952e54 sign-off    +25.9     0        +6.7        0         0     8,547      53.9%
+release 1.5, 4K split run 3     7952e54 sign-off    +26.0     0        +6.7        0         0     8,547      53.9%
 =============================== ======= =========== ========= ======== =========== ========= ===== ========== ===========
 
 The commit is the one that holds the run's inputs. The SRAM clock and first route runs were made on the

@@ -493,3 +493,29 @@ coverage, lines / branches      100% / 100%
 mutants, all / control          100% / 95%
 router, DRC violations          0, 0
 ==============================  ===============
+
+Release 1.5
+-----------
+
+Release 1.5 is commit ``7952e54``. On a fresh clone of it beside the project, its ``build`` a new empty
+folder with 102 GB free on the disk, ``make signoff SIGNOFF_FLAGS=--release`` built the base, the
+split-quadrant ECO, the chroma-bypass change, the 1.25 GHz grade, the 4K derivative and its square-division
+change from the committed files, judged each with the release bars and ran every layout's own checks, in
+one pass of 2 h 13 min 24 s. The runs are base run 16, split-quadrant run 13, chroma-bypass run 7, grade
+run 11, 4K run 3 and 4K square-division run 3::
+
+    SIGNOFF PASS millpond_shr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS millpond_shr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS millpond_shr_chroma: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS millpond_shr_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS millpond_shr_4k: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS millpond_shr_4k_split: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS signoff: three revisions, the 1.25 GHz grade, the 4K derivative and its square-division revision, the command and every own check
+
+Each of the six record checks passed against its row of ``runs/signoff.csv`` (21 of 21 items). The six
+routed DEFs are byte for byte those of the development builds, and the base's, the split-quadrant
+revision's, the chroma-bypass revision's, the grade's and the derivative's are also byte for byte those that
+a checkout of release 1.4 (``2c0b92e``) builds on this machine. The rebuilt derivative matched the release
+1.4 digest before its run. The own checks passed on all six layouts, with the square-division revision's
+spare table check and its damaged case, its start check's damaged case, its equivalence proof (22 s) and
+its whole frame with the bit set. The build took 22 GB of disk. No pending item was listed.
