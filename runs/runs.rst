@@ -132,4 +132,5 @@ equiv 43 s, ci-early 189 s, check-floorplan 1 s, grade-place 133 s, grade-ci-ear
 grade-check-floorplan 2 s, 4k-place 131 s, 4k-ci-early 184 s, 4k-check-floorplan 2 s. The run before it, on
 a clone of ``4f83fd9``, failed 4k-check-floorplan in 0 s: it and 4k-ci-early, started side by side, wrote
 the derivative's file list through one temporary file, and one rename found it gone. Each writer now takes
-a temporary file of its own, for the file list and for every content stamp.
+a temporary file of its own, for the file list and for every content stamp. After release 1.5 was recorded, the same run on
+a fresh clone of ``b02b368``, the machine otherwise idle, passed all fifteen steps in 4 min 41 s.
