@@ -309,7 +309,7 @@ signoff: gds
 	$(MAKE) --no-print-directory 4k-src 4k-gds 4k-split-start-check || echo "4K derivative layout" >> $(SIGNOFF_FAILED)
 	$(call signoff_run,$(TOP)_4k,signoff_4k.log,4K derivative)
 	$(MAKE) --no-print-directory -k 4k-check-vt 4k-check-clocks 4k-check-route 4k-scan-sim 4k-xcheck 4k-frame \
-		|| echo "4K derivative own checks" >> $(SIGNOFF_FAILED)
+		4k-test-pair-assertion || echo "4K derivative own checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory 4k-split-src 4k-split 4k-split-picture || echo "4K square-division change" >> $(SIGNOFF_FAILED)
 	$(call signoff_run,$(TOP)_4k_split,signoff_4k_split.log,4K square-division)
 	$(MAKE) --no-print-directory -k 4k-split-own-checks test-4k-split-start-check 4k-split-frame 4k-split-cones \

@@ -43,6 +43,22 @@ module coarse_store #(
       assign sram_write_data[pair] = write_data[2 * pair];
       assign read_data[2 * pair] = sram_read_data[pair];
       assign read_data[2 * pair + 1] = sram_read_data[pair];
+
+`ifndef SYNTHESIS
+      // Reads of both banks in one clock become one read of the odd word, which the even bank then
+      // takes as its own. Like the SRAM collisions below, this is judged on legal frames only.
+      logic raster_broken;
+
+      always_ff @(posedge clk) begin
+        raster_broken <= u_video_input.error_event | (raster_broken & ~u_video_input.frame_start);
+      end
+
+      always_ff @(posedge clk) begin
+        assert (!(read_enable[2 * pair] === 1'b1 && read_enable[2 * pair + 1] === 1'b1 && raster_broken !== 1'b1))
+          else $error("coarse_store: reads of both banks of pair %0d meet in one clock on line %0d", pair,
+                      u_video_input.pixel_line_index);
+      end
+`endif
     end
   end
 

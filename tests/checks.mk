@@ -122,3 +122,30 @@ test-store-assertion: $(STORE_TEST_FROM)rtl/files.f
 	else \
 		echo "FAIL test-store-assertion: status $$status, no assertion on the moved gap read, see $$log"; exit 1; \
 	fi
+
+# Shared pair assertion
+# The derivative keeps both banks of a pair in one SRAM, and the base has no such pair, so this runs as
+# make 4k-test-pair-assertion. The pyramid reads pair 2's even bank on beat 0 and its odd bank on beat 8 of
+# every 16. Decoding the odd read from beat bit 4 instead of bit 3 moves it onto beats 16 and 24 of every
+# 32. On beat 16 both banks are then read in one clock, and the run must fail on the coarse store's pair
+# assertion.
+PAIR_TEST = $(CHECKS)/pair_test
+
+.PHONY: test-pair-assertion
+test-pair-assertion: $(STORE_TEST_FROM)rtl/files.f
+	@test -n "$(STORE_TEST_FROM)" \
+		|| { echo "FAIL test-pair-assertion: the base has no shared pair, run make 4k-test-pair-assertion"; exit 1; }
+	@rm -rf $(PAIR_TEST) && mkdir -p $(PAIR_TEST)
+	@cp -r $(STORE_TEST_FROM)rtl $(STORE_TEST_FROM)model $(STORE_TEST_FROM)tb $(PAIR_TEST)/
+	@sed -i '/l1_read\[1\] <=/s/ env_beat_index\[3\]/ env_beat_index[4]/' $(PAIR_TEST)/rtl/pyramid.sv
+	@grep -q 'l1_read\[1\] <= .* env_beat_index\[4\]' $(PAIR_TEST)/rtl/pyramid.sv \
+		|| { echo "FAIL test-pair-assertion: odd L1 read not moved"; exit 1; }
+	@sed -i -E 's#^(-f +)?$(STORE_TEST_FROM)(rtl|model|tb)/#\1$(PAIR_TEST)/\2/#' $(PAIR_TEST)/*/files.f
+	@$(call check_sim,millpond_tb,-f $(PAIR_TEST)/tb/files.f,,+test=workload +period_ns=0.8417) \
+		> $(PAIR_TEST).log 2>&1; status=$$?; log=$(PAIR_TEST).log; \
+	grep -h -m2 'banks of pair' $$log; grep -h 'checks passed\|first failure\|^BENCH' $$log; \
+	if [ $$status -ne 0 ] && grep -q 'coarse_store: reads of both banks of pair 2 meet in one clock on line' $$log; then \
+		echo "PASS test-pair-assertion: the moved odd L1 read is caught by the coarse store's pair assertion"; \
+	else \
+		echo "FAIL test-pair-assertion: status $$status, no pair assertion on the moved L1 read, see $$log"; exit 1; \
+	fi
