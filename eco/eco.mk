@@ -147,3 +147,34 @@ test-eco-corner: eco-src
 	else \
 		echo "FAIL test-eco-corner: status $$status, the moved seam was not caught, see $$log"; exit 1; \
 	fi
+
+# Dice of a test in a list
+# The second test of a list must draw exactly what it draws alone, so split_columns after workload must give
+# the seam counts that it gives alone (frame numbers aside). SEED_SRC may name another copy of the patched
+# sources, with the same layout as build/eco/src.
+SEED_SRC ?= $(ECO_SRC)
+SEED_LIST = workload,split_columns
+
+.PHONY: test-eco-seed
+test-eco-seed: eco-src
+	@mkdir -p $(ECO_CHECKS)
+	@list=$(ECO_CHECKS)/seed_list.log; alone=$(ECO_CHECKS)/seed_alone.log; \
+	$(call check_sim,millpond_tb,-f $(SEED_SRC)/tb/files.f,,+test=$(SEED_LIST) +seed=3) > $$list 2>&1; \
+	list_status=$$?; \
+	$(call check_sim,millpond_tb,-f $(SEED_SRC)/tb/files.f,,+test=split_columns +seed=3) > $$alone 2>&1; \
+	alone_status=$$?; \
+	sed -n 's/^frame [0-9]*, //p' $$list > $$list.figures; \
+	sed -n 's/^frame [0-9]*, //p' $$alone > $$alone.figures; \
+	counts() { sed -n 's/.* \([0-9][0-9]*\) beats change with it inverted$$/\1/p' $$1 | paste -sd' '; }; \
+	if [ $$list_status -ne 0 ] || [ $$alone_status -ne 0 ] || ! grep -q '^BENCH PASS' $$list \
+		|| ! grep -q '^BENCH PASS' $$alone; then \
+		echo "FAIL test-eco-seed: status $$list_status in the list and $$alone_status alone, see $$list and $$alone"; \
+		exit 1; \
+	elif [ $$(wc -l < $$alone.figures) -ne 7 ]; then \
+		echo "FAIL test-eco-seed: $$(wc -l < $$alone.figures) seam counts alone, not 7, see $$alone"; exit 1; \
+	elif cmp -s $$list.figures $$alone.figures; then \
+		echo "PASS test-eco-seed: split_columns draws after workload as it does alone (seam counts $$(counts $$alone.figures))"; \
+	else \
+		echo "FAIL test-eco-seed: split_columns gives seam counts $$(counts $$list.figures) after workload but $$(counts $$alone.figures) alone, see $$list"; \
+		exit 1; \
+	fi

@@ -58,7 +58,7 @@ index fdc9a69..0861615 100644
            // detail between the coarse sample points, invisible to the pyramid when decays are large
            if ((x % 8) == 4 && (y % 8) == 4)
 diff --git a/tb/millpond_tb.sv b/tb/millpond_tb.sv
-index 9ec1b2a..02e8f7b 100644
+index 9ec1b2a..315fb17 100644
 --- a/tb/millpond_tb.sv
 +++ b/tb/millpond_tb.sv
 @@ -182,9 +182,10 @@ module millpond_tb;
@@ -114,7 +114,47 @@ index 9ec1b2a..02e8f7b 100644
      end
      info.check = frame_tracked;
      info.frame = frame_count;
-@@ -1360,6 +1381,226 @@ module millpond_tb;
+@@ -768,6 +789,7 @@ module millpond_tb;
+   task automatic test_workload();
+     millpond_config first = scene_config(dice);
+     millpond_config second = scene_config(dice);
++    int frames_before = frame_count;
+     realtime start;
+     realtime stop;
+     commit_config(first);
+@@ -780,9 +802,9 @@ module millpond_tb;
+         stop = $realtime;
+       end
+       begin
+-        wait (frame_count >= 1);
++        wait (frame_count >= frames_before + 1);
+         wait_commit_done();
+-        wait (frame_count >= 2);
++        wait (frame_count >= frames_before + 2);
+         commit_config(second);
+         wait_commit_done();
+       end
+@@ -1091,6 +1113,7 @@ module millpond_tb;
+     millpond_config first = scene_config(dice);
+     millpond_config settings;
+     bit [7:0] knot = curve_address(LUMA_LIFT, 16);
++    int frames_before = frame_count;
+     commit_config(first);
+     cfg_done = 1'b0;
+     fork
+@@ -1104,9 +1127,9 @@ module millpond_tb;
+       end
+       begin
+         longint fall;
+-        wait (frame_count >= 1);
++        wait (frame_count >= frames_before + 1);
+         wait_commit_done();
+-        wait (frame_count >= 2);
++        wait (frame_count >= frames_before + 2);
+ 
+         // a pending commit and a sticky flag, both for the reset to clear
+         csr_write(8'h07, 32'h2222);
+@@ -1360,6 +1383,226 @@ module millpond_tb;
      settle_and_expect_status("STATUS after dice frames");
    endtask
  
@@ -341,7 +381,7 @@ index 9ec1b2a..02e8f7b 100644
    // Run
    task automatic finish_run();
      $display("%s: %0d frames, %0d lines against the model, %0d beats compared (%0d changed by the model), %0d dropped",
-@@ -1390,43 +1631,77 @@ module millpond_tb;
+@@ -1390,43 +1633,80 @@ module millpond_tb;
        $error("%0d checks failed", checks_failed);
    end
  
@@ -400,7 +440,10 @@ index 9ec1b2a..02e8f7b 100644
 +
 +    power_up(names[0] == "resets");
 +    foreach (names[n]) begin
-+      int salt = 0;
++      // The salt is cleared by an assignment, because an initializer in a static block runs only once and
++      // would leave each later test of a list with the salt of the test before it.
++      int salt;
++      salt = 0;
 +      test_name = names[n];
 +      for (int i = 0; i < test_name.len(); i++)
 +        salt = salt * 31 + test_name[i];
