@@ -160,3 +160,4 @@ include 4k/flow.mk
 include 4k_split/layout.mk
 include 4k_split/start.mk
 include 4k_split/split.mk
+include base/start.mk

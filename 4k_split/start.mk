@@ -1,4 +1,4 @@
-# Start of the 4K square-division revision, included by the Makefile
+# Start and result of the 4K square-division revision, included by the Makefile
 
 # The revision is made in metal and vias alone, so it must start from the derivative's layout as made in
 # release 1.4, not from what the scripts build today. 4k_split/derivative.digest.gz lists that layout's objects,
@@ -24,28 +24,41 @@ SPLIT_START_CHECKS = $(FOURK)/checks/split_start
 	$(call need_file,4k-split-start-check,$(SPLIT_START_DEF))
 	$(PYTHON) flow/layout_digest.py compare $(SPLIT_DIGEST) $(SPLIT_START_DEF)
 
-# The check must fail a copy with one filler moved by a site (0.054 um) and name that filler first.
+# The check must fail a copy with one filler moved by a site and name that filler.
 test-4k-split-start-check:
 	$(call need_file,test-4k-split-start-check,$(SPLIT_DIGEST))
 	$(call need_file,test-4k-split-start-check,$(SPLIT_START_DEF))
-	@mkdir -p $(SPLIT_START_CHECKS)
-	@rm -f $(SPLIT_START_CHECKS)/filler_moved.txt
-	awk -v moved=$(SPLIT_START_CHECKS)/filler_moved.txt \
-		'/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
-		inside && !done && $$2 ~ /^FILLER_/ && $$3 ~ /^FILLER/ && / PLACED \( / { \
-			for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 54; break }; \
-			print $$2 > moved; done = 1 } { print }' \
-		$(SPLIT_START_DEF) > $(SPLIT_START_CHECKS)/filler_moved.def
-	@test -s $(SPLIT_START_CHECKS)/filler_moved.txt \
-		|| { echo "FAIL test-4k-split-start-check: no filler to move in $(SPLIT_START_DEF)"; exit 1; }
-	@filler=$$(cat $(SPLIT_START_CHECKS)/filler_moved.txt); \
-	log=$(SPLIT_START_CHECKS)/filler_moved.log; \
-	if $(PYTHON) flow/layout_digest.py compare $(SPLIT_DIGEST) $(SPLIT_START_CHECKS)/filler_moved.def > $$log 2>&1; then \
-		cat $$log; echo "FAIL test-4k-split-start-check: the copy with $$filler moved passed"; exit 1; \
-	fi; \
-	cat $$log; \
-	if grep -q "^FAIL layout digest: 1 of [0-9]* objects .*, first inst $$filler$$" $$log; then \
-		echo "PASS test-4k-split-start-check: the copy with $$filler moved by one site fails, naming it"; \
-	else \
-		echo "FAIL test-4k-split-start-check: the copy with $$filler moved failed without naming it alone"; exit 1; \
-	fi
+	$(call digest_damage,test-4k-split-start-check,$(SPLIT_DIGEST),$(SPLIT_START_DEF),$(SPLIT_START_CHECKS),filler)
+	@echo "PASS test-4k-split-start-check: the copy with $$(cut -d' ' -f2 $(SPLIT_START_CHECKS)/filler_moved.txt) moved by one site fails, naming it"
+
+# Routed revision
+# The change reads scripts that the other layouts share (the spare change, for one), so an edit made for them
+# could move the revision's metal while its own checks still pass. 4k_split/revision.digest.gz holds the
+# routed revision of release 1.5, and the revision as rebuilt must match it object for object.
+SPLIT_REVISION_DIGEST = 4k_split/revision.digest.gz
+SPLIT_REVISION_DEF ?= $(FOURK_SPLIT)/9_route.def
+SPLIT_REVISION_SOURCE ?= the release 1.5 routed square-division revision
+SPLIT_REVISION_CHECKS = $(FOURK_SPLIT_CHECKS)/revision
+
+.PHONY: 4k-split-revision-digest 4k-split-revision-check test-4k-split-revision-check
+
+4k-split-revision-digest:
+	$(call need_file,4k-split-revision-digest,$(SPLIT_REVISION_DEF))
+	$(PYTHON) flow/layout_digest.py write $(SPLIT_REVISION_DEF) "$(SPLIT_REVISION_SOURCE)" \
+		| gzip -n -9 > $(SPLIT_REVISION_DIGEST).new
+	@mv -f $(SPLIT_REVISION_DIGEST).new $(SPLIT_REVISION_DIGEST)
+	@zcat $(SPLIT_REVISION_DIGEST) | head -2; zcat $(SPLIT_REVISION_DIGEST) | tail -1
+
+4k-split-revision-check:
+	$(call need_file,4k-split-revision-check,$(SPLIT_REVISION_DIGEST))
+	$(call need_file,4k-split-revision-check,$(SPLIT_REVISION_DEF))
+	$(PYTHON) flow/layout_digest.py compare $(SPLIT_REVISION_DIGEST) $(SPLIT_REVISION_DEF)
+
+# A filler moved by a site and, in a second copy, a via of a signal net moved by a track must each fail the
+# check and be named. The via stands for a change in metal alone, which is what a shared script would make.
+test-4k-split-revision-check:
+	$(call need_file,test-4k-split-revision-check,$(SPLIT_REVISION_DIGEST))
+	$(call need_file,test-4k-split-revision-check,$(SPLIT_REVISION_DEF))
+	$(call digest_damage,test-4k-split-revision-check,$(SPLIT_REVISION_DIGEST),$(SPLIT_REVISION_DEF),$(SPLIT_REVISION_CHECKS),filler)
+	$(call digest_damage,test-4k-split-revision-check,$(SPLIT_REVISION_DIGEST),$(SPLIT_REVISION_DEF),$(SPLIT_REVISION_CHECKS),via)
+	@echo "PASS test-4k-split-revision-check: the copies with $$(cut -d' ' -f2 $(SPLIT_REVISION_CHECKS)/filler_moved.txt) moved by one site and a via of net $$(cut -d' ' -f2- $(SPLIT_REVISION_CHECKS)/via_moved.txt) moved by one track fail, each naming it"

@@ -49,13 +49,14 @@ eco-bench: eco-src
 
 # Layout ECO
 # The routed base and its sign-off parasitics go in; the revision's routed database, DEF, scan listing and
-# GDS come out. Detailed routing runs on the eight routing threads.
+# GDS come out. Detailed routing runs on the eight routing threads. The ECO waits until the base matches its
+# release 1.5 digest (base-start-check).
 ECO_PARASITICS ?= build/signoff/$(TOP)/parasitics
 
 $(ECO_PARASITICS)/SS.spef: | $(FLOW)/9_route.odb
 	signoff run signoff/$(TOP).toml --only slack --out build/signoff/$(TOP)
 
-$(ECO)/stamps/layout: FORCE | $(FLOW)/9_route.odb $(ECO)/synth.v $(ECO_PARASITICS)/SS.spef
+$(ECO)/stamps/layout: FORCE base-start-check | $(FLOW)/9_route.odb $(ECO)/synth.v $(ECO_PARASITICS)/SS.spef
 	$(call stamp,$(FLOW)/9_route.def $(FLOW)/scan_chains.txt flow/eco.tcl flow/libraries.tcl $(LAYOUT_SDC) tools/eco_stage.tcl,$(ECO_PNR_STAGE))
 
 $(ECO)/9_route.odb: $(ECO)/stamps/layout

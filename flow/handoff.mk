@@ -26,6 +26,33 @@ define need_file
 	@test -n "$(2)" -a -s "$(2)" || { echo "FAIL $(1): no file '$(2)'"; exit 1; }
 endef
 
+# Damaged copies of a routed layout
+# $(call digest_damage,TARGET,DIGEST,DEF,FOLDER,KIND) copies DEF to FOLDER/KIND_moved.def with the first filler
+# moved by one site (0.054 um) or the first via of a signal net moved by one track (0.036 um). It fails unless
+# the comparison with DIGEST fails on that object alone and names it.
+digest_move_filler = /^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	inside && !done && $$2 ~ /^FILLER_/ && $$3 ~ /^FILLER/ && / PLACED \( / { \
+		for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 54; break }; \
+		print "inst " $$2 > moved; done = 1 } { print }
+digest_move_via = /^NETS/ { inside = 1 } /^END NETS/ { inside = 0 } inside && $$1 == "-" { net = $$2 } \
+	inside && !done && $$1 == "NEW" && $$3 == "(" && $$6 == ")" && $$7 ~ /^VIA/ { \
+		$$4 += 36; print "net " net > moved; done = 1 } { print }
+
+define digest_damage
+	@mkdir -p $(4) && rm -f $(4)/$(5)_moved.txt
+	@awk -v moved=$(4)/$(5)_moved.txt '$(digest_move_$(5))' $(3) > $(4)/$(5)_moved.def
+	@test -s $(4)/$(5)_moved.txt || { echo "FAIL $(1): no $(5) to move in $(3)"; exit 1; }
+	@object=$$(cat $(4)/$(5)_moved.txt); log=$(4)/$(5)_moved.log; \
+	if $(PYTHON) flow/layout_digest.py compare $(2) $(4)/$(5)_moved.def > $$log 2>&1; then \
+		echo "FAIL $(1): the copy with $$object moved passed, see $$log"; exit 1; \
+	fi; \
+	sed 's/^/  /' $$log; \
+	verdict=$$(grep '^FAIL layout digest: 1 of [0-9]* objects ' $$log); \
+	if [ -z "$$verdict" ] || [ "$${verdict##*, first }" != "$$object" ]; then \
+		echo "FAIL $(1): the copy with $$object moved failed without naming it alone, see $$log"; exit 1; \
+	fi
+endef
+
 # Equivalence with the RTL
 # The proof compares the scan-stitched placed netlist, the last of the flow that CI builds, and the
 # synthesized one alone. Both are read with the slow libraries of synthesis.
@@ -276,9 +303,10 @@ bumps: $(FLOW)/1_floorplan.odb
 # Sign-off
 # Three revisions, the 1.25 GHz grade, the 4K derivative and its square-division revision, one run at a time:
 # the base is built through GDS and judged, then the split-quadrant ECO and the chroma-bypass change run on the
-# rebuilt base with the base run's parasitics, and each revision is judged; then the grade and the derivative
-# are laid out and judged, and the square-division change runs on the derivative, once the rebuilt derivative
-# is seen to match the release 1.4 digest, with the derivative run's parasitics.
+# rebuilt base, once it is seen to match the release 1.5 digest, with the base run's parasitics, and each
+# revision is judged; then the grade and the derivative are laid out and judged, and the square-division
+# change runs on the derivative, once the rebuilt derivative is seen to match the release 1.4 digest, with the
+# derivative run's parasitics. The square-division revision must then match its release 1.5 digest.
 # The command and the own checks all run, even after a failure, and the run fails if any of them failed.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
@@ -294,7 +322,7 @@ endef
 signoff: gds
 	@mkdir -p $(CHECKS_SIGNOFF) && rm -f $(SIGNOFF_FAILED)
 	$(call signoff_run,$(TOP),signoff.log,base)
-	$(MAKE) --no-print-directory -k check-vt check-clocks check-route scan-sim xcheck \
+	$(MAKE) --no-print-directory -k check-vt check-clocks check-route scan-sim xcheck test-base-start-check \
 		|| echo "base own checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory eco eco-picture || echo "ECO" >> $(SIGNOFF_FAILED)
 	$(call signoff_run,$(TOP)_eco,signoff_eco.log,split-quadrant)
@@ -310,10 +338,11 @@ signoff: gds
 	$(call signoff_run,$(TOP)_4k,signoff_4k.log,4K derivative)
 	$(MAKE) --no-print-directory -k 4k-check-vt 4k-check-clocks 4k-check-route 4k-scan-sim 4k-xcheck 4k-frame \
 		4k-test-pair-assertion || echo "4K derivative own checks" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory 4k-split-src 4k-split 4k-split-picture || echo "4K square-division change" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory 4k-split-src 4k-split 4k-split-picture 4k-split-revision-check \
+		|| echo "4K square-division change" >> $(SIGNOFF_FAILED)
 	$(call signoff_run,$(TOP)_4k_split,signoff_4k_split.log,4K square-division)
-	$(MAKE) --no-print-directory -k 4k-split-own-checks test-4k-split-start-check 4k-split-frame 4k-split-cones \
-		|| echo "4K square-division own checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k 4k-split-own-checks test-4k-split-start-check test-4k-split-revision-check \
+		4k-split-frame 4k-split-cones || echo "4K square-division own checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then \
 		echo "FAIL signoff: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; \
 	fi
