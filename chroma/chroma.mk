@@ -45,6 +45,37 @@ chroma-synth: $(CHROMA)/synth.v
 chroma-bench: chroma-src
 	signoff run signoff/$(TOP)_chroma.toml --only design,bench --out build/so_chroma_bench
 
+# Dice of a test in a list
+# A test later in a list must draw exactly what it draws alone, so chroma_frames after workload must print
+# the beat counts that it prints alone (frame numbers aside). CHROMA_SEED_SRC may name another copy of the
+# patched sources, laid out like build/chroma/src.
+CHROMA_SEED_SRC ?= $(CHROMA_SRC)
+CHROMA_SEED_LIST = workload,chroma_frames
+
+.PHONY: test-chroma-seed
+test-chroma-seed: chroma-src
+	@mkdir -p $(CHROMA_CHECKS)
+	@list=$(CHROMA_CHECKS)/seed_list.log; alone=$(CHROMA_CHECKS)/seed_alone.log; \
+	$(call check_sim,millpond_tb,-f $(CHROMA_SEED_SRC)/tb/files.f,,+test=$(CHROMA_SEED_LIST) +seed=3) > $$list 2>&1; \
+	list_status=$$?; \
+	$(call check_sim,millpond_tb,-f $(CHROMA_SEED_SRC)/tb/files.f,,+test=chroma_frames +seed=3) > $$alone 2>&1; \
+	alone_status=$$?; \
+	sed -n 's/^frame [0-9]*, //p' $$list > $$list.figures; \
+	sed -n 's/^frame [0-9]*, //p' $$alone > $$alone.figures; \
+	counts() { sed -n 's/.* \([0-9][0-9]*\) beats change with CHROMA_BYPASS inverted$$/\1/p' $$1 | paste -sd' '; }; \
+	if [ $$list_status -ne 0 ] || [ $$alone_status -ne 0 ] || ! grep -q '^BENCH PASS' $$list \
+		|| ! grep -q '^BENCH PASS' $$alone; then \
+		echo "FAIL test-chroma-seed: status $$list_status in the list and $$alone_status alone, see $$list and $$alone"; \
+		exit 1; \
+	elif [ $$(wc -l < $$alone.figures) -ne 12 ]; then \
+		echo "FAIL test-chroma-seed: $$(wc -l < $$alone.figures) beat counts alone, not 12, see $$alone"; exit 1; \
+	elif cmp -s $$list.figures $$alone.figures; then \
+		echo "PASS test-chroma-seed: chroma_frames draws after workload as it does alone (beat counts $$(counts $$alone.figures))"; \
+	else \
+		echo "FAIL test-chroma-seed: chroma_frames gives beat counts $$(counts $$list.figures) after workload but $$(counts $$alone.figures) alone, see $$list"; \
+		exit 1; \
+	fi
+
 # Spares that the change takes
 # chroma/spares.txt names a spare for each role of the change. It is generated from the routed base (the
 # nearest free spare of each type to the logic that it joins) and committed, with the constraints and the
