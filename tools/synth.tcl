@@ -1,6 +1,7 @@
 # Synthesis of the flat block at the slow corner
-# Words: top, output netlist, report folder, constraints file, file list, Vt list.
-lassign $argv top netlist reports sdc file_list vts
+# Words: top, output netlist, report folder, constraints file, file list, Vt list, and the choices file of an
+# earlier run whose operators this one builds alike, if any.
+lassign $argv top netlist reports sdc file_list vts like
 
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set_thread_count 4
@@ -37,12 +38,17 @@ foreach line [split [read [open $file_list]] \n] {
 read_rtl -top $top {*}$sources
 
 read_sdc -read_dir /opt/signoff $sdc
-synthesize -effort high -stages [file rootname $netlist]_stages
+# Operators built as in an earlier run
+# The base's products came out otherwise after an unrelated RTL change. A respin trial names the choices
+# that release 1.2's synthesis made, and every run reports its own for the same use.
+set like_options [expr {$like eq "" ? {} : [list -like $like]}]
+synthesize -effort high -stages [file rootname $netlist]_stages {*}$like_options
 
 file mkdir $reports
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt
 report_estimate -path_count 4 > $reports/synth_estimate.txt
 report_checks -path_count 20 > $reports/synth_paths.txt
+report_choices > $reports/synth_choices.txt
 write_register_record $reports/synth_registers.tsv
 write_netlist -flat -paths $netlist
