@@ -41,18 +41,21 @@ $(FLOW)/files.f: FORCE
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 # Synthesis
+# SYNTH_LIKE names the choices of an earlier run whose operators this one builds alike; none by default.
+SYNTH_LIKE ?=
+
 $(FLOW)/stamps/synth: FORCE | $(FILE_LIST)
-	$(call stamp,$(FILE_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC),$(SYNTH) $(SYNTH_VTS))
+	$(call stamp,$(FILE_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC) $(SYNTH_LIKE),$(SYNTH) $(SYNTH_VTS))
 
 $(FLOW)/synth.v: $(FLOW)/stamps/synth
-	$(SYNTH) $(TOP) $@ $(FLOW)/reports $(SDC) $(FILE_LIST) "$(SYNTH_VTS)" > $(FLOW)/synth.log 2>&1 \
+	$(SYNTH) $(TOP) $@ $(FLOW)/reports $(SDC) $(FILE_LIST) "$(SYNTH_VTS)" $(SYNTH_LIKE) > $(FLOW)/synth.log 2>&1 \
 		|| { tail -20 $(FLOW)/synth.log; exit 1; }
 
 synth: $(FLOW)/synth.v
 
 # Layout stages
 # Each stage reads the database of the one before and writes its own, with a DEF beside it.
-LAYOUT_ENV = BUILD=$(FLOW) NETLIST=$(FLOW)/synth.v SDC=$(LAYOUT_SDC) PIN_TABLE=$(PIN_TABLE) LEVEL=$(TOP)
+LAYOUT_ENV = BUILD=$(FLOW) NETLIST=$(FLOW)/synth.v SDC=$(LAYOUT_SDC) PIN_TABLE=$(PIN_TABLE) LEVEL=$(TOP) RESPIN=$(RESPIN)
 
 # Every layout takes its pins from the table of the pins that the base's pin placer gave it up to release
 # 1.2, so that the pins stay put when the netlist changes (the placer follows the netlist).
@@ -160,4 +163,6 @@ include 4k/flow.mk
 include 4k_split/layout.mk
 include 4k_split/start.mk
 include 4k_split/split.mk
+include flow/respin.mk
+include tools/choices.mk
 include base/start.mk

@@ -60,10 +60,31 @@ foreach inst [$block getInsts] {
 }
 # The builder's skew bound is 60% of the own check's (5% of the pix_clk period): measured at SS on the routed
 # layout the tree comes out about a third over the bound, 40.9 ps from a bound of 30 ps on the gated base.
-set max_skew [expr {0.6 * 0.05 * [get_property [get_clocks pix_clk] period]}]
+# A respin attempt may only tighten it.
+set max_skew [expr {[level_setting tree_skew_share 0.6] * 0.05 * [get_property [get_clocks pix_clk] period]}]
+
+# Register clock gates
+# A gate of the smallest drive needs two buffer levels behind it, and the builder then lays every free
+# register that much deeper to balance. Where an attempt names a stronger gate, each pix_clk register gate
+# takes it and drives one level of leaves where it can.
+set register_gate [level_setting register_gate {}]
+if {$register_gate ne ""} {
+    set upsized 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set gate_clock [[$inst findITerm CLK] getNet]
+        if {$gate_clock eq "NULL" || [$gate_clock getName] ne "pix_clk"} continue
+        if {![$inst swapMaster [[ord::get_db] findMaster $register_gate]]} {
+            error "[$inst getName] could not take $register_gate"
+        }
+        incr upsized
+    }
+    puts "register clock gates given $register_gate: $upsized"
+}
+
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
-    -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -max_skew $max_skew
+    -buf_list [level_setting tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}] \
+    -max_skew $max_skew {*}[level_setting tree_options {}]
 foreach inst $spare_flops { $inst setDoNotTouch 1 }
 estimate_parasitics -placement
 
@@ -127,7 +148,7 @@ foreach size [dict get $level_settings sram_groups] {
     set group [lrange $row $index [expr {$index + $size - 1}]]
     set middle 0.0
     foreach entry $group { set middle [expr {$middle + [lindex $entry 1] / double($units) / $size}] }
-    set branch [clock_buffer sram_clock_branch_$index BUFx16f_ASAP7_75t_L $trunk $middle $foot]
+    set branch [clock_buffer sram_clock_branch_$index [level_setting sram_group_buffer BUFx16f_ASAP7_75t_L] $trunk $middle $foot]
     foreach entry $group {
         set sram [lindex $entry 0]
         lassign [[$sram findITerm clk] getAvgXY] ok pin_x pin_y
@@ -143,6 +164,21 @@ foreach size [dict get $level_settings sram_groups] {
     incr index $size
 }
 
+# Wide SRAM branch
+# The branch's long wires keep their delay at FF while the registers' tree speeds up, and the lead there
+# is what their inputs' hold needs. Where the level asks for it, the trunk and group nets take a rule of
+# wider wires on the clock layers.
+set branch_rule [level_setting sram_branch_rule {}]
+if {[llength $branch_rule]} {
+    create_ndr -name SRAM_BRANCH {*}$branch_rule
+    set trimmed [level_setting sram_trimmed_group {}]
+    foreach net [$block getNets] {
+        if {![string match sram_clock_*_clock [$net getName]]} continue
+        if {$trimmed ne "" && [$net getName] eq "sram_clock_branch_${trimmed}_clock"} continue
+        assign_ndr -ndr SRAM_BRANCH -net [$net getName]
+    }
+}
+
 estimate_parasitics -placement
 
 set trunk_input [[driver_of $trunk] findITerm A]
@@ -151,7 +187,7 @@ foreach sram $srams {
     set sram_mean [expr {$sram_mean + [get_property [get_pins [$sram getName]/clk] arrival_max_rise] / [llength $srams]}]
 }
 set branch_delay [expr {$sram_mean - [output_arrival $root_buffer]}]
-set target [expr {[mean_register_arrival pix_clk] - 40.0 - $branch_delay}]
+set target [expr {[mean_register_arrival pix_clk] - [level_setting sram_lead_aim 40.0] - $branch_delay}]
 set best $root_net
 set best_error 1e9
 dict for {net arrival} $candidates {
@@ -200,14 +236,17 @@ puts "gated clocks given a buffer: $gated"
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+if {[level_setting keep_synthesis_vt 0]} { set_opt_config -keep_sizing_vt 0 }
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin [lindex [level_setting setup_margins {5 0}] 0]
+# The repair sizes down the loads of late nets, and a long net can then miss its slew limit.
+if {[level_setting repair_design_after_setup 0]} { repair_design }
 
 # Hold at the fast corner
 # Scan links and SRAM inputs take most of the hold cells. The delay cells are let in here.
 unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin [lindex [level_setting hold_margins {10 5}] 0]
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 puts "hold cells: $hold_cells"
 

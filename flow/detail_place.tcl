@@ -20,6 +20,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 # them free. Repair then builds scan_en's tree for its fanout.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
+# Threshold voltages
+# Repair on the placement took SLVT full adders of the base's products to LVT, where synthesis had put them
+# on the critical cones. A respin attempt keeps each cell's Vt up to the clock tree.
+if {[level_setting keep_synthesis_vt 0]} { set_opt_config -keep_sizing_vt 1 }
+
 estimate_parasitics -placement
 repair_design
 

@@ -31,7 +31,11 @@ puts "channel blockages: $blockages"
 set envelope [get_cells ${unit_prefix}u_envelope.*]
 set_placement_padding -instances $envelope -left 1 -right 1
 
-global_placement -density 0.58 -timing_driven -routability_driven
+# Synthesis's sizes and threshold voltages
+# The timing-driven passes resize cells for the estimate they time on, and took most SLVT full adders of the
+# base's products to LVT. A respin attempt can leave the netlist as synthesis made it here, so that repair
+# after placement sizes on the placed wires.
+global_placement -density 0.58 -timing_driven -routability_driven {*}[level_setting placement_options {}]
 
 write_db $build/4_global.odb
 write_def $build/4_global.def

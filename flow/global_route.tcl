@@ -4,6 +4,7 @@ set reports $build/reports
 read_db $build/7_cts.odb
 set fast_corner 1
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] levels.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -15,9 +16,11 @@ estimate_parasitics -global_routing
 # Cells that repair adds or moves are routed again at the end of the session, and their wires priced anew.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin [lindex [level_setting setup_margins {5 0}] 1]
+# The repair sizes down the loads of late nets, and a long net can then miss its slew limit.
+if {[level_setting repair_design_after_setup 0]} { repair_design }
 unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin [lindex [level_setting hold_margins {10 5}] 1]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

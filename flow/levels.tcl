@@ -37,6 +37,59 @@ if {[info exists ::env(LEVEL)] && $::env(LEVEL) ne ""} {
 if {![dict exists $level_table $level]} { error "no floorplan settings for level '$level'" }
 set level_settings [dict get $level_table $level]
 
+# Respin attempts
+# The base's attempts to win back the margin given up in release 1.3 (Layout flow note, "Base respin"), each
+# a set of settings on top of the base level's. A trial build names one in RESPIN (make respin-route); no
+# default build takes one, so the released layouts keep release 1.5's settings.
+set respin_attempts {
+    a1 {
+        placement_options {-keep_resize_below_overflow 0}
+        keep_synthesis_vt 1
+        register_gate ICGx8DC_ASAP7_75t_L
+        tree_options {-sink_clustering_size 48}
+        tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+        setup_margins {15 10}
+        repair_design_after_setup 1
+    }
+    a2 {
+        placement_options {-keep_resize_below_overflow 0}
+        keep_synthesis_vt 1
+        setup_margins {15 10}
+        repair_design_after_setup 1
+    }
+    a3 {
+        placement_options {-keep_resize_below_overflow 0}
+        keep_synthesis_vt 1
+        setup_margins {15 10}
+        repair_design_after_setup 1
+        sram_group_buffer BUFx24_ASAP7_75t_L
+    }
+    a4 {
+        placement_options {-keep_resize_below_overflow 0}
+        keep_synthesis_vt 1
+        setup_margins {15 10}
+        repair_design_after_setup 1
+        tree_skew_share 0.48
+        sram_branch_rule {-width {M1:M3 *1 M4:M7 *2 M8:Pad *1} -spacing {M1:M3 *1 M4:M7 *2 M8:Pad *1}}
+        sram_trimmed_group 8
+        sram_lead_aim 60.0
+        hold_margins {5 5}
+    }
+}
+if {[info exists ::env(RESPIN)] && $::env(RESPIN) ne ""} {
+    if {$level ne "millpond_shr" || ![dict exists $respin_attempts $::env(RESPIN)]} {
+        error "no respin attempt '$::env(RESPIN)' for level '$level'"
+    }
+    set level_settings [dict merge $level_settings [dict get $respin_attempts $::env(RESPIN)]]
+}
+
+# Settings that only some levels or attempts give, with the value that the others take
+set ::level_settings $level_settings
+proc level_setting {name default} {
+    if {[dict exists $::level_settings $name]} { return [dict get $::level_settings $name] }
+    return $default
+}
+
 # Units
 # The derivative's top level holds the base's as u_core, so its unit names carry that prefix.
 set unit_prefix [expr {[dict get $level_settings core_instance] eq "" ? "" : "[dict get $level_settings core_instance]."}]
