@@ -255,7 +255,7 @@ and accesses outside its derivative section are the base's.
 ---------------------------
 
 The plan for the derivative's square-division revision was reviewed against the project at release 1.4
-(S rows). The plan as written in the specification, the interface document and the Layout flow note was
+(V rows). The plan as written in the specification, the interface document and the Layout flow note was
 then read, apart from the work that wrote it and before the change script existed, against the patched RTL,
 the routed derivative's netlist, the spare query and the spare table, with a trial wiring of every role on
 the routed database (T rows).
@@ -263,7 +263,7 @@ the routed database (T rows).
 ====  ========  ====================================================  ==========================================  ===================================
 id    severity  failing case                                          fix                                         covered by
 ====  ========  ====================================================  ==========================================  ===================================
-S1    high      The revision's frozen start would be the DEF that     A digest of the release 1.4 derivative      The digest comparison ahead of the
+V1    high      The revision's frozen start would be the DEF that     A digest of the release 1.4 derivative      The digest comparison ahead of the
                 make signoff rebuilds, as the chroma-bypass           (instances with master, place and           change in make signoff (make
                 configuration does. A pin table made an input of the  orientation, fill and clock tree included,  4k-split-start-check), shown
                 derivative's floorplan makes the pins by hand         pins, outline) is committed, and the        failing on a copy with one filler
@@ -274,7 +274,7 @@ S1    high      The revision's frozen start would be the DEF that     A digest o
                 signed-off metal no longer fits the made base         still matches the digest.
                 layers. Any later edit of a flow script shared
                 through the table of levels does the same.
-S2    medium    The compares read stage bits from QN. Beat 960 needs  Counts corrected from the netlist: the      The change's before and after
+V2    medium    The compares read stage bits from QN. Beat 960 needs  Counts corrected from the netlist: the      The change's before and after
                 bits 6 to 9 in one polarity and eight in the other,   line seam taps the decode's AND4 of bits 6  report of both D cones at the slow
                 line 1080 bits 3, 4, 5 and 10 and nine others. With   to 9. A query lists free spares by island   corner, and sign-off setup, slew
                 the shadow and the OR into the old D the cones have   with distances to restart, first_line, the  and capacitance on the revision
@@ -286,7 +286,7 @@ S2    medium    The compares read stage bits from QN. Beat 960 needs  Counts cor
                 restart D cone went from +376.2 to +214.8 ps with
                 its new cells beside the flop, so the budget for
                 hops is about 215 ps, not the period.
-S3    medium    One RTL patch serves both levels only for the RTL.    The revision has its own folder and make    Unchanged results of the base
+V3    medium    One RTL patch serves both levels only for the RTL.    The revision has its own folder and make    Unchanged results of the base
                 The base's model patch holds the seams as package     fragment, naming the base's RTL patch and   revision's model, bench and corner
                 constants (3840, 2160), so the derivative's model     carrying its own model and bench patches    test (and its test), and of the
                 would expect no column seam and a line seam at 2160.  written against the derivative's copy. The  derivative's bench; the revision's
@@ -354,3 +354,49 @@ gate counts (13 and 11) and the islands against the table, both spare flops on u
 shadow's clear and load copied from ``control_shadow``, and the quoted slacks on the sign-off parasitics. In
 its trial wiring on placement estimates the shadow's path to ``restart`` had +428.0 ps and the column seam's
 worst path +376.5 ps.
+
+Base respin (release 1.6)
+-------------------------
+
+The plan to lay the base, its grade and both base revisions out again was reviewed against the project at
+release 1.5, from the worst-path, power, grade, SRAM clock and square-division records, the Layout flow note,
+the table of levels, the make fragments of the grade and the square-division revision and the shared
+spare-change step. Nothing was built or timed for the review.
+
+====  ========  ====================================================  ==========================================  ===================================
+id    severity  failing case                                          fix                                         covered by
+====  ========  ====================================================  ==========================================  ===================================
+B1    high      The causes were measured on the worst pair alone.     Before the first attempt every endpoint     The cone table in the base respin's
+                Its adders back at SLVT gave the pair +30.0 ps and    within 12 ps of the worst is timed on       run record (make respin-cone-timing
+                the block +15.5 ps, since the curves'                 release 1.2's and release 1.5's layouts,    and respin-cone-table); sign-off
+                weighted_high_21, the upsampler's weight from         each cone gets its cause and expected       setup of each attempt (+34.8 to
+                spatial and the position unit's luma_weight_high_11   gain, and the density is a cause, limited   +36.1 ps)
+                sat within 5 ps of the worst with no recorded cause,  by the envelope unit's 65% bin bound.
+                and the density change made with the tree bound was
+                named nowhere.
+B2    high      The only recorded way to an earlier tree is a looser  Insertion is won back by topology at        The own clock check at the clock
+                builder bound, and the 30 ps bound of the first       today's builder bound or a tighter one,     tree stage and on the routed layout
+                gated build gave the grade 40.9 ps of skew against    skew is judged at the clock tree stage      of each attempt (run record); the
+                its 40 ps. The grade is built with the base's level,  against about 75% of each level's bound,    attempts kept the bound or
+                so the table of levels can't keep a change from it,   and the grade's own clock check is part of  tightened it (a4)
+                and its acceptance listed no clock check.             acceptance.
+B3    medium    Moving the registers' mean 31 ps earlier at SS with   Lead targets per group and corner (SS at    The own clock check's leads at SS
+                the SRAM branch unchanged moves it about 19 ps        most 72 ps, FF at least 7.2 ps, aim 14.6    and FF and the split hold count
+                earlier at FF, taking the line store's lead there     ps), the trunk chosen again after the       (make respin-hold-cells) of each
+                below zero and every SRAM input further into hold,    register tree changes, the middle group     attempt in the run record
+                while the middle group keeps its 77.9 ps at SS.       trimmed, and the hold cells on SRAM inputs
+                                                                      and scan links counted apart.
+B4    medium    The digest held only the derivative, and nothing      A digest of the square-division revision's  make 4k-split-revision-check in
+                compared the square-division revision's routed        release 1.5 routed layout is committed and  make signoff, shown failing on a
+                layout, whose change reads shared scripts. Teaching   compared in make signoff, and a shared      copy with a filler moved by one
+                the shared read-back step a new netlist form could    step that learns a new form must keep it.   site and on one with a via moved by
+                move the revision's metal while its frozen table,                                                 one track (make
+                which compares it with the derivative, still passes.                                              test-4k-split-revision-check)
+B5    medium    The acceptance rule took a respin with +13.0 ps and   Acceptance is joint: the base at least +20  The attempts table of the run
+                every other row unchanged, gave no verdict on a       ps, every row met (a range at each end and  record against the targets (no
+                range better at one end and worse at the other, and   at each corner), the grade no worse and     attempt met every row, so release
+                none where the base improves while the grade gets     its clock check passing, and both           1.5's layouts stay) and make
+                worse.                                                revisions signed off within their ECO       signoff with the release bars on
+                                                                      limits; otherwise release 1.5's layouts     release 1.6
+                                                                      stay for all four.
+====  ========  ====================================================  ==========================================  ===================================

@@ -738,6 +738,41 @@ site in a copy of the DEF, and passes only if the check fails naming that filler
    FAIL layout digest: 1 of 634268 objects of build/4k/checks/split_start/filler_moved.def differ from
        4k_split/derivative.digest.gz, first inst FILLER_0_10
 
+Base respin
+-----------
+
+The base gave up half its setup margin in release 1.3, and before its layers are made we tried to win it
+back on the base's level alone, so that the derivative and its square-division revision stay as released.
+Synthesis builds the base's operators as release 1.2's run did (``SYNTH_LIKE``, from the choices that run
+reported), the placement leaves synthesis's sizes and threshold voltages alone and the repair after it keeps
+each cell's Vt, and the repairs aim at 15 and 10 ps of setup margin at the clock tree and global route. These
+gave every attempt +34.8 to +50.7 ps of setup at sign-off. The clock rows did not close together. The SRAM
+branch arrives at 161 to 200 ps at SS whatever the register tree does, so an FF lead of 7.2 ps needs the
+registers' mean at about 235 ps or later, while a lead of at most 72 ps at SS on the middle group and a mean
+of at most 240 ps need it earlier. Stronger register clock gates took the mean to 217 ps but broke the
+skew, because the tree builder balances their branches by a delay model that the timer reads up to 25 ps
+later, and a tighter builder bound brought the skew under 35 ps but the mean to 257 ps. Scan links alone
+took more hold cells than the 1,200 aimed at for all of them. The attempts are settings ``a1`` to ``a4`` in
+the table of levels, built only by ``make respin-route RESPIN=NAME`` (and ``respin-grade-route``) in
+``build/respin``, and the base respin record under ``runs/`` gives the cone table that they answer and
+their figures. Since no attempt met every target, the released base, grade and revisions keep release 1.5's
+settings, and the figures of the sections above stand for them (base run 16, grade run 11).
+
+Both base revisions are made from the routed base, so their start must be the base whose layers are made.
+``base/layout.digest.gz`` holds the release 1.5 routed base in the same form as the derivative's digest
+(909,303 objects), and ``make base-start-check`` compares the rebuilt base with it before the split-quadrant
+ECO and the chroma-bypass change run, so that either stops on any moved filler, cell, pin or wire and names
+the first object that differs. ``make test-base-start-check`` shows it failing on a copy with one filler
+moved by a site. ``make base-digest`` writes the file again (``BASE_DEF`` and ``BASE_SOURCE`` name the
+layout and its description).
+
+The square-division change reads steps that the other layouts share, so an edit made for them could move
+the revision's metal while its own checks still pass. ``4k_split/revision.digest.gz`` holds the release 1.5
+routed square-division revision (634,300 objects), and ``make 4k-split-revision-check`` compares the
+rebuilt revision with it after the change. In ``make signoff`` a difference, even one via, fails the
+revision. ``make test-4k-split-revision-check`` shows a filler moved by one site and a via moved by one
+track each caught and named.
+
 Running it
 ----------
 

@@ -194,6 +194,33 @@ These figures rest on views that are not characterised, and must be read as esti
   SRAMs', from the same typical view and the configured 2.5 mW a macro,
 - the SRAMs in the GDS, which are empty abstracts as in every stock ASAP7 block.
 
+Release 1.6
+-----------
+
+Release 1.6 keeps release 1.5's layouts for the base, the grade and all four revisions, since the base
+respin met its setup target but not all of its others together (base respin record). Nothing at the
+boundary moves, and a chip built on release 1.5's views takes release 1.6's without change. The table gives
+the boundary that the respin would have moved, for release 1.5 and release 1.6 alike. The port registers
+are those that take a data input or drive a data output (clocks, resets and scan ports left out), with
+their mean late clock arrival on the layout's own extraction without derates (``make port-clocks``, and
+``make grade-port-clocks``).
+The timing model's latency is its minimum and maximum clock tree path at the smallest input slew.
+
+==================================================  ==========================================  ==========================================
+boundary figure (ps)                                base and both revisions                     1.25 GHz grade
+==================================================  ==========================================  ==========================================
+pins (layer and box)                                unchanged, 205                              unchanged, 205
+pix_clk at the port registers, SS / TT / FF         273.7 / 205.0 / 165.7                       245.1 / 185.1 / 151.9
+cfg_clk at the port registers, SS / TT / FF         189.8 / 138.5 / 109.8                       189.3 / 138.0 / 109.3
+pix_clk latency of the timing model, SS / TT / FF   165.7-264.8 / 129.3-198.8 / 109.4-163.9     172.0-237.0 / 135.9-178.3 / 116.0-147.8
+cfg_clk latency of the timing model, SS / TT / FF   151.5-179.3 / 113.4-133.4 / 91.6-107.4      150.4-180.9 / 111.7-134.5 / 89.0-108.5
+views changed                                       RTL copy (``coarse_store.sv``)              RTL copy (``coarse_store.sv``)
+==================================================  ==========================================  ==========================================
+
+The pins of all six layouts equal release 1.5's, since their DEFs are byte for byte the same. Of the views,
+the RTL copy changes in ``coarse_store.sv`` alone, by the derivative's pair assertion, which synthesis leaves
+out.
+
 1.25 GHz speed grade
 --------------------
 

@@ -131,6 +131,8 @@ module              where                                fires when
                                                          requests of the pair's banks)
 ``coarsest_store``  its SRAM, where a read that meets    a read meets a write
                     a write is dropped
+``coarse_store``    each pair of the derivative, where   both banks of the pair are read
+                    the pair's requests are joined       in one clock
 ==================  ===================================  =================================
 
 A store message names the store, the SRAM and the line at the upsampler, for
@@ -166,6 +168,33 @@ base        5          ``NX / 2 + 6``   20        38, the first on line 1, beat 
 derivative  13         ``NX / 2 + 14``  6         29, the first on line 1, beat 0
 ==========  =========  ===============  ========  ===============================
 
+In the derivative the coarse store keeps both banks of each pair in one SRAM. If both banks of a pair were
+read in the same clock, the two requests would merge into one read of the odd word, and the even bank would
+take that word as its own without any sign. ``make 4k-test-pair-assertion`` runs the workload on a scratch
+copy of the derivative in which the pyramid decodes the odd L1 read of pair 2 from beat bit 4 instead of bit
+3, which moves it onto the even read's beat. The run must fail with ``coarse_store: reads of both banks of
+pair 2 meet in one clock``, first on line 8. Without the assertion the same move shows only as 512 failed
+bench checks, the first on line 10. The base's and the derivative's synthesized netlists are byte for byte
+those built before the assertion was added, and both benches pass.
+
+Lists of tests
+--------------
+
+The split-quadrant and chroma-bypass benches run several tests in one simulation (``+test=a,b,c``), and
+every test of a list must draw the same settings and gaps as it does alone. Each test seeds its dice from
+the run's seed and its own name, with the salt assigned at the start of each test rather than in its
+declaration, because an initializer in a static block runs only once and handed each test the salt of the
+one before it. The workload and cfg_reset tests also count frames from their own start, since the frame
+count carries across a list. ``make test-eco-seed`` runs ``split_columns`` after ``workload`` and alone with
+seed 3 and passes only when the seam counts agree (303 299 2079 15373 0 303 299; the old patch gave 300 296
+2077 15368 0 300 296 after ``workload``). ``make test-chroma-seed`` does the same for ``chroma_frames`` (beat
+counts 93 93 93 0 95 0 94 64 2028 2023 2034 2021 alone and in the list). Both fail on a copy with the old
+declaration. In the chroma-bypass bench's list of seven tests, all 40 beat counts now equal those of the same
+tests run alone, where 6 differed. Some state still carries across a list without changing any draw: the
+block's registers, the clock phase and the first test's choice of power-up. ``+test=edges,commit`` fails on
+its 12 working-register checks, with the old and the new patch alike, because ``edges`` leaves a commit
+pending; no bench list holds that pair.
+
 Other checks
 ------------
 
@@ -178,8 +207,8 @@ check-clocks``) and the floorplan and scan targets (``make check-floorplan``).
 ``make test-own-checks`` shows each of them failing on a damaged input, and
 ``make test-store-assertion`` does the same for the store assertions.
 
-The 4K derivative and its square-division revision add two such tests, both
-described in the Layout flow note:
+The 4K derivative, its square-division revision and the base revisions' start add these, described in
+the Layout flow note:
 
 ==================================  ==============================================================
 test                                damaged inputs that must fail
@@ -191,6 +220,13 @@ test                                damaged inputs that must fail
                                     of the base's cases, while the placed layout passes (11 checks)
 ``make test-4k-split-start-check``  a copy of the derivative's routed DEF with one filler moved by
                                     a site, which the revision's start check must name
+``make test-4k-split-revision-``    copies of the revision's routed DEF with one filler moved by a
+``check``                           site and with one via moved by a track, each of which the
+                                    revision's digest check must name
+``make test-base-start-check``      a copy of the base's routed DEF with one filler moved by a site,
+                                    which the base revisions' start check must name
+``make 4k-test-pair-assertion``     the derivative's sources with one L1 read moved onto its pair's
+                                    other read
 ==================================  ==============================================================
 
 SRAM clock gates

@@ -326,10 +326,10 @@ signoff: gds
 		|| echo "base own checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory eco eco-picture || echo "ECO" >> $(SIGNOFF_FAILED)
 	$(call signoff_run,$(TOP)_eco,signoff_eco.log,split-quadrant)
-	$(MAKE) --no-print-directory -k eco-own-checks || echo "split-quadrant own checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k eco-own-checks test-eco-seed || echo "split-quadrant own checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory chroma chroma-picture || echo "chroma-bypass change" >> $(SIGNOFF_FAILED)
 	$(call signoff_run,$(TOP)_chroma,signoff_chroma.log,chroma-bypass)
-	$(MAKE) --no-print-directory -k chroma-own-checks || echo "chroma-bypass own checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k chroma-own-checks test-chroma-seed || echo "chroma-bypass own checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory grade-gds || echo "1.25 GHz grade layout" >> $(SIGNOFF_FAILED)
 	$(call signoff_run,$(TOP)_1250,signoff_1250.log,1.25 GHz grade)
 	$(MAKE) --no-print-directory -k grade-check-vt grade-check-clocks grade-check-route grade-scan-sim grade-xcheck \

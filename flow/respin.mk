@@ -50,3 +50,11 @@ respin-cone-table:
 respin-hold-cells:
 	$(call need_file,respin-hold-cells,$(CONE_DEF))
 	$(PYTHON) flow/hold_cells.py $(CONE_DEF)
+
+# Clock arrival at the port registers of the routed layout, at each corner (integration notes)
+.PHONY: port-clocks
+port-clocks: $(FINAL_DB)
+	@for corner in SS TT FF; do \
+		DB=$(FINAL_DB) CORNER=$$corner SDC=$(SDC) $(HANDOFF_PNR) flow/port_clocks.tcl 2>&1 | grep 'port registers' \
+			|| { echo "FAIL port-clocks: no arrivals at $$corner"; exit 1; }; \
+	done

@@ -69,17 +69,27 @@ release 1.5, chroma run 7       7952e54 sign-off    +12.9     0        +8.9     
 release 1.5, grade run 11       7952e54 sign-off    +13.8     0        +8.3        0         0     9,185      54.1%
 release 1.5, 4K run 3           7952e54 sign-off    +25.9     0        +6.7        0         0     8,547      53.9%
 release 1.5, 4K split run 3     7952e54 sign-off    +26.0     0        +6.7        0         0     8,547      53.9%
+respin a1                       7a84c87 global rte  +23.3     0        +6.9        n/a       n/a   n/a        n/a
+respin a1, slack run            7a84c87 sign-off    +34.8     0        +5.3        n/a       0     n/a        n/a
+respin a2                       7a84c87 global rte  +25.8     0        +9.2        n/a       n/a   n/a        n/a
+respin a2, slack run            7a84c87 sign-off    +36.1     0        +0.6        n/a       0     n/a        n/a
+respin a3, stopped              7a84c87 clock tree  n/a       n/a      n/a         n/a       n/a   n/a        n/a
+respin a4                       7a84c87 global rte  +40.4     0        +9.2        n/a       n/a   n/a        n/a
+respin a4, slack run            7a84c87 sign-off    +50.7     0        +9.1        n/a       0     n/a        n/a
 =============================== ======= =========== ========= ======== =========== ========= ===== ========== ===========
 
 The commit is the one that holds the run's inputs. The SRAM clock and first route runs were made on the
 working tree that became ``3b501f7``, and the first placement on the one recorded in ``222698e``. Each run
 has its record: Outline for 54% routed (both core rows), SRAM clock branch, First routed passes, Power grid
 and bumps for static IR drop, Whole sign-off runs (the sign-off rows), Split-quadrant ECO, 1.25 GHz
-speed grade, Spare cells, Chroma-bypass change, 4K derivative and 4K square-division change. The grade's rows time it at 800 ps; its round 1 placed the pins anew and was replaced by round
+speed grade, Spare cells, Chroma-bypass change, 4K derivative, 4K square-division change and Base respin. The grade's rows time it at 800 ps; its round 1 placed the pins anew and was replaced by round
 2, which keeps the base's. The ECO row is the layout's own timing on its own extraction, as in the route
 rows.
 
 The first route's DRC count is the one before and after the fixed pins were resized.
+
+The respin rows are trial builds of the base (``make respin-route RESPIN=a4``), not released layouts. Their
+slack runs are the sign-off command's slack and electrical checks alone, and their DRC is the router's.
 
 The power grid run drops 1.26% on VDD and 1.48% on VSS, where the first whole sign-off run read 4.00% and
 9.30%.

@@ -76,8 +76,23 @@ Routing
 
 The script rerouted 78 nets (``build/4k_split/reports/split_nets.txt``): the 34 output nets of the used
 spares and the nets that they read or replace, with the tie nets of the ten islands. Sign-off's frozen
-check counts 79 rerouted nets and 0 cells added, removed, resized or moved; the extra net was not traced.
-The router's last iteration had 0 violations, and sign-off's routing and DRC checks pass.
+check counts 79 rerouted nets and 0 cells added, removed, resized or moved. The router's last iteration had
+0 violations, and sign-off's routing and DRC checks pass.
+
+The extra net is ``u_core.u_regport._1133_``, from ``_2260_/Y`` to ``_2262_/A1`` and ``_2264_/C``. Its
+pins did not change and the script did not remove its wire, and its wires and vias are the derivative's
+(1.188 um, 8 vias). Only the 18 x 18 nm minimum-area patch on M2 at ``_2264_/C`` (188.109, 3.627 um) now
+sits east of its via instead of west. The patch lies beside ``_2264_/B`` on ``net668``, which the change
+rerouted because the shadow's next-state gate (``spare_22_AO32x1``) now reads it. The router's first pass
+gave ``net668`` a new path near the two ``OA211`` gates, and its repair pass put the old path back and laid
+``_1133_`` again in the same region, with the patch on the other side. The frozen check compares every
+shape on every layer, patches included, so it counts the net, while the script lists only the nets whose
+pins it changed. A rerun of the change on the same inputs stopped after each pass showed ``_1133_``
+unchanged after the first pass and changed from the second on, and the whole rerun gave the same DEF. The
+spot is about 45 um from the nearest used spare. The router reports no markers for its first pass, so
+which spacing markers led it there was not seen. Release 1.5's chroma-bypass change reroutes 31 nets by the
+script and by sign-off alike; the three extra nets of its first run on release 1.2 can't be traced, since
+those layouts are not kept.
 
 D cones
 -------
@@ -148,6 +163,6 @@ case.
 Not checked
 -----------
 
-Why sign-off counts one more rerouted net than the script was not traced. The fast corner's hold figures
+The fast corner's hold figures
 of the change use the sign-off command's extraction, whose three corners share one set of wire
 parasitics.
