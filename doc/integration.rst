@@ -214,12 +214,15 @@ pix_clk at the port registers, SS / TT / FF         273.7 / 205.0 / 165.7       
 cfg_clk at the port registers, SS / TT / FF         189.8 / 138.5 / 109.8                       189.3 / 138.0 / 109.3
 pix_clk latency of the timing model, SS / TT / FF   165.7-264.8 / 129.3-198.8 / 109.4-163.9     172.0-237.0 / 135.9-178.3 / 116.0-147.8
 cfg_clk latency of the timing model, SS / TT / FF   151.5-179.3 / 113.4-133.4 / 91.6-107.4      150.4-180.9 / 111.7-134.5 / 89.0-108.5
-views changed                                       RTL copy (``coarse_store.sv``)              RTL copy (``coarse_store.sv``)
+views changed                                       RTL copy, GDS dates                         RTL copy, GDS dates
 ==================================================  ==========================================  ==========================================
 
-The pins of all six layouts equal release 1.5's, since their DEFs are byte for byte the same. Of the views,
-the RTL copy changes in ``coarse_store.sv`` alone, by the derivative's pair assertion, which synthesis leaves
-out.
+The pins of all six layouts equal release 1.5's, since their DEFs are byte for byte the same. ``make views``
+on commit ``a3071f2`` wrote the 34 view files of each of the six layouts, and against release 1.5's views
+(written on commit ``7952e54``) two differ in each: the RTL copy's ``coarse_store.sv``, by the derivative's
+pair assertion, which synthesis leaves out, and the GDS, whose library and cell records carry the date they
+were written and equal release 1.5's in every other record. LEF, Liberty, SPEF, netlist and SDC views are
+byte for byte the same.
 
 1.25 GHz speed grade
 --------------------

@@ -139,9 +139,12 @@ What limits the rows
 * Hold: the scan links alone took 1,053 to 1,561 hold cells, above the target of 1,200 for all hold cells,
   and the ports' hold fell with the earlier tree.
 * Power and the grade: the attempts' workload power was not measured, since only the slack and electrical
-  checks ran on them. The grade was laid out under a1's settings alone, where its own timing read +23.3 ps
-  setup and +7.4 ps hold with 1,592 hold cells, against +8.3 ps and 1,738 for release 1.5's grade, and was
-  not timed by sign-off.
+  checks ran on them. The grade was laid out under a1's settings, where its own timing read +23.3 ps setup
+  and +7.4 ps hold with 1,592 hold cells, and under a4's (``make respin-grade-route RESPIN=a4``), where it
+  read +26.6 ps setup and -1.6 ps hold at FF on its own extraction, with 1,280 hold cells and, at SS,
+  26.1 ps of skew and SRAM leads of 40.8 to 65.4 ps against its own 40 ps and -20 to 80 ps. Release 1.5's
+  grade reads +8.3 ps and +8.3 ps the same way, with 1,738 hold cells. Neither grade was timed by sign-off,
+  and a4's own hold reading misses.
 
 Not checked
 -----------

@@ -69,6 +69,12 @@ release 1.5, chroma run 7       7952e54 sign-off    +12.9     0        +8.9     
 release 1.5, grade run 11       7952e54 sign-off    +13.8     0        +8.3        0         0     9,185      54.1%
 release 1.5, 4K run 3           7952e54 sign-off    +25.9     0        +6.7        0         0     8,547      53.9%
 release 1.5, 4K split run 3     7952e54 sign-off    +26.0     0        +6.7        0         0     8,547      53.9%
+release 1.6, base run 17        a3071f2 sign-off    +12.9     0        +8.9        0         0     9,019      53.8%
+release 1.6, split run 14       a3071f2 sign-off    +12.9     0        +8.9        0         0     9,022      53.8%
+release 1.6, chroma run 8       a3071f2 sign-off    +12.9     0        +8.9        0         0     9,019      53.8%
+release 1.6, grade run 12       a3071f2 sign-off    +13.8     0        +8.3        0         0     9,185      54.1%
+release 1.6, 4K run 4           a3071f2 sign-off    +25.9     0        +6.7        0         0     8,547      53.9%
+release 1.6, 4K split run 4     a3071f2 sign-off    +26.0     0        +6.7        0         0     8,547      53.9%
 respin a1                       7a84c87 global rte  +23.3     0        +6.9        n/a       n/a   n/a        n/a
 respin a1, slack run            7a84c87 sign-off    +34.8     0        +5.3        n/a       0     n/a        n/a
 respin a2                       7a84c87 global rte  +25.8     0        +9.2        n/a       n/a   n/a        n/a
@@ -144,3 +150,9 @@ a clone of ``4f83fd9``, failed 4k-check-floorplan in 0 s: it and 4k-ci-early, st
 the derivative's file list through one temporary file, and one rename found it gone. Each writer now takes
 a temporary file of its own, for the file list and for every content stamp. After release 1.5 was recorded, the same run on
 a fresh clone of ``b02b368``, the machine otherwise idle, passed all fifteen steps in 4 min 41 s.
+
+With the base revisions' start check, the revision digest and the list-draw tests added, ``bash .ci/run`` on
+a fresh clone of release 1.6's commit ``a3071f2`` with an empty HOME passed all fifteen steps in 8 min 0 s,
+beside the release run: function 297 s, eco-function 193 s, chroma-function 255 s, 4k-function 156 s,
+4k-split-function 324 s, place 221 s, equiv 55 s, ci-early 259 s, check-floorplan 2 s, grade-place 200 s,
+grade-ci-early 251 s, grade-check-floorplan 2 s, 4k-place 153 s, 4k-ci-early 280 s, 4k-check-floorplan 3 s.

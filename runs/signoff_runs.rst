@@ -519,3 +519,30 @@ a checkout of release 1.4 (``2c0b92e``) builds on this machine. The rebuilt deri
 1.4 digest before its run. The own checks passed on all six layouts, with the square-division revision's
 spare table check and its damaged case, its start check's damaged case, its equivalence proof (22 s) and
 its whole frame with the bit set. The build took 22 GB of disk. No pending item was listed.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit ``a3071f2``. It keeps release 1.5's six layouts (base respin record). On a fresh
+clone of it beside the project, its ``build`` a new empty folder with 74 GB free on the disk, ``make signoff
+SIGNOFF_FLAGS=--release`` built the base, the split-quadrant ECO, the chroma-bypass change, the 1.25 GHz
+grade, the 4K derivative and its square-division change from the committed files, judged each with the
+release bars and ran every layout's own checks, in one pass of 2 h 43 min 15 s, beside a CI run and a views build for its first 20 minutes. The runs are base run 17,
+split-quadrant run 14, chroma-bypass run 8, grade run 12, 4K run 4 and 4K square-division run 4::
+
+    SIGNOFF PASS millpond_shr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS millpond_shr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS millpond_shr_chroma: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS millpond_shr_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS millpond_shr_4k: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS millpond_shr_4k_split: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS signoff: three revisions, the 1.25 GHz grade, the 4K derivative and its square-division revision, the command and every own check
+
+Each of the six record checks passed against its row of ``runs/signoff.csv`` (21 of 21 items), with the
+same setup, hold and power as release 1.5's runs. The six routed DEFs are byte for byte those of release 1.5. The base matched its release 1.5
+digest before both revisions' changes, the derivative its release 1.4 digest before its run, and the
+square-division revision its own release 1.5 digest after its change. The own checks passed on all six
+layouts, with the new ones: the base's start check on a copy with one filler moved, the revision digest
+check on copies with one filler and one via moved, the derivative's pair assertion on a moved read, and both
+revisions' list draws. A CI run on a fresh clone of the same commit passed all 15 steps in 8 min beside the
+release run. The build took 23 GB of disk. No pending item was listed.
