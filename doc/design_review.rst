@@ -235,7 +235,8 @@ E4    medium    The port budgets count from the mean clock arrival    The integr
                 at the registers, but only the base's and the         derivative's mean arrivals at each corner   derivative"
                 grade's arrivals were given. The derivative's tree    from its sign-off run.
                 is its own: its mean arrival at the clock tree stage
-                is 236.9 ps against the base's 311.7 ps.
+                (estimated wires, derates on) is 236.9 ps against
+                the base's 311.7 ps.
 E5    low       The Layout flow note said that a 120.96 um core       Reworded. The reason for 123.12 um, the     Layout flow note
                 (aspect 2.53) would be as close to 2.5 as the chosen  deeper strip under the SRAMs, stands.
                 2.44. It is closer.
@@ -282,10 +283,10 @@ V2    medium    The compares read stage bits from QN. Beat 960 needs  Counts cor
                 least 33 logic spares, not 6 to 12 a compare. One     are chosen from it, each cone is budgeted
                 island falls one reduction short of either compare,   from its measured slack (+470.6 and +507.8
                 so at least three islands serve the flags, and the    ps), and two spare BUFx4f repeat the
-                spare rules bound only the nearest. The base's        shadow's net.
-                restart D cone went from +376.2 to +214.8 ps with
-                its new cells beside the flop, so the budget for
-                hops is about 215 ps, not the period.
+                spare rules bound only the nearest. Release 1.0's     shadow's net.
+                base's restart D cone went from +376.2 to +214.8
+                ps with its new cells beside the flop, so the
+                budget for hops is about 215 ps, not the period.
 V3    medium    One RTL patch serves both levels only for the RTL.    The revision has its own folder and make    Unchanged results of the base
                 The base's model patch holds the seams as package     fragment, naming the base's RTL patch and   revision's model, bench and corner
                 constants (3840, 2160), so the derivative's model     carrying its own model and bench patches    test (and its test), and of the
@@ -380,12 +381,12 @@ B2    high      The only recorded way to an earlier tree is a looser  Insertion 
                 its 40 ps. The grade is built with the base's level,  against about 75% of each level's bound,    attempts kept the bound or
                 so the table of levels can't keep a change from it,   and the grade's own clock check is part of  tightened it (a4)
                 and its acceptance listed no clock check.             acceptance.
-B3    medium    Moving the registers' mean 31 ps earlier at SS with   Lead targets per group and corner (SS at    The own clock check's leads at SS
-                the SRAM branch unchanged moves it about 19 ps        most 72 ps, FF at least 7.2 ps, aim 14.6    and FF and the split hold count
-                earlier at FF, taking the line store's lead there     ps), the trunk chosen again after the       (make respin-hold-cells) of each
-                below zero and every SRAM input further into hold,    register tree changes, the middle group     attempt in the run record
-                while the middle group keeps its 77.9 ps at SS.       trimmed, and the hold cells on SRAM inputs
-                                                                      and scan links counted apart.
+B3    medium    Moving sign-off's mean clock arrival 31 ps earlier    Lead targets per group and corner (SS at    The own clock check's leads at SS
+                at SS (271.1 to 240 ps) with the SRAM branch          most 72 ps, FF at least 7.2 ps, aim 14.6    and FF and the split hold count
+                unchanged moves it about 19 ps earlier at FF,         ps), the trunk chosen again after the       (make respin-hold-cells) of each
+                taking the line store's lead there below zero and     register tree changes, the middle group     attempt in the run record
+                every SRAM input further into hold, while the         trimmed, and the hold cells on SRAM inputs
+                middle group keeps its 77.9 ps at SS.                 and scan links counted apart.
 B4    medium    The digest held only the derivative, and nothing      A digest of the square-division revision's  make 4k-split-revision-check in
                 compared the square-division revision's routed        release 1.5 routed layout is committed and  make signoff, shown failing on a
                 layout, whose change reads shared scripts. Teaching   compared in make signoff, and a shared      copy with a filler moved by one

@@ -129,8 +129,9 @@ the pad.
 Drop
 ~~~~
 
-The static drop is taken at the power of the workload run with 2.5 mW added for every SRAM. The SRAMs carry
-three quarters of the current, at about 4 W/mm2 over their own area against 1.1 W/mm2 in the logic strip:
+The static drop is taken at the power of the workload run with 2.5 mW added for every SRAM. The grid was
+sized at release 1.0's power, before the SRAM clock gates, when the SRAMs carried three quarters of the
+current, at about 4 W/mm2 over their own area against 1.1 W/mm2 in the logic strip:
 
 .. code-block:: text
 
@@ -147,11 +148,13 @@ top row (y = 150 um) drove 6 to 7 mA each down 15.2 um of M9 to the M8 strap at 
 and 13.2 um to go, and the logic strip had only the VSS row at y = 50 um, at its north edge. VSS dropped
 9.3% (65.1 mV) and VDD 4.0% (28 mV), and no VSS pin of the block sat less than 35 mV above ground.
 
-On the present grid and bumps the worst drop is 1.26% (8.85 mV) on VDD and 1.48% (10.4 mV) on VSS, against
-the limit of 3% (21 mV). The logic strip stays under 5.7 mV on both rails. Both worst spots are the SRAM
-clock leaf buffer of bank 1 in the top row of the first channel. A channel's rows reach the grid through a
-single M5 pair, and the ``BUFx12f`` sits about 4 um along the thin M1 and M2 rails from it, above the last
-M6 strap at y = 148.5 um. That spot has room to spare, so the channels keep their one M5 pair.
+On the present grid and bumps, at release 1.0's 115.8 mW, the worst drop was 1.26% (8.85 mV) on VDD and 1.48%
+(10.4 mV) on VSS, against the limit of 3% (21 mV). The logic strip stayed under 5.7 mV on both rails. Both
+worst spots were the SRAM clock leaf buffer of bank 1 in the top row of the first channel. A channel's rows
+reach the grid through a single M5 pair, and the ``BUFx12f`` sits about 4 um along the thin M1 and M2 rails
+from it, above the last M6 strap at y = 148.5 um. That spot has room to spare, so the channels keep their one
+M5 pair. At the gated power of 68.2 mW the same grid drops 0.80% (5.6 mV) on VDD, at a ``pix_clk`` leaf buffer
+in the logic strip, and 0.72% (5.0 mV) on VSS, at an SRAM clock branch buffer (base sign-off run 17).
 
 Scan
 ----
@@ -177,6 +180,14 @@ room for the split-quadrant ECO beside the loop. After the chains are stitched, 
 repair fixes slew, capacitance and fanout (``scan_en`` gets its buffer tree here), setup is repaired with
 ideal clocks, and the cells are legalized. The paths that setup repair had to mend are kept in
 ``build/flow/reports/before_repair.txt``, because they mark the RTL stages with the least slack.
+
+The own floorplan check measures the envelope unit's density in bins of 40 rows square over the row area,
+without fill, and fails any bin that holds an envelope cell at 65% or more. A bin with less than a quarter
+of a bin in rows (a sliver at a channel's edge or at the SRAM row's foot) is judged together with the
+neighbouring bin that has the most rows, since alone it would read far too dense from a few cells. A
+crowded sliver beside an emptier bin therefore passes at the joint density, which is a weakness of the
+rule. ``tests/cases/floorplan_sliver.tcl`` crowds a channel-edge bin just over a quarter bin of rows, and
+the check must fail it (``make test-floorplan-check``).
 
 Spare cells
 -----------
@@ -234,7 +245,7 @@ so 45% keeps the islands out of the envelope unit's crowded bins and its padding
 in the SRAM channels, where a row is only 7.9 um long and the packing is centred on the row, stay open.
 
 #. Grid: the centre of each cell of a 31 um by 22.4 um grid over the core (12 columns, 7 rows from the
-   core's south-west corner), where legal. The base gets 33 grid islands.
+   core's south-west corner), where legal. The base gets 34 grid islands and the grade 33.
 #. Dense islands beside the control logic: three around the centroid of the register port's cells,
    two around that of the parameter bank's, and three at the centroids of the output registers
    (``m_axis`` flops) taken in thirds from west to east, each at the nearest legal place.
@@ -342,7 +353,9 @@ That pin lies at the top of the macro and loads 25 fF, so it must end a short wi
 the tree, the 80 um climb to the pin put the SRAMs up to 60 ps behind the registers. The trunk takes its
 input from the clock net (port, root or first level) whose arrival brings the SRAMs closest to 40 ps ahead
 of the registers' mean, so that their inputs need few hold cells. ``build/flow/reports/sram_clocks.txt``
-lists the lead of each SRAM.
+lists the lead of each SRAM at the clock tree stage, on estimated wires and with the derates. The own
+clock check measures the lead again on the routed layout (section "SRAM clock gates"), and only its
+figures are quoted as the SRAM lead.
 
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
@@ -374,13 +387,13 @@ coarsest, coarse 0 and 1    67.0 to 67.7  76.8 to 77.9  51.9 to 53.0  35.1 to 35
 coarse banks 2 to 5         54.7 to 55.5  59.2 to 59.9  34.7 to 35.4  23.1 to 23.9  19.8 to 20.6
 ==========================  ============  ============  ============  ============  ============
 
-Against release 1.2 the leads moved by -2 to +10 ps at SS and by -10 to +2 ps at FF. The gate itself adds
-2.6 ps and loads the group nets more. The registers' tree, now built to a tighter skew bound (see below),
-arrives about 50 ps later at SS and 30 ps later at FF, and the SRAMs, whose trunk joins that tree, follow
-it by about as much. The lead shrinks toward the fast corner
-because the branch's long wires keep their delay while the registers' tree, mostly cells, gets faster.
-The SRAMs' inputs need 50 ps of hold, checked at FF, so the smaller lead of the line store's banks there
-shows up as hold cells (power record under ``runs/``), and their setup is checked at SS.
+Against release 1.2 the leads moved by -2 to +10 ps at SS and by -10 to +2 ps at FF. The gate itself adds 2.6
+ps and loads the group nets more. The registers' tree, now built to a tighter skew bound (see below), arrives
+about 50 ps later at SS and 30 ps later at FF (sign-off's mean clock arrival against release 1.0's), and the
+SRAMs, whose trunk joins that tree, follow it by about as much. The lead shrinks toward the fast corner
+because the branch's long wires keep their delay while the registers' tree, mostly cells, gets faster. The
+SRAMs' inputs need 50 ps of hold, checked at FF, so the smaller lead of the line store's banks there shows up
+as hold cells (power record under ``runs/``), and their setup is checked at SS.
 
 The own clock check reads every SRAM clock pin behind its gate at each corner and mode. It fails where a
 pin is not driven by a clock gate, where a lead falls outside -21 to 82 ps, or where the SRAMs' late
@@ -398,19 +411,22 @@ The constraints are then read again with ``clock_tree_built`` set, so the port b
 clock arrival. Setup is repaired at the slow corner, and hold at the fast corner with a margin of 10 ps,
 with the ``HB`` delay cells allowed. Every stage from here on loads both corners.
 
+The first routed pass (release 1.0) read the tree at the clock tree stage, on estimated wires:
+
 =============================== ===================================
 figure (first routed pass)      value
 =============================== ===================================
-pix_clk latency, slow corner    224 to 247 ps, tree skew 23 ps
-cfg_clk latency, slow corner    179 to 192 ps, tree skew 12 ps
+pix_clk register arrival, SS    224 to 247 ps, tree skew 23 ps
+cfg_clk register arrival, SS    179 to 192 ps, tree skew 12 ps
 SRAM lead on the registers      42 to 71 ps
 hold cells, tree stage          401
 hold cells, global route stage  691
 scan_en tree                    9 buffers, at most 32 pins a net
 =============================== ===================================
 
-The plan budgeted 3,000 to 3,500 hold cells in shift mode. About 1,100 were needed, because the chains are
-ordered by location and most links carry enough wire.
+The plan budgeted 3,000 to 3,500 hold cells in shift mode. Release 1.0 needed 1,065 and the released base
+has 1,479 (``hold`` instances of the routed layout), because the chains are ordered by location and most
+links carry enough wire.
 
 Skew bound
 ~~~~~~~~~~
@@ -438,7 +454,8 @@ With the SRAM gates the first base measured 40.9 ps at SS with the builder bound
 the same 40.9 ps against its 40 ps bound. The routed tree comes out about a third over the builder's bound
 at SS, so the builder now gets 60% of the own bound. The base then measures 36.4 ps and the grade 36.2 ps
 at SS. The tree builder reports that such a bound leaves it no skew to spend on timing, and it balanced
-the tree, with the registers clocked about 50 ps later at SS than in release 1.2. The first gated base,
+the tree, with the registers clocked about 50 ps later at SS than in release 1.2 (52 ps by the base
+respin record's mean late arrival, 226.1 to 278.4 ps). The first gated base,
 built with the 30 ps bound and placed at a density of 0.60, signed off with +18.8 ps of setup and 1,004
 hold cells; the base as released signs off with +12.9 ps and 1,479 (power record under ``runs/``). The two
 changes were made together, so their shares of that cost were not separated.
@@ -446,20 +463,20 @@ changes were made together, so their shares of that cost were not separated.
 For the 1.25 GHz grade the bound is derived again from 800 ps in the same way: 5% gives 40 ps of skew and
 half the period 400 ps of insertion. Flops, uncertainty and a tree at its bound then take at most 185 ps
 (23%), and logic keeps about 615 ps a stage. ``make grade-check-clocks`` applies 40 and 400 ps (the
-make variable ``CLOCK_TARGETS``). On the grade's layout it gives 34.5 ps of ``pix_clk`` skew and
-39.5 ps of ``cfg_clk`` skew at SS (1.25 GHz speed grade record under ``runs/``).
+make variable ``CLOCK_TARGETS``). On the released grade it gives 36.2 ps of ``pix_clk`` skew and
+31.5 ps of ``cfg_clk`` skew at SS (release 1.6's own checks).
 
 Routing
 -------
 
-Signals are routed on M2 to M7 and clocks on M4 to M7, and M8 and M9 carry only the supply. Global routing
-used 8.6% of the resources with no overflow, the tightest gcell at 98% near the line store's channel
-mouths, so no layer gets an adjustment. ``flow/global_route.tcl`` repairs setup and hold on the global
-routes, and the stage stops if either is missed, so that no design that misses timing is routed in detail.
-``flow/detail_route.tcl`` routes in detail on eight threads, runs ``check_antennas`` (ASAP7 has no antenna
-rules, so it finds nothing), places fillers of each threshold voltage, connects the supplies and writes the
-database and the DEF. Only then are the wires extracted for the timing reports, since extraction drops the
-router's patches.
+Signals are routed on M2 to M7 and clocks on M4 to M7, and M8 and M9 carry only the supply. Global routing of
+the released base uses 9.18% of the resources with no overflow, the tightest gcell at 91% at the top of a
+coarse store channel, so no layer gets an adjustment. ``flow/global_route.tcl`` repairs setup and hold on the
+global routes, and the stage stops if either is missed, so that no design that misses timing is routed in
+detail. ``flow/detail_route.tcl`` routes in detail on eight threads, runs ``check_antennas`` (ASAP7 has no
+antenna rules, so it finds nothing), places fillers of each threshold voltage, connects the supplies and
+writes the database and the DEF. Only then are the wires extracted for the timing reports, since extraction
+drops the router's patches.
 
 GDS and pictures
 ----------------
@@ -497,10 +514,11 @@ each target a ``4k-`` twin (``make 4k-place``, ``4k-gds``, ``4k-check-clocks``) 
 Outline
 ~~~~~~~
 
-The trial synthesis of the derivative gave 46,167 cells (11,538 registers), against the plan's estimate of
-46,000 and the base's 47,420. Its first placement, on the largest core that the plan allows (308.29 x
-123.12 um), came to 51.9% with 8,482 um2 of cells. The base's cells grew by 3.1% from placement to the
-routed layout of release 1.3 (8,974 to 9,250 um2 by the own floorplan check), so the derivative's outline is taken for 8,743 um2 of routed cells:
+The trial synthesis of the derivative gave 46,167 instances, 46,159 standard cells and eight SRAMs (11,538
+registers), against the plan's estimate of 46,000 and the base's 47,405 standard cells. Its first placement,
+on the largest core that the plan allows (308.29 x 123.12 um), came to 51.9% with 8,482 um2 of cells. The
+base's cells grew by 3.1% from placement to the routed layout of release 1.3 (8,974 to 9,250 um2 by the own
+floorplan check), so the derivative's outline is taken for 8,743 um2 of routed cells:
 
 .. code-block:: text
 
@@ -668,14 +686,14 @@ Budgets
 ~~~~~~~
 
 The budget of each D cone comes from measured slack, not from the period. On the derivative's own sign-off
-parasitics of the release 1.4 layout, ``restart``'s D has +470.6 ps at the slow corner (the zero decode,
-three gates from ``beat_stage[6][4]``) and ``first_line``'s D +507.8 ps, with +41.5 and +46.4 ps of hold
-at the fast corner. In the base, ``restart``'s D cone went from +376.2 to +214.8 ps with its ECO cells
-beside the flop, so we keep each new cone at +214.8 ps or more: the seam terms, the hops between islands
-and the shadow's run may spend 256 ps on ``restart`` and 293 ps on ``first_line``. The shadow's net is
-the long one, about 180 um from island 27 to the compares, and two spare ``BUFx4f`` repeat it. The shadow
-holds still while a frame's beats pass, but its path to the flags is timed as a single-cycle path all
-the same, with no exception.
+parasitics of the release 1.4 layout, ``restart``'s D has +470.6 ps at the slow corner (the zero decode, three
+gates from ``beat_stage[6][4]``) and ``first_line``'s D +507.8 ps, with +41.5 and +46.4 ps of hold at the fast
+corner. In release 1.0's base, ``restart``'s D cone went from +376.2 to +214.8 ps with its ECO cells beside
+the flop (+451.5 to +362.3 ps on the released base), so we keep each new cone at +214.8 ps or more: the seam
+terms, the hops between islands and the shadow's run may spend 256 ps on ``restart`` and 293 ps on
+``first_line``. The shadow's net is the long one, about 180 um from island 27 to the compares, and two spare
+``BUFx4f`` repeat it. The shadow holds still while a frame's beats pass, but its path to the flags is timed as
+a single-cycle path all the same, with no exception.
 
 Constraints and checks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -728,7 +746,9 @@ rebuilt on a fresh checkout of release 1.4 (``b9b09f9b...``). The committed dige
 
 ``make 4k-split-digest`` writes the digest, and is meant to be run on the release layout alone. ``make
 4k-split-start-check`` compares the present ``build/4k/flow/9_route.def`` with the digest and fails on any
-difference, naming the first objects that differ. ``make test-4k-split-start-check`` moves one filler by a
+difference, naming the first objects that differ. It reads the derivative as it stands and does not build it,
+so on a fresh checkout ``make 4k-split`` stops at this check for want of the file until ``make 4k-gds`` has
+run. ``make signoff`` builds the derivative first. ``make test-4k-split-start-check`` moves one filler by a
 site in a copy of the DEF, and passes only if the check fails naming that filler alone:
 
 .. code-block:: text

@@ -61,12 +61,44 @@ Clocks and resets
 -----------------
 
 ``pix_clk`` (1.188 GHz, 841.7 ps) and ``cfg_clk`` (100 MHz) are asynchronous to each other. The port
-budgets of the interface document are taken from the mean clock arrival at the registers, which base
-sign-off run 13 puts at 271 ps (SS), 202 ps (TT) and 163 ps (FF) for ``pix_clk`` and 184, 135 and 107 ps
-for ``cfg_clk``. A chip clock tree that balances to these arrivals sees the same budgets. Release 1.3's
-tree is balanced more tightly than release 1.2's, which had 222, 166 and 134 ps for ``pix_clk`` and 169,
-124 and 99 ps for ``cfg_clk``, so a chip that took release 1.2's arrivals must take these instead. The block's own
-skew and insertion delay per corner are in the README's targets table.
+budgets of the interface document count from sign-off's mean clock arrival at the registers, the figure
+that the sign-off command reports for each clock, mode and corner. Base sign-off run 17 (release 1.6)
+gives it for both modes alike:
+
+=======  ===========  ===========  ==============================
+corner   ``pix_clk``  ``cfg_clk``  release 1.0 (run 5), pix / cfg
+=======  ===========  ===========  ==============================
+SS       271.1 ps     183.7 ps     222 / 169 ps
+TT       202.2 ps     134.7 ps     166 / 124 ps
+FF       163.4 ps     107.2 ps     134 / 99 ps
+=======  ===========  ===========  ==============================
+
+A chip clock tree that balances to these arrivals sees the same budgets. Since release 1.3 the tree clocks
+the registers about 50 ps later at SS than release 1.0's did, and the integration notes of releases 1.0 to
+1.2 gave run 5's figures, so a chip that took those must take these instead. Other means of the same
+arrivals read 2.6 to 7.3 ps later at SS and do not set the budgets: the mean late arrival at every register
+but the SRAMs on sign-off's SS parasitics without derates is 278.4 ps (base respin record, section
+"Register arrival"), and the mean over the port registers alone on the layout's own extraction is
+273.7 ps (section "Release 1.6" below).
+
+The block's own clock tree is measured by the own clock check on the routed layouts (``make check-clocks``,
+``eco-check-clocks`` and ``chroma-check-clocks``), on the layout's own extraction without the derates. Skew is
+the latest flop's late arrival less the earliest flop's early arrival, insertion the latest arrival of any
+sink, and the SRAM lead the registers' mean late arrival less each SRAM's. The targets of 42 ps of skew and
+420 ps of insertion, and the SRAM lead's bound of -21 to 82 ps, are the project's own and are derived in the
+layout flow note (sections "Skew bound" and "SRAM clock gates"). Both modes give the same figures, and the
+three revisions share the base's tree and read within 0.1 ps:
+
+=======  ===========  =========  ==============  ==============
+corner   clock        skew (ps)  insertion (ps)  SRAM lead (ps)
+=======  ===========  =========  ==============  ==============
+SS       ``pix_clk``  36.4       289.2           45.4 to 77.9
+SS       ``cfg_clk``  28.8       200.5           n/a
+TT       ``pix_clk``  24.8       213.8           21.5 to 53.0
+TT       ``cfg_clk``  20.4       146.7           n/a
+FF       ``pix_clk``  22.6       173.6           7.2 to 38.1
+FF       ``cfg_clk``  16.1       116.3           n/a
+=======  ===========  =========  ==============  ==============
 
 ``pix_rst_n`` and ``cfg_rst_n`` are asserted asynchronously, active low, and must last at least four cycles
 of their own clock. Each enters its domain through a two-flop synchronizer. ``scan_mode`` holds both
@@ -170,17 +202,18 @@ at 1.25 GHz), 0.13 mW of leakage, and 3.2 mW (3.36 mW at 1.25 GHz) times the sha
 accessed. On the workload that share is 9.7% for each line-store bank, 1.2% to 5.2% for the coarse banks
 and 0.6% for the coarsest SRAM, so a line-store bank draws about 2.9 mW and the fifteen together 42.7 mW.
 The store schedule gives a line-store bank at most one read and one write in 16 clocks (12.5%), which
-bounds it at 3.0 mW. The rest of the block draws 25.6 mW on the same run, 4.6 mW of it in the clock
-tree's buffers and gates.
+bounds it at 3.0 mW. The block outside the SRAM macros draws 25.6 mW on the same run (sign-off's
+total less its SRAM power), 4.6 mW of it in the clock tree's buffers and gates.
 
 Timing views and corners
 ------------------------
 
-Sign-off times SS, TT and FF of the ASAP7 libraries in both modes (``func`` and ``shift``), with one set of
-RC rules for all three corners. In ``func`` ``scan_en`` and ``scan_mode`` are held at 0 by case analysis.
-The setup uncertainty is 25 ps and the hold uncertainty 8 ps. In a flat chip timing run, hold inside the
-block can read a few picoseconds worse than in the block alone, and the block's hold margin is 8.9 ps at
-FF, so the chip should time the block flat or from these views with that in mind.
+Sign-off times SS, TT and FF of the ASAP7 libraries in both modes (``func`` and ``shift``), with one set of RC
+rules for all three corners. In ``func`` ``scan_en`` and ``scan_mode`` are held at 0 by case analysis. The
+setup uncertainty is 25 ps and the hold uncertainty 8 ps. In a flat chip timing run, hold inside the block can
+read a few picoseconds worse than in the block alone, and the block's hold margin is 8.9 ps at FF (6.7 ps in
+the 4K derivative and its revision), so the chip should time the block flat or from these views with that in
+mind.
 
 Estimates
 ---------
@@ -194,6 +227,8 @@ These figures rest on views that are not characterised, and must be read as esti
   SRAMs', from the same typical view and the configured 2.5 mW a macro,
 - the SRAMs in the GDS, which are empty abstracts as in every stock ASAP7 block.
 
+Antennas are not judged, because the ASAP7 kit has no antenna rules.
+
 Release 1.6
 -----------
 
@@ -203,8 +238,11 @@ boundary moves, and a chip built on release 1.5's views takes release 1.6's with
 the boundary that the respin would have moved, for release 1.5 and release 1.6 alike. The port registers
 are those that take a data input or drive a data output (clocks, resets and scan ports left out), with
 their mean late clock arrival on the layout's own extraction without derates (``make port-clocks``, and
-``make grade-port-clocks``).
-The timing model's latency is its minimum and maximum clock tree path at the smallest input slew.
+``make grade-port-clocks``). This mean covers the port registers alone, without derates, so it reads
+2.3 to 6.8 ps above sign-off's mean over every register, from which the budgets count (section "Clocks and
+resets").
+The timing model's latency is its minimum and maximum clock tree path for the rising clock edge at the
+smallest input slew.
 
 ==================================================  ==========================================  ==========================================
 boundary figure (ps)                                base and both revisions                     1.25 GHz grade
@@ -234,25 +272,40 @@ so either layout drops into the same place. Only the base revision has a grade: 
 0 and ignores writes. The cell placement, clock tree and chain order are its own, so its views, and not
 the base's, must be used with it; ``build/grade_1250/flow/scan_chains.txt`` lists its chains.
 
-The mean clock arrival at the registers, from grade sign-off run 8, to which the port budgets count:
+Sign-off's mean clock arrival at the registers, to which the port budgets count, from grade sign-off run
+12 (release 1.6), with the base's from base run 17:
 
-=======  ====================  ====================
-corner   ``pix_clk``           ``cfg_clk``
-=======  ====================  ====================
-SS       242 ps (base 271)     183 ps (base 184)
-TT       182 ps (base 202)     134 ps (base 135)
-FF       148 ps (base 163)     106 ps (base 107)
-=======  ====================  ====================
+=======  =======================  =======================
+corner   ``pix_clk``              ``cfg_clk``
+=======  =======================  =======================
+SS       242.3 ps (base 271.1)    182.5 ps (base 183.7)
+TT       181.6 ps (base 202.2)    133.6 ps (base 134.7)
+FF       147.9 ps (base 163.4)    106.2 ps (base 107.2)
+=======  =======================  =======================
+
+The grade's own clock tree, from ``make grade-check-clocks`` against 40 ps of skew, 400 ps of insertion and
+an SRAM lead of -20 to 80 ps, derived as the base's are from 800 ps:
+
+=======  ===========  =========  ==============  ==============
+corner   clock        skew (ps)  insertion (ps)  SRAM lead (ps)
+=======  ===========  =========  ==============  ==============
+SS       ``pix_clk``  36.2       258.5           20.7 to 42.9
+SS       ``cfg_clk``  31.5       201.4           n/a
+TT       ``pix_clk``  26.5       191.8           4.3 to 25.5
+TT       ``cfg_clk``  23.3       147.6           n/a
+FF       ``pix_clk``  23.9       156.7           -5.5 to 15.4
+FF       ``cfg_clk``  19.8       117.3           n/a
+=======  ===========  =========  ==============  ==============
 
 The grade's views (``build/views/grade_1250``) are written as the base's are, each corner's timing model in
 a session of its own, from the grade's constraints with ``pix_clk`` at 800 ps. Sign-off gives the grade
 +13.8 ps of setup at SS and +8.3 ps of hold at FF in both modes (grade sign-off run 8).
 
-Power on the sustained workload is 72.2 mW (base 68.2 mW, goal 78 mW), of which the SRAMs take 44.8 mW and
-leakage 2.0 mW at TT. The static IR drop counts 2.63 mW for every active SRAM (2.5 mW scaled to the clock)
-and is 0.82% on VDD and 0.77% on VSS with the same bumps. These figures are estimates for the same reasons
-as the base's (Estimates). The own clock targets are 40 ps of skew and 400 ps of insertion at 800 ps; the
-grade's ``pix_clk`` skew at SS is 36.2 ps.
+Power on the sustained workload is 72.2 mW (base 68.2 mW, goal 78 mW), of which the SRAMs take 44.8 mW, their
+leakage included (the whole block leaks 2.0 mW at TT, nearly all of it in the SRAMs). The static IR drop
+counts 2.63 mW for every active SRAM (2.5 mW scaled to the clock) and is 0.82% on VDD and 0.77% on VSS with
+the same bumps. These figures are estimates for the same reasons as the base's (Estimates). The own clock
+targets are 40 ps of skew and 400 ps of insertion at 800 ps; the grade's ``pix_clk`` skew at SS is 36.2 ps.
 
 4K derivative
 -------------
@@ -284,24 +337,43 @@ derivative is now built. In the top level the base sits as
 ``u_core``, so every instance path in the netlist, the SPEF and the scan listing
 (``build/4k/flow/scan_chains.txt``) starts with ``u_core.``.
 
-The mean clock arrival at the registers, from 4K sign-off run 1, to which the port budgets count:
+Sign-off's mean clock arrival at the registers, to which the port budgets count, from 4K sign-off run 4
+(release 1.6), with the base's from base run 17:
 
-=======  ====================  ====================
-corner   ``pix_clk``           ``cfg_clk``
-=======  ====================  ====================
-SS       208 ps (base 271)     197 ps (base 184)
-TT       155 ps (base 202)     144 ps (base 135)
-FF       125 ps (base 163)     115 ps (base 107)
-=======  ====================  ====================
+=======  =======================  =======================
+corner   ``pix_clk``              ``cfg_clk``
+=======  =======================  =======================
+SS       207.6 ps (base 271.1)    196.6 ps (base 183.7)
+TT       154.6 ps (base 202.2)    144.4 ps (base 134.7)
+FF       125.2 ps (base 163.4)    115.2 ps (base 107.2)
+=======  =======================  =======================
+
+The derivative's own clock tree, from ``make 4k-check-clocks`` against the base's 42 ps of skew, 420 ps of
+insertion and SRAM lead of -21 to 82 ps (layout flow note, section "4K derivative"):
+
+=======  ===========  =========  ==============  ==============
+corner   clock        skew (ps)  insertion (ps)  SRAM lead (ps)
+=======  ===========  =========  ==============  ==============
+SS       ``pix_clk``  39.7       230.6           44.8 to 54.8
+SS       ``cfg_clk``  40.5       222.9           n/a
+TT       ``pix_clk``  27.9       169.3           23.8 to 33.4
+TT       ``cfg_clk``  31.8       166.5           n/a
+FF       ``pix_clk``  22.3       135.5           11.2 to 20.8
+FF       ``cfg_clk``  27.5       134.7           n/a
+=======  ===========  =========  ==============  ==============
+
+The square-division revision keeps the derivative's tree (``make 4k-split-check-clocks``), and every figure
+above holds for it, with an SRAM lead of 44.8 to 54.9 ps at SS.
 
 Sign-off gives the derivative +25.9 ps of setup at SS and +6.7 ps of hold at FF in both modes. Power on the
-sustained workload (3840-pixel lines at the 4K raster's 280-clock line gap) is 49.2 mW at TT against a goal
-of 53 mW. The eight SRAMs take 24.2 mW of it: the configured 2.5 mW each, 0.13 mW of leakage each, and
-3.2 mW times the share of clocks in which each is accessed. A line-store bank is accessed in 20.1% of the
-clocks on the workload, since a bank is asked for a word every 8 clocks, and draws about 3.3 mW; the store
-schedule bounds it at one read and one write in 8 clocks (25%), 3.4 mW. The rest of the block draws 25.0
-mW, 4.1 mW of it in the clock tree's buffers. The static IR drop is 1.02% on VDD and 0.80% on VSS with the
-two bump rows, against 3%. These figures are estimates for the same reasons as the base's (Estimates).
+sustained workload (3840-pixel lines at the 4K raster's 280-clock line gap) is 49.2 mW at TT against a goal of
+53 mW. The eight SRAMs take 24.2 mW of it: the configured 2.5 mW each, 0.13 mW of leakage each, and 3.2 mW
+times the share of clocks in which each is accessed. A line-store bank is accessed in 20.1% of the clocks on
+the workload, since a bank is asked for a word every 8 clocks, and draws about 3.3 mW; the store schedule
+bounds it at one read and one write in 8 clocks (25%), 3.4 mW. The block outside the SRAM macros draws 25.0
+mW, 4.2 mW of it in the clock tree's buffers and gates. The static IR drop is 1.02% on VDD and 0.80% on VSS
+with the two bump rows, against 3%. These figures are estimates for the same reasons as the base's
+(Estimates).
 
 4K square-division revision
 ---------------------------

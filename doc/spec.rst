@@ -498,13 +498,16 @@ SRAM clock pins (57,940 of 877,200        47.9 mW    3.2 mW
 SRAM clocks carry an access, 6.6%)
 SRAM read-data holders                    2.1 mW     0.1 mW
 the thirty new gates                      --         0.5 mW
-rest of the block                         28.2 mW    28.2 mW
+rest of the block, with SRAM leakage      28.2 mW    28.2 mW
 configured SRAM power (2.5 mW x 15)       37.5 mW    37.5 mW
 total                                     115.7 mW   69.5 mW
 =======================================  =========  ==========
 
-For the 1.25 GHz grade the same counts give 122.1 mW before and about
-73.4 mW after. Nothing at the ports or in the registers changes: the output
+The clock pin row counts all fifteen macros, so its 3.2 mW after gating is
+the whole, not one macro's 3.2 mW ungated. For the 1.25 GHz grade the same
+counts give 122.1 mW before and about 73.4 mW after. Sign-off later measured
+68.2 mW and 72.2 mW on the gated layouts (power record, section "Estimate and
+measurement"). Nothing at the ports or in the registers changes: the output
 stream is bit- and clock-identical, with the latency of 28 clocks for every
 beat and two pixels every clock.
 

@@ -10,11 +10,11 @@ on every transfer, and sticky STATUS flags are read back once the last event
 has crossed. Idle clocks carry junk ``tdata``, ``tuser`` and ``tlast``, which
 the block must ignore.
 
-A run is chosen with ``+test=NAME`` (and ``+seed=N`` for the random test). The
-sign-off command builds the bench in Verilator and runs it once for each entry
-of ``design.json``. The last line of a run is ``BENCH PASS`` or ``BENCH FAIL``,
-and a watchdog ends a run that has not finished after 2 ms of simulated time.
-The twelve runs take about 8 s together, against a limit of 40 s.
+A run is chosen with ``+test=NAME`` (and ``+seed=N`` for the random test). The sign-off command builds the
+bench in Verilator and runs it once for each entry of ``design.json``. The last line of a run is ``BENCH
+PASS`` or ``BENCH FAIL``, and a watchdog ends a run that has not finished after 2 ms of simulated time. The
+twelve runs took 10.4 s of simulation together in release 1.6's base sign-off run, against a limit of 40 s.
+The figure moves with the machine's load, so each run record gives its own.
 
 Runs
 ----
@@ -539,11 +539,11 @@ run                       checks
 ``block_id``              ID reads 0x4D50344B after writes, with a commit pending and after both resets
 ========================  ===================================================================================
 
-The twelve entries of ``4k/design.json`` pass in the sign-off command's bench, 13.8 s of simulation against
-its 40 s budget. ``make 4k-frame`` runs a whole 3840 x 2160 frame (4.8 million clocks) in the simulator in
-about 8 s and passes; it runs in ``make signoff``, not in the sign-off bench, whose budget it exceeds.
-The wrapper's and the stores' assertions (section Store assertions) act on every run, and a run fails on any
-``$error``.
+The twelve entries of ``4k/design.json`` pass in the sign-off command's bench, 17.0 s of simulation against
+its 40 s budget in release 1.6's 4K sign-off run. ``make 4k-frame`` runs a whole 3840 x 2160 frame (4.8
+million clocks) in the simulator in about 8 s and passes; it runs in ``make signoff``, not in the sign-off
+bench, whose budget it exceeds. The wrapper's and the stores' assertions (section Store assertions) act on
+every run, and a run fails on any ``$error``.
 
 Coverage is 100% of lines and branches. The mutant scores are 100% of all mutants (30 of 30, one more
 proved equivalent) and 95% of control mutants (19 of 20). A mutant that made the commit acknowledge's
@@ -601,12 +601,12 @@ run                     checks
 ``split_workload``      three 3840 x 16 frames at the 280-clock line gap with the bit set
 ======================  ====================================================================================
 
-All entries pass in the sign-off command's bench (24.2 s of simulation against its 40 s budget), at 2.000
-pixels a clock with every beat 28 clocks late. ``make 4k-split-frame`` runs a whole 3840 x 2160 frame with
-the bit set against the model, beside the derivative's whole frame in ``make signoff``, and passes; with the
-bit inverted 3,095,726 of its beats would differ. ``make test-4k-split-seam`` moves each seam in a scratch
-copy of the patched RTL: the column seam one beat later fails 9,330 checks and the line seam one line later
-fails 135.
+All entries pass in the sign-off command's bench (26.8 s of simulation in release 1.6's sign-off run, against
+its 40 s budget), at 2.000 pixels a clock with every beat 28 clocks late. ``make 4k-split-frame`` runs a whole
+3840 x 2160 frame with the bit set against the model, beside the derivative's whole frame in ``make signoff``,
+and passes; with the bit inverted 3,095,726 of its beats would differ. ``make test-4k-split-seam`` moves each
+seam in a scratch copy of the patched RTL: the column seam one beat later fails 9,330 checks and the line seam
+one line later fails 135.
 
 Coverage is 100% of lines (706) and branches (218). The mutant scores are 100% of all mutants (30 of 30,
 one more proved equivalent) and 95% of control mutants (19 of 20). The survivor is the derivative's: bit 2

@@ -178,4 +178,12 @@ register port, holds the shadow's spare flop, the working bit's hold and next-st
 ``Q`` (the working bit's flop is in island 19):
 
 .. image:: ../doc/chroma_island_16.png
-   :width: 400
+   :width: 290
+.. image:: ../doc/chroma_island_12.png
+   :width: 290
+
+Island 12, along the output stage (right), holds the ``AND2`` and ``NAND2`` that split the chroma select.
+Only the rerouted nets are drawn in the islands. The whole revision, with the used spares marked:
+
+.. image:: ../doc/layout_chroma_bypass.png
+   :width: 600

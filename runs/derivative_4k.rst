@@ -10,10 +10,12 @@ synthesized netlists and both routed DEFs are byte for byte those of release 1.3
 Trial synthesis
 ---------------
 
-The derivative's first synthesis gave 46,167 cells, 11,538 of them registers, against the plan's estimate
-of 46,000 and the base's 47,420 and 12,179. Seven SRAM wrappers go with their 896 holder flops, and the
-upsampler's envelope capture adds 128 flops behind two gates. Synthesis's own estimate meets the clock
-with 1 ps to spare, the same as the base's. Sign-off counts 46,159 cells in the final netlist.
+The derivative's first synthesis gave 46,167 instances, eight of them SRAMs and 11,538 registers, against
+the plan's estimate of 46,000 cells and the base's 47,420 instances and 12,179 registers. Sign-off counts
+the standard cells alone, 46,159 in the derivative and 47,405 in the base. Seven SRAM wrappers go with
+their 752 holder flops (816 remain, where the base has 1,568), and the upsampler's envelope capture adds
+128 flops behind two gates. Synthesis's own estimate meets the clock with 1 ps to spare, the same as the
+base's.
 
 Floorplan
 ---------
@@ -49,6 +51,11 @@ design was routed in detail as it stood.
 
 Routed layout and sign-off
 --------------------------
+
+The routed derivative, drawn to the base's scale:
+
+.. image:: ../doc/layout_4k.png
+   :width: 490
 
 Detailed routing left no violation. The own checks on the routed layout pass: utilization 53.9%
 (8,709 um2 of cells), the envelope's densest bin 63.6% against 65%, the side pins 0.576 um apart or more,
@@ -100,11 +107,11 @@ spare islands, cells            54, 887                   40, 663
 coverage, mutants               100%, 90% / 95%           100%, 100% / 95%
 ==============================  ========================  ========================
 
-The derivative's tree is shorter, so its registers are clocked about 63 ps earlier at SS, and the port
-budgets count from that arrival (integration notes, section "4K derivative"). Its setup margin is +25.9 ps
-against the base's +12.9 ps; the two netlists were synthesized apart and their worst paths were not
-compared. The drop is higher than the base's because the die has room for two bump rows, not three, with
-about 70% of the base's current.
+The mean arrival is sign-off's mean clock arrival at the registers. The derivative's tree is shorter, so its
+registers are clocked about 63 ps earlier at SS, and the port budgets count from that arrival (integration
+notes, section "4K derivative"). Its setup margin is +25.9 ps against the base's +12.9 ps; the two netlists
+were synthesized apart and their worst paths were not compared. The drop is higher than the base's because the
+die has room for two bump rows, not three, with about 70% of the base's current.
 
 Power
 -----

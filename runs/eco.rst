@@ -130,3 +130,29 @@ passed equivalence, and the pending row was removed. Run 10 (on the inputs of co
 31 cells added, 0 moved, removed or resized, 88 nets rerouted, chains of 1,297 and 918 flops, setup
 +12.9 ps at SS, hold +8.9 ps at FF and 68.24 mW. The own checks pass on its layout, the equivalence proof
 in 78 s and the frame across both seams among them.
+
+On this base the shadow's cloned next state is seven cells: the ``AO32`` and a copy of the six-cell chain
+(three inverters and three buffers, ``rebuffer342`` to ``rebuffer350``) that the base's repair left on bit
+0's shadow feedback, where one inverter would serve. The working bit's is two cells (an inverter and the
+``AO33``), and its write data comes through the existing input buffer of ``csr_wdata[1]``. With the two
+flops, 12 cells of seam decode and 8 of read-back, that makes 31 cells, well inside the 150-cell budget,
+as listed by comparing the routed revision's DEF with the base's (release 1.6 build). The revision is
+released as made on this base, since the base respin that would have made it again was not accepted
+(base respin record).
+
+Pictures
+--------
+
+``make eco-picture`` (``flow/eco_picture.tcl``) draws the revision with its new cells marked. The seam decode
+beside the envelope loop (left) and CONTROL bit 1 beside the register port (right):
+
+.. image:: ../doc/eco_seam_cells.png
+   :width: 290
+.. image:: ../doc/eco_control_cells.png
+   :width: 290
+
+The whole revision:
+
+.. image:: ../doc/layout_split_quadrant.png
+   :width: 600
+

@@ -135,7 +135,7 @@ figure                         base (run 5)          round 1 (run 1)       round
 setup, func, SS                +31.2 ps              +19.3 ps              +14.3 ps
 hold, FF, both modes           +5.6 ps               +9.1 ps               +9.0 ps
 hold cells (``hold*``)         1,065                 1,404                 930
-cells (routed, no fill)        55,932                56,999                56,327
+cells (no fill, tap or SRAM)   55,932                56,999                56,327
 LVT / SLVT / RVT               22.5 / 10.4 / 67.1%   23.6 / 12.8 / 63.6%   23.8 / 10.5 / 65.7%
 leakage, TT                    2.00 mW               2.01 mW               2.00 mW
 total power, workload          115.8 mW              122.3 mW              121.9 mW

@@ -47,8 +47,8 @@ four more cones). The fanout part is large on only a few cones, and the OR2x4 on
 4.4 ps less than release 1.2's widest net on the same bit, which is another path. The tree part is under
 13 ps on all but five cones, in line with the worst pair's 5.3 ps of lost reconvergence credit. The wires
 part is mixed, and we read the lower density (0.58 from 0.60) in it on the upsampler's products and the
-position unit. The envelope unit's densest bin, held under 65% for the ECO, stood at 63.6% on release 1.5,
-so the density was left as it is.
+position unit. The envelope unit's densest bin, held under 65% for the ECO, stands at 59.4% on release
+1.5's base by the own floorplan check (63.6% is the derivative's), so the density was left as it is.
 
 The plan took each cause where it arises: synthesis builds the operators as release 1.2's run did
 (``SYNTH_LIKE`` with release 1.2's own choices, 213 of 215 operators), the placement leaves synthesis's sizes
@@ -60,10 +60,12 @@ build of the first attempt.
 Register arrival
 ----------------
 
-The registers' mean ``pix_clk`` arrival at SS is the mean late arrival at every register clock pin but the
-SRAMs', on sign-off's SS parasitics, without the derates. It reads 226.1 ps on release 1.2 and 278.4 ps on
-release 1.5. The worst-path record gave about 222 and 271.1 ps for these layouts by a reading it did not
-name, and the target of 240 ps is held against this measure.
+The registers' mean ``pix_clk`` arrival at SS is taken here as the mean late arrival at every register
+clock pin but the SRAMs', on sign-off's SS parasitics, without the derates. It reads 226.1 ps on release
+1.2 and 278.4 ps on release 1.5, and the target of 240 ps is held against this measure. Sign-off's own mean
+clock arrival, from which the port budgets count and which the worst-path record quotes, reads lower on
+the same layout: 271.1 ps on release 1.5 (base runs 16 and 17). Its release 1.2 figure was not taken, and
+the 221.8 ps that the worst-path record compares with is release 1.0's (run 5).
 
 Attempts
 --------
@@ -126,6 +128,24 @@ more: 1,881 hold cells in all, 1,561 on scan links.
 
 What limits the rows
 --------------------
+
+The best attempt against each target, with the mean arrival by the measure above:
+
+==============================  ==============  ===========  ==============================
+target                          best attempt    target       what limits it
+==============================  ==============  ===========  ==============================
+setup at SS                     +50.7 ps (a4)   +25 ps       met by all four
+hold at FF                      +9.1 ps (a4)    +8 ps        ports' hold when the tree comes
+                                                             earlier (a2 +0.6 ps)
+hold cells                      1,519 (a1)      1,200        scan links alone take 1,053 to
+                                                             1,561
+mean register arrival, SS       216.9 ps (a1)   240 ps       the skew (a1 52.9 ps over the
+                                                             own 42 ps bound)
+SRAM lead, SS and FF            a4: 57.0 to     at most 72   the SRAM branch arrives at 161
+                                84.1 / from     / from 7.2   to 200 ps whatever the tree
+                                15.7 ps                      does; both ends hold only with
+                                                             the mean near 234 ps
+==============================  ==============  ===========  ==============================
 
 * Setup: met by every attempt. The synthesis and Vt fixes bring the base from +12.9 ps to above +34 ps, and
   a4's later tree to +50.7 ps. Hold of at least 8 ps was met by a4 alone.

@@ -92,6 +92,10 @@ speed grade, Spare cells, Chroma-bypass change, 4K derivative, 4K square-divisio
 2, which keeps the base's. The ECO row is the layout's own timing on its own extraction, as in the route
 rows.
 
+The cell area is the own floorplan check's, taps included, in the placement and route rows, and sign-off's,
+without the taps (231 um2 in the base, 163 um2 in the derivative), in the sign-off rows. The utilization
+counts the taps in both.
+
 The first route's DRC count is the one before and after the fixed pins were resized.
 
 The respin rows are trial builds of the base (``make respin-route RESPIN=a4``), not released layouts. Their

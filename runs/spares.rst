@@ -79,12 +79,13 @@ SLVT share          10.4 / 10.3%         10.4 / 10.3%         10.5 / 10.9%
 pix_clk skew, SS    39.0 / 34.6 ps       39.1 / 34.6 ps       39.5 / 36.7 ps
 ==================  ===================  ===================  ===================
 
-The spares cost 900 cells and 0.1 points of utilization in the base, and no power that the workload run
-can see: 115.74 mW against 115.84 mW, with leakage unchanged at 2.00 mW. The 23 spare flops' clock pins,
-about 0.05 mW by the plan's estimate, are within the run's noise from the new placement. Setup at SS is
-6 ps lower, since the placement changed around the fixed islands. The worst path lies in the same
-arithmetic as before, and the margin stays above the run-to-run spread of the release's layouts. The
-``pix_clk`` tree came out 4 ps tighter, and hold repair took 106 more cells, mostly on scan links.
+With the spares the routed base holds 900 more cells, 807 of them spares, and 0.1 points more utilization, and
+it draws no power that the workload run can see: 115.74 mW against 115.84 mW, with leakage unchanged at 2.00
+mW. The 23 spare flops' clock pins, about 0.05 mW by the plan's estimate, are within the run's noise from the
+new placement. Setup at SS is 6 ps lower, since the placement changed around the fixed islands. The worst path
+lies in the same arithmetic as before, and the margin stays above the run-to-run spread of the release's
+layouts. The ``pix_clk`` tree came out 4 ps tighter, and hold repair took 106 more cells, mostly on scan
+links.
 
 The grade kept its margin (+14.7 ps against +14.3 ps) and its hold cells. Its static IR drop rose from
 1.43% to 1.55% on VSS, still at the same spot (the SRAM clock leaf of bank 1) and far under 3%. The drop

@@ -66,6 +66,18 @@ The derivative keeps 568 of its 600 logic spares (the buffers count among them) 
 flops. ``build/4k_split/reports/spares_used.txt`` gives each spare's
 distance to the nearest cell that is not a spare.
 
+The change, with the used spares and the rerouted nets marked, then island 3 beside the column seam's stage
+flops, which holds most of the column compare (left), and island 27 beside the register port, which holds
+both spare flops (right):
+
+.. image:: ../doc/layout_4k_split.png
+   :width: 600
+
+.. image:: ../doc/split_island_03.png
+   :width: 290
+.. image:: ../doc/split_island_27.png
+   :width: 290
+
 The read-back first stopped in the reading of the plan (design review, finding T1): bit 0's read term in
 the derivative reads ``control_working``'s ``QN`` straight into an ``AOI21``, and ``csr_rdata[1]``'s next
 state is one ``AO332``. The shared step now takes the CONTROL decode from the working bit's load term

@@ -18,6 +18,8 @@ worst hold, FF, both modes      +8.9 ps          +8.3 ps
 mean pix_clk arrival, SS        271.1 ps         242.3 ps
 ==============================  ===============  ===============
 
+The mean arrival is sign-off's mean clock arrival at the registers, from which the port budgets count.
+
 The worst setup path
 --------------------
 
@@ -80,10 +82,10 @@ setup time                      32.2            28.7            28.3            
 slack                           +31.1           +81.9           +42.3           +12.7
 ==============================  ==============  ==============  ==============  ==============
 
-The clock did not take the margin. The balanced tree clocks every register about 50 ps later than
-release 1.0's (the mean arrival went from 221.8 to 271.1 ps), but launch and capture moved together. The
-launch, behind the clock gate, arrives 45.1 ps after its capture, where it arrived 52.4 ps after it in
-run 5. The data path took the margin, and its 74.4 ps of growth came in two steps:
+The clock did not take the margin. The balanced tree clocks every register about 50 ps later than release
+1.0's (sign-off's mean clock arrival went from 221.8 to 271.1 ps), but launch and capture moved together. The
+launch, behind the clock gate, arrives 45.1 ps after its capture, where it arrived 52.4 ps after it in run 5.
+The data path took the margin, and its 74.4 ps of growth came in two steps:
 
 * 53.8 ps with the new netlist. Synthesis ran again on the RTL with the SRAM clock gates, the only RTL
   change since release 1.0, and built the products otherwise, although the upsampler's RTL and the
@@ -278,7 +280,8 @@ The base's densest routed bin, at (140.4, 43.2) um, holds five envelope cells an
 about 6.5 um2 of a bin. The grade's leaves 2.4 points. Of the base's routed slivers, twelve are thin strips
 at a channel's edge or across a channel's top, and eight are strips of nine rows along the foot of the SRAM
 row, which hold 289 envelope cells at up to 51.8%. The rule goes by row area alone, so those are left out
-as well.
+as well. Since release 1.4 the check judges such a sliver together with its neighbour of most rows
+instead of leaving it out (layout flow note, section "Placement").
 
 Headroom of the split-quadrant ECO
 ----------------------------------
