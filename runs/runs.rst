@@ -160,3 +160,9 @@ a fresh clone of release 1.6's commit ``a3071f2`` with an empty HOME passed all 
 beside the release run: function 297 s, eco-function 193 s, chroma-function 255 s, 4k-function 156 s,
 4k-split-function 324 s, place 221 s, equiv 55 s, ci-early 259 s, check-floorplan 2 s, grade-place 200 s,
 grade-ci-early 251 s, grade-check-floorplan 2 s, 4k-place 153 s, 4k-ci-early 280 s, 4k-check-floorplan 3 s.
+
+With the hand-off README and the release notes, ``bash .ci/run`` on a fresh clone of commit ``bd72b34`` with an
+empty HOME, the machine otherwise idle, passed all fifteen steps in 6 min 7 s: function 255 s, eco-function
+164 s, chroma-function 228 s, 4k-function 141 s, 4k-split-function 269 s, place 153 s, equiv 47 s, ci-early
+212 s, check-floorplan 1 s, grade-place 149 s, grade-ci-early 216 s, grade-check-floorplan 2 s, 4k-place
+130 s, 4k-ci-early 221 s, 4k-check-floorplan 2 s.
