@@ -97,3 +97,6 @@ set_max_delay -ignore_clock_latency $pix_period -from [get_ports pix_rst_n] -to 
 set_false_path -hold -from [get_ports pix_rst_n] -to [first_stages pix_clk]
 set_max_delay -ignore_clock_latency $cfg_period -from [get_ports cfg_rst_n] -to [first_stages cfg_clk]
 set_false_path -hold -from [get_ports cfg_rst_n] -to [first_stages cfg_clk]
+# cfg_rst_n also enters its synchronizer on pix_clk, which clears the pix side's receivers of cfg-side levels.
+set_max_delay -ignore_clock_latency $pix_period -from [get_ports cfg_rst_n] -to [first_stages pix_clk]
+set_false_path -hold -from [get_ports cfg_rst_n] -to [first_stages pix_clk]

@@ -48,6 +48,7 @@ module millpond_shr #(
   // resets
   logic pix_reset;
   logic cfg_reset;
+  logic cfg_reset_pix;
 
   reset_sync u_pix_reset_sync (
     .clk         (pix_clk),
@@ -61,6 +62,14 @@ module millpond_shr #(
     .reset_n_pin (cfg_rst_n),
     .scan_mode   (scan_mode),
     .reset       (cfg_reset)
+  );
+
+  // cfg_rst_n in pix_clk, for the pix side's receivers of cfg-side levels
+  reset_sync u_cfg_reset_pix_sync (
+    .clk         (pix_clk),
+    .reset_n_pin (cfg_rst_n),
+    .scan_mode   (scan_mode),
+    .reset       (cfg_reset_pix)
   );
 
   // register port and parameter shadows
@@ -93,6 +102,7 @@ module millpond_shr #(
     .cfg_read_data  (parameter_read_data | {20'h00000, curve_read_data}),
     .pix_clk        (pix_clk),
     .pix_reset      (pix_reset),
+    .cfg_reset_pix  (cfg_reset_pix),
     .frame_start    (frame_start),
     .raster_error   (raster_error),
     .shadow_load    (shadow_load),

@@ -2,7 +2,9 @@
 // A four-phase csr handshake reaches ID, CONTROL, COMMIT and STATUS here and the
 // working banks over a broadcast bus. The commit request and its acknowledge are
 // levels through two-flop synchronizers, and a raster error is a request level
-// held until its synchronized acknowledge returns.
+// held until its synchronized acknowledge returns. The pix side's receivers of
+// cfg-side levels hold the cfg domain's state, so a pix reset keeps them and
+// cfg_rst_n, brought into pix_clk by its own synchronizer, clears them.
 module register_port #(
   parameter logic [31:0] BLOCK_ID = 32'h4D50_5348
 ) (
@@ -24,6 +26,7 @@ module register_port #(
 
   input  logic        pix_clk,
   input  logic        pix_reset,
+  input  logic        cfg_reset_pix,
   input  logic        frame_start,
   input  logic        raster_error,
   output logic        shadow_load,
@@ -102,20 +105,34 @@ module register_port #(
   end
 
   // commit request, cfg side
+  // After a cfg reset an acknowledge seen high belongs to an older commit, so it is marked stale and
+  // ignored until it reads low. A COMMIT written meanwhile waits as an order, because the pix side
+  // never loads a request raised against its old acknowledge.
+  logic commit_write;
   logic commit_request;
+  logic commit_order;
+  logic commit_stale;
   logic commit_acknowledge_cfg;
+
+  assign commit_write = write & (csr_addr == COMMIT_ADDRESS) & csr_wdata[0];
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_reset) begin
       commit_request <= 1'b0;
-    end else if (commit_acknowledge_cfg) begin
-      commit_request <= 1'b0;
-    end else if (write && csr_addr == COMMIT_ADDRESS && csr_wdata[0]) begin
-      commit_request <= 1'b1;
+      commit_order <= 1'b0;
+      commit_stale <= 1'b1;
+    end else begin
+      commit_stale <= reset_delay[1] | (commit_stale & commit_acknowledge_cfg);
+      commit_order <= commit_stale & (commit_order | commit_write);
+      if (commit_acknowledge_cfg & ~commit_stale) begin
+        commit_request <= 1'b0;
+      end else if ((commit_write | commit_order) & ~commit_stale) begin
+        commit_request <= 1'b1;
+      end
     end
   end
 
-  assign commit_pending = commit_request | commit_acknowledge_cfg;
+  assign commit_pending = commit_request | commit_order | (commit_acknowledge_cfg & ~commit_stale);
 
   // commit, pix side
   logic commit_request_pix;
@@ -123,7 +140,7 @@ module register_port #(
 
   sync_2ff u_commit_request_sync (
     .clk   (pix_clk),
-    .reset (pix_reset),
+    .reset (cfg_reset_pix),
     .d     (commit_request),
     .q     (commit_request_pix)
   );
@@ -212,7 +229,7 @@ module register_port #(
 
   sync_2ff u_error_acknowledge_sync (
     .clk   (pix_clk),
-    .reset (pix_reset),
+    .reset (cfg_reset_pix),
     .d     (error_acknowledge),
     .q     (error_acknowledge_pix)
   );
