@@ -303,10 +303,10 @@ bumps: $(FLOW)/1_floorplan.odb
 # Sign-off
 # Three revisions, the 1.25 GHz grade, the 4K derivative and its square-division revision, one run at a time:
 # the base is built through GDS and judged, then the split-quadrant ECO and the chroma-bypass change run on the
-# rebuilt base, once it is seen to match the release 1.5 digest, with the base run's parasitics, and each
+# rebuilt base, once it is seen to match the release 1.7 digest, with the base run's parasitics, and each
 # revision is judged; then the grade and the derivative are laid out and judged, and the square-division
-# change runs on the derivative, once the rebuilt derivative is seen to match the release 1.4 digest, with the
-# derivative run's parasitics. The square-division revision must then match its release 1.5 digest.
+# change runs on the derivative, once the rebuilt derivative is seen to match the release 1.7 digest, with the
+# derivative run's parasitics. The square-division revision must then match its release 1.7 digest.
 # The command and the own checks all run, even after a failure, and the run fails if any of them failed.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
@@ -323,7 +323,7 @@ signoff: gds
 	@mkdir -p $(CHECKS_SIGNOFF) && rm -f $(SIGNOFF_FAILED)
 	$(call signoff_run,$(TOP),signoff.log,base)
 	$(MAKE) --no-print-directory -k check-vt check-clocks check-route scan-sim xcheck test-base-start-check \
-		|| echo "base own checks" >> $(SIGNOFF_FAILED)
+		test-unknown-request || echo "base own checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory eco eco-picture || echo "ECO" >> $(SIGNOFF_FAILED)
 	$(call signoff_run,$(TOP)_eco,signoff_eco.log,split-quadrant)
 	$(MAKE) --no-print-directory -k eco-own-checks test-eco-seed || echo "split-quadrant own checks" >> $(SIGNOFF_FAILED)
@@ -337,7 +337,7 @@ signoff: gds
 	$(MAKE) --no-print-directory 4k-src 4k-gds 4k-split-start-check || echo "4K derivative layout" >> $(SIGNOFF_FAILED)
 	$(call signoff_run,$(TOP)_4k,signoff_4k.log,4K derivative)
 	$(MAKE) --no-print-directory -k 4k-check-vt 4k-check-clocks 4k-check-route 4k-scan-sim 4k-xcheck 4k-frame \
-		4k-test-pair-assertion || echo "4K derivative own checks" >> $(SIGNOFF_FAILED)
+		4k-test-pair-assertion 4k-test-unknown-request || echo "4K derivative own checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory 4k-split-src 4k-split 4k-split-picture 4k-split-revision-check \
 		|| echo "4K square-division change" >> $(SIGNOFF_FAILED)
 	$(call signoff_run,$(TOP)_4k_split,signoff_4k_split.log,4K square-division)

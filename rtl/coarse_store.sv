@@ -46,14 +46,21 @@ module coarse_store #(
 
 `ifndef SYNTHESIS
       // Reads of both banks in one clock become one read of the odd word, which the even bank then
-      // takes as its own. Like the SRAM collisions below, this is judged on legal frames only.
+      // takes as its own. Like the SRAM collisions below, this is judged on legal frames only, and the
+      // requests must be known once the pix domain has been reset.
       logic raster_broken;
+      logic reset_seen = 1'b0;
 
       always_ff @(posedge clk) begin
         raster_broken <= u_video_input.error_event | (raster_broken & ~u_video_input.frame_start);
+        if (u_pix_reset_sync.reset === 1'b1) begin
+          reset_seen <= 1'b1;
+        end
       end
 
       always_ff @(posedge clk) begin
+        assert (!(reset_seen && $isunknown({read_enable[2 * pair], read_enable[2 * pair + 1]})))
+          else $error("coarse_store: unknown read request of pair %0d after reset", pair);
         assert (!(read_enable[2 * pair] === 1'b1 && read_enable[2 * pair + 1] === 1'b1 && raster_broken !== 1'b1))
           else $error("coarse_store: reads of both banks of pair %0d meet in one clock on line %0d", pair,
                       u_video_input.pixel_line_index);
@@ -72,13 +79,21 @@ module coarse_store #(
 `ifndef SYNTHESIS
     // Collisions are judged on legal frames only, from the first frame start after the last raster error. The
     // input's raster tracking is reached by an upward name, so the store elaborates only inside millpond_shr.
+    // A request must be known from the clock after the first edge that samples the pix reset, also reached
+    // by an upward name.
     logic raster_broken;
+    logic reset_seen = 1'b0;
 
     always_ff @(posedge clk) begin
       raster_broken <= u_video_input.error_event | (raster_broken & ~u_video_input.frame_start);
+      if (u_pix_reset_sync.reset === 1'b1) begin
+        reset_seen <= 1'b1;
+      end
     end
 
     always_ff @(posedge clk) begin
+      assert (!(reset_seen && $isunknown({sram_read[bank], sram_write[bank]})))
+        else $error("coarse_store: unknown request of SRAM %0d after reset", bank);
       assert (!(sram_read[bank] === 1'b1 && sram_write[bank] === 1'b1 && raster_broken !== 1'b1))
         else $error("coarse_store: read and write of SRAM %0d meet on line %0d", bank, u_video_input.pixel_line_index);
     end

@@ -19,13 +19,21 @@ module coarsest_store (
 `ifndef SYNTHESIS
   // Collisions are judged on legal frames only, from the first frame start after the last raster error. The
   // input's raster tracking is reached by an upward name, so the store elaborates only inside millpond_shr.
+  // A request must be known from the clock after the first edge that samples the pix reset, also reached
+  // by an upward name.
   logic raster_broken;
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     raster_broken <= u_video_input.error_event | (raster_broken & ~u_video_input.frame_start);
+    if (u_pix_reset_sync.reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
+    assert (!(reset_seen && $isunknown({read_enable, write_enable})))
+      else $error("coarsest_store: unknown request of SRAM 0 after reset");
     assert (!(read_enable === 1'b1 && write_enable === 1'b1 && raster_broken !== 1'b1))
       else $error("coarsest_store: read and write of SRAM 0 meet on line %0d", u_video_input.pixel_line_index);
   end

@@ -55,10 +55,24 @@ module sram_256x128 (
     read_data <= macro_data;
   end
 
-  // One request a clock. Unknown requests before the first reset edge are not judged.
+`ifndef SYNTHESIS
+  // One request a clock, and no unknown request once the pix domain has been reset. Requests before the
+  // first edge that samples the reset are not judged. The reset is reached by an upward name, so the SRAM
+  // elaborates only inside millpond_shr.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
+    if (u_pix_reset_sync.reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (!(reset_seen && $isunknown({read_enable, write_enable})))
+      else $error("sram_256x128: unknown request after reset");
     assert (!(read_enable === 1'b1 && write_enable === 1'b1))
       else $error("sram_256x128: read and write requested in one clock");
   end
+`endif
 
 endmodule

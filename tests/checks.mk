@@ -149,3 +149,45 @@ test-pair-assertion: $(STORE_TEST_FROM)rtl/files.f
 	else \
 		echo "FAIL test-pair-assertion: status $$status, no pair assertion on the moved L1 read, see $$log"; exit 1; \
 	fi
+
+# Unknown request assertions
+# A scratch copy whose store requests turn unknown after reset must fail on each store's unknown request
+# assertion and on the SRAM's. One line is set to x for each store: the line store's bank read, the pyramid's
+# read of the coarse store, which the derivative's pair assertion judges as it comes in (the base has no
+# shared pair), and the pyramid's registered read of the coarsest store, which stays known through the reset
+# and turns unknown at its release. The shortest bench test, cfg_reset, is enough. The simulator goes on
+# after a failed assertion, so every clock reports again and the log grows to about 100 MB. It is searched
+# in the C locale, where grep is several times faster.
+UNKNOWN_TEST = $(CHECKS)/unknown_test
+UNKNOWN_MESSAGES = 'sram_256x128: unknown request after reset' \
+	'line_store: unknown request of bank [0-9]* after reset' \
+	'coarse_store: unknown request of SRAM [0-9]* after reset' \
+	'coarsest_store: unknown request of SRAM 0 after reset' \
+	$(if $(STORE_TEST_FROM),'coarse_store: unknown read request of pair [0-9]* after reset')
+
+.PHONY: test-unknown-request
+test-unknown-request: $(STORE_TEST_FROM)rtl/files.f
+	@rm -rf $(UNKNOWN_TEST) && mkdir -p $(UNKNOWN_TEST)
+	@cp -r $(STORE_TEST_FROM)rtl $(STORE_TEST_FROM)model $(STORE_TEST_FROM)tb $(UNKNOWN_TEST)/
+
+	@sed -i "s#assign read_bank\[bank\] = .*;#assign read_bank[bank] = 1'bx;#" $(UNKNOWN_TEST)/rtl/line_store.sv
+	@grep -q "assign read_bank\[bank\] = 1'bx;" $(UNKNOWN_TEST)/rtl/line_store.sv \
+		|| { echo "FAIL test-unknown-request: line store bank read not damaged"; exit 1; }
+	@sed -i "s#assign bank_read_enable = .*;#assign bank_read_enable = 'x;#" $(UNKNOWN_TEST)/rtl/pyramid.sv
+	@grep -q "assign bank_read_enable = 'x;" $(UNKNOWN_TEST)/rtl/pyramid.sv \
+		|| { echo "FAIL test-unknown-request: coarse store read not damaged"; exit 1; }
+	@sed -i "s#coarsest_read <= level.*;#coarsest_read <= 1'bx;#" $(UNKNOWN_TEST)/rtl/pyramid.sv
+	@grep -q "coarsest_read <= 1'bx;" $(UNKNOWN_TEST)/rtl/pyramid.sv \
+		|| { echo "FAIL test-unknown-request: coarsest store read not damaged"; exit 1; }
+
+	@sed -i -E 's#^(-f +)?$(STORE_TEST_FROM)(rtl|model|tb)/#\1$(UNKNOWN_TEST)/\2/#' $(UNKNOWN_TEST)/*/files.f
+	@$(call check_sim,millpond_tb,-f $(UNKNOWN_TEST)/tb/files.f,,+test=cfg_reset +period_ns=0.8417) \
+		> $(UNKNOWN_TEST).log 2>&1; status=$$?; log=$(UNKNOWN_TEST).log; export LC_ALL=C; \
+	grep -o '[a-z_0-9]*: unknown [a-z ]*request[ a-zA-Z0-9]* after reset' $$log | sort | uniq -c; \
+	grep -h 'checks passed\|^BENCH' $$log; \
+	missing=; for message in $(UNKNOWN_MESSAGES); do grep -q "$$message" $$log || missing="$$missing '$$message'"; done; \
+	if [ $$status -ne 0 ] && [ -z "$$missing" ]; then \
+		echo "PASS test-unknown-request: the unknown requests are caught by every store's assertion and the SRAM's"; \
+	else \
+		echo "FAIL test-unknown-request: status $$status, missing$${missing:- none}, see $$log"; exit 1; \
+	fi
