@@ -8,7 +8,8 @@ every ``pix_clk`` cycle the bench also checks ``m_axis_tvalid``, the latency of
 28 clocks and the beat's ``tuser`` and ``tlast``. The register port is checked
 on every transfer, and sticky STATUS flags are read back once the last event
 has crossed. Idle clocks carry junk ``tdata``, ``tuser`` and ``tlast``, which
-the block must ignore.
+the block must ignore. The bench makes both clocks itself and can stop either
+of them low and start it again.
 
 A run is chosen with ``+test=NAME`` (and ``+seed=N`` for the random test). The sign-off command builds the
 bench in Verilator and runs it once for each entry of ``design.json``. The last line of a run is ``BENCH
@@ -37,12 +38,14 @@ run                        what it covers
                            new commit at every frame start at the minimum gap.
 ``+test=pix_reset``        A pix reset in mid-line with register traffic, beats dropped until
                            ``tuser``, CONTROL back to pass-through and a commit pending across
-                           the reset.
+                           the reset, then ``commit_pix_reset``.
 ``+test=cfg_reset``        A cfg reset in mid-traffic with a pending commit, a sticky flag and
-                           a write that waits through the reset.
+                           a write that waits through the reset, then
+                           ``cfg_reset_pix_stopped``.
 ``+test=resets``           Both resets at their minimum length from power-up, then pix, cfg
                            and both resets at 40 offsets around a COMMIT request. A frame that
                            a reset meets may match any of up to three candidate settings.
+                           Then ``power_up_resets`` and ``power_up_cfg_stopped``.
 ``+test=raster``           Each raster rule broken on its own, the flag set, cleared and set
                            again, no flag from a reset alone, and an error request across a cfg
                            reset. One pattern makes the coarsest store's read and write meet.
@@ -54,6 +57,55 @@ run                        what it covers
 
 Frames after a raster error are checked for latency, ``tuser`` and ``tlast``
 only, because their content is unspecified until the next ``tuser``.
+
+Commit across a reset of one domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four short tests check the commit handshake at a reset of one domain
+(MILLPOND-SHR interface, sections "Commit" and "Requests that meet", and the
+specification, section "Resets"). They run at the end of the reset runs above,
+and each also runs alone under its own name, for example
+``+test=commit_pix_reset``. Every frame is a legal 64 x 2 frame, and its beats
+are checked against the model with the settings that the bench expects the
+frame to use. Each test first makes a commit while no video runs, so that
+COMMIT reads 1.
+
+=========================  ==================================================================
+test                       what it checks
+=========================  ==================================================================
+``commit_pix_reset``       A pix reset of 4 clocks, then a frame whose ``tuser`` is sampled
+                           in the first clock after the reset. The pending settings load with
+                           that frame's first beat, and COMMIT reads 0 ten ``cfg_clk`` cycles
+                           after the frame.
+``cfg_reset_pix_stopped``  The commit loads at a frame start and ``pix_clk`` stops low three
+                           clocks later, with the acknowledge still high. A cfg reset of 4
+                           cycles follows 20 cycles later. Ten cycles after it COMMIT reads
+                           0, DECAY_L1 takes 0x0203 and reads it back, and STATUS reads 0. A
+                           new commit then reads 1 while ``pix_clk`` stands still and loads at
+                           the first frame start after the clock runs again.
+``power_up_resets``        Both reset pins fall together in the middle of a ``cfg_clk``
+                           cycle. ``pix_rst_n`` rises after 4 ``pix_clk`` cycles and
+                           ``cfg_rst_n`` after 4 ``cfg_clk`` cycles. The frame's ``tuser`` is
+                           sampled in the first clock after the pix domain leaves reset, or up
+                           to 8 clocks later, one case for each. Every beat leaves unchanged
+                           and COMMIT reads 0 afterwards.
+``power_up_cfg_stopped``   ``cfg_clk`` stops and ``cfg_rst_n`` is held low. Nine pix resets
+                           of 4 to 12 clocks follow, each with a frame whose ``tuser`` is
+                           sampled 0 to 8 clocks after the first clock out of reset, and every
+                           beat leaves unchanged. Then ``cfg_clk`` runs again, the cfg reset
+                           ends, COMMIT reads 0 and a new commit loads at the next frame start.
+=========================  ==================================================================
+
+The last two stand for power-up. The bench can't give the block's flops
+arbitrary values, so the commit left pending with ENABLE set takes the place of
+a commit request that powers up at 1. The cfg reset must drop that commit, so
+every beat before the next commit must leave as it came.
+
+No test covers the raster error acknowledge's receiver on the pix side, which a
+pix reset also keeps. A copy that clears it with the pix reset again passes all
+four tests and ``+test=raster``. By reading the RTL, such a copy can lose the
+flag of an event in the first two clocks after a pix reset that cut an error
+handshake short, and no bench test reaches that window.
 
 Surviving mutants
 -----------------
@@ -135,6 +187,11 @@ module              where                                fires when
                     the pair's requests are joined       in one clock
 ==================  ===================================  =================================
 
+Each of them also fails on an unknown request, from the clock after the first
+edge that samples the pix reset (``sram_256x128: unknown request after reset``,
+``line_store: unknown request of bank 0 after reset`` and so on). Requests before
+that edge are not judged.
+
 A store message names the store, the SRAM and the line at the upsampler, for
 example ``coarse_store: read and write of SRAM 0 meet on line 0``. Because each
 store drops the read before the wrapper, the wrapper's assertion can't fail on a
@@ -167,6 +224,18 @@ level       delay      gap read clock   messages  checks failed
 base        5          ``NX / 2 + 6``   20        38, the first on line 1, beat 0
 derivative  13         ``NX / 2 + 14``  6         29, the first on line 1, beat 0
 ==========  =========  ===============  ========  ===============================
+
+``make test-unknown-request`` shows the unknown-request assertions failing. It
+copies the sources to ``build/checks/unknown_test`` and sets one read request of
+each store to x: the line store's bank read (``read_bank``), the pyramid's read
+of the coarse store (``bank_read_enable``) and the pyramid's registered read of
+the coarsest store (``coarsest_read``), which holds 0 through the reset and turns
+unknown at its release. It runs ``+test=cfg_reset`` and passes only if the run
+fails with the wrapper's message and each store's. In the derivative the damaged
+coarse requests are the ones that the pair assertion judges, so ``make
+4k-test-unknown-request`` also expects the pair message. The undamaged copy
+passes the same run. The simulator does not stop on an ``$error``, so the
+damaged run goes on to the end of the test and its log grows to about 100 MB.
 
 In the derivative the coarse store keeps both banks of each pair in one SRAM. If both banks of a pair were
 read in the same clock, the two requests would merge into one read of the odd word, and the even bank would
@@ -205,7 +274,8 @@ control output after reset (``make xcheck``), the SLVT share and the clock skew
 and insertion at every corner and mode (``make check-vt``, ``make
 check-clocks``) and the floorplan and scan targets (``make check-floorplan``).
 ``make test-own-checks`` shows each of them failing on a damaged input, and
-``make test-store-assertion`` does the same for the store assertions.
+``make test-store-assertion`` and ``make test-unknown-request`` do the same for
+the store assertions.
 
 The 4K derivative, its square-division revision and the base revisions' start add these, described in
 the Layout flow note:
@@ -227,6 +297,8 @@ test                                damaged inputs that must fail
                                     which the base revisions' start check must name
 ``make 4k-test-pair-assertion``     the derivative's sources with one L1 read moved onto its pair's
                                     other read
+``make 4k-test-unknown-request``    the derivative's sources with each store's read request unknown
+                                    after reset
 ==================================  ==============================================================
 
 SRAM clock gates

@@ -58,10 +58,10 @@ index fdc9a69..0861615 100644
            // detail between the coarse sample points, invisible to the pyramid when decays are large
            if ((x % 8) == 4 && (y % 8) == 4)
 diff --git a/tb/millpond_tb.sv b/tb/millpond_tb.sv
-index 9ec1b2a..315fb17 100644
+index 927f1e5..b6afd0d 100644
 --- a/tb/millpond_tb.sv
 +++ b/tb/millpond_tb.sv
-@@ -182,9 +182,10 @@ module millpond_tb;
+@@ -191,9 +191,10 @@ module millpond_tb;
        pix_dropping = 1'b1;
        live_frame = -1;
        idle_run = 1000;
@@ -73,7 +73,7 @@ index 9ec1b2a..315fb17 100644
        end
        if (s_axis_tvalid === 1'b1)
          beats_dropped++;
-@@ -533,6 +534,12 @@ module millpond_tb;
+@@ -543,6 +544,12 @@ module millpond_tb;
    int frame_start_holds = 0;
    bit raster_error_expected = 1'b0;
  
@@ -86,7 +86,7 @@ index 9ec1b2a..315fb17 100644
    task automatic drive(bit valid, logic [47:0] data, bit user, bit last, beat_info_t info);
      @(negedge pix_clk);
      s_axis_tvalid = valid;
-@@ -580,6 +587,13 @@ module millpond_tb;
+@@ -590,6 +597,13 @@ module millpond_tb;
      frame_alive[frame_count] = MAX_CANDIDATES'((1 << frame_configs.size()) - 1);
      foreach (frame_configs[i])
        models[i].start_frame(frame_configs[i]);
@@ -100,7 +100,7 @@ index 9ec1b2a..315fb17 100644
      frame_tracked = 1'b1;
      line_in_frame = 0;
      frame_width = width;
-@@ -600,6 +614,13 @@ module millpond_tb;
+@@ -610,6 +624,13 @@ module millpond_tb;
        foreach (frame_configs[i])
          models[i].process_line(beats, outputs[i]);
        lines_checked++;
@@ -114,7 +114,7 @@ index 9ec1b2a..315fb17 100644
      end
      info.check = frame_tracked;
      info.frame = frame_count;
-@@ -768,6 +789,7 @@ module millpond_tb;
+@@ -778,6 +799,7 @@ module millpond_tb;
    task automatic test_workload();
      millpond_config first = scene_config(dice);
      millpond_config second = scene_config(dice);
@@ -122,7 +122,7 @@ index 9ec1b2a..315fb17 100644
      realtime start;
      realtime stop;
      commit_config(first);
-@@ -780,9 +802,9 @@ module millpond_tb;
+@@ -790,9 +812,9 @@ module millpond_tb;
          stop = $realtime;
        end
        begin
@@ -134,7 +134,7 @@ index 9ec1b2a..315fb17 100644
          commit_config(second);
          wait_commit_done();
        end
-@@ -1091,6 +1113,7 @@ module millpond_tb;
+@@ -1121,6 +1143,7 @@ module millpond_tb;
      millpond_config first = scene_config(dice);
      millpond_config settings;
      bit [7:0] knot = curve_address(LUMA_LIFT, 16);
@@ -142,7 +142,7 @@ index 9ec1b2a..315fb17 100644
      commit_config(first);
      cfg_done = 1'b0;
      fork
-@@ -1104,9 +1127,9 @@ module millpond_tb;
+@@ -1134,9 +1157,9 @@ module millpond_tb;
        end
        begin
          longint fall;
@@ -154,7 +154,7 @@ index 9ec1b2a..315fb17 100644
  
          // a pending commit and a sticky flag, both for the reset to clear
          csr_write(8'h07, 32'h2222);
-@@ -1360,6 +1383,226 @@ module millpond_tb;
+@@ -1517,6 +1540,226 @@ module millpond_tb;
      settle_and_expect_status("STATUS after dice frames");
    endtask
  
@@ -381,7 +381,7 @@ index 9ec1b2a..315fb17 100644
    // Run
    task automatic finish_run();
      $display("%s: %0d frames, %0d lines against the model, %0d beats compared (%0d changed by the model), %0d dropped",
-@@ -1390,43 +1633,80 @@ module millpond_tb;
+@@ -1547,47 +1790,84 @@ module millpond_tb;
        $error("%0d checks failed", checks_failed);
    end
  
@@ -428,6 +428,10 @@ index 9ec1b2a..315fb17 100644
 -      "pix_reset": test_pix_reset();
 -      "cfg_reset": test_cfg_reset();
 -      "resets": test_resets();
+-      "commit_pix_reset": test_commit_pix_reset();
+-      "cfg_reset_pix_stopped": test_cfg_reset_pix_stopped();
+-      "power_up_resets": test_power_up_resets();
+-      "power_up_cfg_stopped": test_power_up_cfg_stopped();
 -      "raster": test_raster();
 -      "wide": test_wide();
 -      "tall": test_tall();
@@ -456,6 +460,10 @@ index 9ec1b2a..315fb17 100644
 +        "pix_reset": test_pix_reset();
 +        "cfg_reset": test_cfg_reset();
 +        "resets": test_resets();
++        "commit_pix_reset": test_commit_pix_reset();
++        "cfg_reset_pix_stopped": test_cfg_reset_pix_stopped();
++        "power_up_resets": test_power_up_resets();
++        "power_up_cfg_stopped": test_power_up_cfg_stopped();
 +        "raster": test_raster();
 +        "wide": test_wide();
 +        "tall": test_tall();
