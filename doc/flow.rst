@@ -174,12 +174,13 @@ lists every chain in order.
 Placement
 ---------
 
-Global placement aims at a density of 0.60, timing and routability driven. Every cell of the envelope unit
+Global placement aims at a density of 0.58, timing and routability driven. Every cell of the envelope unit
 gets one site of padding on each side, which holds the envelope unit's bins below 65% density and leaves
-room for the split-quadrant ECO beside the loop. After the chains are stitched, every port gets a buffer,
-repair fixes slew, capacitance and fanout (``scan_en`` gets its buffer tree here), setup is repaired with
-ideal clocks, and the cells are legalized. The paths that setup repair had to mend are kept in
-``build/flow/reports/before_repair.txt``, because they mark the RTL stages with the least slack.
+room for the split-quadrant ECO beside the loop. The target density is kept that low so that the bins where
+the envelope's line registers meet the curves logic stay below 65% as well. After the chains are stitched,
+every port gets a buffer, repair fixes slew, capacitance and fanout (``scan_en`` gets its buffer tree here),
+setup is repaired with ideal clocks, and the cells are legalized. The paths that setup repair had to mend
+are kept in ``build/flow/reports/before_repair.txt``, because they mark the RTL stages with the least slack.
 
 The own floorplan check measures the envelope unit's density in bins of 40 rows square over the row area,
 without fill, and fails any bin that holds an envelope cell at 65% or more. A bin with less than a quarter

@@ -101,8 +101,12 @@ FF       ``cfg_clk``  16.1       116.3           n/a
 =======  ===========  =========  ==============  ==============
 
 ``pix_rst_n`` and ``cfg_rst_n`` are asserted asynchronously, active low, and must last at least four cycles
-of their own clock. Each enters its domain through a two-flop synchronizer. ``scan_mode`` holds both
-internal resets inactive.
+of their own clock, with that clock running. Each enters its domain through a two-flop synchronizer.
+``cfg_rst_n`` also enters the ``pix_clk`` domain through one of its own, which clears the pix side's
+receivers of the commit request and the raster error acknowledge, so ``pix_clk`` should run during every
+cfg reset. Where it has to stop across one, no ``tuser`` may be sampled on its first edge after it restarts,
+or a commit that the reset dropped can still load (interface, section "Resets"). ``scan_mode`` holds all
+three internal resets inactive.
 
 Video timing
 ------------
@@ -115,11 +119,13 @@ The input must follow the raster rules of the specification:
 
 - every line is a multiple of 32 pixels and at most 7680 pixels long, and every line of a frame has the
   length of its first line,
+- a frame has at most 8192 lines,
 - the beats of a line arrive on consecutive clocks,
 - at least 32 idle clocks separate two lines, across a frame boundary too,
 - ``tuser`` marks only the first beat of a frame.
 
-The split-quadrant seams need frames wider than 3840 pixels and taller than 2160 lines to take effect.
+In the split-quadrant revision the column seam takes effect only in frames wider than 3840 pixels, and the
+line seam only in frames taller than 2160 lines.
 
 Register sequence
 -----------------
@@ -128,7 +134,9 @@ After both resets, software writes the working registers (CONTROL, the decays, t
 curves) and then writes 1 to COMMIT. The shadows load at the next frame start, and COMMIT reads 0 again a
 few ``cfg_clk`` cycles later. A pix reset clears the CONTROL shadow to pass-through with no split, so
 software must commit again after every pix reset. A write to a shadowed register while COMMIT reads 1 is
-dropped and sets STATUS.WRITE_WHILE_PENDING.
+dropped and sets STATUS.WRITE_WHILE_PENDING. After a cfg reset COMMIT reads 0 whatever the pix side holds,
+so software can set the block up before ``pix_clk`` runs. A COMMIT written then waits for ``pix_clk`` and a
+frame start.
 
 In the split-quadrant revision, CONTROL bit 1 is SPLIT_QUADRANT, and in the chroma-bypass revision CONTROL
 bit 2 is CHROMA_BYPASS. Each is committed like ENABLE. Where a revision lacks the bit it reads 0 and ignores

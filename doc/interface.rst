@@ -60,12 +60,13 @@ event                                         outcome
 ============================================  ==========================================
 legal raster                                  processed pixels, 28 clocks later
 line not a multiple of 32 pixels, or longer   STATUS.RASTER_ERROR set, beats still leave,
-than 7680, or not the frame's first length    content unspecified until the next ``tuser``
+than 7680, or not the frame's first length    content of every beat that leaves after it
+                                              unspecified until the next ``tuser``
 gap inside a line                             as above
 under 32 idle clocks between two lines        as above
 ``tuser`` on a beat that does not start a     as above
 line
-beats after a pix reset, before ``tuser``     dropped, never leave
+beats after a pix reset, before ``tuser``     dropped, never leave, raise no raster error
 ============================================  ==========================================
 
 Resets
@@ -73,9 +74,25 @@ Resets
 
 Each reset pin is sampled by a two-flop synchronizer in its own domain, so the
 domain enters reset on the second clock edge after the pin falls and leaves it
-on the second edge after the pin rises. "In reset" below means that interval.
-Outputs in the two cycles after the pin falls still show the state from before
-the reset. The specification's section Resets says what each reset clears.
+on the second edge after the pin rises, counting from the first edge that
+samples the pin's new level. "In reset" below means that interval. A beat or
+request sampled on the edge on which the domain leaves reset is still in reset,
+and the next edge (the third after the pin rises) samples the first cycle after
+the reset. Outputs in the two cycles after the pin falls still show the state
+from before the reset. ``cfg_rst_n`` is sampled by a second synchronizer on
+``pix_clk``, which holds the pix side's receivers of the commit request and the
+raster error acknowledge cleared over the same interval in ``pix_clk`` edges.
+The specification's section Resets says what each reset clears.
+
+The pix side's receivers are cleared only on ``pix_clk`` edges. If ``pix_clk``
+is stopped for the whole of a cfg reset, they keep what they held. When the
+request of a pending commit had reached the pix side but had not been loaded as
+the clock stopped, a frame whose ``tuser`` is sampled on the first ``pix_clk``
+edge after the clock restarts then loads the shadows from the working registers
+as they stand (their reset values or what has been written since), although the
+reset dropped the commit. The acknowledge of that load can also make COMMIT read
+1 for one ``cfg_clk`` cycle. A frame that starts on a later edge is not
+affected.
 
 Register port
 -------------
@@ -105,8 +122,8 @@ address      name             access  S    reset                 fields
 0x00         ID               RO           0x4D505348            block identifier
 0x01         CONTROL          RW      yes  0x0                   [0] ENABLE, [1] SPLIT_QUADRANT, [2] CHROMA_BYPASS
                                                                  (each in its own revision only, else reads 0)
-0x02         COMMIT           RW           0x0                   [0] write 1 to request; reads 1 while the commit
-                                                                 is pending or its acknowledge has not returned
+0x02         COMMIT           RW           0x0                   [0] write 1 to request; reads 1 while a commit is
+                                                                 pending or its acknowledge is awaited
 0x03         STATUS           RW1C         0x0                   [0] WRITE_WHILE_PENDING, [1] RASTER_ERROR,
                                                                  sticky, cleared by writing 1
 0x04         DECAY_FULL       RW      yes  0x1010                [7:0] dh, [15:8] dv, full resolution
@@ -146,17 +163,30 @@ Commit
 ~~~~~~
 
 #. Software writes the working registers it wants to change.
-#. It writes 1 to COMMIT. COMMIT reads 1 from then on.
+#. It writes 1 to COMMIT. COMMIT reads 1 from then on, and the request rises on
+   the ``cfg_clk`` edge on which the write's ``csr_ack`` rises.
 #. At the first frame start that sees the request, every shadow register loads
    in one clock. The first beat of that frame and every beat after it use the
-   new values.
-#. The acknowledge returns and COMMIT reads 0 again, about 3 ``cfg_clk`` cycles
-   after the load and 3 after the request falls.
+   new values. A frame whose ``tuser`` is sampled on the third ``pix_clk`` edge
+   after the ``cfg_clk`` edge on which the request rose, or later, sees it, and
+   one sampled on the first ``pix_clk`` edge after it, or earlier, never does.
+#. The acknowledge returns, the request falls and COMMIT reads 0 again, at most
+   6 ``cfg_clk`` cycles after the load.
 
-A commit waits for a frame start without bound. A commit pending across a pix
-reset is carried out at the first frame start after it. After a pix reset the
+A commit waits for a frame start without bound, and COMMIT stays 1 while
+``pix_clk`` is stopped with the acknowledge still high. A pix reset leaves a
+pending commit and the pix side's receiver of the request as they are, so the
+commit is carried out at the first frame start after the reset, even by a frame
+whose ``tuser`` is sampled in the first cycle after it. After a pix reset the
 CONTROL shadow reads as pass-through until the next commit, so software commits
 again after every pix reset.
+
+A cfg reset drops a pending commit (specification, section "Resets", gives the
+edges). COMMIT reads 0 after it even if ``pix_clk`` has stopped with the
+acknowledge of an earlier commit still high, so shadowed writes are taken and
+software can set the block up before the video clock runs. Until the cfg side
+has seen that acknowledge low, a COMMIT is held back as described in section
+"Requests that meet".
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -166,15 +196,21 @@ case                                                outcome
 ==================================================  ===========================================================
 write to a shadowed register while COMMIT reads 1   acknowledged with no effect, STATUS.WRITE_WHILE_PENDING set
 write of 1 to COMMIT while COMMIT reads 1           no effect
+write of 0 to COMMIT while COMMIT reads 1           no effect, the commit stays pending
+write of 1 to COMMIT in the first three cycles      COMMIT reads 1 at once, and the request rises once the
+after a cfg reset, or later while the pix side      cfg side has seen the acknowledge low (specification,
+still holds the acknowledge of a commit from        section "Crossings"); steps 3 and 4 of the commit count
+before the reset                                    from that edge
 write to CONTROL, STATUS or ID                      ID ignores writes, STATUS clears the bits written with 1
 raster error event in the cycle STATUS is cleared   the flag stays set: the event wins
 write-while-pending in the cycle STATUS is cleared  the flag stays set
 pix reset in the clock of a shadow load             the reset wins and the load does not happen; the request
                                                     stays pending for the next frame start
-cfg reset while a commit is pending                 the request is cleared at once, the working registers
-                                                    from the reset's third cycle; a load that the pix side
-                                                    had already made stands
-raster error request high across a cfg reset        acknowledged without setting the flag
+cfg reset while a commit is pending                 the commit is dropped and the working registers cleared
+                                                    (specification, section "Resets"); a load that the pix
+                                                    side had already made stands
+raster error request sampled high on the first      acknowledged without setting the flag
+``cfg_clk`` edge after a cfg reset
 two raster error events during one handshake        the second is sent after the first, the flag is set
                                                     (it is one flag, so one is indistinguishable from two)
 ==================================================  ===========================================================

@@ -108,8 +108,8 @@ the same recurrences as in the base revision, on whatever full-resolution
 envelopes they receive. With the bit clear every output is bit- and
 clock-identical to the base revision. The shadowed bit holds still while a
 frame's beats pass, since the 32-clock gap before a frame start is longer than
-the 28-clock pixel path. A seam outside the frame (a frame at most 3840 pixels
-wide, or at most 2160 lines tall) has no effect.
+the 28-clock pixel path. The column seam has no effect in a frame at most 3840
+pixels wide, nor the line seam in a frame at most 2160 lines tall.
 
 Every term formed outside the loop is one bit wider than its 16-bit operands,
 a sign bit where it can fall below zero (``V0 - dh``) and a carry where it can
@@ -368,15 +368,24 @@ The block takes its geometry from ``tuser`` and ``tlast``. A legal raster obeys:
 
 - every line is a multiple of 32 pixels (16 beats) and at most 7680 pixels,
 - every line of a frame has the length of the frame's first line,
+- a frame has at most 8192 lines,
 - beats of a line arrive on consecutive clocks,
 - at least 32 idle clocks separate the last beat of a line from the first beat
   of the next, across a frame boundary too,
 - ``tuser`` is set only on the first beat of a line.
 
-A beat that breaks a rule raises one raster error event for its line (at most
-one a line), which sets STATUS.RASTER_ERROR. The pixels still leave with the
-fixed latency, but their content is unspecified until the next ``tuser``. After
-a pix reset the block drops beats until the first ``tuser``.
+A beat, or an idle clock inside a line, that breaks a rule raises one raster
+error event for its line (at most one a line), which sets STATUS.RASTER_ERROR.
+Beats still leave with the fixed latency, but every beat that leaves after the
+breaking beat has been sampled, beats of earlier lines still in the pipeline
+included, has unspecified content until the next ``tuser``. The line count is
+not checked: lines are numbered modulo 8192, so line 8192 of a longer frame is
+processed as a line 0 and raises no event.
+
+After a pix reset the block drops beats until the first ``tuser``. Beats before
+the reset and beats dropped after it count for no raster rule, so a ``tuser`` in
+the first cycle after the reset starts a legal frame, and dropped beats raise no
+raster error.
 
 Registers and shadows
 ---------------------
@@ -398,8 +407,11 @@ Resets
 
 Both resets are asserted asynchronously at the pins and enter their domain
 through a two-flop reset synchronizer, which gives a synchronous reset inside.
-With ``scan_mode`` set the synchronized reset is held inactive. Datapath
-registers carry no reset.
+``cfg_rst_n`` also enters ``pix_clk`` through a synchronizer of its own
+(``u_cfg_reset_pix_sync``), which clears the pix side's receivers of the commit
+request and the raster error acknowledge. With ``scan_mode`` set every
+synchronized reset is held inactive. Datapath registers carry no reset. Edges
+are counted as in the interface document (section "Resets").
 
 ==============  ========================  ================================================
 reset           minimum length            what a reset of this domain alone does
@@ -409,17 +421,31 @@ reset           minimum length            what a reset of this domain alone does
                                           ``tuser``. Clears CONTROL's shadow to pass-through
                                           (software must commit again), the commit
                                           acknowledge and the raster error request.
-                                          Working registers and a pending commit stay.
-``cfg_rst_n``   4 ``cfg_clk`` cycles      Clears the commit request at once, the working
-                                          registers from its third cycle on (the clear ends
-                                          with the reset), the sticky STATUS flags and the
-                                          crossings' receivers. No ``csr_ack`` is given while
-                                          it lasts. Shadows and video are untouched.
+                                          Working registers, a pending commit and the pix
+                                          side's receivers of the commit request and the
+                                          raster error acknowledge stay.
+``cfg_rst_n``   4 ``cfg_clk`` cycles      Clears the commit request. The pix side's
+                                          receiver is cleared on the third ``pix_clk``
+                                          edge after the pin falls, whether or not
+                                          ``cfg_clk`` runs, so a frame whose ``tuser`` is
+                                          sampled on that edge or later loads nothing, and
+                                          the pix side sees no request again until a
+                                          COMMIT after the reset. The cfg side's request
+                                          flop is cleared on the third ``cfg_clk`` edge.
+                                          Clears the working registers from the reset's
+                                          third cycle on (the clear ends with the reset),
+                                          the sticky STATUS flags and the receivers of
+                                          both crossings in both domains. No ``csr_ack``
+                                          is given while it lasts. Shadows and video are
+                                          untouched.
 ==============  ========================  ================================================
 
 The minimum lengths cover the two-flop synchronizer in each domain and the
-working-register clear. Neither side waits on the other without bound, so a
-reset or a stopped clock in one domain never hangs the other.
+working-register clear. The 4 cycles of ``cfg_rst_n`` must be cycles of a
+running ``cfg_clk``, because the cfg side's request flop is cleared only on a
+``cfg_clk`` edge, and the pix side follows that flop again from the third
+``pix_clk`` edge after the pin rises. Neither side waits on the other without
+bound, so a reset or a stopped clock in one domain never hangs the other.
 
 Crossings
 ---------
@@ -428,9 +454,12 @@ Crossings
 crossing                                     scheme
 ===========================================  =============================================
 ``pix_rst_n``, ``cfg_rst_n``                 reset synchronizer in each domain
+``cfg_rst_n`` to ``pix_clk``                 reset synchronizer, clears the pix side's
+                                             receivers
 commit request, cfg to pix                   two-flop synchronizer (``sync_2ff``)
 working registers to shadows                 qualified by the synchronized request
-commit acknowledge, pix to cfg               two-flop synchronizer
+commit acknowledge, pix to cfg               two-flop synchronizer, marked stale after a
+                                             cfg reset
 raster error, pix to cfg                     request level held until a synchronized
                                              acknowledge returns (four-phase)
 ===========================================  =============================================
@@ -439,10 +468,37 @@ A raster error event on ``pix_clk`` raises a request level that stays until the
 synchronized acknowledge returns, then drops, and the cfg side drops its
 acknowledge in turn. An event that arrives while a handshake is under way is
 remembered and sent after it, so two events 3 clocks apart still set the flag.
-Zero means "no event" on both sides, so a reset of either domain alone can
-never create an event. After a ``cfg_rst_n`` the cfg side acknowledges a request
-that is already high without setting the flag, because that event belonged to
-the time before the reset.
+The flag is set at most 4 ``cfg_clk`` cycles after the ``pix_clk`` edge that
+samples the beat or idle clock raising the event, or 10 when an earlier event's
+handshake is still under way. Zero means "no event" on both sides, so a reset of
+either domain alone can never create an event. A pix reset clears the request,
+so an event whose request has been up for less than one ``cfg_clk`` cycle when
+the reset takes hold may not set the flag.
+
+The cfg side's request receiver is held in reset with the rest of the domain,
+so after a ``cfg_rst_n`` it can't tell a request raised just after the reset
+from an older one. The reset therefore sets a stale mark, which stays if the
+receiver samples the request high on the third ``cfg_clk`` edge after the pin
+rises (the first edge after the reset) and then holds until the request reads
+low. A request under the mark is acknowledged without setting the flag, so an
+event up to one ``cfg_clk`` cycle after the reset ends may not set it.
+
+The commit acknowledge is marked in the same way, since an acknowledge that the
+cfg side sees high after a ``cfg_rst_n`` belongs to a commit from before the
+reset. The mark is set by the reset and clears two ``cfg_clk`` edges after the
+first edge, from the third after the pin rises on, that samples the acknowledge
+low, so on the fifth edge after the pin rises at the earliest. When ``pix_clk``
+runs through the reset the mark always clears on that fifth edge, because the
+pix side drops its acknowledge once its receiver of the request is cleared. The
+cfg side takes an acknowledge only without the mark, so COMMIT reads 0 after the
+reset even when a stopped ``pix_clk`` holds its acknowledge high, and shadowed
+writes are taken. A COMMIT written while the mark stands (always the case in the
+first three cycles after the reset) is kept as an order (``commit_order``).
+COMMIT then reads 1, and the request rises on the edge after the mark clears,
+the sixth after the pin rises at the earliest. The request has to wait, because
+the pix side keeps its acknowledge high while it sees a request and would never
+load one raised against the old acknowledge, and the cfg side would take that
+acknowledge as its own.
 
 Clock gating and scan
 ---------------------
@@ -713,8 +769,8 @@ Lines longer than 3840 pixels
 
 A line longer than 3840 pixels breaks the raster rules like any other broken
 line. It raises a raster error event, which sets STATUS.RASTER_ERROR, and its
-pixels leave with the fixed latency, their content unspecified until the next
-``tuser``. The stores keep the schedule above, so no SRAM sees two accesses in a
+pixels leave with the fixed latency, with content unspecified as section "Raster
+rules" says. The stores keep the schedule above, so no SRAM sees two accesses in a
 clock, but the addresses run past 239. A 3872-pixel line reaches address 241 of
 the line-store banks, the coarse row SRAMs and the L1 SRAM, and words 60 (L2) and
 143 (L3) of the coarsest SRAM. Longer lines wrap within the 8-bit address (from
