@@ -13,7 +13,7 @@ FOURK_VARS = TOP=$(FOURK_TOP) FLOW=$(FOURK_FLOW) CHECKS=$(FOURK)/checks CHECKS_S
 
 # Pins and trial builds
 # The derivative's pins come from 4k/pins.txt, the table of its release 1.4 layout, with each pin's status;
-# built from it the derivative matches the release 1.4 digest object for object (make 4k-split-start-check).
+# built from it the derivative matches the release 1.7 digest object for object (make 4k-split-start-check).
 # A trial can name its own folder and pin table on the command line (make 4k-gds FLOW=build/4k_trial/flow
 # PIN_TABLE=, which runs the pin placer). Only the make started by hand takes them from there. A sub-make
 # inherits its parent's command line (a grade- target's FLOW, for one), and the derivative must then still

@@ -1,5 +1,5 @@
 # 4K square-division revision: a metal-only change on the derivative's spares
-# The routed derivative of release 1.4, its spares and its sign-off parasitics go in; the revision's routed
+# The routed derivative of release 1.7, its spares and its sign-off parasitics go in; the revision's routed
 # database, DEF, scan listing and GDS come out in build/4k_split.
 
 FOURK_SPLIT = build/4k_split

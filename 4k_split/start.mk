@@ -1,7 +1,7 @@
 # Start and result of the 4K square-division revision, included by the Makefile
 
 # The revision is made in metal and vias alone, so it must start from the derivative's layout as made in
-# release 1.4, not from what the scripts build today. 4k_split/derivative.digest.gz lists that layout's objects,
+# release 1.7, not from what the scripts build today. 4k_split/derivative.digest.gz lists that layout's objects,
 # compressed without a name or date, so that the same layout always gives the same file.
 SPLIT_DIGEST = 4k_split/derivative.digest.gz
 SPLIT_START_DEF = $(FOURK)/flow/9_route.def
@@ -10,10 +10,10 @@ SPLIT_START_CHECKS = $(FOURK)/checks/split_start
 .PHONY: 4k-split-digest 4k-split-start-check test-4k-split-start-check
 
 # Digest of the made layout
-# Written once, from the routed derivative of release 1.4, and committed.
+# Written once, from the routed derivative of release 1.7, and committed.
 4k-split-digest:
 	$(call need_file,4k-split-digest,$(SPLIT_START_DEF))
-	$(PYTHON) flow/layout_digest.py write $(SPLIT_START_DEF) "the release 1.4 routed derivative" \
+	$(PYTHON) flow/layout_digest.py write $(SPLIT_START_DEF) "the release 1.7 routed derivative" \
 		| gzip -n -9 > $(SPLIT_DIGEST).new
 	@mv -f $(SPLIT_DIGEST).new $(SPLIT_DIGEST)
 	@zcat $(SPLIT_DIGEST) | head -2; zcat $(SPLIT_DIGEST) | tail -1
@@ -34,10 +34,10 @@ test-4k-split-start-check:
 # Routed revision
 # The change reads scripts that the other layouts share (the spare change, for one), so an edit made for them
 # could move the revision's metal while its own checks still pass. 4k_split/revision.digest.gz holds the
-# routed revision of release 1.5, and the revision as rebuilt must match it object for object.
+# routed revision of release 1.7, and the revision as rebuilt must match it object for object.
 SPLIT_REVISION_DIGEST = 4k_split/revision.digest.gz
 SPLIT_REVISION_DEF ?= $(FOURK_SPLIT)/9_route.def
-SPLIT_REVISION_SOURCE ?= the release 1.5 routed square-division revision
+SPLIT_REVISION_SOURCE ?= the release 1.7 routed square-division revision
 SPLIT_REVISION_CHECKS = $(FOURK_SPLIT_CHECKS)/revision
 
 .PHONY: 4k-split-revision-digest 4k-split-revision-check test-4k-split-revision-check

@@ -1,12 +1,12 @@
 # Start of the split-quadrant and chroma-bypass revisions, included by the Makefile
 
 # Both revisions are made from the routed base, so they must start from the base whose layers were made in
-# release 1.5. base/layout.digest.gz lists that layout's objects and is written with make base-digest, which
+# release 1.7. base/layout.digest.gz lists that layout's objects and is written with make base-digest, which
 # takes another DEF or description on the command line (BASE_DEF=, BASE_SOURCE=) when the base is
 # released again. The revisions' layout changes wait for base-start-check.
 BASE_DIGEST = base/layout.digest.gz
 BASE_DEF ?= $(FLOW)/9_route.def
-BASE_SOURCE ?= the release 1.5 routed base
+BASE_SOURCE ?= the release 1.7 routed base
 BASE_START_CHECKS = $(CHECKS)/base_start
 
 .PHONY: base-digest base-start-check test-base-start-check

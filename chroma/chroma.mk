@@ -125,7 +125,7 @@ test-chroma-spare-check: $(FLOW)/9_route.odb
 
 # Metal-only change
 # The routed base with its spares and sign-off parasitics goes in; the revision's routed database, DEF, scan
-# listing and GDS come out. The change waits until the base matches its release 1.5 digest (base-start-check).
+# listing and GDS come out. The change waits until the base matches its release 1.7 digest (base-start-check).
 $(CHROMA)/stamps/layout: FORCE base-start-check chroma-spare-check | $(FLOW)/9_route.odb $(CHROMA)/synth.v $(ECO_PARASITICS)/SS.spef
 	$(call stamp,$(FLOW)/9_route.def $(FLOW)/scan_chains.txt $(FLOW)/spares.txt $(CHROMA_SPARES) flow/chroma.tcl flow/spare_change.tcl flow/spare_list.tcl \
 		flow/libraries.tcl $(CHROMA_LAYOUT_SDC) constraints/chroma_spares.sdc $(LAYOUT_SDC) $(SDC) tools/eco_stage.tcl,$(ECO_PNR_STAGE))

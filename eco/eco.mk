@@ -50,7 +50,7 @@ eco-bench: eco-src
 # Layout ECO
 # The routed base and its sign-off parasitics go in; the revision's routed database, DEF, scan listing and
 # GDS come out. Detailed routing runs on the eight routing threads. The ECO waits until the base matches its
-# release 1.5 digest (base-start-check).
+# release 1.7 digest (base-start-check).
 ECO_PARASITICS ?= build/signoff/$(TOP)/parasitics
 
 $(ECO_PARASITICS)/SS.spef: | $(FLOW)/9_route.odb

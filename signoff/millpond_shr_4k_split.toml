@@ -24,8 +24,8 @@ synth = "build/4k_split/synth.v"
 def = "build/4k_split/9_route.def"
 gds = "build/4k_split/final.gds"
 
-# The derivative's routed layout of release 1.4 is the start. The build compares the rebuilt derivative with
-# the committed digest of release 1.4 before the change runs. The change is in metal and vias alone: the same
+# The derivative's routed layout of release 1.7 is the start. The build compares the rebuilt derivative with
+# the committed digest of release 1.7 before the change runs. The change is in metal and vias alone: the same
 # cells in the same places, fill included, the same clock tree, pins and outline.
 [frozen]
 start = "build/4k/flow/9_route.def"
