@@ -61,39 +61,39 @@ millpond_shr_4k_split,bench_latency_cycles,28
 millpond_shr_4k_split,bench_pixels_per_clock,2
 millpond_shr_4k_split,bench_workload_end_ns,93415
 millpond_shr_4k_split,bench_workload_start_ns,4470
-millpond_shr_4k_split,cell_area_um2,8546.87
+millpond_shr_4k_split,cell_area_um2,8663.79
 millpond_shr_4k_split,core_area_um2,36998.8
 millpond_shr_4k_split,die_area_um2,38847.5
-millpond_shr_4k_split,excepted_endpoints,7152
-millpond_shr_4k_split,exceptions,26
-millpond_shr_4k_split,hold_slack_ns,0.006682
+millpond_shr_4k_split,excepted_endpoints,7160
+millpond_shr_4k_split,exceptions,30
+millpond_shr_4k_split,hold_slack_ns,0.003499
 millpond_shr_4k_split,latency_spread_cycles,0
 millpond_shr_4k_split,max_delays_ns,10.8417
 millpond_shr_4k_split,period_ns,0.8417
-millpond_shr_4k_split,power_mw,49.2474
-millpond_shr_4k_split,setup_slack_ns,0.026004
-millpond_shr_4k_split,synth_cells,45910
-millpond_shr_4k_split,timed_endpoints,48531
-millpond_shr_4k_split,wire_length_um,361518
+millpond_shr_4k_split,power_mw,50.1945
+millpond_shr_4k_split,setup_slack_ns,0.012513
+millpond_shr_4k_split,synth_cells,45871
+millpond_shr_4k_split,timed_endpoints,48547
+millpond_shr_4k_split,wire_length_um,392178
 millpond_shr_chroma,bench_cycles,58480
 millpond_shr_chroma,bench_latency_cycles,28
 millpond_shr_chroma,bench_pixels_per_clock,2
 millpond_shr_chroma,bench_workload_end_ns,49068
 millpond_shr_chroma,bench_workload_start_ns,4470
-millpond_shr_chroma,cell_area_um2,9018.62
+millpond_shr_chroma,cell_area_um2,9006.58
 millpond_shr_chroma,core_area_um2,56369.8
 millpond_shr_chroma,die_area_um2,58652.2
-millpond_shr_chroma,excepted_endpoints,7152
-millpond_shr_chroma,exceptions,26
-millpond_shr_chroma,hold_slack_ns,0.008914
+millpond_shr_chroma,excepted_endpoints,7160
+millpond_shr_chroma,exceptions,30
+millpond_shr_chroma,hold_slack_ns,0.007979
 millpond_shr_chroma,latency_spread_cycles,0
 millpond_shr_chroma,max_delays_ns,10.8417
 millpond_shr_chroma,period_ns,0.8417
-millpond_shr_chroma,power_mw,68.232
-millpond_shr_chroma,setup_slack_ns,0.012857
-millpond_shr_chroma,synth_cells,47330
-millpond_shr_chroma,timed_endpoints,52763
-millpond_shr_chroma,wire_length_um,478536
+millpond_shr_chroma,power_mw,68.4476
+millpond_shr_chroma,setup_slack_ns,0.025429
+millpond_shr_chroma,synth_cells,47292
+millpond_shr_chroma,timed_endpoints,52779
+millpond_shr_chroma,wire_length_um,456139
 millpond_shr_eco,bench_cycles,58480
 millpond_shr_eco,bench_latency_cycles,28
 millpond_shr_eco,bench_pixels_per_clock,2
