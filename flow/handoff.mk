@@ -388,13 +388,13 @@ doc-pictures: $(FLOW)/routed.png $(FLOW)/congestion.png build/eco/eco.png build/
 	$(MAKE) --no-print-directory grade-gds
 	convert $(GRADE)/flow/routed.png -resize 800x -colors 64 doc/layout_1250.png
 	convert build/chroma/chroma.png -resize 800x -colors 64 doc/layout_chroma_bypass.png
-	convert build/chroma/chroma_island_16.png -resize 400x -colors 64 doc/chroma_island_16.png
-	convert build/chroma/chroma_island_12.png -resize 400x -colors 64 doc/chroma_island_12.png
+	convert build/chroma/chroma_island_19.png -resize 400x -colors 64 doc/chroma_island_19.png
+	convert build/chroma/chroma_island_11.png -resize 400x -colors 64 doc/chroma_island_11.png
 	$(MAKE) --no-print-directory 4k-gds 4k-place
 	convert $(FOURK)/flow/routed.png -resize 800x -colors 64 doc/layout_4k.png
 	convert $(FOURK)/flow/placed.png -resize 800x -colors 64 runs/placed_4k.png
 	convert $(FOURK)/flow/congestion.png -resize 800x -colors 64 runs/congestion_4k.png
 	$(MAKE) --no-print-directory 4k-split-picture
 	convert build/4k_split/split.png -resize 800x -colors 64 doc/layout_4k_split.png
-	convert build/4k_split/split_island_03.png -resize 400x -colors 64 doc/split_island_03.png
-	convert build/4k_split/split_island_27.png -resize 400x -colors 64 doc/split_island_27.png
+	convert build/4k_split/split_island_12.png -resize 400x -colors 64 doc/split_island_12.png
+	convert build/4k_split/split_island_29.png -resize 400x -colors 64 doc/split_island_29.png
