@@ -14,7 +14,7 @@ of them low and start it again.
 A run is chosen with ``+test=NAME`` (and ``+seed=N`` for the random test). The sign-off command builds the
 bench in Verilator and runs it once for each entry of ``design.json``. The last line of a run is ``BENCH
 PASS`` or ``BENCH FAIL``, and a watchdog ends a run that has not finished after 2 ms of simulated time. The
-twelve runs took 10.4 s of simulation together in release 1.6's base sign-off run, against a limit of 40 s.
+twelve runs took 6.5 s of simulation together in release 1.7's base sign-off run (run 19), against a limit of 40 s.
 The figure moves with the machine's load, so each run record gives its own.
 
 Runs
@@ -117,7 +117,7 @@ mutant next to the unchanged RTL on the same legal traffic (random sizes up to
 7680 pixels, frames of up to 150 lines with L3 winning the merge, junk in idle
 clocks) and compared every output in every cycle, with no difference.
 
-``rtl/envelope.sv:50``, ``line_stage[4]`` loads ``line_stage[2]``.
+``rtl/envelope.sv:52``, ``line_stage[4]`` loads ``line_stage[2]``.
   Stages 4 to 8 of the envelope unit then carry the line number of the beat one
   clock younger. This differs only for the last beat of a line, when the next
   clock already belongs to another line or is an idle clock with ``tuser`` set.
@@ -137,14 +137,14 @@ clocks) and compared every output in every cycle, with no difference.
   mutant check simulates the design without its assertions, so there the mutant
   stays.
 
-``rtl/upsampler.sv:122``, coarse rows are also read on line 0.
+``rtl/upsampler.sv:123``, coarse rows are also read on line 0.
   On line 0 the upsampler then reads pair 1. The window registers load only
   outside line 0, and line 0's sums are forced to zero. The pyramid writes only
   pair 0 on line 0, so no read meets a write, and every word that a later line
   uses is read again in that line or in the gap before it. These are reads that
   no output uses.
 
-``rtl/pyramid.sv:401``, the L3 word index loads in every clock but the L3 step.
+``rtl/pyramid.sv:403``, the L3 word index loads in every clock but the L3 step.
   The index then holds ``late_index[9:5]`` of the sample before. At the store of
   an odd L3 sample (L1 sample ``32w + 16``) that is sample ``32w + 15``, in the
   same word ``w``. At the end-of-line flush it is the third-last sample, which
@@ -474,6 +474,10 @@ decode, but the change still reaches only the last beat of a line, whose two
 pixels feed no L1 sample, and line 2160 does not read the line store when the
 bit is set.
 
+On release 1.7's split-quadrant sign-off run (run 15) the scores are 28 of 30
+(93%) and 19 of 20 (95%). The upsampler's line-0 read mutant is caught there,
+and the other three survivors are as above.
+
 Only one of the 50 drawn mutants falls in the revision's own logic (the CONTROL
 read, caught by ``pix_reset``). We therefore mutated the new logic by hand in a
 copy of the patched RTL and ran the split tests, ``wide,tall`` and ``commit`` on
@@ -611,19 +615,21 @@ run                       checks
 ``block_id``              ID reads 0x4D50344B after writes, with a commit pending and after both resets
 ========================  ===================================================================================
 
-The twelve entries of ``4k/design.json`` pass in the sign-off command's bench, 17.0 s of simulation against
-its 40 s budget in release 1.6's 4K sign-off run. ``make 4k-frame`` runs a whole 3840 x 2160 frame (4.8
-million clocks) in the simulator in about 8 s and passes; it runs in ``make signoff``, not in the sign-off
-bench, whose budget it exceeds. The wrapper's and the stores' assertions (section Store assertions) act on
-every run, and a run fails on any ``$error``.
+The twelve entries of ``4k/design.json`` pass in the sign-off command's bench, 11.7 s of simulation against
+its 40 s budget in release 1.7's 4K sign-off run (run 5). ``make 4k-frame`` runs a whole 3840 x 2160 frame
+(4.8 million clocks) in the simulator in about 8 s and passes; it runs in ``make signoff``, not in the
+sign-off bench, whose budget it exceeds. The wrapper's and the stores' assertions (section Store assertions)
+act on every run, and a run fails on any ``$error``.
 
-Coverage is 100% of lines and branches. The mutant scores are 100% of all mutants (30 of 30, one more
-proved equivalent) and 95% of control mutants (19 of 20). A mutant that made the commit acknowledge's
-synchronizer reset to 1 survived the first list, and the COMMIT waiting through a cfg reset in mid-line was
-added for it. The survivor holds bit 2 of the upsampler's ``gap_count`` at 0, which moves the read of word 0
-between lines from clock NX/2 + 19 to NX/2 + 11. On a legal raster that word is written at clock 22 of the
-line, before either read, and no other access of that SRAM falls between them, so the holder gives the
-same word. Its case is worked out in ``4k/pending``.
+Coverage is 100% of lines and branches. The mutant scores are 100% of all mutants and 90% of control
+mutants (18 of 20) in release 1.7's 4K sign-off run (run 5). One survivor holds bit 2 of the upsampler's
+``gap_count`` at 0, which moves the read of word 0 between lines from clock NX/2 + 19 to NX/2 + 11. On a
+legal raster that word is written at clock 22 of the line, before either read, and no other access of that
+SRAM falls between them, so the holder gives the same word. The other resets the first stage of the commit
+acknowledge's receiver to 1. The receiver then reads the acknowledge high in the first ``cfg_clk`` cycle
+after a cfg reset, where the stale mark keeps the cfg side from taking any acknowledge, so it changes no
+output and no test can catch it. The COMMIT waiting through a cfg reset in mid-line caught it before the
+stale mark was added. Both cases are worked out in ``4k/pending``.
 
 Six hand mutants of the derivative's own logic, each changing the output on a legal or an overlong raster,
 are caught: the raster limit raised to 3872 (by the frame of 3872-pixel lines alone), the line store's top
@@ -673,19 +679,20 @@ run                     checks
 ``split_workload``      three 3840 x 16 frames at the 280-clock line gap with the bit set
 ======================  ====================================================================================
 
-All entries pass in the sign-off command's bench (26.8 s of simulation in release 1.6's sign-off run, against
+All entries pass in the sign-off command's bench (22.5 s of simulation in release 1.7's sign-off run, against
 its 40 s budget), at 2.000 pixels a clock with every beat 28 clocks late. ``make 4k-split-frame`` runs a whole
 3840 x 2160 frame with the bit set against the model, beside the derivative's whole frame in ``make signoff``,
 and passes; with the bit inverted 3,095,726 of its beats would differ. ``make test-4k-split-seam`` moves each
 seam in a scratch copy of the patched RTL: the column seam one beat later fails 9,330 checks and the line seam
 one line later fails 135.
 
-Coverage is 100% of lines (706) and branches (218). The mutant scores are 100% of all mutants (30 of 30,
-one more proved equivalent) and 95% of control mutants (19 of 20). The survivor is the derivative's: bit 2
-of the upsampler's ``gap_count`` held at 0, which moves the read of word 0 between lines within the same
-clock slot of its SRAM and never changes an output on a legal raster. SPLIT_QUADRANT moves no store access,
-so the case is the derivative's, worked out in ``4k_split/pending``. The mutant passes every run of the
-revision's list, its whole frame and the derivative's.
+Coverage is 100% of lines and branches. The mutant scores are 100% of all mutants and 90% of control
+mutants (18 of 20) in release 1.7's sign-off run (run 5). The survivors are the derivative's two: bit 2 of
+the upsampler's ``gap_count`` held at 0, which moves the read of word 0 between lines within the same clock
+slot of its SRAM and never changes an output on a legal raster, and the commit acknowledge receiver's first
+stage reset to 1, which the stale mark hides. SPLIT_QUADRANT moves no store access and no part of the
+commit handshake, so both cases are the derivative's, worked out in ``4k_split/pending``. The
+``gap_count`` mutant passes every run of the revision's list, its whole frame and the derivative's.
 
 Hand mutants of the new logic are caught: the column restart without the bit (``split_columns`` and
 ``split_control``), the line restart without the bit (``split_lines``), a cfg reset that keeps the working
