@@ -187,3 +187,19 @@ Only the rerouted nets are drawn in the islands. The whole revision, with the us
 
 .. image:: ../doc/layout_chroma_bypass.png
    :width: 600
+
+On the release 1.7 base
+-----------------------
+
+On the new base the spare table takes 18 spares from eight islands. Island 19, beside the register port,
+holds the working bit's spare flop, its inverter and the shadow's next state and inverter, island 18 the
+shadow's spare flop and the working bit's hold and next state, and island 21 the read-back. The chroma
+bits' output registers now lie nearest five islands (11, 12, 13, 16 and 17), and each of these gives its
+pair of ``AND2`` and ``NAND2`` for the select, where islands 12 and 9 served on the older base. The change
+reroutes 39 nets, and the equivalence proof took 34 s. Islands 19 (left) and 11 (right), with the rerouted
+nets alone:
+
+.. image:: ../doc/chroma_island_19.png
+   :width: 290
+.. image:: ../doc/chroma_island_11.png
+   :width: 290

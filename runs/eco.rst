@@ -156,3 +156,19 @@ The whole revision:
 .. image:: ../doc/layout_split_quadrant.png
    :width: 600
 
+
+On the release 1.7 base
+-----------------------
+
+The mended RTL gave a new base (commit crossing record), and the same ECO script made the revision on it
+with no change. It adds 30 cells, moves, removes and resizes none, and reroutes 84 nets. The shadow's
+cloned next state is six cells this time, the ``AO32`` and a copy of the five-cell chain (three inverters,
+a ``BUFx2`` and a ``BUFx3``) that the base's repair left on bit 0's shadow feedback, where one inverter
+would serve. The working bit's is again two cells, and the seam decode and read-back are as before. The
+chains are 1,297 flops (chain 2) and 919 (chain 8). The equivalence proof of the routed netlist against
+the patched RTL took 42 s. ``build/eco/reports/eco_cells.txt`` lists the cells.
+
+.. image:: ../doc/eco_seam_cells.png
+   :width: 290
+.. image:: ../doc/eco_control_cells.png
+   :width: 290

@@ -82,15 +82,26 @@ respin a2, slack run            7a84c87 sign-off    +36.1     0        +0.6     
 respin a3, stopped              7a84c87 clock tree  n/a       n/a      n/a         n/a       n/a   n/a        n/a
 respin a4                       7a84c87 global rte  +40.4     0        +9.2        n/a       n/a   n/a        n/a
 respin a4, slack run            7a84c87 sign-off    +50.7     0        +9.1        n/a       0     n/a        n/a
+commit crossing, base           467ae83 route       +18.5     0        +8.3        0         0     9,238      53.8%
+commit crossing, grade          467ae83 route       +17.5     0        +9.0        0         0     9,358      54.0%
+commit crossing, 4K             467ae83 route       +6.9      0        +4.4        0         0     8,826      54.2%
+base run 18                     467ae83 sign-off    +25.4     0        +8.0        0         0     9,007      53.8%
+release 1.7, base run 19        58a40ee sign-off    +25.4     0        +8.0        0         0     9,007      53.8%
+release 1.7, split run 15       4f53017 sign-off    +25.4     0        +8.0        0         0     9,010      53.8%
+release 1.7, chroma run 9       4f53017 sign-off    +25.4     0        +8.0        0         0     9,007      53.8%
+release 1.7, grade run 13       4f53017 sign-off    +22.4     0        +9.0        0         0     9,127      54.0%
+release 1.7, 4K run 5           4f53017 sign-off    +12.4     0        +3.5        0         0     8,664      54.2%
+release 1.7, 4K split run 5     4f53017 sign-off    +12.5     0        +3.5        0         0     8,664      54.2%
 =============================== ======= =========== ========= ======== =========== ========= ===== ========== ===========
 
 The commit is the one that holds the run's inputs. The SRAM clock and first route runs were made on the
-working tree that became ``3b501f7``, and the first placement on the one recorded in ``222698e``. Each run
-has its record: Outline for 54% routed (both core rows), SRAM clock branch, First routed passes, Power grid
-and bumps for static IR drop, Whole sign-off runs (the sign-off rows), Split-quadrant ECO, 1.25 GHz
-speed grade, Spare cells, Chroma-bypass change, 4K derivative, 4K square-division change and Base respin. The grade's rows time it at 800 ps; its round 1 placed the pins anew and was replaced by round
-2, which keeps the base's. The ECO row is the layout's own timing on its own extraction, as in the route
-rows.
+working tree that became ``3b501f7``, and the first placement on the one recorded in ``222698e``. Each run has
+its record: Outline for 54% routed (both core rows), SRAM clock branch, First routed passes, Power grid and
+bumps for static IR drop, Whole sign-off runs (the sign-off rows), Split-quadrant ECO, 1.25 GHz speed grade,
+Spare cells, Chroma-bypass change, 4K derivative, 4K square-division change, Base respin and Commit crossing
+at a reset of one domain. The grade's rows time it at 800 ps; its round 1 placed the pins anew and was
+replaced by round 2, which keeps the base's. The ECO row is the layout's own timing on its own extraction, as
+in the route rows.
 
 The cell area is the own floorplan check's, taps included, in the placement and route rows, and sign-off's,
 without the taps (231 um2 in the base, 163 um2 in the derivative), in the sign-off rows. The utilization

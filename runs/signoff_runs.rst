@@ -546,3 +546,54 @@ layouts, with the new ones: the base's start check on a copy with one filler mov
 check on copies with one filler and one via moved, the derivative's pair assertion on a moved read, and both
 revisions' list draws. A CI run on a fresh clone of the same commit passed all 15 steps in 8 min beside the
 release run. The build took 23 GB of disk. No pending item was listed.
+
+Release 1.7
+-----------
+
+Release 1.7's layouts are those of commit ``467ae83``, laid out again after the commit crossing was mended
+(commit crossing record). Base run 18, a whole run on the development build of the working tree that became
+``467ae83``, passed every check but the record, whose rows still held release 1.6's figures. The record rows
+were then written by runs of the figure checks alone with ``--record`` and committed (``58a40ee`` and
+``4f53017``). On a fresh clone of ``467ae83`` the six layouts were built by their make targets with the
+default cores, byte for byte those of the development builds, and the own checks of ``make signoff`` all
+passed. The six runs with the release bars then ran one at a time on that clone, base run 19 at
+``58a40ee`` and the others at ``4f53017``::
+
+    SIGNOFF PASS millpond_shr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL millpond_shr_eco (not signed off): 28 passed; failed: equiv; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL millpond_shr_chroma (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS millpond_shr_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS millpond_shr_4k: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS millpond_shr_4k_split: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The first two runs found no project beside the clone, so their lock check had nothing to compare. With the
+lock's folder placed beside the clone, ``--only lock`` runs of both passed (3 of 3), and the four later runs
+checked it themselves. The split-quadrant and chroma-bypass runs failed on equivalence alone::
+
+    ERROR equiv        5 of 6 items passed, 314 s
+        error registers: 1 of 12222 registers' next states are undecided: u_upsampler.max_low[0][1][1][15]
+    ERROR equiv        5 of 6 items passed, 421 s
+        error registers: 2 of 12220 registers' next states are undecided: u_upsampler.max_low[0][1][1][15], u_upsampler.min_low[0][1][1][15]
+
+The check's miter stops at a fixed limit of 50,000 conflicts. A copy of the split-quadrant configuration
+with ``patience = 3`` ran the same limit, and a reference netlist synthesized with the base's operator
+choices left ``u_upsampler.min_high[0][1][1][15]`` undecided in place of the first. Neither revision changes
+the upsampler: the revision's netlist holds the base's as the layout's repair left it, and the patched
+RTL's netlist builds it another way. Both items stand in ``signoff/pending`` with reasons that start with
+'tool:', and the own proofs of the routed revisions against their patched RTL stand in (``make eco-equiv``
+in 42 s, ``make chroma-equiv`` in 34 s). The two revisions are open.
+
+======================  ========  ========  ========  ========  ========  ==========
+figure                  base 19   split 15  chroma 9  grade 13  4K 5      4K split 5
+======================  ========  ========  ========  ========  ========  ==========
+run time                14 min    16 min    18 min    16 min    12 min    13 min
+setup at SS, ps         +25.4     +25.4     +25.4     +22.4     +12.4     +12.5
+hold at FF, ps          +8.0      +8.0      +8.0      +9.0      +3.5      +3.5
+power, mW               68.4      68.5      68.4      72.3      50.2      50.2
+IR drop VDD             0.86%     0.86%     0.86%     0.89%     0.97%     0.97%
+mutants, all/control    90/95     93/95     90/95     90/95     100/90    100/90
+bench simulation, s     6.5       15.6      7.7       8.5       11.7      22.5
+======================  ========  ========  ========  ========  ========  ==========
+
+Every record check passed against the committed rows (21 of 21 items each). The build on the clone took
+26 GB of disk, with the hand-off views.

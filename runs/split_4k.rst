@@ -178,3 +178,17 @@ Not checked
 The fast corner's hold figures
 of the change use the sign-off command's extraction, whose three corners share one set of wire
 parasitics.
+
+On the release 1.7 derivative
+-----------------------------
+
+On the derivative laid out again for release 1.7 the same query takes 34 spares from islands 4, 8, 12,
+15, 19, 20, 21, 24, 25 and 29, and the change reroutes 78 nets. Both spare flops stand in island 29 beside
+the register port, and the column compare's first level in island 12, between the two groups of
+``beat_stage[6]`` flops, which costs ``restart``'s D cone most of its budget (commit crossing record,
+section "Square-division cones"). The equivalence proof took 18 s. Island 12 (left) and island 29 (right):
+
+.. image:: ../doc/split_island_12.png
+   :width: 290
+.. image:: ../doc/split_island_29.png
+   :width: 290
