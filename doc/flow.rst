@@ -57,8 +57,8 @@ for an instance.
 A pair channel carries 534 wires, which leave the pins on M4 and turn south on the vertical layers. In a
 12 um channel M3, M5 and M7 give 333, 250 and 187 tracks, about 740 after the power straps, so the channel
 is about 70% used before any wire crosses it. At 10 um that rises to 85%, which is too tight next to the
-pin access, and each extra micron costs the row eight microns of the 26 um that it has to spare. The first routed pass
-used 8.6% of the routing resources, with no overflow, so the channels stay at 12 um.
+pin access, and each extra micron costs the row eight microns of the 26 um that it has to spare. The first
+routed pass used 8.6% of the routing resources, with no overflow, so the channels stay at 12 um.
 
 .. code-block:: text
 
@@ -153,8 +153,9 @@ On the present grid and bumps, at release 1.0's 115.8 mW, the worst drop was 1.2
 worst spots were the SRAM clock leaf buffer of bank 1 in the top row of the first channel. A channel's rows
 reach the grid through a single M5 pair, and the ``BUFx12f`` sits about 4 um along the thin M1 and M2 rails
 from it, above the last M6 strap at y = 148.5 um. That spot has room to spare, so the channels keep their one
-M5 pair. At the gated power of 68.2 mW the same grid drops 0.80% (5.6 mV) on VDD, at a ``pix_clk`` leaf buffer
-in the logic strip, and 0.72% (5.0 mV) on VSS, at an SRAM clock branch buffer (base sign-off run 17).
+M5 pair. At the gated power of 68.4 mW the same grid drops 0.86% (6.05 mV) on VDD, at a second-level
+``pix_clk`` tree buffer in the logic strip, and 0.79% (5.5 mV) on VSS, at a ``pix_clk`` leaf buffer near the
+south edge (base sign-off run 19).
 
 Scan
 ----
@@ -246,7 +247,7 @@ so 45% keeps the islands out of the envelope unit's crowded bins and its padding
 in the SRAM channels, where a row is only 7.9 um long and the packing is centred on the row, stay open.
 
 #. Grid: the centre of each cell of a 31 um by 22.4 um grid over the core (12 columns, 7 rows from the
-   core's south-west corner), where legal. The base gets 34 grid islands and the grade 33.
+   core's south-west corner), where legal. The base gets 33 grid islands and the grade 34.
 #. Dense islands beside the control logic: three around the centroid of the register port's cells,
    two around that of the parameter bank's, and three at the centroids of the output registers
    (``m_axis`` flops) taken in thirds from west to east, each at the nearest legal place.
@@ -255,15 +256,15 @@ in the SRAM channels, where a row is only 7.9 um long and the packing is centred
    that global placement left over an SRAM can be legalized into the channel on either side or below
    the SRAM row, so each of the three points west, east and south that are clear of the keep-outs must
    be covered. Up to release 1.2 only the nearest was taken, and on the gated base legalization put one
-   register in the far channel, 48 um from any island, which the own check failed. The base gets twelve
-   coverage islands, the 1.25 GHz grade thirteen.
+   register in the far channel, 48 um from any island, which the own check failed. The base gets 15
+   coverage islands, the 1.25 GHz grade 12.
 
 The cells are placed on legal sites in the rows' orientation and set ``FIXED``, so legalization places the
 logic around them and no later step moves them. The distance bound stated for the layout is 40 um: every
 register, the output registers included, has an island within 40 um on the placed and routed design.
 Insertion covers every register to 35 um at global placement. Most registers move far less than 5 um in
 legalization and repair, but a few move up to 18 um, so the own check measures the bound again on the
-finished layout (34.5 um on the base's placement).
+finished layout (32.3 um on release 1.7's base).
 
 Spare flops
 ~~~~~~~~~~~
@@ -278,15 +279,15 @@ cfg_clk    7      two in each register-port island, one in the westmost paramete
 
 Each spare flop's clock pin is joined at insertion to the clock's own net, the one that the ungated
 registers hang on, so the tree builder takes it as a sink of an ungated branch. None hangs on a clock gate:
-1,780 of the 1,827 ``cfg_clk`` flops sit behind per-register gates that open only on their own address,
+1,780 of the 1,829 ``cfg_clk`` flops sit behind per-register gates that open only on their own address,
 and the ``pix_clk`` shadow gate opens only on the commit load, which the pix reset does not open, so a
 spare there could never serve a new register bit with a clear (Design review, finding M1). ``SE`` joins
 ``scan_en``, ``D`` the island's tie cell, and the stitch puts ``SI`` and ``QN`` on a chain.
 
-The counts keep the chains balanced (finding M3): ``pix_clk`` has 10,352 flops, 8 chains of 1,294, and
-with 16 spares 10,368, 8 chains of 1,296; ``cfg_clk`` has 1,827, 913 and 914, and with 7 spares 1,834, two
-chains of 917. The split-quadrant ECO then adds one flop to a ``pix_clk`` chain and one to a ``cfg_clk``
-chain, and each domain still differs by one at most, which the own check allows.
+The counts keep the chains balanced (finding M3): ``pix_clk`` has 10,354 flops, chains of 1,294 and 1,295,
+and with 16 spares 10,370, six chains of 1,296 and two of 1,297; ``cfg_clk`` has 1,829, 914 and 915, and with
+7 spares 1,836, two chains of 918. The split-quadrant ECO then adds one flop to a ``pix_clk`` chain of 1,296
+and one to a ``cfg_clk`` chain, and each domain still differs by one at most, which the own check allows.
 
 A spare flop costs clock power on every edge although its data never changes: its clock pin (0.49 fF) and
 its share of the leaf wire, and the internal clock energy of the Liberty view, about 2.5 fJ a cycle in all,
@@ -297,11 +298,10 @@ figure.
 Cost
 ~~~~
 
-The base has 54 islands: 810 logic spares, 54 tie cells and 23 flops, 887 cells or 1.6% of the routed
-base's cells (fill, taps and SRAMs aside), and 84 um2, 0.15 points of utilization on a 56,370 um2 core
-(the own floorplan check counts them). Release 1.2's base had 49, with 33 grid and 8 coverage islands
-where release 1.3 has 34 and 12: the gated base places its registers differently, and a register over an
-SRAM is now covered on both sides and below. The grade has 54 too (33 grid, 13 coverage).
+The base has 56 islands: 840 logic spares, 56 tie cells and 23 flops, 919 cells, and about 87 um2 or 0.15
+points of utilization on a 56,370 um2 core (the own floorplan check counts them). Release 1.2's base had
+49, with 33 grid and 8 coverage islands: the gated base places its registers differently, and a register
+over an SRAM is now covered on both sides and below. The grade has 54 (34 grid, 12 coverage).
 
 Protection
 ~~~~~~~~~~
@@ -377,24 +377,25 @@ the rising ``CLK``, from the cell's Liberty) times it in both modes and at both 
 ``SE`` is on the ``scan_en`` tree like every other gate's.
 
 The lead of each SRAM on the registers' mean in ps, from the own clock check (``make check-clocks``,
-derates off) on the routed base of sign-off run 13, with release 1.2's routed base (run 11) beside it:
+derates off) on release 1.7's routed base, with release 1.2's routed base (run 11) beside it:
 
 ==========================  ============  ============  ============  ============  ============
 SRAMs                       SS, 1.2       SS            TT            FF, 1.2       FF
 ==========================  ============  ============  ============  ============  ============
-line store, banks 0 to 3    45.1 to 46.1  45.4 to 46.0  21.5 to 22.1  14.6 to 15.5  7.2 to 7.9
-line store, banks 4 to 7    56.3 to 56.9  54.1 to 54.8  29.8 to 30.5  24.7 to 25.3  15.2 to 15.9
-coarsest, coarse 0 and 1    67.0 to 67.7  76.8 to 77.9  51.9 to 53.0  35.1 to 35.7  37.0 to 38.1
-coarse banks 2 to 5         54.7 to 55.5  59.2 to 59.9  34.7 to 35.4  23.1 to 23.9  19.8 to 20.6
+line store, banks 0 to 3    45.1 to 46.1  43.3 to 44.0  21.5 to 22.1  14.6 to 15.5  8.4 to 9.1
+line store, banks 4 to 7    56.3 to 56.9  52.0 to 52.8  29.9 to 30.7  24.7 to 25.3  16.5 to 17.3
+coarsest, coarse 0 and 1    67.0 to 67.7  64.1 to 65.3  41.6 to 42.8  35.1 to 35.7  28.4 to 29.6
+coarse banks 2 to 5         54.7 to 55.5  48.1 to 48.9  26.1 to 26.8  23.1 to 23.9  12.8 to 13.6
 ==========================  ============  ============  ============  ============  ============
 
-Against release 1.2 the leads moved by -2 to +10 ps at SS and by -10 to +2 ps at FF. The gate itself adds 2.6
+Against release 1.2 the leads shrank by 2 to 7 ps at SS and by 6 to 10 ps at FF. The gate itself adds 2.6
 ps and loads the group nets more. The registers' tree, now built to a tighter skew bound (see below), arrives
-about 50 ps later at SS and 30 ps later at FF (sign-off's mean clock arrival against release 1.0's), and the
-SRAMs, whose trunk joins that tree, follow it by about as much. The lead shrinks toward the fast corner
-because the branch's long wires keep their delay while the registers' tree, mostly cells, gets faster. The
-SRAMs' inputs need 50 ps of hold, checked at FF, so the smaller lead of the line store's banks there shows up
-as hold cells (power record under ``runs/``), and their setup is checked at SS.
+about 9 ps later at SS and 5 ps later at FF than release 1.0's (sign-off's mean clock arrival, base sign-off
+run 19 against run 5), and the SRAMs, whose trunk joins that tree, follow it by about as much. The lead
+shrinks toward the fast corner because the branch's long wires keep their delay while the registers' tree,
+mostly cells, gets faster. The SRAMs' inputs need 50 ps of hold, checked at FF, so the smaller lead of the
+line store's banks there shows up as hold cells (power record under ``runs/``), and their setup is checked
+at SS.
 
 The own clock check reads every SRAM clock pin behind its gate at each corner and mode. It fails where a
 pin is not driven by a clock gate, where a lead falls outside -21 to 82 ps, or where the SRAMs' late
@@ -425,9 +426,9 @@ hold cells, global route stage  691
 scan_en tree                    9 buffers, at most 32 pins a net
 =============================== ===================================
 
-The plan budgeted 3,000 to 3,500 hold cells in shift mode. Release 1.0 needed 1,065 and the released base
-has 1,479 (``hold`` instances of the routed layout), because the chains are ordered by location and most
-links carry enough wire.
+The plan budgeted 3,000 to 3,500 hold cells in shift mode. Release 1.0 needed 1,065 and release 1.7's base
+has 1,371 (``hold`` instances of the routed layout, counted by ``flow/hold_cells.py``), because the chains
+are ordered by location and most links carry enough wire.
 
 Skew bound
 ~~~~~~~~~~
@@ -446,38 +447,41 @@ run 5 already contains it. The own bound is a guard on the tree as built, measur
 clock. A 5% share keeps the tree's spread of the same order as the uncertainty and the worst slack, so the
 tree can't take a larger part of the cycle than the margin that the constraints and the layout leave.
 
-The bound is tight on the present tree. ``make check-clocks`` at commit ``c526dac`` on the layout of
-sign-off run 5 gives 39.0 ps of ``pix_clk`` skew at SS, 3 ps under the bound, and 28.4 ps for ``cfg_clk``.
+The bound is tight. ``make check-clocks`` at commit ``c526dac`` on the layout of sign-off run 5 gave
+39.0 ps of ``pix_clk`` skew at SS, 3 ps under the bound, and 28.4 ps for ``cfg_clk``.
 The split-quadrant ECO hangs its new flops on existing leaves, and ``make eco-check-clocks`` measures the
 skew again on the revised layout.
 
 With the SRAM gates the first base measured 40.9 ps at SS with the builder bound at 30 ps, and the grade
 the same 40.9 ps against its 40 ps bound. The routed tree comes out about a third over the builder's bound
-at SS, so the builder now gets 60% of the own bound. The base then measures 36.4 ps and the grade 36.2 ps
-at SS. The tree builder reports that such a bound leaves it no skew to spend on timing, and it balanced
-the tree, with the registers clocked about 50 ps later at SS than in release 1.2 (52 ps by the base
-respin record's mean late arrival, 226.1 to 278.4 ps). The first gated base,
-built with the 30 ps bound and placed at a density of 0.60, signed off with +18.8 ps of setup and 1,004
-hold cells; the base as released signs off with +12.9 ps and 1,479 (power record under ``runs/``). The two
-changes were made together, so their shares of that cost were not separated.
+at SS, so the builder now gets 60% of the own bound. Release 1.7's base measures 40.1 ps of ``pix_clk``
+skew at SS, 1.9 ps under the own bound, and 26.6 ps of ``cfg_clk`` skew. The tree builder reports that such
+a bound leaves it no skew to spend on timing, and it balanced the tree. Release 1.6's base had its registers
+clocked about 50 ps later at SS than release 1.2's (52 ps by the base respin record's mean late arrival,
+226.1 to 278.4 ps), and release 1.7's, built with the same settings, clocks them about 40 ps earlier than
+release 1.6's (sign-off's mean clock arrival, 271.1 ps in base run 17 and 230.7 ps in base run 19). The
+first gated base, built with the 30 ps bound and placed at a density of 0.60, signed off with +18.8 ps of
+setup and 1,004 hold cells, and the base of releases 1.3 to 1.6 with +12.9 ps and 1,479 (power record under
+``runs/``). The two changes were made together, so their shares of that cost were not separated. Release
+1.7's base signs off with +25.4 ps (base sign-off run 19).
 
 For the 1.25 GHz grade the bound is derived again from 800 ps in the same way: 5% gives 40 ps of skew and
 half the period 400 ps of insertion. Flops, uncertainty and a tree at its bound then take at most 185 ps
 (23%), and logic keeps about 615 ps a stage. ``make grade-check-clocks`` applies 40 and 400 ps (the
-make variable ``CLOCK_TARGETS``). On the released grade it gives 36.2 ps of ``pix_clk`` skew and
-31.5 ps of ``cfg_clk`` skew at SS (release 1.6's own checks).
+make variable ``CLOCK_TARGETS``). On release 1.7's grade it gives 33.2 ps of ``pix_clk`` skew and
+27.0 ps of ``cfg_clk`` skew at SS.
 
 Routing
 -------
 
 Signals are routed on M2 to M7 and clocks on M4 to M7, and M8 and M9 carry only the supply. Global routing of
-the released base uses 9.18% of the resources with no overflow, the tightest gcell at 91% at the top of a
-coarse store channel, so no layer gets an adjustment. ``flow/global_route.tcl`` repairs setup and hold on the
-global routes, and the stage stops if either is missed, so that no design that misses timing is routed in
-detail. ``flow/detail_route.tcl`` routes in detail on eight threads, runs ``check_antennas`` (ASAP7 has no
-antenna rules, so it finds nothing), places fillers of each threshold voltage, connects the supplies and
-writes the database and the DEF. Only then are the wires extracted for the timing reports, since extraction
-drops the router's patches.
+release 1.7's base uses 8.74% of the resources with no overflow, the tightest gcell at 92% just below the
+mouth of a coarse store channel, so no layer gets an adjustment. ``flow/global_route.tcl`` repairs setup and
+hold on the global routes, and the stage stops if either is missed, so that no design that misses timing is
+routed in detail. ``flow/detail_route.tcl`` routes in detail on eight threads, runs ``check_antennas``
+(ASAP7 has no antenna rules, so it finds nothing), places fillers of each threshold voltage, connects the
+supplies and writes the database and the DEF. Only then are the wires extracted for the timing reports,
+since extraction drops the router's patches.
 
 GDS and pictures
 ----------------
@@ -516,10 +520,10 @@ Outline
 ~~~~~~~
 
 The trial synthesis of the derivative gave 46,167 instances, 46,159 standard cells and eight SRAMs (11,538
-registers), against the plan's estimate of 46,000 and the base's 47,405 standard cells. Its first placement,
-on the largest core that the plan allows (308.29 x 123.12 um), came to 51.9% with 8,482 um2 of cells. The
-base's cells grew by 3.1% from placement to the routed layout of release 1.3 (8,974 to 9,250 um2 by the own
-floorplan check), so the derivative's outline is taken for 8,743 um2 of routed cells:
+registers), against the plan's estimate of 46,000 and the 47,405 standard cells of release 1.3's base. Its
+first placement, on the largest core that the plan allows (308.29 x 123.12 um), came to 51.9% with 8,482 um2
+of cells. The base's cells grew by 3.1% from placement to the routed layout of release 1.3 (8,974 to
+9,250 um2 by the own floorplan check), so the derivative's outline is taken for 8,743 um2 of routed cells:
 
 .. code-block:: text
 
@@ -546,9 +550,9 @@ SRAM row and regions
 
 The row follows the data flow from west to east: the line store's banks 0 to 3 as two mirrored pairs, the
 coarsest store's SRAM with a channel of its own, then the coarse store's two merged-row SRAMs (SRAMs 0 and
-1) as a pair and its L1 row's SRAM (SRAM 2) alone, R0, with its own channel. A store's odd SRAM keeps R0 and a channel to its west, as the
-coarsest store's does in the base, so the coarse store ends next to the east part and no script names an
-instance.
+1) as a pair and its L1 row's SRAM (SRAM 2) alone, R0, with its own channel. A store's odd SRAM keeps R0 and
+a channel to its west, as the coarsest store's does in the base, so the coarse store ends next to the east
+part and no script names an instance.
 
 .. code-block:: text
 
@@ -630,11 +634,11 @@ third row (128 um) falls outside it. ``make bumps`` writes the base's file, whic
 4K square-division revision
 ---------------------------
 
-The square-division revision of the derivative (``millpond_shr_4k_split``) is made from the derivative's
-routed layout of release 1.4 in metal and vias alone, as the chroma-bypass revision is made from the base.
+The square-division revision of the derivative (``millpond_shr_4k_split``) is made from the derivative as
+laid out for release 1.7, in metal and vias alone, as the chroma-bypass revision is made from the base.
 Every cell keeps its master, place and orientation, fill included, and the clock tree, pins and outline
-stay as they are. The change takes 32 logic spares (two of them buffers) and two spare flops of the
-derivative's 40 islands.
+stay as they are. The change takes 32 logic spares (two of them buffers) and two spare flops from ten of
+the derivative's 42 islands.
 
 Spares by group
 ~~~~~~~~~~~~~~~
@@ -643,28 +647,32 @@ Spares by group
 table ``4k_split/spares.txt``, one role and one spare a line. Each gate is the nearest free spare of its
 function: the register-port gates are taken nearest to the register bit that they copy, as for the
 chroma-bypass change, and a compare's gates nearest to a point that moves from the decoded stage flops
-(first level) to the flag (last gate). Once island 3 is used up, the column seam's third level takes island
-2, 27.9 um from ``restart``, and one term island 6, so that tree runs out to the west and comes back to
-island 3 for its last gate. ``flow/spare_query.tcl``
-(``make 4k-split-spare-query``) lists the free spares of each island with their distances to ``restart``,
-``first_line``, the stage flops and the shadow's spare, and the chosen islands are the nearest ones in that
-list:
+(first level) to the flag (last gate). ``flow/spare_query.tcl`` (``make 4k-split-spare-query``) lists the
+free spares of each island with their distances to ``restart``, ``first_line``, the mean place of each
+seam's stage flops and the shadow's spare, and the chosen islands are the nearest ones in that list:
 
 ==========================  ==========================================  ===================================
 group                       spares                                      islands (distance)
 ==========================  ==========================================  ===================================
-working bit (``cfg_clk``)   spare flop, ``AO32``, ``AND2``, ``INV``     27 (flop), 21 (gates), beside
+working bit (``cfg_clk``)   spare flop, ``AO32``, ``AND2``, ``INV``     29 (flop), 25 (gates), beside
                                                                         ``control_working``
-shadow (``pix_clk``)        spare flop, ``AO32``, ``INV``               27 (flop, 14.6 um from the CONTROL
-                                                                        shadow), 22 (gates)
-read-back of bit 1          ``AO32`` into ``csr_rdata[1]``'s D          26
-shadow's net                two ``BUFx4f``                              13 and 9, at a third and two thirds
+shadow (``pix_clk``)        spare flop, ``AO32``, ``INV``               29 (flop, 5.4 um from the CONTROL
+                                                                        shadow, and gates)
+read-back of bit 1          ``AO32`` into ``csr_rdata[1]``'s D          24
+shadow's net                two ``BUFx4f``                              19 and 15, at a third and two thirds
                                                                         of the way to the compares
-column seam (``restart``)   ``NOR2``, two ``INV``, nine AND terms,      3 (15.2 um from ``restart``, 9.5 um
-                            the final ``AO32``                          from the stage flops), 2 and 6
-line seam (``first_line``)  ``NOR2``, two ``INV``, seven AND terms,     4 (14.4 um from the stage flops)
-                            the final ``AO32``                          and 2 (14.9 um from ``first_line``)
+column seam (``restart``)   ``NOR2``, two ``INV``, nine AND terms,      12 (33.2 um from the stage flops'
+                            the final ``AO32``                          mean), 8, and 4 (20.6 um from
+                                                                        ``restart``)
+line seam (``first_line``)  ``NOR2``, two ``INV``, seven AND terms,     21 (18.6 um from the stage flops)
+                            the final ``AO32``                          and 20 (9.3 um from ``first_line``)
 ==========================  ==========================================  ===================================
+
+The column seam's stage flops stand in two groups: eight beside ``restart``, and bits 4, 5, 7 and 11 in the
+east part near the line seam's stage flops, about 210 um away. Their mean place falls in the open between
+the groups, so the column seam's first level takes island 12, about 105 um from either group, its second
+level island 8, and its third level and last gate island 4, beside ``restart``. The line seam's tree stays
+beside its own flops and ``first_line``, in islands 21 and 20.
 
 A compare ands the shadow with every stage bit in the polarity that the seam needs and ors the product into
 the flag's old D, which is the zero decode. The stage flops drive only ``QN``, so a bit that must be 0 is a
@@ -687,14 +695,25 @@ Budgets
 ~~~~~~~
 
 The budget of each D cone comes from measured slack, not from the period. On the derivative's own sign-off
-parasitics of the release 1.4 layout, ``restart``'s D has +470.6 ps at the slow corner (the zero decode, three
-gates from ``beat_stage[6][4]``) and ``first_line``'s D +507.8 ps, with +41.5 and +46.4 ps of hold at the fast
-corner. In release 1.0's base, ``restart``'s D cone went from +376.2 to +214.8 ps with its ECO cells beside
-the flop (+451.5 to +362.3 ps on the released base), so we keep each new cone at +214.8 ps or more: the seam
-terms, the hops between islands and the shadow's run may spend 256 ps on ``restart`` and 293 ps on
-``first_line``. The shadow's net is the long one, about 180 um from island 27 to the compares, and two spare
-``BUFx4f`` repeat it. The shadow holds still while a frame's beats pass, but its path to the flags is timed as
-a single-cycle path all the same, with no exception.
+parasitics, ``restart``'s D has +277.4 ps of setup at the slow corner and ``first_line``'s D has +516.4 ps,
+with +42.8 and +54.8 ps of hold at the fast corner. ``restart``'s worst path is the zero decode from
+``beat_stage[6][6]``, eight cells and about 420 um of wire out to the decode's ``AND4`` beside bits 4, 5
+and 7 and back. In release 1.0's base, ``restart``'s D cone went from +376.2 to +214.8 ps with its ECO cells
+beside the flop (+451.5 to +362.3 ps on release 1.3's base), so we keep each new cone at +214.8 ps or more:
+the seam terms, the hops between islands and the shadow's run may spend 63 ps on ``restart`` and 302 ps on
+``first_line``.
+
+After the change, on the parasitics that the change extracts from the revision, ``first_line``'s D keeps a
+setup slack of +441.7 ps and +60.9 ps of hold, well inside its budget. ``restart``'s D has +62.6 ps of setup
+and +93.3 ps of hold, which is 152.2 ps under the floor. Its worst path is still the old decode from
+``beat_stage[6][6]``. The column seam's first level in island 12 adds about 100 um of wire to the ``QN``
+net of every beat stage bit, which had 2 to 18 um in the derivative, so that flop and the inverter behind
+it are 136 ps slower, and the ``AO32`` adds 54 ps.
+
+The shadow's net is the long one, about 170 um from island 29 to the column compare in island 4 and 75 um to
+the line compare in island 20 (about 250 um of routed wire in all), and two spare ``BUFx4f`` repeat it. The
+shadow holds still while a frame's beats pass, but its path to the flags is timed as a single-cycle path all
+the same, with no exception.
 
 Constraints and checks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -742,8 +761,8 @@ line                        holds
 
 A moved filler names the filler and a moved via names its net. The first line names the DEF, the second
 gives the DEF's sha256, so that the digest can be held against the release run's DEF, and the last gives
-the sha256 of every object line. The DEF that it was written from has the same sha256 as the derivative
-rebuilt on a fresh checkout of release 1.4 (``b9b09f9b...``). The committed digest holds 634,268 objects, 575,443 of them instances.
+the sha256 of every object line. The committed digest was written from the derivative as laid out for
+release 1.7, whose DEF has the sha256 ``ccd8b598...``, and holds 632,370 objects, 572,698 of them instances.
 
 ``make 4k-split-digest`` writes the digest, and is meant to be run on the release layout alone. ``make
 4k-split-start-check`` compares the present ``build/4k/flow/9_route.def`` with the digest and fails on any
@@ -756,7 +775,7 @@ site in a copy of the DEF, and passes only if the check fails naming that filler
 
    inst FILLER_0_10: 'inst FILLER_0_10 FILLER_ASAP7_75t_L PLACED 2700 2160 N' in the digest,
        'inst FILLER_0_10 FILLER_ASAP7_75t_L PLACED 2754 2160 N' in the layout
-   FAIL layout digest: 1 of 634268 objects of build/4k/checks/split_start/filler_moved.def differ from
+   FAIL layout digest: 1 of 632370 objects of build/4k/checks/split_start/filler_moved.def differ from
        4k_split/derivative.digest.gz, first inst FILLER_0_10
 
 Base respin
@@ -776,20 +795,20 @@ later, and a tighter builder bound brought the skew under 35 ps but the mean to 
 took more hold cells than the 1,200 aimed at for all of them. The attempts are settings ``a1`` to ``a4`` in
 the table of levels, built only by ``make respin-route RESPIN=NAME`` (and ``respin-grade-route``) in
 ``build/respin``, and the base respin record under ``runs/`` gives the cone table that they answer and
-their figures. Since no attempt met every target, the released base, grade and revisions keep release 1.5's
-settings, and the figures of the sections above stand for them (base run 16, grade run 11).
+their figures. Since no attempt met every target, the base, grade and revisions are built with the
+default settings.
 
 Both base revisions are made from the routed base, so their start must be the base whose layers are made.
-``base/layout.digest.gz`` holds the release 1.5 routed base in the same form as the derivative's digest
-(909,303 objects), and ``make base-start-check`` compares the rebuilt base with it before the split-quadrant
+``base/layout.digest.gz`` holds the release 1.7 routed base in the same form as the derivative's digest
+(908,353 objects), and ``make base-start-check`` compares the rebuilt base with it before the split-quadrant
 ECO and the chroma-bypass change run, so that either stops on any moved filler, cell, pin or wire and names
 the first object that differs. ``make test-base-start-check`` shows it failing on a copy with one filler
 moved by a site. ``make base-digest`` writes the file again (``BASE_DEF`` and ``BASE_SOURCE`` name the
 layout and its description).
 
 The square-division change reads steps that the other layouts share, so an edit made for them could move
-the revision's metal while its own checks still pass. ``4k_split/revision.digest.gz`` holds the release 1.5
-routed square-division revision (634,300 objects), and ``make 4k-split-revision-check`` compares the
+the revision's metal while its own checks still pass. ``4k_split/revision.digest.gz`` holds the release 1.7
+routed square-division revision (632,402 objects), and ``make 4k-split-revision-check`` compares the
 rebuilt revision with it after the change. In ``make signoff`` a difference, even one via, fails the
 revision. ``make test-4k-split-revision-check`` shows a filler moved by one site and a via moved by one
 track each caught and named.

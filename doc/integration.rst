@@ -62,24 +62,22 @@ Clocks and resets
 
 ``pix_clk`` (1.188 GHz, 841.7 ps) and ``cfg_clk`` (100 MHz) are asynchronous to each other. The port
 budgets of the interface document count from sign-off's mean clock arrival at the registers, the figure
-that the sign-off command reports for each clock, mode and corner. Base sign-off run 17 (release 1.6)
+that the sign-off command reports for each clock, mode and corner. Base sign-off run 19 (release 1.7)
 gives it for both modes alike:
 
 =======  ===========  ===========  ==============================
 corner   ``pix_clk``  ``cfg_clk``  release 1.0 (run 5), pix / cfg
 =======  ===========  ===========  ==============================
-SS       271.1 ps     183.7 ps     222 / 169 ps
-TT       202.2 ps     134.7 ps     166 / 124 ps
-FF       163.4 ps     107.2 ps     134 / 99 ps
+SS       230.7 ps     184.8 ps     222 / 169 ps
+TT       172.3 ps     135.4 ps     166 / 124 ps
+FF       139.4 ps     107.8 ps     134 / 99 ps
 =======  ===========  ===========  ==============================
 
-A chip clock tree that balances to these arrivals sees the same budgets. Since release 1.3 the tree clocks
-the registers about 50 ps later at SS than release 1.0's did, and the integration notes of releases 1.0 to
-1.2 gave run 5's figures, so a chip that took those must take these instead. Other means of the same
-arrivals read 2.6 to 7.3 ps later at SS and do not set the budgets: the mean late arrival at every register
-but the SRAMs on sign-off's SS parasitics without derates is 278.4 ps (base respin record, section
-"Register arrival"), and the mean over the port registers alone on the layout's own extraction is
-273.7 ps (section "Release 1.6" below).
+A chip clock tree that balances to these arrivals sees the same budgets. Releases 1.3 to 1.6 clocked the
+registers about 50 ps later at SS than release 1.0 did, and release 1.7's base clocks them about 40 ps
+earlier than release 1.6's, so a chip that took the figures of an earlier release's notes must take these
+instead. The mean over the port registers alone, on the layout's own extraction without derates, reads
+2.1 ps later for ``pix_clk`` at SS (232.8 ps, section "Release 1.7" below) and does not set the budgets.
 
 The block's own clock tree is measured by the own clock check on the routed layouts (``make check-clocks``,
 ``eco-check-clocks`` and ``chroma-check-clocks``), on the layout's own extraction without the derates. Skew is
@@ -87,17 +85,17 @@ the latest flop's late arrival less the earliest flop's early arrival, insertion
 sink, and the SRAM lead the registers' mean late arrival less each SRAM's. The targets of 42 ps of skew and
 420 ps of insertion, and the SRAM lead's bound of -21 to 82 ps, are the project's own and are derived in the
 layout flow note (sections "Skew bound" and "SRAM clock gates"). Both modes give the same figures, and the
-three revisions share the base's tree and read within 0.1 ps:
+three revisions share the base's tree and read within 0.1 ps. Release 1.7's base gives:
 
 =======  ===========  =========  ==============  ==============
 corner   clock        skew (ps)  insertion (ps)  SRAM lead (ps)
 =======  ===========  =========  ==============  ==============
-SS       ``pix_clk``  36.4       289.2           45.4 to 77.9
-SS       ``cfg_clk``  28.8       200.5           n/a
-TT       ``pix_clk``  24.8       213.8           21.5 to 53.0
-TT       ``cfg_clk``  20.4       146.7           n/a
-FF       ``pix_clk``  22.6       173.6           7.2 to 38.1
-FF       ``cfg_clk``  16.1       116.3           n/a
+SS       ``pix_clk``  40.1       250.7           43.3 to 65.3
+SS       ``cfg_clk``  26.6       197.5           n/a
+TT       ``pix_clk``  28.2       186.2           21.5 to 42.8
+TT       ``cfg_clk``  16.8       143.7           n/a
+FF       ``pix_clk``  23.9       150.6           8.4 to 29.6
+FF       ``cfg_clk``  15.7       116.0           n/a
 =======  ===========  =========  ==============  ==============
 
 ``pix_rst_n`` and ``cfg_rst_n`` are asserted asynchronously, active low, and must last at least four cycles
@@ -154,10 +152,11 @@ drives its successor from its inverted output, so a chain with an odd number of 
 =====================  =======================  ======================================
 chains                 base and chroma-bypass   split-quadrant revision, flops
 =====================  =======================  ======================================
-0, 1, 3 to 7           1,296 each               1,296 each
+0, 1, 4 to 6           1,296 each               1,296 each
 2                      1,296                    1,297 (adds the CONTROL bit 1 shadow)
-8                      917                      918 (adds the CONTROL bit 1 working register)
-9                      917                      917
+3 and 7                1,297 each               1,297 each
+8                      918                      919 (adds the CONTROL bit 1 working register)
+9                      918                      918
 =====================  =======================  ======================================
 
 The counts include the 23 spare flops. The chroma-bypass revision uses two of them in place and keeps the
@@ -169,14 +168,14 @@ order.
 Spare cells and metal-only changes
 ----------------------------------
 
-The base carries 54 islands of spare cells over its logic area, listed with their cells and places in
+The base carries 56 islands of spare cells over its logic area, listed with their cells and places in
 ``build/flow/spares.txt`` (Layout flow note, section "Spare cells"). Each island holds 15 logic spares
 (inverters, NAND2, NOR2, AND2, OR2, AO21, AO22, AO32, OA21 and two buffers) and a tie cell that ties all
 their inputs; 16 islands also hold a ``pix_clk`` spare flop and four a ``cfg_clk`` one, 23 flops in all,
 each on an ungated branch of its clock's tree and on a scan chain. Every register has an island within
 40 um. Islands are denser beside the register port, the parameter bank and the output stage. The spares
 are ``dont_touch`` and fixed, so they stand in every revision and in the grade where the base has them
-(the grade has its own 54 islands, placed by the same rules).
+(the grade has its own 54 islands, placed by the same rules, and the 4K derivative 42).
 
 A change in metal alone is applied to the routed base as ``flow/chroma.tcl`` applies CONTROL bit 2: take
 the spares nearest the logic to be changed from the tie net, reconnect their pins and the pins they join,
@@ -192,14 +191,14 @@ Supply
 The static IR drop result assumes supply bumps on three rows (y = 28, 78 and 128 um). Each rail has a bump
 every 50 um along a row, VDD at x = 15 + 50k um (eight a row) and VSS at x = 40 + 50k um (seven a row), 45
 bumps in all. A bump is a 16 um pad on M9 that ties to the two M9 straps of its net under it (the mesh has
-a strap of each net every 10 um). With these bumps the base drops 0.80% (VDD) and 0.72% (VSS) of 0.7 V in
-sign-off run 13 at its gated power (1.26% and 1.48% in run 5, before the SRAM gates), against a limit of 3%. A chip that feeds the block from fewer bumps or from the mesh edge
-must run its own drop analysis.
+a strap of each net every 10 um). With these bumps the base drops 0.86% (VDD) and 0.79% (VSS) of 0.7 V in
+base sign-off run 19 at its gated power (1.26% and 1.48% in run 5, before the SRAM gates), against a limit
+of 3%. A chip that feeds the block from fewer bumps or from the mesh edge must run its own drop analysis.
 
 Power
 -----
 
-On the sustained workload the base draws 68.2 mW at TT (base sign-off run 13), against 115.7 mW in release
+On the sustained workload the base draws 68.4 mW at TT (base sign-off run 19), against 115.7 mW in release
 1.2. Each SRAM's clock now passes a clock gate that opens only in the clocks that carry a read or a write,
 and the SRAMs' read-data holders are gated the same way (specification, section "Power"). Nothing at the
 ports or in the registers changed: the pins, the register map, the output stream, the 28-clock latency and
@@ -210,8 +209,8 @@ at 1.25 GHz), 0.13 mW of leakage, and 3.2 mW (3.36 mW at 1.25 GHz) times the sha
 accessed. On the workload that share is 9.7% for each line-store bank, 1.2% to 5.2% for the coarse banks
 and 0.6% for the coarsest SRAM, so a line-store bank draws about 2.9 mW and the fifteen together 42.7 mW.
 The store schedule gives a line-store bank at most one read and one write in 16 clocks (12.5%), which
-bounds it at 3.0 mW. The block outside the SRAM macros draws 25.6 mW on the same run (sign-off's
-total less its SRAM power), 4.6 mW of it in the clock tree's buffers and gates.
+bounds it at 3.0 mW. The block outside the SRAM macros draws 25.8 mW on the same run (sign-off's
+total less its SRAM power), 4.8 mW of it in the clock tree's buffers and gates.
 
 Timing views and corners
 ------------------------
@@ -219,9 +218,9 @@ Timing views and corners
 Sign-off times SS, TT and FF of the ASAP7 libraries in both modes (``func`` and ``shift``), with one set of RC
 rules for all three corners. In ``func`` ``scan_en`` and ``scan_mode`` are held at 0 by case analysis. The
 setup uncertainty is 25 ps and the hold uncertainty 8 ps. In a flat chip timing run, hold inside the block can
-read a few picoseconds worse than in the block alone, and the block's hold margin is 8.9 ps at FF (6.7 ps in
-the 4K derivative and its revision), so the chip should time the block flat or from these views with that in
-mind.
+read a few picoseconds worse than in the block alone, and the block's hold margin is 8.0 ps at FF (base
+sign-off run 19) and 3.5 ps in the 4K derivative and its revision (4K and 4K square-division sign-off runs
+5), so the chip should time the block flat or from these views with that in mind.
 
 Estimates
 ---------
@@ -231,44 +230,52 @@ These figures rest on views that are not characterised, and must be read as esti
 - every path that starts or ends at an SRAM pin, because the SRAM has a typical view only, used at every
   corner with a cell-delay derate of 0.90 early and 1.10 late,
 - the static IR drop, which counts 2.5 mW for every active SRAM,
-- the block's power (68.2 mW on the sustained workload in base sign-off run 13), of which 42.7 mW is the
+- the block's power (68.4 mW on the sustained workload in base sign-off run 19), of which 42.7 mW is the
   SRAMs', from the same typical view and the configured 2.5 mW a macro,
 - the SRAMs in the GDS, which are empty abstracts as in every stock ASAP7 block.
 
 Antennas are not judged, because the ASAP7 kit has no antenna rules.
 
-Release 1.6
+Release 1.7
 -----------
 
-Release 1.6 keeps release 1.5's layouts for the base, the grade and all four revisions, since the base
-respin met its setup target but not all of its others together (base respin record). Nothing at the
-boundary moves, and a chip built on release 1.5's views takes release 1.6's without change. The table gives
-the boundary that the respin would have moved, for release 1.5 and release 1.6 alike. The port registers
-are those that take a data input or drive a data output (clocks, resets and scan ports left out), with
-their mean late clock arrival on the layout's own extraction without derates (``make port-clocks``, and
-``make grade-port-clocks``). This mean covers the port registers alone, without derates, so it reads
-2.3 to 6.8 ps above sign-off's mean over every register, from which the budgets count (section "Clocks and
-resets").
-The timing model's latency is its minimum and maximum clock tree path for the rising clock edge at the
-smallest input slew.
+Release 1.7 mends the commit crossing at a reset of one domain in the register port. The RTL of every
+layout changed, so the base, the grade and the derivative were laid out again and the three revisions made
+again on them. The register map, the 28-clock latency, the port budgets and the pins stay as they were.
+``cfg_rst_n`` now also enters a synchronizer on ``pix_clk`` (section "Clocks and resets"), so the
+constraints bound it by one ``pix_clk`` period to that synchronizer, and the timing model gives
+``cfg_rst_n`` a setup and hold check against ``pix_clk`` as well as against ``cfg_clk``.
 
-==================================================  ==========================================  ==========================================
-boundary figure (ps)                                base and both revisions                     1.25 GHz grade
-==================================================  ==========================================  ==========================================
-pins (layer and box)                                unchanged, 205                              unchanged, 205
-pix_clk at the port registers, SS / TT / FF         273.7 / 205.0 / 165.7                       245.1 / 185.1 / 151.9
-cfg_clk at the port registers, SS / TT / FF         189.8 / 138.5 / 109.8                       189.3 / 138.0 / 109.3
-pix_clk latency of the timing model, SS / TT / FF   165.7-264.8 / 129.3-198.8 / 109.4-163.9     172.0-237.0 / 135.9-178.3 / 116.0-147.8
-cfg_clk latency of the timing model, SS / TT / FF   151.5-179.3 / 113.4-133.4 / 91.6-107.4      150.4-180.9 / 111.7-134.5 / 89.0-108.5
-views changed                                       RTL copy, GDS dates                         RTL copy, GDS dates
-==================================================  ==========================================  ==========================================
+Every layout takes its pins from a pin table, ``grade/base_pins.txt`` for the base, both revisions and the
+grade, and ``4k/pins.txt`` for the derivative and its revision. ``make views`` on the fresh clone of the
+release runs wrote the 34 view files of each of the six layouts, and the 203 signal pins of each LEF equal
+its table in layer and box (205 pins with VDD and VSS). The netlist, the SPEF, the timing models and
+constraints, the GDS and the RTL copy change with the layouts, so a chip built on release 1.6's views must
+take release 1.7's.
 
-The pins of all six layouts equal release 1.5's, since their DEFs are byte for byte the same. ``make views``
-on commit ``a3071f2`` wrote the 34 view files of each of the six layouts, and against release 1.5's views
-(written on commit ``7952e54``) two differ in each: the RTL copy's ``coarse_store.sv``, by the derivative's
-pair assertion, which synthesis leaves out, and the GDS, whose library and cell records carry the date they
-were written and equal release 1.5's in every other record. LEF, Liberty, SPEF, netlist and SDC views are
-byte for byte the same.
+The table gives the boundary of the new layouts. The port registers are those that take a data input or
+drive a data output (clocks, resets and scan ports left out), with their mean late clock arrival on the
+layout's own extraction without derates (``make port-clocks``, ``grade-port-clocks`` and
+``4k-port-clocks``). Because this mean covers the port registers alone and has no derates, it reads 2.1 to
+6.7 ps above sign-off's mean over every register in the base, 2.0 to 5.8 ps in the grade and 3.1 to 7.7 ps
+in the derivative. The budgets count from sign-off's mean (section "Clocks and resets", and the sections
+of the grade and the derivative). The timing model's latency is its minimum and maximum clock tree path for
+the rising clock edge at the smallest input slew. The revisions' models read within 0.1 ps of the base's and
+the derivative's, and the revisions' port registers were not measured.
+
+=====================================  =====================  =====================  =====================
+boundary figure (ps)                   base                   1.25 GHz grade         4K derivative
+=====================================  =====================  =====================  =====================
+pins (layer and box)                   unchanged, 205         unchanged, 205         unchanged, 205
+pix_clk at port registers, SS/TT/FF    232.8 / 175.1 / 142.4  245.1 / 184.2 / 149.7  251.8 / 189.2 / 153.7
+cfg_clk at port registers, SS/TT/FF    191.5 / 139.4 / 110.6  195.3 / 142.5 / 113.0  202.0 / 147.4 / 116.6
+pix_clk latency of the model, SS       133.7-223.4            132.6-229.8            173.0-242.4
+pix_clk latency of the model, TT       106.7-169.3            105.6-176.0            137.3-182.2
+pix_clk latency of the model, FF       92.0-139.8             90.8-149.0             117.9-149.6
+cfg_clk latency of the model, SS       149.3-174.9            150.2-176.5            157.1-183.8
+cfg_clk latency of the model, TT       113.3-129.6            113.3-132.1            118.4-137.2
+cfg_clk latency of the model, FF       91.3-106.7             92.6-107.6             96.1-112.1
+=====================================  =====================  =====================  =====================
 
 1.25 GHz speed grade
 --------------------
@@ -281,39 +288,39 @@ so either layout drops into the same place. Only the base revision has a grade: 
 the base's, must be used with it; ``build/grade_1250/flow/scan_chains.txt`` lists its chains.
 
 Sign-off's mean clock arrival at the registers, to which the port budgets count, from grade sign-off run
-12 (release 1.6), with the base's from base run 17:
+13 (release 1.7), with the base's from base run 19:
 
 =======  =======================  =======================
 corner   ``pix_clk``              ``cfg_clk``
 =======  =======================  =======================
-SS       242.3 ps (base 271.1)    182.5 ps (base 183.7)
-TT       181.6 ps (base 202.2)    133.6 ps (base 134.7)
-FF       147.9 ps (base 163.4)    106.2 ps (base 107.2)
+SS       243.1 ps (base 230.7)    189.5 ps (base 184.8)
+TT       181.4 ps (base 172.3)    139.0 ps (base 135.4)
+FF       146.7 ps (base 139.4)    110.6 ps (base 107.8)
 =======  =======================  =======================
 
-The grade's own clock tree, from ``make grade-check-clocks`` against 40 ps of skew, 400 ps of insertion and
-an SRAM lead of -20 to 80 ps, derived as the base's are from 800 ps:
+The grade's own clock tree, from ``make grade-check-clocks`` on release 1.7's grade against 40 ps of skew,
+400 ps of insertion and an SRAM lead of -20 to 80 ps, derived as the base's are from 800 ps:
 
 =======  ===========  =========  ==============  ==============
 corner   clock        skew (ps)  insertion (ps)  SRAM lead (ps)
 =======  ===========  =========  ==============  ==============
-SS       ``pix_clk``  36.2       258.5           20.7 to 42.9
-SS       ``cfg_clk``  31.5       201.4           n/a
-TT       ``pix_clk``  26.5       191.8           4.3 to 25.5
-TT       ``cfg_clk``  23.3       147.6           n/a
-FF       ``pix_clk``  23.9       156.7           -5.5 to 15.4
-FF       ``cfg_clk``  19.8       117.3           n/a
+SS       ``pix_clk``  33.2       258.7           46.3 to 76.4
+SS       ``cfg_clk``  27.0       200.0           n/a
+TT       ``pix_clk``  24.5       193.7           23.0 to 51.8
+TT       ``cfg_clk``  19.3       146.7           n/a
+FF       ``pix_clk``  25.0       160.2           9.0 to 37.4
+FF       ``cfg_clk``  15.3       117.1           n/a
 =======  ===========  =========  ==============  ==============
 
 The grade's views (``build/views/grade_1250``) are written as the base's are, each corner's timing model in
-a session of its own, from the grade's constraints with ``pix_clk`` at 800 ps. Sign-off gives the grade
-+13.8 ps of setup at SS and +8.3 ps of hold at FF in both modes (grade sign-off run 8).
+a session of its own, from the grade's constraints with ``pix_clk`` at 800 ps. Grade sign-off run 13 gives
+it +22.4 ps of setup at SS and +9.0 ps of hold at FF, the hold in both modes.
 
-Power on the sustained workload is 72.2 mW (base 68.2 mW, goal 78 mW), of which the SRAMs take 44.8 mW, their
-leakage included (the whole block leaks 2.0 mW at TT, nearly all of it in the SRAMs). The static IR drop
-counts 2.63 mW for every active SRAM (2.5 mW scaled to the clock) and is 0.82% on VDD and 0.77% on VSS with
-the same bumps. These figures are estimates for the same reasons as the base's (Estimates). The own clock
-targets are 40 ps of skew and 400 ps of insertion at 800 ps; the grade's ``pix_clk`` skew at SS is 36.2 ps.
+Power on the sustained workload is 72.3 mW in the same run (base 68.4 mW, goal 78 mW), of which the SRAMs
+take 44.8 mW, their leakage included (the whole block leaks 2.0 mW at TT, nearly all of it in the SRAMs).
+The static IR drop counts 2.63 mW for every active SRAM (2.5 mW scaled to the clock) and is 0.89% on VDD
+and 0.80% on VSS with the same bumps. These figures are estimates for the same reasons as the base's
+(Estimates).
 
 4K derivative
 -------------
@@ -345,43 +352,44 @@ derivative is now built. In the top level the base sits as
 ``u_core``, so every instance path in the netlist, the SPEF and the scan listing
 (``build/4k/flow/scan_chains.txt``) starts with ``u_core.``.
 
-Sign-off's mean clock arrival at the registers, to which the port budgets count, from 4K sign-off run 4
-(release 1.6), with the base's from base run 17:
+Sign-off's mean clock arrival at the registers, to which the port budgets count, from 4K sign-off run 5
+(release 1.7), with the base's from base run 19:
 
 =======  =======================  =======================
 corner   ``pix_clk``              ``cfg_clk``
 =======  =======================  =======================
-SS       207.6 ps (base 271.1)    196.6 ps (base 183.7)
-TT       154.6 ps (base 202.2)    144.4 ps (base 134.7)
-FF       125.2 ps (base 163.4)    115.2 ps (base 107.2)
+SS       248.5 ps (base 230.7)    194.3 ps (base 184.8)
+TT       185.9 ps (base 172.3)    142.6 ps (base 135.4)
+FF       150.6 ps (base 139.4)    113.1 ps (base 107.8)
 =======  =======================  =======================
 
-The derivative's own clock tree, from ``make 4k-check-clocks`` against the base's 42 ps of skew, 420 ps of
-insertion and SRAM lead of -21 to 82 ps (layout flow note, section "4K derivative"):
+The derivative's own clock tree, from ``make 4k-check-clocks`` on release 1.7's derivative against the base's
+42 ps of skew, 420 ps of insertion and SRAM lead of -21 to 82 ps (layout flow note, section "4K derivative"):
 
 =======  ===========  =========  ==============  ==============
 corner   clock        skew (ps)  insertion (ps)  SRAM lead (ps)
 =======  ===========  =========  ==============  ==============
-SS       ``pix_clk``  39.7       230.6           44.8 to 54.8
-SS       ``cfg_clk``  40.5       222.9           n/a
-TT       ``pix_clk``  27.9       169.3           23.8 to 33.4
-TT       ``cfg_clk``  31.8       166.5           n/a
-FF       ``pix_clk``  22.3       135.5           11.2 to 20.8
-FF       ``cfg_clk``  27.5       134.7           n/a
+SS       ``pix_clk``  33.0       265.2           36.5 to 45.3
+SS       ``cfg_clk``  27.4       208.8           n/a
+TT       ``pix_clk``  21.8       196.4           17.1 to 26.2
+TT       ``cfg_clk``  19.3       152.6           n/a
+FF       ``pix_clk``  19.7       158.8           5.1 to 14.3
+FF       ``cfg_clk``  16.1       121.8           n/a
 =======  ===========  =========  ==============  ==============
 
 The square-division revision keeps the derivative's tree (``make 4k-split-check-clocks``), and every figure
-above holds for it, with an SRAM lead of 44.8 to 54.9 ps at SS.
+above holds for it within 0.1 ps (``pix_clk`` at SS: 32.9 ps of skew, 265.3 ps of insertion and an SRAM lead
+of 36.4 to 45.3 ps).
 
-Sign-off gives the derivative +25.9 ps of setup at SS and +6.7 ps of hold at FF in both modes. Power on the
-sustained workload (3840-pixel lines at the 4K raster's 280-clock line gap) is 49.2 mW at TT against a goal of
-53 mW. The eight SRAMs take 24.2 mW of it: the configured 2.5 mW each, 0.13 mW of leakage each, and 3.2 mW
-times the share of clocks in which each is accessed. A line-store bank is accessed in 20.1% of the clocks on
-the workload, since a bank is asked for a word every 8 clocks, and draws about 3.3 mW; the store schedule
-bounds it at one read and one write in 8 clocks (25%), 3.4 mW. The block outside the SRAM macros draws 25.0
-mW, 4.2 mW of it in the clock tree's buffers and gates. The static IR drop is 1.02% on VDD and 0.80% on VSS
-with the two bump rows, against 3%. These figures are estimates for the same reasons as the base's
-(Estimates).
+4K sign-off run 5 gives the derivative +12.4 ps of setup at SS and +3.5 ps of hold at FF, the hold in both
+modes. Power on the sustained workload (3840-pixel lines at the 4K raster's 280-clock line gap) is 50.2 mW at
+TT in the same run, against a goal of 53 mW. The eight SRAMs take 24.3 mW of it: the configured 2.5 mW each,
+0.13 mW of leakage each, and 3.2 mW times the share of clocks in which each is accessed. A line-store bank is
+accessed in 20.1% of the clocks on the workload, since a bank is asked for a word every 8 clocks, and draws
+about 3.3 mW; the store schedule bounds it at one read and one write in 8 clocks (25%), 3.4 mW. The block
+outside the SRAM macros draws 25.9 mW, 4.9 mW of it in the clock tree's buffers and gates. The static IR drop
+is 0.97% on VDD and 0.79% on VSS with the two bump rows, against 3%. These figures are estimates for the
+same reasons as the base's (Estimates).
 
 4K square-division revision
 ---------------------------
@@ -396,8 +404,8 @@ full-resolution envelopes restart at column 1920 and line 1080 from the next fra
 software finds the feature by writing bit 1 and reading it back.
 
 The change is made in metal and vias alone, from 34 of the derivative's spare cells, and the derivative's
-scan listing holds for it. Sign-off gives +26.0 ps of setup at SS and +6.7 ps of hold at FF, 49.2 mW on
-the sustained workload, and 1.02% of static IR drop on VDD (revision sign-off run 1), the derivative's
-figures. Two spare flops stand at the top level as ``spare_27_cfg_flop_0`` (the working bit) and
-``spare_27_pix_flop`` (the shadow); the revision's constraints give the shadow's D the crossing bound and
-hold exception of the other shadows (``constraints/split_spares.sdc``).
+scan listing holds for it. 4K square-division sign-off run 5 gives +12.5 ps of setup at SS and +3.5 ps of
+hold at FF, 50.2 mW on the sustained workload, and 0.97% of static IR drop on VDD, the derivative's figures
+but for 0.1 ps more setup. Two spare flops stand at the top level as ``spare_29_cfg_flop_1`` (the working
+bit) and ``spare_29_pix_flop`` (the shadow); the revision's constraints give the shadow's D the crossing
+bound and hold exception of the other shadows (``constraints/split_spares.sdc``).
