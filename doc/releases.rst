@@ -11,6 +11,9 @@ sign-off runs under ``runs/``, which holds their report lines and figures.
 =======  ===========  ====================================================  ======================  ================
 release  commit       layouts                                               sign-off runs           ``make signoff``
 =======  ===========  ====================================================  ======================  ================
+1.7      ``4f53017``  base, split-quadrant, chroma-bypass, grade, 4K,       19, 15, 9, 13, 5, 5     by steps, see
+                      4K square-division (new, from ``467ae83``; split-                             below
+                      quadrant and chroma-bypass open)
 1.6      ``a3071f2``  base, split-quadrant, chroma-bypass, grade, 4K,       17, 14, 8, 12, 4, 4     2 h 43 min 15 s
                       4K square-division (those of release 1.5)
 1.5      ``7952e54``  base, split-quadrant, chroma-bypass, grade, 4K,       16, 13, 7, 11, 3, 3     2 h 13 min 24 s
@@ -24,8 +27,38 @@ release  commit       layouts                                               sign
 =======  ===========  ====================================================  ======================  ================
 
 Every run in the table ended in SIGNOFF PASS with the release bars, with no check left out and no pending
-item. The runs are listed in the order of the layouts, so release 1.6's base run is run 17 and its 4K
-square-division run is run 4.
+item, except release 1.7's split-quadrant run 15 and chroma-bypass run 9, which failed on the sign-off
+command's equivalence alone. The runs are listed in the order of the layouts, so release 1.7's base run is
+run 19 and its 4K square-division run is run 5.
+
+Release 1.7
+-----------
+
+Release 1.7 mends the commit crossing at a reset of one domain (commit crossing record under ``runs/``). A
+commit pending across a pix reset is now carried out by a frame in the first cycle after it, a cfg reset
+with ``pix_clk`` stopped no longer leaves COMMIT at 1, and the pix side sees no commit request while
+``cfg_rst_n`` is low, whether or not ``cfg_clk`` runs. The SRAM and store assertions now fail on an unknown
+request after reset. The testbench gains four tests, and the specification and interface give the exact
+edges of the commit, the resets and the raster error flag.
+
+The RTL of every layout changed, so the base, the grade and the 4K derivative were laid out again from
+synthesis with the same flow, and the split-quadrant ECO and both metal-only changes were made again on
+them by their own scripts. Their start digests and spare tables were written again. The base's setup at SS
+rose from +12.9 to +25.4 ps, the grade's from +13.8 to +22.4 ps, and the derivative's fell from +25.9 to
++12.4 ps. The pins are those of the pin tables and did not move. The timing views, netlists, SPEF and GDS
+of all six layouts are new.
+
+``make signoff`` was not run as one command. On a fresh clone of ``467ae83``, with an empty ``build`` folder,
+the layouts were built by their make targets and came out byte for byte those of the development builds,
+and every own check of ``make signoff`` passed. The six sign-off runs with the release bars then ran one at
+a time as the record commits ``58a40ee`` and ``4f53017`` came in. The base, the grade, the derivative and
+its square-division revision gave SIGNOFF PASS. The split-quadrant and chroma-bypass revisions passed every
+check but the sign-off command's equivalence, which leaves bit 15 of one and two upsampler window registers
+undecided at its fixed conflict limit. Both are listed in ``signoff/pending`` as limits of the command, with
+each revision's own equivalence proof standing in, and stay open (record of whole sign-off runs, section
+"Release 1.7"). CI passed all fifteen steps in 5 min 20 s on a fresh clone of ``92ca308``.
+
+Release 1.6 stays buildable from its commit, with the layouts of release 1.5.
 
 Release 1.6
 -----------
@@ -44,7 +77,7 @@ release also brings these changes:
 - the extra rerouted net of the square-division change is traced, and the design review's
   square-division rows are now V1 to V3.
 
-Pins, timing views, netlists and layouts did not change (integration notes, section "Release 1.6").
+Pins, timing views, netlists and layouts did not change.
 ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone built and judged all six layouts in one pass in
 2 h 43 min 15 s, with a CI run and a views build beside it for its first 20 minutes. Every own check
 passed, the six routed DEFs are byte for byte those of release 1.5, and every record check passed against

@@ -177,3 +177,10 @@ empty HOME, the machine otherwise idle, passed all fifteen steps in 6 min 7 s: f
 164 s, chroma-function 228 s, 4k-function 141 s, 4k-split-function 269 s, place 153 s, equiv 47 s, ci-early
 212 s, check-floorplan 1 s, grade-place 149 s, grade-ci-early 216 s, grade-check-floorplan 2 s, 4k-place
 130 s, 4k-ci-early 221 s, 4k-check-floorplan 2 s.
+
+With the commit crossing mended, the unknown-request damage test and the four new bench tests, ``bash
+.ci/run`` on a fresh clone of commit ``92ca308`` with an empty HOME passed all fifteen steps in 5 min 20 s,
+beside a whole sign-off run of the split-quadrant revision: function 241 s, eco-function 171 s,
+chroma-function 217 s, 4k-function 123 s, 4k-split-function 260 s, place 131 s, equiv 46 s, ci-early 187 s,
+check-floorplan 2 s, grade-place 113 s, grade-ci-early 207 s, grade-check-floorplan 2 s, 4k-place 113 s,
+4k-ci-early 202 s, 4k-check-floorplan 2 s.
