@@ -55,8 +55,9 @@ a time as the record commits ``58a40ee`` and ``4f53017`` came in. The base, the 
 its square-division revision gave SIGNOFF PASS. The split-quadrant and chroma-bypass revisions passed every
 check but the sign-off command's equivalence, which leaves bit 15 of one and two upsampler window registers
 undecided at its fixed conflict limit. Both are listed in ``signoff/pending`` as limits of the command, with
-each revision's own equivalence proof standing in, and stay open (record of whole sign-off runs, section
-"Release 1.7"). CI passed all fifteen steps in 5 min 20 s on a fresh clone of ``92ca308``.
+each revision's own equivalence proof standing in, and stay open: run again without the release bars
+(split-quadrant run 16, chroma-bypass run 10), both gave SIGNOFF OPEN (record of whole sign-off runs,
+section "Release 1.7"). CI passed all fifteen steps in 5 min 20 s on a fresh clone of ``92ca308``.
 
 Release 1.6 stays buildable from its commit, with the layouts of release 1.5.
 

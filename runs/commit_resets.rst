@@ -117,7 +117,8 @@ the release bars (record of whole sign-off runs, section "Release 1.7") gave SIG
 (run 15) and chroma-bypass (run 9) revisions passed every check but equivalence, which leaves bit 15 of one
 and two upsampler window registers undecided at the command's fixed conflict limit. The upsampler is the
 base's in both, and the own proofs of the routed revisions against their patched RTL pass, so both items
-stand in ``signoff/pending`` as limits of the command and the two revisions stay open.
+stand in ``signoff/pending`` as limits of the command. Run again without the release bars (split-quadrant
+run 16, chroma-bypass run 10), both gave SIGNOFF OPEN, and the two revisions stay open.
 
 The new synchronizer's first stage is on a ``pix_clk`` chain, and no chain ends on it. The mutant check of
 the derivative now leaves two control survivors: the ``gap_count`` bit as before, and a reset value of 1 on

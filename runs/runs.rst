@@ -92,6 +92,8 @@ release 1.7, chroma run 9       4f53017 sign-off    +25.4     0        +8.0     
 release 1.7, grade run 13       4f53017 sign-off    +22.4     0        +9.0        0         0     9,127      54.0%
 release 1.7, 4K run 5           4f53017 sign-off    +12.4     0        +3.5        0         0     8,664      54.2%
 release 1.7, 4K split run 5     4f53017 sign-off    +12.5     0        +3.5        0         0     8,664      54.2%
+release 1.7, split run 16       c0daa99 sign-off    +25.4     0        +8.0        0         0     9,010      53.8%
+release 1.7, chroma run 10      c0daa99 sign-off    +25.4     0        +8.0        0         0     9,007      53.8%
 =============================== ======= =========== ========= ======== =========== ========= ===== ========== ===========
 
 The commit is the one that holds the run's inputs. The SRAM clock and first route runs were made on the

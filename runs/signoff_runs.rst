@@ -597,3 +597,10 @@ bench simulation, s     6.5       15.6      7.7       8.5       11.7      22.5
 
 Every record check passed against the committed rows (21 of 21 items each). The build on the clone took
 26 GB of disk, with the hand-off views.
+
+With both rows in ``signoff/pending``, the two revisions ran again without the release bars on the same
+clone at ``c0daa99``, split-quadrant run 16 and chroma-bypass run 10. Every other check passed again, and
+equivalence stood open on the listed rows::
+
+    SIGNOFF OPEN millpond_shr_eco (not signed off): 29 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN millpond_shr_chroma (not signed off): 29 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults
